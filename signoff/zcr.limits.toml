@@ -92,3 +92,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 32
+
+# Outline at the frozen netlist and 50% starting utilization, about 4:1
+# (core 446.904 x 112.050 um, die 451.224 x 116.370 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 52510
