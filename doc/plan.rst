@@ -301,8 +301,12 @@ read cycle. The held tags are cleared at every tile start.
 
 The chroma bank alternates between Cb and Cr on every beat of an even row. The
 chroma reader holds the current word and the next word (index + 1) of Cb and Cr
-in two rows, refills the next words ahead of use, and reads the words of a new
-row or a new tile when the chroma address first needs them.
+in three chroma rows, refills the next words ahead of use, and reads the words of
+a new row or a new tile when the chroma address first needs them. Chroma row j
+is held in row slot j mod 3. A window needs rows rs and rs + 1, so a change of
+the row pair by one row reads one new row into the slot of the row two away, and
+the row that was left stays held. A return to the pair just left therefore needs
+no read.
 
 Reads have priority. The tile writer writes in every cycle in which its bank is
 not read, from an input FIFO that drops ``s*_axis_tready`` when full.
@@ -320,7 +324,7 @@ though they can meet on one bank in one cycle, where the read wins.
 
 The luma banks can read every cycle, so the scale has no effect on the luma
 path. The chroma reader and the writer's free cycles set the limits below, which
-the fetch engine's parameters must meet over every output row.
+the fetch engine's parameters must meet at every output position.
 
 ======================================  ==========  =====================
 Quantity                                Limit       Reason
@@ -330,14 +334,15 @@ Source x step per output pixel          0 to 1.27   64 source columns per
 Source y step per output pixel          -0.125 to   one chroma row change
                                         0.125       per 16 pixels
 Source y step per output row            0 to 1.6    40 rows per 24
-Output pixels between chroma row        4 or more   the reads of a new
-changes along one output row                        row take four cycles
 ======================================  ==========  =====================
 
-The last limit holds whenever y is monotone along an output row. A radial model
-whose y turns round along a row exactly on a chroma row boundary can break it, and
-the fetch engine must then choose a model that keeps it. After such an overload the
-chroma reader delivers wrong chroma until the next even row.
+The reads of a row pair that is not held take four cycles (Cb and Cr of the
+current and the next word index). Along an output row the pair can move back and
+forth between two neighbouring pairs any number of times without a read, as it
+does where a radial model turns y round close to a chroma row boundary. A move to
+a third pair needs y to travel one whole chroma row (two source rows) from the
+last change, which the y step limit spreads over at least 16 output pixels. No
+further limit on the spacing of chroma row changes therefore applies.
 
 7. Clocks, resets and modes
 ===========================
