@@ -78,7 +78,7 @@ module window_reader
 
   localparam int MARGIN       = (LUMA_TAPS == 2) ? 0 : 1;
   localparam int QUEUE_DEPTH  = 4;
-  localparam int SLOTS        = 8;
+  localparam int SLOTS        = 12;
   localparam int CHROMA_DELAY = 5;
 
   logic clear;
@@ -103,6 +103,7 @@ module window_reader
     logic [5:0]  luma_x_limit;
     logic [5:0]  luma_y_limit;
     logic [4:0]  chroma_y_limit;
+    logic [1:0]  chroma_y_limit_slot;
     logic [1:0]  chroma_index_limit;
     logic [6:0]  chroma_row_limit_base;
     logic [3:0]  chroma_offset_limit;
@@ -118,6 +119,21 @@ module window_reader
   logic            next_buffer;
 
   assign read_start = position_valid && tile_first;
+
+  // Chroma row j is held in row slot j mod 3
+  function automatic logic [1:0] row_slot(input logic [4:0] row);
+    return 2'(row % 5'd3);
+  endfunction
+
+  function automatic logic [1:0] next_row_slot(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // Held word of a component, row slot and word index parity
+  function automatic logic [3:0] held_slot(input logic component, input logic [1:0] row,
+                                           input logic index_odd);
+    return (component ? 4'd6 : 4'd0) + {1'b0, row, index_odd};
+  endfunction
 
   // Header of the next buffer; the writer holds it from the buffer's fill on
   always_ff @(posedge clk) begin
@@ -159,6 +175,7 @@ module window_reader
     tile.luma_x_limit          <= 6'(next_width - 7'(LUMA_TAPS));
     tile.luma_y_limit          <= next_height - 6'(LUMA_TAPS);
     tile.chroma_y_limit        <= next_height[5:1] - 5'd2;
+    tile.chroma_y_limit_slot   <= row_slot(next_height[5:1] - 5'd2);
     tile.chroma_row_limit_base <= {next_height[5:2] - 4'd1, 3'd0} + {1'b0, next_height[5:2] - 4'd1, 2'd0};
     tile.chroma_index_limit    <= (next_width >= 7'd48) ? 2'd2 :
                                   (next_width >= 7'd26) ? 2'd1 : 2'd0;
@@ -185,6 +202,7 @@ module window_reader
   logic        [5:0]  window_start_x;
   logic        [5:0]  window_start_y;
   logic        [4:0]  chroma_row;
+  logic        [1:0]  chroma_row_slot;
   logic        [1:0]  chroma_index;
   logic        [3:0]  chroma_offset;
   logic        [6:0]  chroma_word_base;
@@ -229,11 +247,14 @@ module window_reader
     end
 
     if (chroma_y_under) begin
-      chroma_row = '0;
+      chroma_row      = '0;
+      chroma_row_slot = '0;
     end else if (chroma_y_over) begin
-      chroma_row = tile.chroma_y_limit;
+      chroma_row      = tile.chroma_y_limit;
+      chroma_row_slot = tile.chroma_y_limit_slot;
     end else begin
-      chroma_row = chroma_row_in;
+      chroma_row      = chroma_row_in;
+      chroma_row_slot = row_slot(chroma_row_in);
     end
   end
 
@@ -287,10 +308,10 @@ module window_reader
   // 48 positions precedes it, so the queue is empty and no slot is busy.
   logic       previous_row_even;
   logic       row_start;
-  logic [2:0] start_slot;
+  logic [3:0] start_slot;
 
   assign row_start  = position_valid && row_even && (tile_first || !previous_row_even);
-  assign start_slot = {1'b0, chroma_row[0], chroma_index[0]};
+  assign start_slot = held_slot(1'b0, chroma_row_slot, chroma_index[0]);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -314,6 +335,7 @@ module window_reader
   logic [4:0] decide_phase_x;
   logic [4:0] decide_phase_y;
   logic [4:0] decide_chroma_row;
+  logic [1:0] decide_chroma_row_slot;
   logic [1:0] decide_chroma_index;
   logic [3:0] decide_chroma_offset;
   logic [6:0] decide_chroma_base;
@@ -343,6 +365,7 @@ module window_reader
     decide_phase_x            <= source_x[11:7];
     decide_phase_y            <= source_y[11:7];
     decide_chroma_row         <= chroma_row;
+    decide_chroma_row_slot    <= chroma_row_slot;
     decide_chroma_index       <= chroma_index;
     decide_chroma_offset      <= chroma_offset;
     decide_chroma_base        <= chroma_word_base;
@@ -555,8 +578,8 @@ module window_reader
   // ----------------------------------------------------------------------
   // Chroma held words
   // ----------------------------------------------------------------------
-  // Slot {component, row parity, index parity} holds one word of the two
-  // rows and two word indices that a stretch of the row uses. Each slot
+  // A slot of {component, row slot, index parity} holds one word of the
+  // three rows and two word indices that a stretch of the row uses. Each slot
   // has the tag of the last read requested for it, and a busy count that
   // keeps a newer word out until every earlier user has formed its window.
   logic             pushed_valid [SLOTS];
@@ -566,8 +589,8 @@ module window_reader
   logic [119:0]     chroma_held [SLOTS];
 
   logic             chroma_active;
-  logic [2:0]       top_slot;
-  logic [2:0]       bottom_slot;
+  logic [3:0]       top_slot;
+  logic [3:0]       bottom_slot;
   logic [4:0]       bottom_row;
   logic             top_hit;
   logic             bottom_hit;
@@ -578,8 +601,8 @@ module window_reader
 
   assign chroma_active  = decide_valid && decide_row_even;
   assign bottom_row     = decide_chroma_row + 5'd1;
-  assign top_slot       = {decide_odd, decide_chroma_row[0], decide_chroma_index[0]};
-  assign bottom_slot    = {decide_odd, !decide_chroma_row[0], decide_chroma_index[0]};
+  assign top_slot       = held_slot(decide_odd, decide_chroma_row_slot, decide_chroma_index[0]);
+  assign bottom_slot    = held_slot(decide_odd, next_row_slot(decide_chroma_row_slot), decide_chroma_index[0]);
   // At a row start the top word is already read and every other tag is stale
   assign top_hit        = decide_row_start
                        || (pushed_valid[top_slot] && (pushed_row[top_slot] == decide_chroma_row)
@@ -596,7 +619,7 @@ module window_reader
   // Chroma read requests
   // ----------------------------------------------------------------------
   typedef struct packed {
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic [4:0] row;
     logic [1:0] index;
     logic [7:0] address;
@@ -645,11 +668,12 @@ module window_reader
   logic       prefetch_enable;
   logic       prefetch_buffer;
   logic [4:0] prefetch_row;
+  logic [1:0] prefetch_row_slot;
   logic [1:0] prefetch_index;
   logic       prefetch_index_ok;
   logic [6:0] prefetch_base;
   logic       prefetch_found;
-  logic [2:0] prefetch_slot;
+  logic [3:0] prefetch_slot;
   logic [4:0] prefetch_target_row;
   logic [7:0] prefetch_address;
 
@@ -662,13 +686,14 @@ module window_reader
       logic       component;
       logic       lower;
       logic [4:0] target_row;
-      logic [2:0] slot;
+      logic [3:0] slot;
       logic       needed;
       logic       free;
       component  = 1'(target >> 1);
       lower      = 1'(target);
       target_row = prefetch_row + 5'(lower);
-      slot       = {component, target_row[0], prefetch_index[0]};
+      slot       = held_slot(component, lower ? next_row_slot(prefetch_row_slot) : prefetch_row_slot,
+                             prefetch_index[0]);
       needed     = !(pushed_valid[slot] && (pushed_row[slot] == target_row)
                      && (pushed_index[slot] == prefetch_index));
       free       = (busy[slot] == 2'd0)
@@ -696,6 +721,7 @@ module window_reader
     if (chroma_active) begin
       prefetch_buffer   <= decide_buffer;
       prefetch_row      <= decide_chroma_row;
+      prefetch_row_slot <= decide_chroma_row_slot;
       prefetch_index    <= decide_chroma_index + 2'd1;
       prefetch_index_ok <= decide_chroma_index < decide_chroma_index_limit;
       prefetch_base     <= decide_chroma_base + 7'd1;
@@ -709,7 +735,7 @@ module window_reader
   logic       bypass_issue;
   logic       prefetch_issue;
   logic       read_issue;
-  logic [2:0] issue_slot;
+  logic [3:0] issue_slot;
   logic [4:0] issue_row;
   logic [1:0] issue_index;
   logic [1:0] push_count;
@@ -724,7 +750,7 @@ module window_reader
 
   // The row-start read enters last, so its address passes one select
   logic       queued_issue;
-  logic [2:0] queued_slot;
+  logic [3:0] queued_slot;
   logic [4:0] queued_row;
   logic [1:0] queued_index;
   logic [7:0] queued_address;
@@ -788,7 +814,7 @@ module window_reader
       end
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (chroma_active && ((3'(slot) == top_slot) || (3'(slot) == bottom_slot))) begin
+        if (chroma_active && ((4'(slot) == top_slot) || (4'(slot) == bottom_slot))) begin
           busy[slot] <= 2'd2;
         end else begin
           busy[slot] <= busy_after(busy[slot]);
@@ -796,7 +822,7 @@ module window_reader
       end
       if (decide_row_start) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          pushed_valid[slot] <= (3'(slot) == top_slot) || (3'(slot) == bottom_slot);
+          pushed_valid[slot] <= (4'(slot) == top_slot) || (4'(slot) == bottom_slot);
         end
       end else begin
         if (top_miss) begin
@@ -865,11 +891,11 @@ module window_reader
 
   // Read in flight: address on the bank, then data on the bank output
   logic       issued_valid;
-  logic [2:0] issued_slot;
+  logic [3:0] issued_slot;
   logic [4:0] issued_row;
   logic [1:0] issued_index;
   logic       arriving_valid;
-  logic [2:0] arriving_slot;
+  logic [3:0] arriving_slot;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -894,7 +920,7 @@ module window_reader
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst || (arriving_valid && (arriving_slot == 3'(slot)))),
+      .enable      (rst || (arriving_valid && (arriving_slot == 4'(slot)))),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );
@@ -912,6 +938,7 @@ module window_reader
   logic       chroma_stage_valid [CHROMA_DELAY];
   logic       chroma_stage_odd [CHROMA_DELAY];
   logic [4:0] chroma_stage_row [CHROMA_DELAY];
+  logic [1:0] chroma_stage_row_slot [CHROMA_DELAY];
   logic [1:0] chroma_stage_index [CHROMA_DELAY];
   logic [3:0] chroma_stage_offset [CHROMA_DELAY];
   logic [4:0] chroma_stage_phase_x [CHROMA_DELAY];
@@ -933,6 +960,7 @@ module window_reader
   always_ff @(posedge clk) begin
     chroma_stage_odd[0]     <= decide_odd;
     chroma_stage_row[0]     <= decide_chroma_row;
+    chroma_stage_row_slot[0] <= decide_chroma_row_slot;
     chroma_stage_index[0]   <= decide_chroma_index;
     chroma_stage_offset[0]  <= decide_chroma_offset;
     chroma_stage_phase_x[0] <= decide_chroma_phase_x;
@@ -940,6 +968,7 @@ module window_reader
     for (int stage = 1; stage < CHROMA_DELAY; stage++) begin
       chroma_stage_odd[stage]     <= chroma_stage_odd[stage-1];
       chroma_stage_row[stage]     <= chroma_stage_row[stage-1];
+      chroma_stage_row_slot[stage] <= chroma_stage_row_slot[stage-1];
       chroma_stage_index[stage]   <= chroma_stage_index[stage-1];
       chroma_stage_offset[stage]  <= chroma_stage_offset[stage-1];
       chroma_stage_phase_x[stage] <= chroma_stage_phase_x[stage-1];
@@ -949,14 +978,15 @@ module window_reader
 
   // A word read with its address on the bank at t+14 is taken straight
   // from the bank output at t+15; any other word from its slot.
-  logic [2:0] late_top_slot;
-  logic [2:0] late_bottom_slot;
+  logic [3:0] late_top_slot;
+  logic [3:0] late_bottom_slot;
   logic [4:0] late_bottom_row;
   logic       form_top_from_read;
   logic       form_bottom_from_read;
 
-  assign late_top_slot    = {chroma_stage_odd[3], chroma_stage_row[3][0], chroma_stage_index[3][0]};
-  assign late_bottom_slot = {chroma_stage_odd[3], !chroma_stage_row[3][0], chroma_stage_index[3][0]};
+  assign late_top_slot    = held_slot(chroma_stage_odd[3], chroma_stage_row_slot[3], chroma_stage_index[3][0]);
+  assign late_bottom_slot = held_slot(chroma_stage_odd[3], next_row_slot(chroma_stage_row_slot[3]),
+                                      chroma_stage_index[3][0]);
   assign late_bottom_row  = chroma_stage_row[3] + 5'd1;
 
   always_ff @(posedge clk) begin
@@ -971,15 +1001,14 @@ module window_reader
   // ----------------------------------------------------------------------
   // Chroma window formation, t+15
   // ----------------------------------------------------------------------
-  // Both row parities of the component and word index are aligned, then
-  // ordered into top and bottom rows.
-  logic [1:0]           form_select;
-  logic [119:0]         form_word [2];
-  logic [19:0]          form_pair [2];
+  // The three row slots of the component and word index are aligned, then
+  // the top and bottom rows are selected by the top row's slot.
+  logic [119:0]         form_word [3];
+  logic [19:0]          form_pair [3];
   logic [19:0]          form_read_pair;
   logic [19:0]          form_top_pair;
   logic [19:0]          form_bottom_pair;
-  logic                 form_swap;
+  logic [1:0]           form_top_slot;
   logic [1:0][1:0][9:0] chroma_next;
 
   // Samples at the offset and the next one; offsets run 0 to 10
@@ -994,20 +1023,22 @@ module window_reader
     return pair;
   endfunction
 
-  assign form_select    = {chroma_stage_odd[4], chroma_stage_index[4][0]};
-  assign form_swap      = chroma_stage_row[4][0];
+  assign form_top_slot  = chroma_stage_row_slot[4];
   assign form_read_pair = sample_pair(chroma_bank_read_data[119:0], chroma_stage_offset[4]);
 
   always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      form_word[parity] = chroma_held[{form_select[1], 1'(parity), form_select[0]}];
-      form_pair[parity] = sample_pair(form_word[parity], chroma_stage_offset[4]);
+    for (int row = 0; row < 3; row++) begin
+      form_word[row] = chroma_held[held_slot(chroma_stage_odd[4], 2'(row), chroma_stage_index[4][0])];
+      form_pair[row] = sample_pair(form_word[row], chroma_stage_offset[4]);
     end
   end
 
   always_comb begin
-    form_top_pair    = form_swap ? form_pair[1] : form_pair[0];
-    form_bottom_pair = form_swap ? form_pair[0] : form_pair[1];
+    case (form_top_slot)
+      2'd0:    begin form_top_pair = form_pair[0]; form_bottom_pair = form_pair[1]; end
+      2'd1:    begin form_top_pair = form_pair[1]; form_bottom_pair = form_pair[2]; end
+      default: begin form_top_pair = form_pair[2]; form_bottom_pair = form_pair[0]; end
+    endcase
     if (form_top_from_read) begin
       form_top_pair = form_read_pair;
     end
