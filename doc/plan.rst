@@ -25,7 +25,12 @@ at them are given in the interface specification. This document gives the
 function, the arithmetic, the pipeline, the memories, the clocks and resets,
 and the floorplan.
 
-The RTL is frozen at commit 6cadeb8. Later changes to the RTL go through an ECO.
+The RTL was frozen at commit 6cadeb8. One change followed at commit 39ee026: the
+chroma reader holds three chroma rows instead of two (section 6.1), because a
+radial model turns the source y round along almost every output row, and where
+the turn lies close to a chroma row boundary the two-row reader delivered wrong
+chroma for the rest of the row. The layout was built again from that RTL in the
+fixed outline of section 9.
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
