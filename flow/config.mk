@@ -45,7 +45,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+# Outline fixed at the RTL freeze, with 2.16 um (eight rows, forty
+# sites) between die and core. A later netlist is placed into it.
+export DIE_AREA            = 0 0 451.224 116.370
+export CORE_AREA           = 2.160 2.160 449.064 114.210
+
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
