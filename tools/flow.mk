@@ -66,7 +66,7 @@ PLACED_DEF   := $(FLOW_OUTPUT)/zcr_placed.def
 
 # The flow does not track its hooks, so a changed hook or setting
 # clears the stage before it is run again.
-FLOORPLAN_HOOKS := $(wildcard flow/outline.tcl flow/scan_swap.tcl flow/macro_placement.tcl flow/tapcell.tcl flow/pdn.tcl)
+FLOORPLAN_HOOKS := $(wildcard flow/scan_swap.tcl flow/macro_placement.tcl flow/tapcell.tcl flow/pdn.tcl)
 PLACE_HOOKS     := $(wildcard flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk
