@@ -477,10 +477,33 @@ lane's stream with the last tile of the lane's last cross-fade frame.
 9. Floorplan
 ============
 
-The outline is about 4:1, with the long edges north and south. The synthesized
-area fixes the core size at a starting utilization of 50% (section 12). At the
-RTL freeze the core is 446.9 by 112.1 um and the die 451.2 by 116.4 um, which the
-flow derives again on every run from the netlist's area.
+The outline is about 4:1, with the long edges north and south. It was sized once
+from the netlist of the RTL freeze at commit 6cadeb8 and is now fixed in the flow
+settings. A later netlist, such as the one with the larger chroma reader of
+section 6.1, is placed into the same outline.
+
+The netlist of the freeze holds 71,885 cells of 10,990.5 um2 and ten macros of
+14,044.8 um2. At a starting utilization of 50% the core needs 50,070.6 um2, and a
+4:1 core of that area is 111.9 um high. The height is rounded up to 415 rows of
+0.270 um (112.050 um) and the width then up to 8,276 sites of 0.054 um
+(446.904 um). The die adds a margin of 2.16 um on every side, which is eight rows
+and forty sites. The outline is given below, with the origin at the south-west
+corner of the die.
+
+=======  ==============  ================  =================  =========
+Outline  Lower left, um  Upper right, um   Size, um           Area, um2
+=======  ==============  ================  =================  =========
+Die      0, 0            451.224, 116.370  451.224 x 116.370  52,508.9
+Core     2.160, 2.160    449.064, 114.210  446.904 x 112.050  50,075.6
+=======  ==============  ================  =================  =========
+
+The floorplan check holds the die and the core to these numbers exactly. It
+accepts a starting utilization, the synthesized cells and macros over the fixed
+core, from 45% to 55%. Above 55% the growth seen from the synthesized netlist to
+the final layout of run 005 (50.0% to 54.2%, from scan, the clock tree, repair
+buffers and taps) would bring the final layout close to the placement density of
+60%. Below 45% about a tenth of the netlist's area has gone, which is more than an
+ECO removes and points to logic lost in synthesis.
 
 Each macro is 16.72 by 84 um, with all pins on its west edge on M4. The macros
 stand upright in R0 (pins west) or MY (pins east), in one row along the long
