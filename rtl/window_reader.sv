@@ -129,10 +129,13 @@ module window_reader
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  // Held word of a component, row slot and word index parity
+  // Held word of a component, row slot and word index parity. Row slot 3
+  // never occurs; it maps onto slot 0, so that no index passes the arrays.
   function automatic logic [3:0] held_slot(input logic component, input logic [1:0] row,
                                            input logic index_odd);
-    return (component ? 4'd6 : 4'd0) + {1'b0, row, index_odd};
+    logic [1:0] known_row;
+    known_row = (row == 2'd3) ? 2'd0 : row;
+    return (component ? 4'd6 : 4'd0) + {1'b0, known_row, index_odd};
   endfunction
 
   // Header of the next buffer; the writer holds it from the buffer's fill on
