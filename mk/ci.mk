@@ -109,7 +109,7 @@ ci-unconstrained-bad:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 
-CI_FLOW_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+CI_FLOW_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
 
 $(CI_OUTPUT)/flow_settings.txt: flow/config.mk FORCE
 	mkdir -p $(CI_OUTPUT)
@@ -128,6 +128,9 @@ ci-floorplan: $(CI_OUTPUT)/flow_settings.txt
 # Each deliberate fault of tests/cases/floorplan_bad* must show as its
 # own finding; the kit's technology LEF still holds M8 and M9
 CI_FLOORPLAN_BAD_FINDINGS := \
+	'FAIL die_area' \
+	'die 0.000 0.000 451.278 116.370 um' \
+	'FAIL core_area' \
 	'FAIL outline_aspect' \
 	'FAIL utilization' \
 	'lane 0 luma_bank_1: R180' \

@@ -112,7 +112,7 @@ foreach line [split [read $channel] "\n"] {
     dict set settings $name [string trim $value]
 }
 close $channel
-foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA} {
     if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
         fail "$settings_file does not give $name"
     }
@@ -120,6 +120,21 @@ foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
 foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![string is double -strict [dict get $settings $name]]} {
         fail "$name is '[dict get $settings $name]', not a number"
+    }
+}
+foreach name {DIE_AREA CORE_AREA} {
+    set corners [dict get $settings $name]
+    if {[llength $corners] != 4} {
+        fail "$name is '$corners', not four numbers in um"
+    }
+    foreach value $corners {
+        if {![string is double -strict $value]} {
+            fail "$name is '$corners', not four numbers in um"
+        }
+    }
+    lassign $corners x_low y_low x_high y_high
+    if {$x_high <= $x_low || $y_high <= $y_low} {
+        fail "$name is '$corners', not a lower left and an upper right corner"
     }
 }
 
@@ -170,6 +185,30 @@ if {$core_width <= 0 || $core_height <= 0} {
 # Outline
 # ======================================================================
 
+# Die and core as set, to the database unit
+proc box_text {corners} {
+    lassign $corners x_low y_low x_high y_high
+    return [format "%.3f %.3f %.3f %.3f um (%.3f x %.3f)" $x_low $y_low $x_high $y_high \
+        [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+}
+
+foreach {item name box} [list die_area DIE_AREA $die core_area CORE_AREA $core] {
+    set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    set expected [dict get $settings $name]
+    set matches 1
+    foreach value $placed setting $expected {
+        if {round($value * $dbu) != round($setting * $dbu)} {
+            set matches 0
+        }
+    }
+    set label [lindex [split $item _] 0]
+    if {$matches} {
+        verdict $item 1 "$label [box_text $placed] as $name sets"
+    } else {
+        verdict $item 0 "$label [box_text $placed], but $name sets [box_text $expected]"
+    }
+}
+
 set aspect [expr {$core_width / $core_height}]
 verdict outline_aspect [expr {$aspect >= 3.5 && $aspect <= 4.5}] \
     [format "core %.3f x %.3f um, aspect %.2f (3.5 to 4.5, long edges north and south)" \
@@ -209,24 +248,17 @@ if {$synthesized_cells == 0} {
     fail "$synth_netlist holds no cell"
 }
 
-# The outline is rounded up to whole rows and sites, so the core may
-# exceed the synthesized area over 0.5 by at most one row height along
-# its width and one site width along its height, and never fall short.
-set row_height 0.0
-set site_width 0.0
-foreach row [$block getRows] {
-    set site [$row getSite]
-    set row_height [expr {max($row_height, [microns [$site getHeight]])}]
-    set site_width [expr {max($site_width, [microns [$site getWidth]])}]
-}
-set core_area   [expr {$core_width * $core_height}]
-set utilization [expr {$synthesized_area / $core_area}]
-set rounding    [expr {($row_height * $core_width + $site_width * $core_height) / $core_area}]
-set lowest      [expr {0.5 * (1.0 - $rounding) - 1e-6}]
-set highest     [expr {0.5 + 1e-6}]
+# The outline is fixed, so a netlist after the freeze may fill its core
+# to somewhat more or less than the 50% that sized it
+lassign [dict get $settings CORE_AREA] x_low y_low x_high y_high
+set fixed_core_area [expr {($x_high - $x_low) * ($y_high - $y_low)}]
+set utilization [expr {$synthesized_area / $fixed_core_area}]
+set lowest  0.45
+set highest 0.55
 verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
-    [format "%d synthesized cells and macros of %.1f um2 in a core of %.1f um2: %.3f%% (%.3f%% to 50%%)" \
-        $synthesized_cells $synthesized_area $core_area [expr {100 * $utilization}] [expr {100 * $lowest}]]
+    [format "%d synthesized cells and macros of %.1f um2 in the set core of %.1f um2: %.2f%% (%.0f%% to %.0f%%)" \
+        $synthesized_cells $synthesized_area $fixed_core_area [expr {100 * $utilization}] \
+        [expr {100 * $lowest}] [expr {100 * $highest}]]
 
 # ======================================================================
 # Macros

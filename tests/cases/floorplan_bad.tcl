@@ -79,6 +79,12 @@ foreach row [$block getRows] {
     }
 }
 
+# The die one site (0.054 um) wider on the east than DIE_AREA sets
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $site_width}] [$die yMax]]
+set die [$block getDieArea]
+puts [format "Fault: die %.3f um wide" [expr {[$die dx] / double($dbu)}]]
+
 # ----------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------

@@ -3,8 +3,8 @@
 // Deliberate fault: the banks alone as synthesized netlist
 // ----------------------------------------------------------------------
 
-// Deliberate test fault: without its cells the synthesized area is far
-// below half the core, so the starting utilization check must fail.
+// Deliberate test fault: without its cells the synthesized area fills
+// about 28% of the core, so the starting utilization check must fail.
 module zcr;
 
   fakeram_256x128 \u_lane_0.u_luma_bank_0.u_macro  (
