@@ -111,9 +111,11 @@ check-power-sources:
 power-sources:
 	python3 scripts/power_sources.py $(word 2,$(SIGNOFF_FILES)) signoff/zcr_power_sources.toml
 
+# The die and core are judged against the flow's fixed outline
 check-outline:
 	mkdir -p $(OWN_CHECKS)
 	python3 scripts/check_outline.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CELL_LEF_FILES) $(MACRO_LEF_FILES) \
+		--die $(call flow_variable,DIE_AREA) --core $(call flow_variable,CORE_AREA) \
 		| tee $(OWN_CHECKS)/outline.log; test $${PIPESTATUS[0]} -eq 0
 
 # Every own check, each run whatever the others give, then the summary
@@ -189,10 +191,16 @@ check-power-sources-bad:
 	$(call expect_failure,power_sources,differs,\
 		python3 scripts/power_sources.py $(CHECK_DEF) tests/cases/power_sources_bad.toml --check)
 
+# Both cases are judged against the square core's own outline
+SQUARE_OUTLINE := --die 0 0 5.400 5.400 --core 1.350 1.350 4.050 4.050
+
 check-outline-bad:
 	$(call expect_failure,outline,aspect ratio,\
 		python3 scripts/check_outline.py --def tests/cases/outline/square_core.def \
-		--synth tests/cases/outline/square_core.v --lef $(CELL_LEF_FILES))
+		--synth tests/cases/outline/square_core.v --lef $(CELL_LEF_FILES) $(SQUARE_OUTLINE))
+	$(call expect_failure,outline_die,die 0.000 0.000 5.454 5.400 um,\
+		python3 scripts/check_outline.py --def tests/cases/outline/square_core_wide_die.def \
+		--synth tests/cases/outline/square_core.v --lef $(CELL_LEF_FILES) $(SQUARE_OUTLINE))
 
 check-summary-bad:
 	$(call expect_failure,summary,scan_shift,\
