@@ -178,10 +178,10 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # The timer keeps the scan-in check of a scan flop whatever scan_en
 # holds, and the last flop of a chain still drives scan_out. Each port
 # therefore keeps the budget of its chain's functional interface: the
-# streams for chains 0 to 13 (core_clk), APB for chain 14 (pclk).
+# streams for chains 0 to 13 and 15 (core_clk), APB for chain 14 (pclk).
 set core_scan_inputs  {}
 set core_scan_outputs {}
-for {set chain 0} {$chain <= 13} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 15} {
     lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }

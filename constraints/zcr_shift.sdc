@@ -127,7 +127,7 @@ set core_outputs [get_ports {
     s0_axis_tready s1_axis_tready
     m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*
 }]
-for {set chain 0} {$chain <= 13} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 15} {
     lappend core_inputs  [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }

@@ -45,12 +45,12 @@ Port                  Dir  Width  Clock       Function
 ``pslverr``           out  1      pclk
 ``test_mode``         in   1      static      Reset synchronizer bypass
 ``scan_en``           in   1      static      Scan shift and clock gate test enable
-``scan_in``           in   15     both        Scan chain inputs
-``scan_out``          out  15     both        Scan chain outputs
+``scan_in``           in   16     both        Scan chain inputs
+``scan_out``          out  16     both        Scan chain outputs
 ====================  ===  =====  ==========  =====================================
 
-The ``tuser`` ports are one bit wide (``[0:0]``). Scan chains 0 to 13 are clocked
-by ``core_clk`` and chain 14 by ``pclk``. In functional mode ``scan_out`` carries
+The ``tuser`` ports are one bit wide (``[0:0]``). Scan chains 0 to 13 and 15 are
+clocked by ``core_clk`` and chain 14 by ``pclk``. In functional mode ``scan_out`` carries
 no function.
 
 2. Source streams

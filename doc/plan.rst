@@ -563,17 +563,21 @@ reached. ``pclk`` has its own small tree at the west strip.
 Every register is a scan flop (``SDFHx1``, which has only QN, so the chains
 invert) except the first stages of the synchronizers and the four asynchronous
 flops of the reset synchronizers. The flops are swapped after the floorplan and
-stitched by location after the first global placement into 15 chains, one clock
+stitched by location after the first global placement into 16 chains, one clock
 domain each, as listed below. No chain ends on a synchronizer's first stage.
 
-=========  ===========  ==============  ===============================
+=========  ===========  ==============  ===============================================
 Chains     Clock        Scan flops      Ports
-=========  ===========  ==============  ===============================
-0 to 13    ``core_clk`` 1,151 to 1,152  ``scan_in[13:0]``, ``scan_out[13:0]``
+=========  ===========  ==============  ===============================================
+0 to 13,   ``core_clk`` about 1,147     ``scan_in[13:0]``, ``scan_in[15]``,
+15                                      ``scan_out[13:0]``, ``scan_out[15]``
 14         ``pclk``     124             ``scan_in[14]``, ``scan_out[14]``
-=========  ===========  ==============  ===============================
+=========  ===========  ==============  ===============================================
 
-Fourteen ``core_clk`` chains keep each under the limit of 1,200 flops. The chains
+Fifteen ``core_clk`` chains keep each under the limit of 1,200 flops. The first
+netlist needed fourteen. The three-row chroma reader (section 6.1) added about
+1,060 flops after the freeze, which would have made those chains 1,229 flops
+long, so chain 15 was added, and chain 14 stays the ``pclk`` chain. The chains
 are walked again after the clock tree, leaf clock by leaf clock, so that most
 shift hops stay within one leaf and need no hold buffer. ``scan_en`` is buffered
 as a tree of five levels.

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Chains of each clock, in port order; the limit is the specification's
-set chains_of_clock {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13} pclk {14}}
+set chains_of_clock {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 15} pclk {14}}
 set chain_limit     [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 1200}]
 
 # ----------------------------------------------------------------------

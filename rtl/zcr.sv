@@ -54,8 +54,8 @@ module zcr
   // Test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [14:0]  scan_in,
-  output logic [14:0]  scan_out
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
 );
 
   if (LUMA_TAPS < LUMA_TAPS_MIN || LUMA_TAPS > LUMA_TAPS_MAX) begin : g_luma_taps_check

@@ -600,12 +600,12 @@ verdict routing_layers [expr {[llength $present] == 0}] \
 # Scan chains
 # ======================================================================
 
-# Chains 0 to 13 shift in core_clk and chain 14 in pclk, each at most
-# 1,200 flops long
-set chain_count 15
+# Chains 0 to 13 and 15 shift in core_clk and chain 14 in pclk, each at
+# most 1,200 flops long
+set chain_count 16
 set chain_limit 1200
 set chain_clocks [lrepeat 14 core_clk]
-lappend chain_clocks pclk
+lappend chain_clocks pclk core_clk
 
 proc is_repeater {inst} {
     return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
@@ -777,7 +777,7 @@ if {$stitched_count == 0} {
         }
     }
     verdict scan_clocks [expr {[llength $mixed] == 0}] \
-        "one clock a chain: core_clk for chains 0 to 13, pclk for chain 14" $mixed
+        "one clock a chain: core_clk for chains 0 to 13 and 15, pclk for chain 14" $mixed
 
     set on_chain {}
     dict for {inst name} $first_stages {

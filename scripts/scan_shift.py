@@ -16,7 +16,7 @@ import re
 import sys
 from pathlib import Path
 
-CHAINS = 15
+CHAINS = 16
 KIT_SUFFIX = "_ASAP7_75t_R"
 VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")

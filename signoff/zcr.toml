@@ -43,7 +43,7 @@ sdc  = ["constraints/zcr_shift.sdc"]
 # The specification budgets the scan ports in shift mode only. In func
 # the timer still sees the chain ends, so each port takes the budget of
 # its clock's functional interface: APB for chain 14 (pclk), the source
-# streams for chains 0 to 13 (core_clk).
+# streams for chains 0 to 13 and 15 (core_clk).
 [[timing.port]]
 name      = ["scan_in[14]", "scan_out[14]"]
 modes     = ["func"]

@@ -78,8 +78,8 @@ module zcr_tb;
   logic         pslverr;
   logic         test_mode;
   logic         scan_en;
-  logic [14:0]  scan_in;
-  logic [14:0]  scan_out;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
 
   zcr dut (
     .core_clk       (core_clk),

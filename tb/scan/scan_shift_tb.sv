@@ -7,7 +7,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS       = 15;
+  localparam int CHAINS       = 16;
   localparam int MAX_FLUSH    = 16384;
   localparam int MAX_PATTERN  = 1024;
   localparam int REPORT_LIMIT = 5;
