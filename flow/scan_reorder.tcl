@@ -39,7 +39,7 @@ proc reached_pins {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
@@ -191,7 +191,7 @@ set removed 1
 while {$removed > 0} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             continue
         }
         set output [[$inst findITerm Y] getNet]

@@ -44,7 +44,7 @@ proc hop_ends {net} {
             set pin [[$iterm getMTerm] getName]
             if {[regexp {^(BUF|HB)} $master_name]} {
                 lappend pending [[$inst findITerm Y] getNet] $inversions
-            } elseif {[regexp {^INV} $master_name]} {
+            } elseif {[regexp {^(INV|CKINV)} $master_name]} {
                 lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + 1}]
             } elseif {$pin eq "SI"} {
                 lappend ends [list flop $inst $inversions]
