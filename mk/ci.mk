@@ -7,7 +7,7 @@ CI_OUTPUT := build/ci
 CI_CORES  := 8
 
 # Steps in order; the run stops at the first that fails
-CI_STEPS := model_test vectors coefficients function place unconstrained \
+CI_STEPS := model_test vectors vectors_bad coefficients function place unconstrained \
 	floorplan floorplan_bad equivalence early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) \
@@ -53,6 +53,10 @@ ci-model_test:
 
 ci-vectors:
 	python3 model/generate_cases.py --check
+
+# Each change in the file must make its run's limit or stress check fail
+ci-vectors_bad:
+	python3 model/generate_cases.py --bad tests/cases/vectors_bad.json
 
 ci-coefficients:
 	python3 model/coefficients.py --check

@@ -7,6 +7,7 @@
 import argparse
 import contextlib
 import filecmp
+import json
 import os
 import random
 import shutil
@@ -103,6 +104,116 @@ MAX_RISING = lane_values(
     A00=q12(1.2), A01=q12(-0.06), A10=q12(0.125), A11=q12(1.5),
     TX=q12(350.8), TY=q12(40.15), CX=q12(340.0), CY=q12(20.0),
     K1=-400, K2=90, G1=-9000, G2=-7000, RSHIFT=6,
+)
+
+
+# Steps exactly at the limits, without distortion so that every position
+# steps by the matrix. The fractions of TX and TY keep each window inside
+# a 64 by 40 tile for every LUMA_TAPS.
+EXACT_RISING = lane_values(
+    A00=model.STEP_X_MAX, A01=0, A10=model.STEP_Y_PIXEL_MAX, A11=q12(1.2),
+    TX=q12(140.05), TY=q12(60.3), CX=q12(170.0), CY=q12(75.0),
+    K1=0, K2=0, G1=12000, G2=-5000, RSHIFT=5,
+)
+
+EXACT_FALLING = lane_values(
+    A00=model.STEP_X_MAX, A01=0, A10=-model.STEP_Y_PIXEL_MAX, A11=q12(1.2),
+    TX=q12(230.07), TY=q12(160.4), CX=q12(260.0), CY=q12(170.0),
+    K1=0, K2=0, G1=-9000, G2=7000, RSHIFT=5,
+)
+
+EXACT_TALL = lane_values(
+    A00=model.STEP_X_MAX, A01=0, A10=0, A11=model.STEP_Y_ROW_MAX,
+    TX=q12(91.1), TY=q12(31.05), CX=q12(120.0), CY=q12(50.0),
+    K1=0, K2=0, G1=20000, G2=0, RSHIFT=6,
+)
+
+EXACT_TALL_SHIFTED = lane_values(
+    A00=model.STEP_X_MAX, A01=0, A10=0, A11=model.STEP_Y_ROW_MAX,
+    TX=q12(310.04), TY=q12(121.1), CX=q12(340.0), CY=q12(140.0),
+    K1=0, K2=0, G1=0, G2=-20000, RSHIFT=6,
+)
+
+# No x step and no row step, y at the largest step along the row
+EXACT_STILL_RISING = lane_values(
+    A00=0, A01=q12(0.3), A10=model.STEP_Y_PIXEL_MAX, A11=0,
+    TX=q12(75.5), TY=q12(44.2), CX=q12(70.0), CY=q12(40.0),
+    K1=0, K2=0, G1=8000, G2=0, RSHIFT=4,
+)
+
+EXACT_STILL_FALLING = lane_values(
+    A00=0, A01=0, A10=-model.STEP_Y_PIXEL_MAX, A11=0,
+    TX=q12(333.3), TY=q12(250.7), CX=q12(330.0), CY=q12(255.0),
+    K1=0, K2=0, G1=-8000, G2=0, RSHIFT=4,
+)
+
+
+# Radial models whose y turns round along every row just across a chroma
+# row boundary. With A11 = 0 every row of a tile maps to the same source
+# rows, so the turn repeats on each even row. TY is tuned to within a few
+# 1/4096 pixel: the turn's pair must cross the boundary while its
+# neighbours, 2 output pixels away, stay short of it.
+
+# Barrel, below the centre: a maximum at column 24
+TURN_MAXIMUM = lane_values(
+    A00=q12(1.0), A01=0, A10=0, A11=0,
+    TX=q12(100.3), TY=q12(206.0415), CX=q12(124.3), CY=q12(200.0),
+    K1=-12000, K2=0, G1=3000, G2=0, RSHIFT=4,
+)
+
+# Barrel, above the centre: a minimum at column 2, one pair after the
+# row start
+TURN_MINIMUM_START = lane_values(
+    A00=q12(1.05), A01=0, A10=0, A11=0,
+    TX=q12(250.6), TY=q12(115.992), CX=q12(252.7), CY=q12(120.0),
+    K1=-7000, K2=0, G1=-2000, G2=0, RSHIFT=4,
+)
+
+# K1 and K2 of opposite signs: a ring of largest factor, so two maxima
+# per row (columns 6 and 44) with a wide minimum between them
+TURN_TWO_MAXIMA = lane_values(
+    A00=q12(0.9), A01=0, A10=0, A11=0,
+    TX=q12(400.2), TY=q12(315.528), CX=q12(421.8), CY=q12(300.0),
+    K1=8000, K2=-32000, G1=0, G2=6000, RSHIFT=4,
+)
+
+# Pincushion, below the centre: a minimum at column 44
+TURN_MINIMUM_END = lane_values(
+    A00=q12(0.85), A01=0, A10=0, A11=0,
+    TX=q12(180.4), TY=q12(95.9873), CX=q12(216.1), CY=q12(90.0),
+    K1=4000, K2=0, G1=5000, G2=-3000, RSHIFT=4,
+)
+
+# A small row step, so the turn moves across the boundary from row to
+# row and the pairs come back after 2 to 20 output pixels
+TURN_SWEEP_MAXIMUM = lane_values(
+    A00=q12(0.95), A01=0, A10=q12(0.01), A11=q12(0.002),
+    TX=q12(520.1), TY=q12(70.008), CX=q12(539.1), CY=q12(60.0),
+    K1=-9000, K2=2500, G1=-6000, G2=0, RSHIFT=4,
+)
+
+TURN_SWEEP_MINIMUM = lane_values(
+    A00=q12(0.9), A01=0, A10=0, A11=q12(0.002),
+    TX=q12(640.5), TY=q12(211.953), CX=q12(667.5), CY=q12(200.0),
+    K1=0, K2=20000, G1=0, G2=9000, RSHIFT=5,
+)
+
+# The optical centre about 100 pixels away and a large RSHIFT: the radial
+# factor steps by one LSB every four pixels, which moves y by about 12/4096
+# pixel against an A10 of 3/4096 per pixel, of either sign. y saw-tooths
+# by a few 1/4096 pixel across a chroma row boundary, and the row pair
+# flips at nearly every pair for most of the row. The words are raw Q.12,
+# because the pattern rests on their exact rounding.
+TURN_ROUNDING_RISING = lane_values(
+    A00=5000, A01=0, A10=3, A11=0,
+    TX=410829, TY=630897, CX=44192, CY=825671,
+    K1=4204, K2=-14054, G1=7000, G2=0, RSHIFT=14,
+)
+
+TURN_ROUNDING_FALLING = lane_values(
+    A00=5118, A01=0, A10=-3, A11=0,
+    TX=410829, TY=614218, CX=-60190, CY=820053,
+    K1=-1989, K2=19472, G1=0, G2=-8000, RSHIFT=13,
 )
 
 
@@ -224,7 +335,7 @@ class Case:
         self.clamped_luma = 0
         self.clamped_chroma = 0
         self.uncovered_tiles = 0
-        self.steps = [0, None, 0, 0, None]
+        self.steps = [model.TransformStatistics(), model.TransformStatistics()]
         self.largest_tile = 0
         self.plan = None
         self.tile_sizes = set()
@@ -350,16 +461,41 @@ class Case:
         self.estimate += max(length, RESET_MINIMUM) + 12 * 5
 
     def check_limits(self, result, index):
-        steps = result.steps
-        where = "%s frame %d" % (self.name, index)
-        assert steps[0] <= model.STEP_X_MAX, (where, "x step", steps[0])
-        assert steps[1] is None or steps[1] >= 0, (where, "x step", steps[1])
-        assert steps[2] <= model.STEP_Y_PIXEL_MAX, (where, "y step per pixel", steps[2])
-        assert steps[3] <= model.STEP_Y_ROW_MAX, (where, "y step per row", steps[3])
-        assert steps[4] is None or steps[4] >= 0, (where, "y step per row", steps[4])
-        self.steps[0] = max(self.steps[0], steps[0])
-        self.steps[2] = max(self.steps[2], steps[2])
-        self.steps[3] = max(self.steps[3], steps[3])
+        for lane in range(2):
+            steps = result.steps[lane]
+            if steps.step_x is None:
+                continue
+            where = "%s frame %d lane %d" % (self.name, index, lane)
+            assert 0 <= steps.step_x[0] and steps.step_x[1] <= model.STEP_X_MAX, (where, "x step", steps.step_x)
+            assert -model.STEP_Y_PIXEL_MAX <= steps.step_y[0], (where, "y step per pixel", steps.step_y)
+            assert steps.step_y[1] <= model.STEP_Y_PIXEL_MAX, (where, "y step per pixel", steps.step_y)
+            assert 0 <= steps.step_row[0] and steps.step_row[1] <= model.STEP_Y_ROW_MAX, (where, "y step per row",
+                                                                                        steps.step_row)
+            self.steps[lane].merge(steps)
+
+    def require_limits(self, lane, x_high=False, y_high=False, y_low=False, row_high=False, x_low=False,
+                       row_low=False):
+        """The run reaches the named limits exactly in this lane"""
+        steps = self.steps[lane]
+        where = "%s lane %d" % (self.name, lane)
+        if x_high:
+            assert steps.step_x[1] == model.STEP_X_MAX, (where, "x step", steps.step_x)
+        if x_low:
+            assert steps.step_x[0] == 0, (where, "x step", steps.step_x)
+        if y_high:
+            assert steps.step_y[1] == model.STEP_Y_PIXEL_MAX, (where, "y step per pixel", steps.step_y)
+        if y_low:
+            assert steps.step_y[0] == -model.STEP_Y_PIXEL_MAX, (where, "y step per pixel", steps.step_y)
+        if row_high:
+            assert steps.step_row[1] == model.STEP_Y_ROW_MAX, (where, "y step per row", steps.step_row)
+        if row_low:
+            assert steps.step_row[0] == 0, (where, "y step per row", steps.step_row)
+
+    def require_quick_returns(self, least):
+        """Quick returns at a maximum and at a minimum of y, over both lanes"""
+        for turn in range(2):
+            count = self.steps[0].quick_returns[turn] + self.steps[1].quick_returns[turn]
+            assert count >= least, (self.name, "quick returns", ("maximum", "minimum")[turn], count)
 
     # Output
     def finish(self):
@@ -388,11 +524,24 @@ class Case:
         write_memh(folder, "expected.memh", "Expected output beats", beats)
 
     def summary(self):
-        return ("%-14s %3d %3d %4d %6d %6d %6d %7d %5d %5d %5d %5d  %.3f %.3f %.3f"
+        return ("%-16s %3d %3d %4d %6d %6d %6d %7d %5d %5d %5d %5d"
                 % (self.name, len(self.segments), len(self.frames), len(self.apb),
                    len(self.streams[0]), len(self.streams[1]), len(self.expected), self.estimate,
-                   len(self.tile_sizes), self.uncovered_tiles, self.clamped_luma, self.clamped_chroma,
-                   self.steps[0] / 4096, self.steps[2] / 4096, self.steps[3] / 4096))
+                   len(self.tile_sizes), self.uncovered_tiles, self.clamped_luma, self.clamped_chroma))
+
+    def step_summary(self):
+        lines = []
+        for lane in range(2):
+            steps = self.steps[lane]
+            if steps.step_x is None:
+                continue
+            spacing = "-" if steps.third_spacing is None else "%d" % steps.third_spacing
+            lines.append("%-16s %4d  %5d %5d  %5d %5d  %5d %5d  %4d %5d  %4d %4d  %4d %4d  %5d %4s"
+                         % (self.name, lane, steps.step_x[0], steps.step_x[1], steps.step_y[0], steps.step_y[1],
+                            steps.step_row[0], steps.step_row[1], steps.rows, steps.changes,
+                            steps.returns[0], steps.returns[1], steps.quick_returns[0], steps.quick_returns[1],
+                            steps.third_moves, spacing))
+        return lines
 
 
 def write_memh(folder, name, description, lines):
@@ -798,6 +947,47 @@ def case_commit_race(taps):
     return case
 
 
+def case_transform_limits(taps):
+    case = Case("transform_limits", taps, 13, filler=True)
+    case.program(2, 1, 64, [EXACT_RISING, EXACT_FALLING])
+    case.frame()
+    case.handoff()
+    case.frame()
+
+    # Largest row step, then no x step and no row step
+    case.program(2, 1, 64, [EXACT_TALL, EXACT_TALL_SHIFTED])
+    case.frame()
+    case.program(2, 1, 64, [EXACT_STILL_RISING, EXACT_STILL_FALLING])
+    case.frame()
+    case.status()
+
+    case.require_limits(0, x_high=True, y_high=True, row_high=True, x_low=True, row_low=True)
+    case.require_limits(1, x_high=True, y_low=True, row_high=True, x_low=True, row_low=True)
+    assert case.uncovered_tiles == 0, (case.name, case.uncovered_tiles)
+    return case
+
+
+def case_radial_turn(taps):
+    case = Case("radial_turn", taps, 14, filler=True)
+    case.program(1, 1, 48, [TURN_MAXIMUM, TURN_MINIMUM_START])
+    case.frame()
+    case.handoff()
+    case.frame()
+
+    # Rounding flips, then both signs of K1, then turns that sweep
+    case.program(1, 1, 48, [TURN_ROUNDING_RISING, TURN_ROUNDING_FALLING])
+    case.frame()
+    case.program(1, 1, 48, [TURN_TWO_MAXIMA, TURN_MINIMUM_END])
+    case.frame()
+    case.program(1, 1, 48, [TURN_SWEEP_MAXIMUM, TURN_SWEEP_MINIMUM])
+    case.frame()
+    case.status()
+
+    case.require_quick_returns(8)
+    assert case.uncovered_tiles == 0, (case.name, case.uncovered_tiles)
+    return case
+
+
 CASES = (
     case_workload,
     case_steady_tele,
@@ -811,6 +1001,8 @@ CASES = (
     case_handback,
     case_idle_lane,
     case_commit_race,
+    case_transform_limits,
+    case_radial_turn,
 )
 
 
@@ -828,6 +1020,39 @@ def generate(root, taps, names):
         case.write_files(os.path.join(root, case.name))
         cases.append(case)
     return cases
+
+
+def check_bad(path, taps):
+    """Each entry of the file changes some lane sets, and its run must then fail to generate"""
+    with open(path) as handle:
+        entries = json.load(handle)
+    makers = {make.__name__[len("case_"):]: make for make in CASES}
+    missed = 0
+    for entry in entries:
+        saved = {}
+        for set_name, changes in entry["add"].items():
+            saved[set_name] = globals()[set_name]
+            changed = dict(saved[set_name])
+            for field, amount in changes.items():
+                changed[field] += amount
+            globals()[set_name] = changed
+        try:
+            makers[entry["run"]](taps)
+            message = None
+        except AssertionError as error:
+            message = str(error)
+        finally:
+            globals().update(saved)
+        if message is not None and entry["says"] in message:
+            print("generate_cases: %s fails as intended: %s" % (entry["run"], message))
+        else:
+            missed += 1
+            print("generate_cases: MISSED %s with %s: %s" % (entry["run"], entry["add"], message))
+    if missed:
+        print("generate_cases: FAIL, %d of %d bad inputs were not refused" % (missed, len(entries)))
+        return 1
+    print("generate_cases: PASS, %d bad inputs refused" % len(entries))
+    return 0
 
 
 def compare(expected_root, present_root, names):
@@ -853,6 +1078,7 @@ def main():
     parser.add_argument("--taps", type=int, default=None, help="LUMA_TAPS (default from rtl/zcr_pkg.sv)")
     parser.add_argument("--output", default=CASE_ROOT, help="folder of the case folders")
     parser.add_argument("--check", action="store_true", help="fail if the committed vectors differ")
+    parser.add_argument("--bad", help="file of lane set changes that each run must refuse")
     parser.add_argument("names", nargs="*", help="runs to write (default all)")
     arguments = parser.parse_args()
 
@@ -867,6 +1093,9 @@ def main():
         if name not in known:
             print("generate_cases: no run named %s" % name)
             return 1
+
+    if arguments.bad:
+        return check_bad(arguments.bad, taps)
 
     if arguments.check:
         scratch = tempfile.mkdtemp(prefix="zcr_cases_")
@@ -886,9 +1115,15 @@ def main():
 
     cases = generate(arguments.output, taps, arguments.names)
     print("LUMA_TAPS %d" % taps)
-    print("run            seg frm  apb s0beat s1beat outbeat  cycles sizes untl clmpY clmpC  xstep ystep rowstep")
+    print("run              seg frm  apb s0beat s1beat outbeat  cycles sizes untl clmpY clmpC")
     for case in cases:
         print(case.summary())
+    print()
+    print("Steps in 1/4096 source pixel, chroma row pair moves along even output rows")
+    print("run              lane  x low  high  y low  high  r low  high  rows  chgs  rmax rmin  qmax qmin  third  gap")
+    for case in cases:
+        for line in case.step_summary():
+            print(line)
     return 0
 
 

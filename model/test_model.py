@@ -184,6 +184,49 @@ def test_pair_rule():
 
 
 # ----------------------------------------------------------------------
+# Chroma row pair moves
+# ----------------------------------------------------------------------
+
+class PairTile:
+    y0 = 10
+    height = 40
+
+
+def test_pair_moves():
+    # Row pair of each column pair along one even row
+    pairs = [4, 4, 5, 4, 4, 4, 4, 3, 4, 4, 5, 5, 5, 6, 6, 6, 7, 6, 6, 6, 5, 5, 6, 6]
+    even_row = []
+    for c in range(model.TILE_WIDTH):
+        ys = ((PairTile.y0 + 2 * pairs[c // 2]) << 12) + 300 * (c % 2) + 17
+        if c % 2:
+            ys += 3 << 12
+        even_row.append((c << 12, ys, 0, 0))
+    odd_row = [(xs, ys + 100, r2n, r4) for xs, ys, r2n, r4 in even_row]
+    assert model.chroma_pair_rows(PairTile, [even_row, odd_row]) == [pairs]
+
+    steps = model.TransformStatistics()
+    steps.add_tile([even_row, odd_row], PairTile)
+    assert steps.step_x == (4096, 4096)
+    assert steps.step_row == (100, 100)
+    assert (steps.rows, steps.changes) == (1, 10)
+    assert steps.returns == [2, 2]
+    assert steps.quick_returns == [2, 1]
+    assert (steps.third_moves, steps.third_spacing) == (6, 6)
+
+    # Windows outside the tile clamp the pair
+    low = [(0, (PairTile.y0 - 3) << 12, 0, 0)] * 2
+    high = [(0, (PairTile.y0 + 45) << 12, 0, 0)] * 2
+    assert model.chroma_pair_rows(PairTile, [low + high]) == [[0, PairTile.height // 2 - 2]]
+
+    # Merged statistics add up and keep the least spacing
+    total = model.TransformStatistics()
+    total.merge(steps)
+    total.merge(steps)
+    assert (total.changes, total.returns, total.quick_returns) == (20, [4, 4], [4, 2])
+    assert total.third_spacing == 6 and total.step_y == steps.step_y
+
+
+# ----------------------------------------------------------------------
 # Source tiles
 # ----------------------------------------------------------------------
 
@@ -326,6 +369,7 @@ TESTS = (
     test_shading,
     test_blend,
     test_pair_rule,
+    test_pair_moves,
     test_source_tile,
     test_registers,
     test_sequencer,

@@ -558,26 +558,107 @@ class LaneTileResult:
             self.chroma.append(chroma_row)
 
 
-def transform_steps(positions):
-    """Largest x step, y step per pixel and y step per row, lowest x and row step"""
-    high_x = 0
-    low_x = None
-    high_y = 0
-    high_row = 0
-    low_row = None
-    for r, row in enumerate(positions):
-        for c in range(1, len(row)):
-            step_x = row[c][0] - row[c - 1][0]
-            step_y = abs(row[c][1] - row[c - 1][1])
-            high_x = max(high_x, step_x)
-            low_x = step_x if low_x is None else min(low_x, step_x)
-            high_y = max(high_y, step_y)
-        if r > 0:
-            for c in range(len(row)):
-                step_row = row[c][1] - positions[r - 1][c][1]
-                high_row = max(high_row, step_row)
-                low_row = step_row if low_row is None else min(low_row, step_row)
-    return high_x, low_x, high_y, high_row, low_row
+# ======================================================================
+# Transform statistics
+# ======================================================================
+
+# A return sooner than this comes within the four cycles that the reads
+# of a row pair take
+QUICK_RETURN_PIXELS = 4
+
+
+def chroma_pair_rows(tile, positions):
+    """Row pair rs of every column pair along each even output row"""
+    limit = tile.height // 2 - 2
+    rows = []
+    for row in positions[0::2]:
+        rows.append([clip(((ys >> 1) - (tile.y0 << 11)) >> 12, 0, limit) for _xs, ys, _r2n, _r4 in row[0::2]])
+    return rows
+
+
+def widen(bounds, low, high):
+    if bounds is None:
+        return (low, high)
+    return (min(bounds[0], low), max(bounds[1], high))
+
+
+class TransformStatistics:
+    """Steps and chroma row pair moves of one lane
+
+    Steps are signed Q.12 ranges. Along each even output row the row pair
+    rs of the column pairs changes, returns to the pair just left, or
+    moves to a third pair, which is neither the pair held nor the one
+    left before it. The pair a row starts on is the only one held before
+    the row's first change, so that change counts as a third-pair move.
+    Returns are split by the turn of y: index 0 at a maximum (rs rose by
+    one and falls back), 1 at a minimum.
+    """
+
+    def __init__(self):
+        self.step_x = None
+        self.step_y = None
+        self.step_row = None
+        self.rows = 0
+        self.changes = 0
+        self.returns = [0, 0]
+        self.quick_returns = [0, 0]
+        self.third_moves = 0
+        self.third_spacing = None
+
+    def add_tile(self, positions, tile):
+        steps_x = [row[c][0] - row[c - 1][0] for row in positions for c in range(1, len(row))]
+        steps_y = [row[c][1] - row[c - 1][1] for row in positions for c in range(1, len(row))]
+        steps_row = [positions[r][c][1] - positions[r - 1][c][1]
+                     for r in range(1, len(positions)) for c in range(len(positions[r]))]
+        self.step_x = widen(self.step_x, min(steps_x), max(steps_x))
+        self.step_y = widen(self.step_y, min(steps_y), max(steps_y))
+        if steps_row:
+            self.step_row = widen(self.step_row, min(steps_row), max(steps_row))
+        for pairs in chroma_pair_rows(tile, positions):
+            self.add_pairs(pairs)
+
+    def add_pairs(self, pairs):
+        """One even output row, pairs[k] being the row pair of output columns 2k and 2k + 1"""
+        self.rows += 1
+        current = pairs[0]
+        left = None
+        changed_at = 0
+        third_at = None
+        for k in range(1, len(pairs)):
+            pair = pairs[k]
+            if pair == current:
+                continue
+            self.changes += 1
+            if pair == left:
+                turn = 0 if pair < current else 1
+                self.returns[turn] += 1
+                if 2 * (k - changed_at) < QUICK_RETURN_PIXELS:
+                    self.quick_returns[turn] += 1
+            else:
+                self.third_moves += 1
+                if third_at is not None:
+                    spacing = 2 * (k - third_at)
+                    if self.third_spacing is None or spacing < self.third_spacing:
+                        self.third_spacing = spacing
+                third_at = k
+            left = current
+            current = pair
+            changed_at = k
+
+    def merge(self, other):
+        for name in ("step_x", "step_y", "step_row"):
+            bounds = getattr(other, name)
+            if bounds is not None:
+                setattr(self, name, widen(getattr(self, name), bounds[0], bounds[1]))
+        self.rows += other.rows
+        self.changes += other.changes
+        for turn in range(2):
+            self.returns[turn] += other.returns[turn]
+            self.quick_returns[turn] += other.quick_returns[turn]
+        self.third_moves += other.third_moves
+        if other.third_spacing is not None:
+            if self.third_spacing is None or other.third_spacing < self.third_spacing:
+                self.third_spacing = other.third_spacing
 
 
 class FrameResult:
@@ -587,7 +668,7 @@ class FrameResult:
         self.clamped_luma = 0
         self.clamped_chroma = 0
         self.uncovered_tiles = 0
-        self.steps = [0, None, 0, 0, None]
+        self.steps = [TransformStatistics(), TransformStatistics()]
 
 
 def render_frame(state, scenes, taps):
@@ -609,12 +690,7 @@ def render_frame(state, scenes, taps):
                 result.clamped_luma += lane_result.clamped_luma
                 result.clamped_chroma += lane_result.clamped_chroma
                 result.uncovered_tiles += not all(tile.covered)
-                steps = transform_steps(positions)
-                result.steps[0] = max(result.steps[0], steps[0])
-                result.steps[1] = steps[1] if result.steps[1] is None else min(result.steps[1], steps[1])
-                result.steps[2] = max(result.steps[2], steps[2])
-                result.steps[3] = max(result.steps[3], steps[3])
-                result.steps[4] = steps[4] if result.steps[4] is None else min(result.steps[4], steps[4])
+                result.steps[lane].add_tile(positions, tile)
 
             steady = lane_results[state.steady]
             other = lane_results.get(incoming)

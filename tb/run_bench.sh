@@ -6,18 +6,22 @@
 
 # Usage: tb/run_bench.sh [--files | NAME ...]
 # NAME selects runs by their plusargs. --files writes the file list only.
-# DESIGN_JSON names another design description.
+# DESIGN_JSON names another design description, BENCH_OUT another output
+# folder and BENCH_JOBS the build's thread count.
 
 set -eu
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
-# Sources in design.json order, the macro and cell models, then the bench
-python3 - "${DESIGN_JSON:-design.json}" "$out/files.f" "$out/runs.txt" <<'EOF'
+# Sources in design.json order, the macro and cell models, then the bench.
+# The runs are those of design.json and the extra runs of the same bench
+# in the sign-off configuration.
+python3 - "${DESIGN_JSON:-design.json}" "$out/files.f" "$out/runs.txt" signoff/zcr.toml <<'EOF'
 import json
 import sys
+import tomllib
 
 design = json.load(open(sys.argv[1]))
 files = list(design["files"])
@@ -29,9 +33,14 @@ files += design["bench"]["files"]
 with open(sys.argv[2], "w") as listing:
     listing.write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
+plusargs = list(design["bench"]["plusargs"])
+with open(sys.argv[4], "rb") as handle:
+    for bench in tomllib.load(handle).get("extra_bench", []):
+        if bench["top"] == design["bench"]["top"]:
+            plusargs += bench["plusargs"]
 with open(sys.argv[3], "w") as runs:
-    for plusargs in design["bench"]["plusargs"]:
-        runs.write("%s +period_ns=%s\n" % (plusargs, period))
+    for entry in plusargs:
+        runs.write("%s +period_ns=%s\n" % (entry, period))
 EOF
 
 if [ "${1:-}" = "--files" ]; then
@@ -40,7 +49,7 @@ fi
 
 # Build
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -j 8 --Mdir "$out/obj" -o zcr_tb \
+if ! verilator --binary --timing -Wno-fatal -j "${BENCH_JOBS:-8}" --Mdir "$out/obj" -o zcr_tb \
         --top-module zcr_tb -f "$out/files.f" > "$out/build.log" 2>&1; then
     grep -m 20 "%Error" "$out/build.log"
     echo "build failed, see $out/build.log"
