@@ -28,9 +28,10 @@ and the floorplan.
 The RTL was frozen at commit 6cadeb8. One change followed at commit 39ee026: the
 chroma reader holds three chroma rows instead of two (section 6.1), because a
 radial model turns the source y round along almost every output row, and where
-the turn lies close to a chroma row boundary the two-row reader delivered wrong
-chroma for the rest of the row. The layout was built again from that RTL in the
-fixed outline of section 9.
+y stays close to a chroma row boundary the row pair can change and change back
+at every pixel pair. The two-row reader read the row that it had just left again
+on each return, fell behind and delivered wrong chroma. The layout was built
+again from that RTL in the fixed outline of section 9.
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
