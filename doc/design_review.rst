@@ -148,14 +148,21 @@ output or hangs, and moderate where a rule is broken in a corner case.
        ``pclk`` (plan section 11, interface section 1).
      - Floorplan check ``scan_length``; scan shift simulation
    * - 16
-     - A radial model whose source y turns round along an output row on a chroma
-       row boundary changes the chroma row twice within two pixels, and the chroma
-       reader cannot fetch the new words in time.
-     - moderate
-     - The transform limits require chroma row changes along a row to be at least
-       4 output pixels apart (plan section 6.3). The reader recovers at the next
-       even row.
-     - Unit test of the window reader only; no bench run drives the limit case
+     - A radial model turns the source y round along almost every output row.
+       Where y stays close to a chroma row boundary, the row pair changes and
+       changes back within one pixel pair, and the radial factor's steps can flip
+       it at nearly every pair of a row. The two-row reader read the row that it
+       had just left again on each return, fell behind and delivered wrong chroma.
+       The earlier fix, a limit of 4 pixels between row changes, cannot be kept by
+       a fetch engine without changing the warp.
+     - serious
+     - The chroma reader holds three chroma rows, row j in slot j mod 3 (plan 6.1),
+       so a return to the pair just left needs no read. The row-spacing limit goes
+       (plan 6.3); a move to a third pair comes at least 16 pixels after the last
+       change by the y step limit.
+     - ``max_transform``: radial turns with at least 8 quick returns each way and
+       every limit of plan 6.3 reached exactly, asserted by the generator. The
+       same frames fail on the two-row reader.
    * - 17
      - In ``shift`` the reset pins drive the reset synchronizers' clears directly,
        and removal at SS missed by 64 ps, because repair saw only ``func``.
@@ -169,3 +176,19 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - minor
      - Clock nets get double spacing at the least width (plan section 10).
      - Sign-off ``routing`` and ``clocks``
+   * - 19
+     - The outline was derived again from the synthesized area on every run, so a
+       netlist change after the freeze moved the die that the chip floorplan uses.
+     - moderate
+     - The die and core are numbers in the flow settings, at the outline of the
+       frozen netlist (plan section 9). The floorplan check holds the die, the core
+       and the pin sides to them.
+     - Floorplan check ``die_area``, ``core_area``; its failing case widens the die
+       by one site
+   * - 20
+     - The three-row chroma reader adds about 1,060 flops, which makes the fourteen
+       ``core_clk`` chains 1,229 flops long, over the limit of 1,200.
+     - moderate
+     - A sixteenth chain (15, ``core_clk``), so fifteen ``core_clk`` chains hold
+       1,147 or 1,148 flops (plan section 11, interface section 1).
+     - Floorplan check ``scan_length``; scan shift simulation through 16 chains
