@@ -315,6 +315,15 @@ def planned_tiles(plan):
 # Case recorder
 # ======================================================================
 
+class Section:
+    """Statistics of a labelled part of a run"""
+
+    def __init__(self, label):
+        self.label = label
+        self.steps = [model.TransformStatistics(), model.TransformStatistics()]
+        self.uncovered_tiles = 0
+
+
 class Case:
     def __init__(self, name, taps, seed, options=0, filler=False):
         self.name = name
@@ -339,6 +348,7 @@ class Case:
         self.largest_tile = 0
         self.plan = None
         self.tile_sizes = set()
+        self.sections = []
 
     # APB
     def write(self, address, data, strobes=0xF, error=False):
@@ -431,6 +441,8 @@ class Case:
         self.clamped_luma += result.clamped_luma
         self.clamped_chroma += result.clamped_chroma
         self.uncovered_tiles += result.uncovered_tiles
+        if self.sections:
+            self.sections[-1].uncovered_tiles += result.uncovered_tiles
         self.check_limits(result, index)
 
         # Timing estimate of the bench
@@ -472,12 +484,19 @@ class Case:
             assert 0 <= steps.step_row[0] and steps.step_row[1] <= model.STEP_Y_ROW_MAX, (where, "y step per row",
                                                                                         steps.step_row)
             self.steps[lane].merge(steps)
+            if self.sections:
+                self.sections[-1].steps[lane].merge(steps)
+
+    def section(self, label):
+        """Frames from here on, whose statistics the require checks judge apart from the rest of the run"""
+        self.sections.append(Section(label))
 
     def require_limits(self, lane, x_high=False, y_high=False, y_low=False, row_high=False, x_low=False,
                        row_low=False):
-        """The run reaches the named limits exactly in this lane"""
-        steps = self.steps[lane]
-        where = "%s lane %d" % (self.name, lane)
+        """The current section reaches the named limits exactly in this lane"""
+        section = self.sections[-1]
+        steps = section.steps[lane]
+        where = "%s %s lane %d" % (self.name, section.label, lane)
         if x_high:
             assert steps.step_x[1] == model.STEP_X_MAX, (where, "x step", steps.step_x)
         if x_low:
@@ -492,10 +511,16 @@ class Case:
             assert steps.step_row[0] == 0, (where, "y step per row", steps.step_row)
 
     def require_quick_returns(self, least):
-        """Quick returns at a maximum and at a minimum of y, over both lanes"""
+        """Quick returns of the current section at a maximum and at a minimum of y, over both lanes"""
+        section = self.sections[-1]
         for turn in range(2):
-            count = self.steps[0].quick_returns[turn] + self.steps[1].quick_returns[turn]
-            assert count >= least, (self.name, "quick returns", ("maximum", "minimum")[turn], count)
+            count = section.steps[0].quick_returns[turn] + section.steps[1].quick_returns[turn]
+            assert count >= least, (self.name, section.label, "quick returns", ("maximum", "minimum")[turn], count)
+
+    def require_covered(self):
+        """Every source tile of the current section covers all of its windows"""
+        section = self.sections[-1]
+        assert section.uncovered_tiles == 0, (self.name, section.label, "uncovered tiles", section.uncovered_tiles)
 
     # Output
     def finish(self):
@@ -524,23 +549,26 @@ class Case:
         write_memh(folder, "expected.memh", "Expected output beats", beats)
 
     def summary(self):
-        return ("%-16s %3d %3d %4d %6d %6d %6d %7d %5d %5d %5d %5d"
+        return ("%-20s %3d %3d %4d %6d %6d %6d %7d %5d %5d %5d %5d"
                 % (self.name, len(self.segments), len(self.frames), len(self.apb),
                    len(self.streams[0]), len(self.streams[1]), len(self.expected), self.estimate,
                    len(self.tile_sizes), self.uncovered_tiles, self.clamped_luma, self.clamped_chroma))
 
     def step_summary(self):
         lines = []
-        for lane in range(2):
-            steps = self.steps[lane]
-            if steps.step_x is None:
-                continue
-            spacing = "-" if steps.third_spacing is None else "%d" % steps.third_spacing
-            lines.append("%-16s %4d  %5d %5d  %5d %5d  %5d %5d  %4d %5d  %4d %4d  %4d %4d  %5d %4s"
-                         % (self.name, lane, steps.step_x[0], steps.step_x[1], steps.step_y[0], steps.step_y[1],
-                            steps.step_row[0], steps.step_row[1], steps.rows, steps.changes,
-                            steps.returns[0], steps.returns[1], steps.quick_returns[0], steps.quick_returns[1],
-                            steps.third_moves, spacing))
+        parts = [(self.name, self.steps)]
+        parts += [("%s/%s" % (self.name, section.label), section.steps) for section in self.sections]
+        for name, lanes in parts:
+            for lane in range(2):
+                steps = lanes[lane]
+                if steps.step_x is None:
+                    continue
+                spacing = "-" if steps.third_spacing is None else "%d" % steps.third_spacing
+                lines.append("%-20s %4d  %5d %5d  %5d %5d  %5d %5d  %4d %5d  %4d %4d  %4d %4d  %5d %4s"
+                             % (name, lane, steps.step_x[0], steps.step_x[1], steps.step_y[0], steps.step_y[1],
+                                steps.step_row[0], steps.step_row[1], steps.rows, steps.changes,
+                                steps.returns[0], steps.returns[1], steps.quick_returns[0], steps.quick_returns[1],
+                                steps.third_moves, spacing))
         return lines
 
 
@@ -681,6 +709,41 @@ def case_max_transform(taps):
     case.frame()
     case.frame()
     case.status()
+
+    # Radial turns on chroma row boundaries, one tile a frame
+    case.plan = None
+    case.section("turns")
+    case.program(1, 1, 48, [TURN_MAXIMUM, TURN_MINIMUM_START])
+    case.frame()
+    case.handoff()
+    case.frame()
+    case.program(1, 1, 48, [TURN_ROUNDING_RISING, TURN_ROUNDING_FALLING])
+    case.frame()
+    case.program(1, 1, 48, [TURN_TWO_MAXIMA, TURN_MINIMUM_END])
+    case.frame()
+    case.program(1, 1, 48, [TURN_SWEEP_MAXIMUM, TURN_SWEEP_MINIMUM])
+    case.frame()
+    case.status()
+    case.require_quick_returns(8)
+    case.require_covered()
+
+    # Steps exactly at each limit. The fade of the turns reaches alpha 256
+    # in the first frame, where lane 0 is computed but not seen, and the
+    # handoff then starts the reverse fade at the flip. The largest steps
+    # come last, where lane 0 weighs most.
+    case.section("limits")
+    case.program(2, 1, 64, [EXACT_STILL_RISING, EXACT_STILL_FALLING])
+    case.frame()
+    case.handoff()
+    case.frame()
+    case.program(2, 1, 64, [EXACT_TALL, EXACT_TALL_SHIFTED])
+    case.frame()
+    case.program(2, 1, 64, [EXACT_RISING, EXACT_FALLING])
+    case.frame()
+    case.status()
+    case.require_limits(0, x_high=True, y_high=True, row_high=True, x_low=True, row_low=True)
+    case.require_limits(1, x_high=True, y_low=True, row_high=True, x_low=True, row_low=True)
+    case.require_covered()
     return case
 
 
@@ -947,47 +1010,6 @@ def case_commit_race(taps):
     return case
 
 
-def case_transform_limits(taps):
-    case = Case("transform_limits", taps, 13, filler=True)
-    case.program(2, 1, 64, [EXACT_RISING, EXACT_FALLING])
-    case.frame()
-    case.handoff()
-    case.frame()
-
-    # Largest row step, then no x step and no row step
-    case.program(2, 1, 64, [EXACT_TALL, EXACT_TALL_SHIFTED])
-    case.frame()
-    case.program(2, 1, 64, [EXACT_STILL_RISING, EXACT_STILL_FALLING])
-    case.frame()
-    case.status()
-
-    case.require_limits(0, x_high=True, y_high=True, row_high=True, x_low=True, row_low=True)
-    case.require_limits(1, x_high=True, y_low=True, row_high=True, x_low=True, row_low=True)
-    assert case.uncovered_tiles == 0, (case.name, case.uncovered_tiles)
-    return case
-
-
-def case_radial_turn(taps):
-    case = Case("radial_turn", taps, 14, filler=True)
-    case.program(1, 1, 48, [TURN_MAXIMUM, TURN_MINIMUM_START])
-    case.frame()
-    case.handoff()
-    case.frame()
-
-    # Rounding flips, then both signs of K1, then turns that sweep
-    case.program(1, 1, 48, [TURN_ROUNDING_RISING, TURN_ROUNDING_FALLING])
-    case.frame()
-    case.program(1, 1, 48, [TURN_TWO_MAXIMA, TURN_MINIMUM_END])
-    case.frame()
-    case.program(1, 1, 48, [TURN_SWEEP_MAXIMUM, TURN_SWEEP_MINIMUM])
-    case.frame()
-    case.status()
-
-    case.require_quick_returns(8)
-    assert case.uncovered_tiles == 0, (case.name, case.uncovered_tiles)
-    return case
-
-
 CASES = (
     case_workload,
     case_steady_tele,
@@ -1001,8 +1023,6 @@ CASES = (
     case_handback,
     case_idle_lane,
     case_commit_race,
-    case_transform_limits,
-    case_radial_turn,
 )
 
 
@@ -1115,12 +1135,12 @@ def main():
 
     cases = generate(arguments.output, taps, arguments.names)
     print("LUMA_TAPS %d" % taps)
-    print("run              seg frm  apb s0beat s1beat outbeat  cycles sizes untl clmpY clmpC")
+    print("run                  seg frm  apb s0beat s1beat outbeat  cycles sizes untl clmpY clmpC")
     for case in cases:
         print(case.summary())
     print()
     print("Steps in 1/4096 source pixel, chroma row pair moves along even output rows")
-    print("run              lane  x low  high  y low  high  r low  high  rows  chgs  rmax rmin  qmax qmin  third  gap")
+    print("run                  lane  x low  high  y low  high  r low  high  rows  chgs  rmax rmin  qmax qmin  third  gap")
     for case in cases:
         for line in case.step_summary():
             print(line)

@@ -7,19 +7,6 @@ include = ["signoff/zcr.limits.toml", "signoff/zcr_power_sources.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------
-# Bench runs beyond design.json
-# ----------------------------------------------------------------------
-
-# The design description takes twelve runs at most, so the runs at the
-# exact transform limits and through radial turns stand here. Coverage
-# and mutants run them, and tb/run_bench.sh runs them with the others.
-[[extra_bench]]
-top       = "zcr_tb"
-files     = ["tb/apb_master.sv", "tb/port_checker.sv", "tb/stream_sink.sv", "tb/stream_source.sv", "tb/zcr_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=transform_limits +seed=13", "+test=radial_turn +seed=14"]
-
-# ----------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------
 

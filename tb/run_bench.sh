@@ -15,13 +15,10 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
-# Sources in design.json order, the macro and cell models, then the bench.
-# The runs are those of design.json and the extra runs of the same bench
-# in the sign-off configuration.
-python3 - "${DESIGN_JSON:-design.json}" "$out/files.f" "$out/runs.txt" signoff/zcr.toml <<'EOF'
+# Sources in design.json order, the macro and cell models, then the bench
+python3 - "${DESIGN_JSON:-design.json}" "$out/files.f" "$out/runs.txt" <<'EOF'
 import json
 import sys
-import tomllib
 
 design = json.load(open(sys.argv[1]))
 files = list(design["files"])
@@ -33,13 +30,8 @@ files += design["bench"]["files"]
 with open(sys.argv[2], "w") as listing:
     listing.write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
-plusargs = list(design["bench"]["plusargs"])
-with open(sys.argv[4], "rb") as handle:
-    for bench in tomllib.load(handle).get("extra_bench", []):
-        if bench["top"] == design["bench"]["top"]:
-            plusargs += bench["plusargs"]
 with open(sys.argv[3], "w") as runs:
-    for entry in plusargs:
+    for entry in design["bench"]["plusargs"]:
         runs.write("%s +period_ns=%s\n" % (entry, period))
 EOF
 
