@@ -160,9 +160,11 @@ output or hangs, and moderate where a rule is broken in a corner case.
        so a return to the pair just left needs no read. The row-spacing limit goes
        (plan 6.3); a move to a third pair comes at least 16 pixels after the last
        change by the y step limit.
-     - ``max_transform``: radial turns with at least 8 quick returns each way and
-       every limit of plan 6.3 reached exactly, asserted by the generator. The
-       same frames fail on the two-row reader.
+     - ``max_transform`` (frames 8 to 16): radial turns with 252 quick returns at
+       a maximum and 229 at a minimum (at least 8 each way asserted), and every
+       limit of plan 6.3 reached exactly in both lanes, asserted by the generator
+       on those frames alone. The run fails on the two-row reader in its third
+       turn frame, the only frame that does.
    * - 17
      - In ``shift`` the reset pins drive the reset synchronizers' clears directly,
        and removal at SS missed by 64 ps, because repair saw only ``func``.
