@@ -99,3 +99,23 @@ sign-off. Cells count placed standard cells without taps and fill.
      -
      -
      - 006_mutants.rst
+   * - route-16
+     - 4b4b3b3
+     - routed, sign-off without the record (three-row chroma reader, 16 chains, fixed outline)
+     - +24.4 (flow), +32.7 (sign-off)
+     - 0
+     - +4.0 (flow), +3.4 (sign-off)
+     - 4 tracks at global route
+     - 0
+     - 82,520
+     - flow and sign-off figures; record in 008
+   * - closure
+     - 3efa261
+     - sign-off from a clean clone, SIGNOFF PASS, record written
+     - +32.7
+     - 0
+     - +3.4
+     - 4 tracks at global route
+     - 0
+     - 82,520
+     - 008_closure.rst
