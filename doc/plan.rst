@@ -620,4 +620,6 @@ the kit has it. Signals, clocks and the grid share M1 to M7.
 
 The kit's V9 and Pad layers lie above M9 and join it to the bond pads. Without M9
 no via can reach them, and the router's checker stops on a cut layer that no via
-uses, so the script removes them as well. No cell or macro draws on either.
+uses, so the script removes them as well. No cell or macro draws on either. The
+GDS check fails on a shape on any of the six removed layers, in the layout of
+sign-off and in the hand-off copy.

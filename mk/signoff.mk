@@ -31,8 +31,12 @@ CELL_LEF_FILES  := $(wordlist 5,$(words $(SIGNOFF_FILES)),$(SIGNOFF_FILES))
 MACRO_LEF_FILES := $(PLATFORM_OUTPUT)/lef/fakeram_256x128.lef
 CELL_GDS_FILES  := $(patsubst %,$(PLATFORM_OUTPUT)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL)
 
-# The derived platform's layer map omits the removed layers
-KIT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+# The derived platform's layer map omits the removed layers, and the
+# kit's KLayout map has no Pad layer, which its place-and-route map gives
+KIT_LAYER_MAP     := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_APR_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
+GDS_LAYERS_CHECK   = $(PYTHON_EXE) scripts/check_gds_layers.py --layer-map $(KIT_LAYER_MAP) \
+	--pad-map $(KIT_APR_LAYER_MAP) --top zcr
 
 # The layout checks judge the final layout. CHECK_STAGE=placed points
 # them at the placed design (CHECK_DEF), with a netlist and a GDS
@@ -98,7 +102,7 @@ check-grid:
 
 check-gds:
 	mkdir -p $(OWN_CHECKS)
-	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(CHECK_GDS) --layer-map $(KIT_LAYER_MAP) --top zcr \
+	$(GDS_LAYERS_CHECK) --gds $(CHECK_GDS) \
 		| tee $(OWN_CHECKS)/gds_layers.log; test $${PIPESTATUS[0]} -eq 0
 
 # The committed feed points must be the final layout's strap ends
@@ -181,11 +185,15 @@ check-grid-bad:
 
 check-gds-bad:
 	$(call expect_failure,gds_layers_upper,shapes on M8,\
-		$(PYTHON_EXE) scripts/check_gds_layers.py --gds tests/cases/gds_layers/upper_metal.gds.txt \
-		--layer-map $(KIT_LAYER_MAP) --top zcr)
+		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/upper_metal.gds.txt)
+	$(call expect_failure,gds_layers_v7,shapes on V7,\
+		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/upper_metal.gds.txt)
+	$(call expect_failure,gds_layers_v9,shapes on V9,\
+		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/top_layers.gds.txt)
+	$(call expect_failure,gds_layers_pad,shapes on Pad,\
+		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/top_layers.gds.txt)
 	$(call expect_failure,gds_layers_no_m7,no shape on M7,\
-		$(PYTHON_EXE) scripts/check_gds_layers.py --gds tests/cases/gds_layers/no_upper_metal.gds.txt \
-		--layer-map $(KIT_LAYER_MAP) --top zcr)
+		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/no_upper_metal.gds.txt)
 
 check-power-sources-bad:
 	$(call expect_failure,power_sources,differs,\

@@ -3,12 +3,18 @@
 # No shape on the removed layers of the derived stack
 # ----------------------------------------------------------------------
 """Fails when any cell of a GDS holds a shape (boundary, path, box,
-polygon or text, on any datatype) on the layer numbers of M8, M9, V7 and
-V8, or when the design's top cell holds no shape on M7 in its tree. Layer numbers come from the layer map of the kit's KLayout
+polygon or text) on a layer that the derived stack removes (M8, M9, V7,
+V8, V9 and Pad), or when the design's top cell holds no shape on M7 in
+its tree. Layer numbers come from the layer map of the kit's KLayout
 technology file, since the derived platform's map no longer names the
-removed layers. Run with the Python that has the klayout module:
+removed layers. Pad has no entry there: its numbers come from the kit's
+place-and-route layer map (--pad-map), which gives it 95/251, the
+number of V9 with the pin datatype. A shape counts for the layer whose
+number and datatype it has, else for every removed layer of its number,
+so any datatype of a removed layer's number fails. Run with the Python
+that has the klayout module:
 
-  python check_gds_layers.py --gds FILE --layer-map KIT.lyt
+  python check_gds_layers.py --gds FILE --layer-map KIT.lyt --pad-map KIT.layermap
 """
 
 import argparse
@@ -41,13 +47,34 @@ def read_layer_map(path):
     return entries
 
 
-def layer_numbers(entries, name):
-    """GDS layer numbers of a layer and its purposes (M8, M8.PIN, ...)."""
-    numbers = {layer for key, pairs in entries.items() if key == name or key.startswith(name + ".")
-               for layer, _ in pairs}
-    if not numbers:
-        raise CheckError(f"the layer map has no layer {name}")
-    return numbers
+def read_apr_map(path):
+    """Name -> set of (layer, datatype) from a place-and-route layer map,
+    whose lines are 'LAYER PURPOSE NUMBER DATATYPE' or 'NAME LAYER/PURPOSE
+    NUMBER DATATYPE'."""
+    if not Path(path).is_file():
+        raise CheckError(f"missing file {path}")
+    entries = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or not words[2].isdigit() or not words[3].isdigit():
+            raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+        name = words[1].split("/")[0] if words[0] == "NAME" else words[0]
+        entries.setdefault(name, set()).add((int(words[2]), int(words[3])))
+    return entries
+
+
+def layer_pairs(entries, apr_entries, name):
+    """GDS layer and datatype pairs of a layer and its purposes (M8,
+    M8.PIN, ...), from the KLayout map, else from the place-and-route map."""
+    pairs = {pair for key, found in entries.items() if key == name or key.startswith(name + ".")
+             for pair in found}
+    if not pairs:
+        pairs = set(apr_entries.get(name, set()))
+    if not pairs:
+        raise CheckError(f"neither layer map has a layer {name}")
+    return pairs
 
 
 def count_shapes(top, indexes, stop_at):
@@ -66,14 +93,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
-    parser.add_argument("--forbidden", nargs="+", default=["M8", "M9", "V7", "V8"])
+    parser.add_argument("--pad-map", required=True, help="the kit's place-and-route layer map")
+    parser.add_argument("--forbidden", nargs="+", default=["M8", "M9", "V7", "V8", "V9", "Pad"])
     parser.add_argument("--required", nargs="+", default=["M7"])
     parser.add_argument("--top", help="the design's top cell; default: the only top cell")
     arguments = parser.parse_args()
 
     try:
         entries = read_layer_map(arguments.layer_map)
-        forbidden = {name: layer_numbers(entries, name) for name in arguments.forbidden}
+        apr_entries = read_apr_map(arguments.pad_map)
+        forbidden = {name: layer_pairs(entries, apr_entries, name) for name in arguments.forbidden}
         required = {}
         for name in arguments.required:
             if name not in entries:
@@ -81,9 +110,10 @@ def main():
             required[name] = entries[name]
         kept = {layer for name, pairs in entries.items() if name.split(".")[0] not in arguments.forbidden
                 for layer, _ in pairs}
-        for name, numbers in forbidden.items():
-            if numbers & kept:
-                raise CheckError(f"layer numbers {sorted(numbers & kept)} of {name} are shared with kept layers")
+        for name, pairs in forbidden.items():
+            shared = {layer for layer, _ in pairs} & kept
+            if shared:
+                raise CheckError(f"layer numbers {sorted(shared)} of {name} are shared with kept layers")
 
         if not Path(arguments.gds).is_file():
             raise CheckError(f"missing file {arguments.gds}")
@@ -110,11 +140,18 @@ def main():
     present = [(info.layer, info.datatype, index) for index, info in
                ((index, layout.get_info(index)) for index in layout.layer_indexes())]
     print("Shapes in every cell of the file on the removed layers:")
-    for name, numbers in forbidden.items():
-        indexes = [index for layer, _, index in present if layer in numbers]
-        count = sum(cell.shapes(index).size() for cell in layout.each_cell() for index in indexes)
-        datatypes = sorted(f"{layer}/{datatype}" for layer, datatype, _ in present if layer in numbers)
-        print(f"  {name:4} layer {','.join(str(number) for number in sorted(numbers)):>4}  {count:8d} shapes"
+    owners = {}
+    for layer, datatype, index in present:
+        exact = [name for name, pairs in forbidden.items() if (layer, datatype) in pairs]
+        by_number = [name for name, pairs in forbidden.items() if layer in {number for number, _ in pairs}]
+        for name in exact or by_number:
+            owners.setdefault(name, []).append((layer, datatype, index))
+    for name, pairs in forbidden.items():
+        found = owners.get(name, [])
+        count = sum(cell.shapes(index).size() for cell in layout.each_cell() for _, _, index in found)
+        datatypes = sorted(f"{layer}/{datatype}" for layer, datatype, _ in found)
+        numbers = " ".join(f"{layer}/{datatype}" for layer, datatype in sorted(pairs))
+        print(f"  {name:4} {numbers:>18}  {count:8d} shapes"
               f"{'  (' + ' '.join(datatypes) + ')' if datatypes else ''}")
         figures.append(f"{name}_shapes {count}")
         if count:
