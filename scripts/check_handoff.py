@@ -10,20 +10,25 @@ of the netlist a pin of the same direction, with every shape on the die
 edge that the specification's port table gives; no layer above M7;
 obstructions on each of M1 to M7.
 
-Timing views (--liberty CORNER=FILE ..., corners ss, tt and ff): each
-file read by OpenSTA (sta) without error; every port of the netlist
-present with the netlist's direction; core_clk and pclk clocks with
-clock tree arcs; every clocked input with setup and hold arcs and every
-clocked output with a clock-to-output arc from its clock; each
-asynchronous reset with a check against its clock. Inputs that nothing
-reads and outputs tied to 0 (the configuration's [[allow]] lists) and
-the static test ports need no arc. Figures: setup and hold of
+Timing views (--liberty MODE:CORNER=FILE ..., modes func and shift,
+each at the corners ss, tt and ff): each file read by OpenSTA (sta)
+without error; every port of the netlist present with the netlist's
+direction; VDD and VSS as pg_pin groups of primary power and ground,
+with a voltage_map of VDD at the library's nominal voltage and of VSS at
+0 V; core_clk and pclk clocks with clock tree arcs; every clocked input
+with setup and hold arcs and every clocked output with a clock-to-output
+arc from its clock. In func each asynchronous reset has a check against
+its clock, and test_mode and scan_en, which are held, need no arc. In
+shift only test_mode is held; scan_en has setup and hold arcs to both
+clocks, and the resets, driven by the tester, those to their own clock.
+Inputs that nothing reads and outputs tied to 0 (the configuration's
+[[allow]] lists) need no arc. Figures: setup and hold of
 s0_axis_tdata[0] and clock-to-output of m_axis_tvalid at 4 fF (the
-constraints' output load), and the core_clk tree; the delays must order
-FF < TT < SS.
+constraints' output load), and the core_clk tree; in each mode the
+delays must order FF < TT < SS.
 
   python3 check_handoff.py --config signoff/zcr.toml --def D --netlist V \\
-      [--lef L] [--liberty ss=F tt=F ff=F]
+      [--lef L] [--liberty func:ss=F func:tt=F ... shift:ff=F]
 """
 
 import argparse
@@ -53,8 +58,11 @@ PORT_EDGES = [
 ]
 
 CLOCKS = ["core_clk", "pclk"]
-STATIC_PORTS = ["test_mode", "scan_en"]
 RESETS = {"core_rst_n": "core_clk", "presetn": "pclk"}
+
+# Ports held by case analysis, and ports clocked by both clocks, by mode
+STATIC_PORTS = {"func": ["test_mode", "scan_en"], "shift": ["test_mode"]}
+BOTH_CLOCKS = {"func": [], "shift": ["scan_en"]}
 
 # Clock of each clocked port; the last scan chain runs on pclk
 PORT_CLOCKS = [
@@ -67,6 +75,7 @@ POWER_PINS = {"VDD", "VSS"}
 METALS = [f"M{level}" for level in range(1, 8)]
 OUTPUT_LOAD_FF = 4.0
 CORNERS = ["ff", "tt", "ss"]
+MODES = ["func", "shift"]
 
 
 def name_matches(name, pattern):
@@ -411,7 +420,8 @@ def table_value(group, templates, reference):
 
 def read_cell(path):
     """Time unit, table templates and pin groups of cell zcr, each pin
-    with the direction written in the file (its own or its bus's)."""
+    with the direction written in the file (its own or its bus's), the
+    attributes of each pg_pin and the library's nominal voltage."""
     groups = parse_liberty_groups(read_file(path))
     if not groups or groups[0][0] != "library":
         raise CheckError(f"{path}: no library group")
@@ -424,8 +434,11 @@ def read_cell(path):
         raise CheckError(f"{path}: no cell zcr")
     pins = {}
     directions = {}
+    supplies = {}
     for child in cell[3]:
-        if child[0] == "pin":
+        if child[0] == "pg_pin":
+            supplies[child[1][0]] = child[2]
+        elif child[0] == "pin":
             pins[child[1][0]] = child
             directions[child[1][0]] = child[2].get("direction")
         elif child[0] == "bus":
@@ -433,7 +446,7 @@ def read_cell(path):
                 if grandchild[0] == "pin":
                     pins[grandchild[1][0]] = grandchild
                     directions[grandchild[1][0]] = grandchild[2].get("direction", child[2].get("direction"))
-    return unit, templates, pins, directions
+    return unit, templates, pins, directions, supplies, library[2].get("nom_voltage")
 
 
 def arc_figures(path, unit, templates, pins):
@@ -471,52 +484,78 @@ def arc_figures(path, unit, templates, pins):
     }
 
 
-def check_view(corner, path, ports, unused, sta, failures):
+def check_supplies(scene, path, supplies, nominal, failures):
+    """pg_pin groups of the cell and the library's voltage_map."""
+    text = read_file(path)
+    voltages = dict(re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([0-9.eE+-]+)\s*\)", text))
+    for name, kind, volts in (("VDD", "primary_power", nominal), ("VSS", "primary_ground", "0")):
+        attributes = supplies.get(name)
+        if attributes is None:
+            failures.append(f"{scene}: {name} is no pg_pin of the cell")
+            continue
+        if attributes.get("pg_type") != kind or attributes.get("voltage_name") != name:
+            failures.append(f"{scene}: pg_pin {name} is not {kind} with voltage_name {name}")
+        if name not in voltages or volts is None or abs(float(voltages[name]) - float(volts)) > 1e-9:
+            failures.append(f"{scene}: voltage_map of {name} is {voltages.get(name)}, not {volts}")
+
+
+def check_view(scene, mode, path, ports, unused, sta, failures):
     view_ports, closed = read_view_ports(path, sta)
-    unit, templates, pins, written_directions = read_cell(path)
-    print(f"Liberty {corner} {path}: {closed}")
+    unit, templates, pins, written_directions, supplies, nominal = read_cell(path)
+    check_supplies(scene, path, supplies, nominal, failures)
+    print(f"Liberty {scene} {path}: {closed}")
     clocked = 0
     unused_count = 0
     for name, direction in sorted(ports.items()):
         if name not in view_ports:
-            failures.append(f"{corner}: port {name} missing from the view")
+            failures.append(f"{scene}: port {name} missing from the view")
             continue
         view_direction, clock_flag, arcs = view_ports[name]
         if written_directions.get(name) is None:
-            failures.append(f"{corner}: port {name} has no direction in the file")
+            failures.append(f"{scene}: port {name} has no direction in the file")
             continue
         if view_direction not in ("input", "output", "bidirect"):
-            failures.append(f"{corner}: port {name} has no direction ({view_direction})")
+            failures.append(f"{scene}: port {name} has no direction ({view_direction})")
             continue
         if view_direction != direction:
-            failures.append(f"{corner}: port {name} is {view_direction}, the netlist's is {direction}")
+            failures.append(f"{scene}: port {name} is {view_direction}, the netlist's is {direction}")
         if name in CLOCKS:
             if clock_flag != "clock" or not {"-:max_clock_tree_path", "-:min_clock_tree_path"} <= arcs:
-                failures.append(f"{corner}: clock {name} without its clock flag or tree arcs")
+                failures.append(f"{scene}: clock {name} without its clock flag or tree arcs")
             continue
-        if name in STATIC_PORTS:
+        if name in STATIC_PORTS[mode]:
             continue
         if any(name_matches(name, pattern) for pattern in unused):
             unused_count += 1
             continue
-        if name in RESETS:
+        if name in BOTH_CLOCKS[mode]:
+            needed = {f"{clock}:{check}" for clock in CLOCKS for check in ("setup", "hold")}
+            if not needed <= arcs:
+                failures.append(f"{scene}: input {name} lacks {' '.join(sorted(needed - arcs))}")
+            else:
+                clocked += 1
+            continue
+        if name in RESETS and mode == "func":
             clock = RESETS[name]
             if not ({f"{clock}:setup", f"{clock}:recovery"} & arcs):
-                failures.append(f"{corner}: reset {name} has no check against {clock}")
+                failures.append(f"{scene}: reset {name} has no check against {clock}")
             continue
-        clock = first_match(name, PORT_CLOCKS)
+        clock = RESETS[name] if name in RESETS else first_match(name, PORT_CLOCKS)
         if clock is None:
-            failures.append(f"{corner}: port {name} has no clock in the port table")
+            failures.append(f"{scene}: port {name} has no clock in the port table")
             continue
         needed = ({f"{clock}:setup", f"{clock}:hold"} if direction == "input"
                   else {f"{clock}:Reg_Clk_to_Q"})
         if not needed <= arcs:
-            failures.append(f"{corner}: {direction} {name} lacks {' '.join(sorted(needed - arcs))}")
+            failures.append(f"{scene}: {direction} {name} lacks {' '.join(sorted(needed - arcs))}")
         else:
             clocked += 1
-    extra = sorted(set(view_ports) - set(ports) - POWER_PINS)
+    extra = sorted(set(view_ports) - set(ports))
     for name in extra:
-        failures.append(f"{corner}: port {name} of the view is no port of the netlist")
+        if name in POWER_PINS:
+            failures.append(f"{scene}: {name} is no pg_pin but a plain pin")
+        else:
+            failures.append(f"{scene}: port {name} of the view is no port of the netlist")
     print(f"  clocked ports with their arcs {clocked}, unused ports {unused_count}")
     return arc_figures(path, unit, templates, pins)
 
@@ -531,7 +570,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF (die)")
     parser.add_argument("--netlist", required=True, help="final netlist (ports)")
     parser.add_argument("--lef", help="abstract LEF")
-    parser.add_argument("--liberty", nargs="+", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--liberty", nargs="+", default=[], metavar="MODE:CORNER=FILE")
     parser.add_argument("--sta", default="sta")
     arguments = parser.parse_args()
 
@@ -549,26 +588,34 @@ def main():
         if arguments.liberty:
             views = {}
             for entry in arguments.liberty:
-                corner, _, path = entry.partition("=")
-                if corner not in CORNERS or not path:
-                    raise CheckError(f"--liberty {entry}: give CORNER=FILE with CORNER one of {' '.join(CORNERS)}")
-                views[corner] = path
-            if sorted(views) != sorted(CORNERS):
-                raise CheckError(f"--liberty needs the corners {' '.join(CORNERS)}")
+                scene, _, path = entry.partition("=")
+                mode, _, corner = scene.partition(":")
+                if mode not in MODES or corner not in CORNERS or not path:
+                    raise CheckError(f"--liberty {entry}: give MODE:CORNER=FILE with MODE one of "
+                                     f"{' '.join(MODES)} and CORNER one of {' '.join(CORNERS)}")
+                views[(mode, corner)] = path
+            modes = sorted({mode for mode, _ in views}, key=MODES.index)
+            for mode in modes:
+                if sorted(corner for view_mode, corner in views if view_mode == mode) != sorted(CORNERS):
+                    raise CheckError(f"--liberty needs the corners {' '.join(CORNERS)} of mode {mode}")
             unused = allowed_unused(arguments.config)
-            values = {corner: check_view(corner, views[corner], ports, unused, arguments.sta, failures)
-                      for corner in CORNERS}
-            print("Arcs in ps (worst of rise and fall; outputs at 4 fF; tree minimum the smaller), per corner:")
-            print(f"  {'arc':28} {'FF':>9} {'TT':>9} {'SS':>9}")
-            for arc in values["tt"]:
-                row = [values[corner][arc] for corner in CORNERS]
-                print(f"  {arc:28} " + " ".join(f"{value:9.2f}" for value in row))
-                figures.append(f"{arc}_ps " + "/".join(f"{value:.1f}" for value in row))
-            # Delays shrink from the slow to the fast corner
-            for arc in ("clock_to_m_axis_tvalid", "core_clk_tree_max", "core_clk_tree_min"):
-                fast, typical, slow = (values[corner][arc] for corner in CORNERS)
-                if not fast < typical < slow:
-                    failures.append(f"{arc} does not order FF < TT < SS: {fast:.2f}, {typical:.2f}, {slow:.2f}")
+            for mode in modes:
+                values = {corner: check_view(f"{mode} {corner.upper()}", mode, views[(mode, corner)], ports,
+                                             unused, arguments.sta, failures)
+                          for corner in CORNERS}
+                print(f"Arcs of {mode} in ps (worst of rise and fall; outputs at 4 fF; tree minimum the smaller), "
+                      f"per corner:")
+                print(f"  {'arc':28} {'FF':>9} {'TT':>9} {'SS':>9}")
+                for arc in values["tt"]:
+                    row = [values[corner][arc] for corner in CORNERS]
+                    print(f"  {arc:28} " + " ".join(f"{value:9.2f}" for value in row))
+                    figures.append(f"{mode}_{arc}_ps " + "/".join(f"{value:.1f}" for value in row))
+                # Delays shrink from the slow to the fast corner
+                for arc in ("clock_to_m_axis_tvalid", "core_clk_tree_max", "core_clk_tree_min"):
+                    fast, typical, slow = (values[corner][arc] for corner in CORNERS)
+                    if not fast < typical < slow:
+                        failures.append(f"{mode}: {arc} does not order FF < TT < SS: "
+                                        f"{fast:.2f}, {typical:.2f}, {slow:.2f}")
     except CheckError as error:
         print(f"FAIL {error}")
         print("RESULT handoff FAIL cannot run")

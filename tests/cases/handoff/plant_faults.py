@@ -2,19 +2,25 @@
 # plant_faults.py
 # Hand-off views with one planted fault each
 # ----------------------------------------------------------------------
-"""Writes copies of the hand-off LEF and SS timing view into OUT, each
-with one fault that the hand-off check must find:
+"""Writes copies of the hand-off LEF, the functional SS timing view and
+the functional SS constraints into OUT, each with one fault that a
+hand-off check must find:
 
-  upper_layer.lef       an obstruction on M8
-  wrong_edge.lef        s0_axis_tvalid's pin moved to the south edge
-  wrong_size.lef        the macro 1 um wider than the die
-  no_direction_ss.lib   m_axis_tready without its direction
-  no_setup_ss.lib       frame_start without its setup arc
-  truncated_ss.lib      the view cut off halfway
+  upper_layer.lef     an obstruction on M8
+  wrong_edge.lef      s0_axis_tvalid's pin moved to the south edge
+  wrong_size.lef      the macro 1 um wider than the die
+  no_direction.lib    m_axis_tready without its direction
+  no_setup.lib        frame_start without its setup arc
+  truncated.lib       the view cut off halfway
+  plain_supply.lib    VDD a plain input pin instead of a pg_pin
+  altered_arc.lib     frame_start's rising setup arc 20 ps larger
+  late_output.sdc     m_axis_tvalid's output delay 50 ps larger
+  helper_call.sdc     the port budget helper sourced again
 
-  python3 plant_faults.py LEF SS_LIB OUT
+  python3 plant_faults.py --lef LEF --liberty LIB --sdc SDC --out OUT
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -28,40 +34,72 @@ def replace_once(text, pattern, replacement, what):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__)
-    lef = Path(sys.argv[1]).read_text()
-    liberty = Path(sys.argv[2]).read_text()
-    out = Path(sys.argv[3])
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    lef = Path(arguments.lef).read_text()
+    liberty = Path(arguments.liberty).read_text()
+    sdc = Path(arguments.sdc).read_text()
+    out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    written = []
 
-    (out / "upper_layer.lef").write_text(replace_once(
+    def write(name, text):
+        (out / name).write_text(text)
+        written.append(name)
+
+    # Abstract
+    write("upper_layer.lef", replace_once(
         lef, r"(\n  OBS\n)", r"\1    LAYER M8 ;\n     RECT  0 0 10 10 ;\n", "the obstruction on M8"))
 
     def to_south(match):
-        body = re.sub(r"RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+",
+        return re.sub(r"RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+",
                       lambda rect: f"RECT  {rect.group(1)} 0 {rect.group(2)} 0.24", match.group(0))
-        return body
     moved = re.sub(r"  PIN s0_axis_tvalid\n.*?  END s0_axis_tvalid\n", to_south, lef, count=1, flags=re.S)
     if moved == lef:
         sys.exit("plant_faults: no place found for the moved pin")
-    (out / "wrong_edge.lef").write_text(moved)
+    write("wrong_edge.lef", moved)
 
-    (out / "wrong_size.lef").write_text(replace_once(
-        lef, r"SIZE ([\d.]+) BY",
-        lambda match: f"SIZE {float(match.group(1)) + 1:.3f} BY", "the size"))
+    write("wrong_size.lef", replace_once(
+        lef, r"SIZE ([\d.]+) BY", lambda match: f"SIZE {float(match.group(1)) + 1:.3f} BY", "the size"))
 
-    (out / "no_direction_ss.lib").write_text(replace_once(
+    # Timing view
+    write("no_direction.lib", replace_once(
         liberty, r'(pin\("m_axis_tready"\) \{\n)\s*direction : input;\n', r"\1", "the direction"))
 
-    (out / "no_setup_ss.lib").write_text(replace_once(
+    write("no_setup.lib", replace_once(
         liberty,
         r'(pin\("frame_start"\) \{.*?)timing\(\) \{\s*related_pin : "core_clk";\s*timing_type : setup_rising;'
         r'.*?\n      \}\n',
         r"\1", "the setup arc"))
 
-    (out / "truncated_ss.lib").write_text(liberty[:len(liberty) // 2])
-    print(f"plant_faults: six views written to {out}")
+    write("truncated.lib", liberty[:len(liberty) // 2])
+
+    write("plain_supply.lib", replace_once(
+        liberty, r'pg_pin\("VDD"\) \{[^{}]*\}', 'pin("VDD") {\n      direction : input;\n    }', "the VDD pg_pin"))
+
+    def later(match):
+        return f'{match.group(1)}{float(match.group(2)) + 20.0:.5f}{match.group(3)}'
+    write("altered_arc.lib", replace_once(
+        liberty,
+        r'(pin\("frame_start"\) \{(?:(?!\n    \}).)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*'
+        r'values\(")([-0-9.]+)("\))',
+        later, "frame_start's setup arc"))
+
+    # Constraints
+    write("late_output.sdc", replace_once(
+        sdc,
+        r"(set_output_delay )([0-9.]+)( -clock \[get_clocks \{core_clk\}\] -max[^\n]*\[get_ports \{m_axis_tvalid\}\])",
+        lambda match: f"{match.group(1)}{float(match.group(2)) + 50.0:.4f}{match.group(3)}",
+        "m_axis_tvalid's output delay"))
+
+    write("helper_call.sdc", replace_once(
+        sdc, r"(\ncurrent_design zcr\n)", r"\1source /opt/signoff/sdc.tcl\n", "the current_design line"))
+
+    print(f"plant_faults: {len(written)} views written to {out}: {' '.join(written)}")
 
 
 if __name__ == "__main__":
