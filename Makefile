@@ -70,6 +70,7 @@ include tools/simulation.mk
 
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/release.mk
 
 # ======================================================================
 # Continuous integration

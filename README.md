@@ -74,6 +74,9 @@ equivalence tools named in tools/README.rst.
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
 | `make eco` | The scripted ECO on the routed database |
 | `make signoff` | Clean build to GDS, the whole sign-off run and the project's own checks, with a summary in build/own_checks/final/summary.txt |
+| `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
+| `make handoff-check` | The checks of the hand-off views, against the layout, sign-off's port slacks and flat timing; `make handoff-check-bad` shows each failing on a planted fault |
+| `make release` | `make signoff`, then the hand-off views written afresh and all their checks; fails at the first part that fails |
 | `tb/run_bench.sh` | The twelve testbench runs in Verilator |
 | `python3 model/generate_cases.py` | Writes the vectors into tests/cases from the reference model |
 
