@@ -21,25 +21,96 @@ supply with M7 under its 30% track cap.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it.
+it. The sign-off run of record (run 005) measured 2.01% (14.0 mV) on the worse
+rail with the feed above. The figure is an estimate, because the SRAM power
+rests on its typical-only view.
+
+``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
+timing views' pg_pin groups. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V
+at FF.
 
 2. Placement and pins
 =====================
 
-The block sits between the tile fetch engine and the output compositor. The source
-streams and the sequencer strobes leave the north edge, the output stream the
-south edge at the centre, and APB and the test ports the west edge. The fetch
-engine abuts the north edge, which the 380 ps port budget of the source streams
-assumes.
+The block sits between the tile fetch engine and the output compositor, with its
+long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
+abuts the north edge, which the 380 ps port budget of the source streams
+assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of the
+layout of run 005 are summarized below by port, with their span along the edge
+measured from the west end (north and south edges) or from the south end (west
+edge). Pin positions come from the pin placement script and can move in a later
+layout.
 
-3. Clocks and resets
-====================
+==================  =====  ======  =====  ==================
+Port                Bits   Edge    Layer  Span, um
+==================  =====  ======  =====  ==================
+``s0_axis_*``       131    north   M5     155.3 to 214.8
+``frame_start``,    3      north   M5     224.8 to 225.7
+``handoff``,
+``core_clk``
+``core_rst_n``      1      north   M5     236.5
+``s1_axis_*``       131    north   M5     236.6 to 296.1
+``m_axis_*``        36     south   M5     214.9 to 236.5
+``pwdata``          32     west    M4     0.8 to 114.3
+``paddr``,          19     west    M4     1.4 to 114.1
+``pprot``,
+``pstrb``
+``psel``,           5      west    M4     107.2 to 112.2
+``penable``,
+``pwrite``,
+``pclk``,
+``presetn``
+``prdata``,         34     west    M4     106.7 to 114.5
+``pready``,
+``pslverr``
+``scan_in``,        32     west    M4     2.1 to 115.5
+``scan_out``
+``scan_en``         1      west    M4     58.0
+``test_mode``       1      west    M4     108.5
+==================  =====  ======  =====  ==================
+
+The layout of run 005 had fifteen scan chains, so its abstract has 426 signal pins
+(268 north, 36 south, 122 west). The design now has sixteen chains, which adds
+``scan_in[15]`` and ``scan_out[15]`` on the west edge.
+
+3. Clocks
+=========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. Both clocks must run while either reset is asserted, and the
-resets must last at least as long as the specification's section 7.2 states.
+are asynchronous. The insertion delays of the layout of run 005 are listed below,
+in ps for a rising edge at the clock pin. The earliest and latest sink are the
+clock tree arcs of the timing views, which start from an ideal edge at the pin
+and include the SRAM clock pins. The mean is sign-off's mean arrival at the
+registers, from which every port budget counts. It includes the BUFx2 driver that
+the constraints put on each input, clock pins too, which is why it can lie above
+the latest sink of ``pclk``.
 
-4. Streams
+=========  ======  ==============  =============  ===========
+Clock      Corner  Earliest sink   Latest sink    Mean
+=========  ======  ==============  =============  ===========
+core_clk   SS      252.3           346.0          328.7
+core_clk   TT      186.5           254.4          241.2
+core_clk   FF      149.6           203.3          192.3
+pclk       SS      131.4           142.7          152.9
+pclk       TT      102.6           110.5          117.0
+pclk       FF      86.4            92.1           96.4
+=========  ======  ==============  =============  ===========
+
+The chip tree must balance the block's registers against those at the other end
+of each interface, so it reaches the block's clock pin earlier than the
+neighbours' registers by about the mean above.
+
+4. Resets
+=========
+
+Both resets are active low and asserted asynchronously. Both clocks must run
+while either reset is asserted, and each reset must last at least as long as the
+block specification (section 7.2) states: ``core_rst_n`` 24 ``core_clk`` cycles
+and 4 ``pclk`` cycles, ``presetn`` 4 ``pclk`` cycles. In scan shift
+``test_mode`` bypasses the reset synchronizers, and the tester then drives both
+reset pins in step with its clocks.
+
+5. Streams
 ==========
 
 The fetch engine sends one source tile per output tile to each running lane, with
@@ -48,133 +119,326 @@ tile of the lane's last cross-fade frame. The compositor aligns the output strea
 through a fixed delay: each beat leaves 26 cycles after its position is issued
 unless the compositor holds ``m_axis_tready`` low.
 
-5. Hand-off views
+6. Scan
+=======
+
+6.1 Chains
+----------
+
+Every register except the synchronizers' first stages and the reset
+synchronizers' asynchronous flops is a scan flop. The scan flop has only an
+inverting output, so values are complemented along a chain, and ``scan_out``
+carries the complement of the last flop's state. ``scan_chains.txt`` in the
+flow folder gives every chain's flops in order with the inversion at each
+position. Chain 14 runs on ``pclk`` and every other chain on ``core_clk``. The chains traced on the layout of run 005, which had
+fifteen, are listed below. Chain 15, added after that run, takes part of the
+``core_clk`` flops, and the next layout's trace gives every length.
+
+======  ============  ==========  ================================
+Chain   Clock         Flops       Ports
+======  ============  ==========  ================================
+0 to    ``core_clk``  1,151 or    ``scan_in[n]``, ``scan_out[n]``
+13                    1,152
+14      ``pclk``      124         ``scan_in[14]``, ``scan_out[14]``
+======  ============  ==========  ================================
+
+The fifteen chains held 16,248 flops in run 005.
+
+6.2 Test ports
+--------------
+
+``test_mode`` and ``scan_en`` are driven by the chip's test controller. In
+functional operation both must be held at 0, which the functional constraints
+assume. For scan, ``test_mode`` is set to 1 before the first shift and held for
+the whole test, and ``scan_en`` is 1 while the chains shift and 0 in capture
+cycles. ``scan_en`` then reaches the scan flops and clock gates of both clocks,
+so the chip must deliver it in step with both tester clocks, within the 2 ns
+input budget of the shift constraints at the 10 ns tester period. The shift
+mode's timing views hold its setup and hold arcs to both clocks, and the arcs of
+every ``scan_in`` and ``scan_out`` port to its chain's clock. ``test_mode`` has
+no arc in either mode, because both modes hold it constant. A change of
+``test_mode`` is not timed, so the controller must settle it before the first
+shift clock.
+
+7. Power
+========
+
+Power at the workload (the testbench's sustained workload run, both lanes active,
+18.7 us at the functional clocks) was measured by sign-off in run 005 at the
+typical corner. Every figure includes the SRAMs through their typical-only view
+and is an estimate.
+
+========================  =========
+Figure                    Value
+========================  =========
+Total                     67.9 mW
+SRAM macros               49.8 mW
+Clock network             4.7 mW
+Registers                 9.0 mW
+Combinational logic       4.4 mW
+Leakage (in the above)    1.4 mW
+Energy of the workload    1,272 nJ
+========================  =========
+
+8. Hand-off views
 =================
 
-5.1 Views
+8.1 Views
 ---------
 
 ``make handoff`` writes the views of the block into ``build/handoff`` from the
-final layout, the routed database as written to DEF for sign-off. Each view, its
-file and the way it is made are listed below. ``manifest.txt`` in the same folder
-holds the SHA-256 digest of every file.
+final layout, which is the routed block after the scripted ECO (``7_eco.def`` in
+the flow's results). Each view, its file and the way it is made are listed below.
+``manifest.txt`` in the same folder holds the SHA-256 digest of every file and of
+the DEF the views were made from.
 
-===  ===============  ==================  ==================================================
-No.  View             File                Made by
-===  ===============  ==================  ==================================================
-1    Layout           ``zcr.gds``         Copy of the final GDS, streamed by KLayout from
-                                          the final DEF
-2    Abstract         ``zcr.lef``         OpenROAD ``write_abstract_lef
-                                          -bloat_occupied_layers`` on the final DEF: one
-                                          ``CLASS BLOCK`` macro of the die's size, pins on
-                                          their own layers, every layer in use blocked over
-                                          the die, M1 to M7 and no layer above
-3    Parasitics       ``zcr.spef``        OpenROAD ``extract_parasitics`` with the kit's RC
-                                          rules on the final DEF. The kit has one set of
-                                          rules, so this extraction serves every corner
-4    Timing, SS       ``zcr_ss.lib``      OpenROAD ``write_timing_model`` (library
-                                          ``zcr_ss``, cell ``zcr``), see 5.2
-5    Timing, TT       ``zcr_tt.lib``      As 4, library ``zcr_tt``
-6    Timing, FF       ``zcr_ff.lib``      As 4, library ``zcr_ff``
-7    Netlist          ``zcr.v``           Copy of the final netlist, without tap, fill and
-                                          decap cells
-8    Constraints      ``zcr_func.sdc``,   Copies of the committed functional and scan shift
-                      ``zcr_shift.sdc``   constraints
-===  ===============  ==================  ==================================================
+===  ===============  ========================  ============================================
+No.  View             File                      Made by
+===  ===============  ========================  ============================================
+1    Layout           ``zcr.gds``               Copy of the final GDS, streamed by KLayout
+                                                from the final DEF
+2    Abstract         ``zcr.lef``               OpenROAD ``write_abstract_lef
+                                                -bloat_occupied_layers`` on the final DEF:
+                                                one ``CLASS BLOCK`` macro of the die's size,
+                                                pins on their own layers, every layer in
+                                                use blocked over the die, M1 to M7 and no
+                                                layer above
+3    Parasitics       ``zcr.spef``              OpenROAD ``extract_parasitics`` with the
+                                                kit's RC rules on the final DEF, see 8.3
+4    Netlist          ``zcr.v``                 Copy of the final netlist, without tap,
+                                                fill and decap cells
+5    Constraints      ``zcr_MODE_CORNER.sdc``   Written by the timer for each mode and
+                                                corner, see 8.4
+6    Timing           ``zcr_MODE_CORNER.lib``   OpenSTA ``write_timing_model`` for each mode
+                                                and corner, finished by
+                                                ``scripts/finish_timing_view.py``, see 8.5
+7    Technology       ``make_platform.tcl``     Copy of the technology script, see 8.2
+                      script
+===  ===============  ========================  ============================================
 
-The abstract has its 426 signal pins on the edges that the interface
-specification gives: 268 on the north edge and 36 on the south edge on M5, and
-122 on the west edge on M4. ``VDD`` and ``VSS`` are pins on the M6 and M7
-straps. The obstructions also cover the cells' threshold-voltage implant layers.
+MODE is ``func`` or ``shift`` and CORNER is ``ss``, ``tt`` or ``ff``, so there are
+six constraints files and six timing views.
 
-5.2 Timing views
+8.2 Technology script
+---------------------
+
+The technology script derives the M7 platform from the installed ASAP7 platform
+at build time: ``tclsh make_platform.tcl KIT_PLATFORM_DIR OUTPUT_DIR``. It
+removes the layers M8, M9, V7 and V8 that this derivative drops, with every via
+and via rule that uses them, from the technology LEF, the routing tracks, the
+layer RC settings and the KLayout layer map. It also removes V9 and Pad. These
+lie above M9 and join it to the bond pads, so no via can reach them without
+M9, and the router's checker stops on a cut layer that no via uses. No cell or
+macro of the block draws on either. Every other layer, rule, cell and view stays
+as the kit has it.
+
+The GDS check finds no shape on any of the six removed layers, in the layout of
+sign-off and in the hand-off copy. The kit's KLayout map has no Pad layer, so
+the check takes Pad's number (95/251) from the kit's place-and-route layer map.
+
+8.3 Parasitics
+--------------
+
+The technology LEF gives the cut layers no resistance. The extraction takes the
+via resistances of the platform's RC settings (17.2 ohm on V1 to V3, 11.8 ohm on
+V4 and V5, 8.2 ohm on V6), as sign-off's extraction does, and the SPEF of the
+layout of run 005 then equals sign-off's own line for line below its header.
+The kit has one set of RC rules, so the one SPEF serves every corner.
+
+8.4 Constraints
+---------------
+
+The committed constraints (``constraints/zcr_func.sdc`` and
+``constraints/zcr_shift.sdc``) take their port budgets from the sign-off tool's
+SDC helper, which places each port delay at the mean clock arrival of the
+registers. The hand-off constraints need no helper. Each is written by OpenSTA
+after the committed file is sourced as the flow sources it, with the clock tree
+built and one corner loaded, on the netlist and SPEF of 8.1. Every port delay is
+then resolved to a plain ``set_input_delay`` or ``set_output_delay`` with
+``-reference_pin`` naming the register whose clock arrival lies nearest the mean
+at that corner. That register differs by corner, so each corner has its own
+file. The reason for each exception is given in the committed file, which the
+written file names.
+
+The files read in a plain OpenSTA session (``sta``) with the netlist, the SPEF
+and one corner's cell libraries, and give the block's port slacks as sign-off
+does (8.7).
+
+8.5 Timing views
 ----------------
 
-Each corner is written in an OpenROAD session of its own, which reads only that
+Each view is written in an OpenSTA session of its own, which reads only that
 corner's cell libraries, so that no view takes another corner's delays. The
-session reads the final DEF and the SPEF of view 3 and then the functional
-constraints with the routed clock tree propagated. Only the ``set_driving_cell``
-command is left out of those constraints, because the timing model would count
-the port driver into every arc; the integrating level gives its own drivers.
-Clock source latency is set to 0, so the clock arcs hold the block's own tree.
-The derates and the clock uncertainty of the constraints are read too, but a
-trial at TT that removed both before writing gave a view identical to the TT
-view, so the views carry neither: the integrating level applies its own to the
-block's arcs. The conditions of the views are listed below.
+session reads the netlist and SPEF of 8.1 and the constraints of the same mode
+and corner without their ``set_driving_cell`` commands, because the timing model
+would count the port driver into every arc and the integrating level gives its
+own drivers. Clock source latency is set to 0, so that the clock arcs hold the
+block's own tree.
+
+The writer lists the supplies as plain pins, or not at all, and indexes each
+clock-to-output table by the whole load of the port's driver, the block's own
+wire to the pin included. The integrating level looks the table up with its own
+load alone, so where that wire is long the written table falls short of the
+block's delay (35 ps for ``pready`` at TT in run 005). The finishing script
+therefore makes ``VDD`` and ``VSS`` pg_pin groups with a ``voltage_map``, and
+fills every clock-to-output table with flat timing's arrival and transition at
+the port for each index load set on it. The conditions of the views are listed
+below.
 
 =========================  ==========================================================
 Condition                  Value
 =========================  ==========================================================
-Mode                       Functional: ``test_mode`` and ``scan_en`` held at 0
+Modes                      ``func``: ``test_mode`` and ``scan_en`` held at 0.
+                           ``shift``: ``test_mode`` held at 1, ``scan_en`` free,
+                           both clocks at 10 ns
 Cell libraries             The kit's SS, TT or FF tables of the three threshold
                            voltages used
 SRAM                       The typical view of ``fakeram_256x128`` at every corner
 Time and load units        ps and fF
-Ports without arcs         ``test_mode`` and ``scan_en`` (held in this mode), the
-                           inputs that nothing reads and the outputs tied to 0
-                           (101 bits), and ``VDD`` and ``VSS``, which the model
-                           lists as inputs
+Derates, uncertainty       Not carried, the integrating level applies its own
+Clock-to-output arcs       The latest arrival only, also for hold at the
+                           integrating level
+Ports without arcs         ``test_mode`` (held in both modes), ``scan_en`` in
+                           ``func``, the inputs that nothing reads and the outputs
+                           tied to 0 (101 bits)
 =========================  ==========================================================
 
-The shift mode is not modelled. The copied constraints read the sign-off tool's
-SDC helper for port budgets at the mean clock arrival, so the integrating level
-needs that helper or its own port delays.
-
-5.3 Figures
------------
-
-The arcs below were read by ``make handoff-check`` from the views of the hand-off
-run of 25 December 2026 on the final layout built from commit ``74da62b``. Each
-value is the worse of rise and fall, and output delays are taken at the
-constraints' 4 fF load.
-
-=====================================================  ========  ========  ========
-Arc (ps)                                               FF        TT        SS
-=====================================================  ========  ========  ========
-Setup of ``s0_axis_tdata[0]`` to ``core_clk``          -64.4     -69.1     -64.5
-Hold of ``s0_axis_tdata[0]`` to ``core_clk``           90.7      99.4      117.2
-``core_clk`` to ``m_axis_tvalid``                      246.2     317.2     444.0
-``core_clk`` tree, longest path                        198.9     252.0     348.0
-``core_clk`` tree, shortest path                       141.5     178.8     244.5
-=====================================================  ========  ========  ========
-
-The clock-to-output delay, the tree paths and the hold requirement order as
-FF < TT < SS. The setup requirement does not. Path reports, made by hand in
-sessions set up as for the views, show it as the difference between a data path
-of RVT hold buffers (95, 140 and 217 ps at FF, TT and SS) and the LVT clock tree
-to its register (163, 203 and 275 ps), plus the register's library setup time,
-which is 16.3 ps at FF against 11.3 ps at TT in the kit's tables. The
-requirement is negative at every corner, with TT the lowest.
+A view holds one delay for each arc, the latest. Hold at the integrating level
+against a clock-to-output arc is therefore optimistic by the spread between the
+block's earliest and latest arrival at that port (up to 16.9 ps at FF in run 005,
+see 8.7), which the integrating level must leave as margin.
 
 The SRAM has a typical view only, so every figure of the SS and FF views that
-reaches an SRAM pin is an estimate. That covers both tree paths of ``core_clk``,
+reaches an SRAM pin is an estimate. That covers both tree arcs of ``core_clk``,
 whose sinks include the banks' clock pins, and the banks' load on the tree at
-those corners. The port arcs above run between ports and registers and pass
-through no bank.
+those corners. The port arcs run between ports and registers and pass through no
+bank.
 
-5.4 Checks
+8.6 Checks
 ----------
 
-``make handoff-check`` holds the views against the final DEF and netlist, and
-``make handoff-check-bad`` plants one fault in a copy of a view for each case
-below and fails unless the check finds it. Both were run on the views of 5.3.
+``make handoff-check`` runs every check below on the views, and
+``make handoff-check-bad`` plants one fault in a copy of a view for each listed
+case and fails unless the check finds it. Each check is a script of the project.
 
-=====================================================  ================================
-Check                                                  Planted fault
-=====================================================  ================================
-Abstract size equal to the die                         Macro 1 um wider
-Every port a pin of the netlist's direction on its     ``s0_axis_tvalid`` moved to the
-specified edge                                         south edge
-No layer above M7, obstructions on M1 to M7            Obstruction on M8
-Each view read by OpenSTA without error                View cut off halfway
-Every port with a direction written in the view        ``m_axis_tready`` without one
-Setup and hold arcs on every clocked input,            ``frame_start`` without its
-clock-to-output arcs on every clocked output           setup arc
-Clock-to-output and tree delays ordered FF < TT < SS   SS and TT views swapped
-=====================================================  ================================
+==============================================  ================================
+Check                                           Planted fault
+==============================================  ================================
+Abstract size equal to the die                  Macro 1 um wider
+Every port a pin of the netlist's direction     ``s0_axis_tvalid`` moved to the
+on its specified edge                           south edge
+No layer above M7, obstructions on M1 to M7     Obstruction on M8
+Each view read by OpenSTA without error         View cut off halfway
+Every port with a direction written in the      ``m_axis_tready`` without one
+view
+Setup and hold arcs on every clocked input,     ``frame_start`` without its
+clock-to-output arcs on every clocked output    setup arc
+``VDD`` and ``VSS`` pg_pin groups with their    ``VDD`` a plain input pin
+``voltage_map``
+Clock-to-output and tree delays ordered         SS and TT views swapped
+FF < TT < SS in each mode
+Every arc of each view against flat timing      ``frame_start`` setup 20 ps
+(8.7)                                           larger; the FF view against SS
+                                                flat timing
+Constraints without the sign-off helper         The helper sourced again
+Port slacks of the constraints against          ``m_axis_tvalid`` output delay
+sign-off (8.7)                                  50 ps larger
+No shape on M8, M9, V7, V8, V9 or Pad in the    Shapes on M8 and V7, and on V9
+GDS                                             and Pad (``make check-gds-bad``)
+==============================================  ================================
 
-On the same run the netlist of view 7 was read with the SPEF of view 3 in OpenSTA
-by hand: 646 drivers have no parasitics, and none of their nets has a load. Not
-run: a read of the abstract and the timing views by a placement and routing tool
-at the integrating level, a comparison of the timing views with flat timing of
-the block, and views of the shift mode.
+8.7 Comparisons
+---------------
+
+The figures of this section come from the hand-off views of the layout of run
+005 (commit 74da62b), made and checked by the hand-off scripts of this
+revision, and from the sign-off run of record on the same layout.
+
+The constraints are held to sign-off's per-endpoint slacks in each mode and
+corner, at every endpoint whose worst path starts or ends at a port. Each such
+endpoint of either list must be in the other, and the slacks must
+agree within 1.5 ps. The plain session and sign-off pick different registers
+of the same mean arrival (within 0.03 ps) as each port budget's reference, and
+the port delay takes the register's early or late arrival, whose spread differs
+from register to register by up to 1.1 ps.
+
+The endpoints compared, the largest difference and the worst port slacks of the
+hand-off constraints are listed below.
+
+=========  =========  ===============  ===============  ==============
+Scene      Endpoints  Largest          Worst setup      Worst hold
+                      difference, ps   slack, ps        slack, ps
+=========  =========  ===============  ===============  ==============
+func SS    677        0.20             23.17            48.88
+func TT    679        1.12             171.35           27.61
+func FF    680        0.88             245.73           13.85
+shift SS   35,294     0.20             6,916.76         48.88
+shift TT   35,294     1.12             7,265.86         27.61
+shift FF   35,294     0.88             7,458.97         13.85
+=========  =========  ===============  ===============  ==============
+
+In ``shift``, ``scan_en`` is timed at the scan enable of every scan flop and clock
+gate (16,436 pins in run 005), so most of the block's endpoints are port endpoints
+there.
+
+Every arc of each view is held to flat timing of the netlist and SPEF at the
+same corner in the view's port context: no port driver, no derate, no source
+latency, and 4 fF on the outputs, at which each clock-to-output table is read by
+linear interpolation. Setup and hold arcs take the worst of data arrival from
+the port, capture latency and check over every register that the port reaches,
+and tree arcs the earliest and latest arrival at the clock's sinks. The
+tolerances are 0.1 ps for checks and trees and 0.5 ps for clock-to-output arcs,
+whose tables are interpolated between 2.88 and 5.76 fF.
+
+The arcs compared and the largest difference of each kind (view minus flat) are
+listed below.
+
+=========  ============  ============  ============  ============  ======  ==========
+Scene      Check arcs    Largest, ps   Output arcs   Largest, ps   Tree    Largest, ps
+=========  ============  ============  ============  ============  ======  ==========
+func SS    982           0.00          148           +0.17         8       0.00
+func TT    982           0.00          148           -0.15         8       0.00
+func FF    982           0.00          148           -0.09         8       0.00
+shift SS   996           0.00          148           +0.17         8       0.00
+shift TT   996           0.00          148           -0.15         8       0.00
+shift FF   996           0.00          148           -0.09         8       0.00
+=========  ============  ============  ============  ============  ======  ==========
+
+Before the output tables were filled from flat timing, the same check found the
+written tables up to 35.4 ps short at TT (``pready``, whose pin is 52 ps of wire
+from its buffer). The spread between a port's earliest and latest
+clock-to-output arrival, which the views leave out (8.5), is at most 37.7 ps at
+SS, 23.5 ps at TT and 16.9 ps at FF (``scan_out[6]``).
+
+8.8 Not checked
+---------------
+
+No placement and routing tool of the integrating level has read the abstract or
+the timing views. The views have not been used in a timing run of a chip, so the
+block's arcs have not been compared with flat timing of the block inside a chip.
+The clock-to-output arcs carry no earliest arrival (8.5), and a change of
+``test_mode`` is timed in no mode (6.2). Power views (UPF or Liberty power
+tables) are not made. The hand-off netlist is the one the flow writes from the
+final database. Sign-off's LVS and equivalence judge the layout against the
+netlist it derives itself, and the hand-off checks hold ``zcr.v`` only to the
+abstract's ports and, through the timing sessions, to the SPEF's nets.
+
+9. Release
+==========
+
+``make release`` builds the block from its sources and hands it off in one run,
+and fails at the first part that fails. Its parts are listed below with the
+times measured for the hand-off parts on the layout of run 005, with four
+sessions at a time.
+
+=====================  ===========================================  ==========
+Part                   Runs                                         Time
+=====================  ===========================================  ==========
+``signoff``            Clean build to GDS, the whole sign-off run   about 30 min
+                       and the own checks, with one summary         (run 005)
+``handoff``            Every view of 8.1, written afresh            12 min
+``handoff-check``      Every check of 8.6 on the views              14 min
+``handoff-check-bad``  Every planted fault of 8.6                   1.3 min
+=====================  ===========================================  ==========
+
+The part times are written to ``build/release/times.txt``.
