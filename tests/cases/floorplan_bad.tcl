@@ -116,7 +116,7 @@ proc first_flop {port_name} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return $inst
             }
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
