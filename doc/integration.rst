@@ -21,7 +21,7 @@ supply with M7 under its 30% track cap.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. The sign-off run of record (run 005) measured 2.01% (14.0 mV) on the worse
+it. Sign-off run 005 measured 2.01% (14.0 mV) on the worse
 rail with the feed above. The figure is an estimate, because the SRAM power
 rests on its typical-only view.
 
@@ -125,14 +125,14 @@ unless the compositor holds ``m_axis_tready`` low.
 6.1 Chains
 ----------
 
-Every register except the synchronizers' first stages and the reset
-synchronizers' asynchronous flops is a scan flop. The scan flop has only an
-inverting output, so values are complemented along a chain, and ``scan_out``
-carries the complement of the last flop's state. ``scan_chains.txt`` in the
-flow folder gives every chain's flops in order with the inversion at each
-position. Chain 14 runs on ``pclk`` and every other chain on ``core_clk``. The chains traced on the layout of run 005, which had
-fifteen, are listed below. Chain 15, added after that run, takes part of the
-``core_clk`` flops, and the next layout's trace gives every length.
+Every register except the synchronizers' first stages and the reset synchronizers'
+asynchronous flops is a scan flop. The scan flop has only an inverting output, so
+values are complemented along a chain, and ``scan_out`` carries the complement of
+the last flop's state. ``scan_chains.txt`` in the flow folder gives every chain's
+flops in order with the inversion at each position. Chain 14 runs on ``pclk`` and
+every other chain on ``core_clk``. The chains traced on the layout of run 005,
+which had fifteen, are listed below. Chain 15, added after that run, takes part of
+the ``core_clk`` flops, and the next layout's trace gives every length.
 
 ======  ============  ==========  ================================
 Chain   Clock         Flops       Ports
@@ -352,7 +352,7 @@ GDS                                             and Pad (``make check-gds-bad``)
 
 The figures of this section come from the hand-off views of the layout of run
 005 (commit 74da62b), made and checked by the hand-off scripts of this
-revision, and from the sign-off run of record on the same layout.
+revision, and from sign-off run 005 on the same layout.
 
 The constraints are held to sign-off's per-endpoint slacks in each mode and
 corner, at every endpoint whose worst path starts or ends at a port. Each such
