@@ -63,6 +63,8 @@ doc/images/zcr_routed.png: $(FINAL_DEF) flow/picture.tcl
 # ======================================================================
 
 include tools/simulation.mk
+include mk/mutants.mk
+include tools/mutant_equivalence.mk
 
 # ======================================================================
 # Sign-off
