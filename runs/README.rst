@@ -99,6 +99,16 @@ sign-off. Cells count placed standard cells without taps and fill.
      -
      -
      - 006_mutants.rst
+   * - mutant proofs
+     - 197aeff
+     - two survivors proved equal, the third killed by the chroma read check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 007_mutant_proofs.rst
    * - route-16
      - 4b4b3b3
      - routed, sign-off without the record (three-row chroma reader, 16 chains, fixed outline)
