@@ -187,8 +187,8 @@ Energy of the workload    1,272 nJ
 ---------
 
 ``make handoff`` writes the views of the block into ``build/handoff`` from the
-final layout, which is the routed block after the scripted ECO (``7_eco.def`` in
-the flow's results). Each view, its file and the way it is made are listed below.
+final layout that sign-off judges (``6_final.def`` in the flow's results). The
+scripted ECO stage is not applied, because the routed layout meets every limit. Each view, its file and the way it is made are listed below.
 ``manifest.txt`` in the same folder holds the SHA-256 digest of every file and of
 the DEF the views were made from.
 

@@ -21,10 +21,12 @@ HANDOFF_CHECKS  := $(HANDOFF_OUTPUT)/check
 HANDOFF_THREADS := 4
 HANDOFF_JOBS    := 4
 
-# The final layout is the routed block after the scripted ECO
-HANDOFF_DEF_SOURCE     ?= $(ECO_DEF)
-HANDOFF_GDS_SOURCE     ?= $(ECO_GDS)
-HANDOFF_NETLIST_SOURCE ?= $(ECO_DEF:.def=.v)
+# The views are written from the layout that sign-off judges ([files] of
+# the configuration). The scripted ECO is not part of it while the routed
+# layout meets every limit.
+HANDOFF_DEF_SOURCE     ?= $(FINAL_DEF)
+HANDOFF_GDS_SOURCE     ?= $(FINAL_GDS)
+HANDOFF_NETLIST_SOURCE ?= $(FINAL_NETLIST)
 
 # Modes and corners of the constraints and timing views; the SRAM has a
 # typical view only, which every corner reads

@@ -12,8 +12,8 @@ RELEASE_TIMES  := $(RELEASE_OUTPUT)/times.txt
 RELEASE_PARTS := signoff handoff handoff-check handoff-check-bad
 
 # The sign-off part builds the layout from the sources, runs the whole
-# sign-off command and the own checks, and fails outside the pending
-# list. The views are then written afresh from that layout, so that no
+# sign-off command at the release bars (nothing may be open) and the own
+# checks, and fails outside the pending list. The views are then written afresh from that layout, so that no
 # view of an earlier layout survives, and checked. Each part's time and
 # verdict go to the times file.
 release:
@@ -29,7 +29,11 @@ release:
 		if [ $$part = handoff ]; then \
 			rm -rf $(HANDOFF_OUTPUT); \
 		fi; \
-		if $(MAKE) --no-print-directory -j$$jobs $$part; then \
+		flags=""; \
+		if [ $$part = signoff ]; then \
+			flags="SIGNOFF_FLAGS=--release"; \
+		fi; \
+		if $(MAKE) --no-print-directory -j$$jobs $$part $$flags; then \
 			verdict=PASS; \
 		else \
 			verdict=FAIL; \
