@@ -14,7 +14,7 @@ Run 007: proofs and a check for the survivors
 Run 006 left three mutants that the bench did not catch, with an argument that
 none of them changes an allowed output. Two of them are now proved equal to the
 design by a sequential equivalence proof, and each proof is seen to fail on a
-deliberate fault beside its mutant. The third changes ``s0_axis_tready`` in
+deliberate fault beside its mutant. The third changes a source ``tready`` in
 every bench run, so no proof can exist. It is killed by a new check of the
 chroma bank reads, which runs the twelve bench runs unchanged. The outcomes are
 listed below. Times are wall clock on this machine, each proof on one core.
@@ -136,10 +136,12 @@ reads later make up. The output beats and their timing do not change, so the
 bench passes, including ``max_transform`` at the exact transform limits. The
 extra reads take cycles from the tile writer, though. A scratch comparison of
 the port values of both designs in every cycle of the twelve runs, not kept in
-the project, found ``s0_axis_tready`` different in every run, first at cycle
-4,048 of ``workload``. Since the interface specification leaves the writer's
-FIFO state to the design, no port check can tell the two apart, and no proof
-of equality is possible.
+the project, found a source ``tready`` different in every run, first
+``s0_axis_tready`` at cycle 4,048 of ``workload``. The patch changes both lanes,
+and ``s0_axis_tready`` differs in eleven of the runs, ``s1_axis_tready`` in all
+twelve. Since the interface specification leaves the writer's FIFO state to the
+design, no port check can tell the two apart, and no proof of equality is
+possible.
 
 ``tb/chroma_read_tb.sv`` runs the bench unchanged and adds
 ``tb/chroma_read_check.sv`` on each lane. The check follows the rule of plan
