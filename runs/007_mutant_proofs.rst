@@ -181,5 +181,8 @@ sign-off command still counts this mutant as a survivor.
 - The closure run (008) drew a fourth survivor, ``'4'(slot) == top_slot'`` stuck
   at 0 in the busy counts of the window reader (slot 0 of lane 0). Under the
   read check it makes as many chroma reads as the RTL in each of the twelve
-  runs. It is not
-  answered here.
+  runs, and a scratch port comparison found no difference in them. With the
+  window reader alone and its inputs free, the proof script finds it changing
+  ``chroma_write_grant`` after four cycles, so an answer needs the transform
+  limits as assumptions on the reader's inputs, or a test that reaches the
+  case. It is not answered here.
