@@ -12,42 +12,49 @@ on ASAP7 with the metal stack cut to M7, at 1.05 GHz, with ten 256x128 SRAMs.
 
 ## Status
 
-The block is signed off: `make signoff` at commit 02ce919 gave **SIGNOFF PASS** in both
-modes (`func`, `shift`) at SS, TT and FF on the derived M7 stack, and every project check
-passed (run 005 in runs/). CI (`make ci`) passes in about 11 minutes. The RTL is frozen
-at commit 6cadeb8. Figures that involve the SRAMs rest on their typical-only view and
-are estimates.
+The block is signed off on its fixed outline: `make signoff` from a clean clone of commit
+3efa261 gave **SIGNOFF PASS** in both modes (`func`, `shift`) at SS, TT and FF on the
+derived M7 stack, with the die area goal, and every project check passed (run 008 in
+runs/). The RTL was frozen at commit 6cadeb8 and changed once after, at 39ee026, for the
+three-row chroma reader (plan section 1). CI (`make ci`) passes in about 11 minutes.
+Figures that involve the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +23.3 ps | sign-off, run 005 |
-| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.7 ps | sign-off, run 005 |
-| APB clock | 5 ns, asynchronous | met | sign-off, run 005 |
-| Scan shift mode | 10 ns, 2 ns port budgets | setup +650 ps, hold +3.7 ps | sign-off, run 005 |
-| Port budgets | 380 / 430 / 2,500 ps | met, port skew 20.3 ps | sign-off, run 005 |
-| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 005 |
-| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 005 |
-| Size | about 50,000 cells, ceiling 100,000 | 71,885 synthesized, 79,185 placed | sign-off, run 005 |
-| SLVT share | at most 35% | 11.6% | own check, run 005 |
-| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 005 |
-| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.01% (estimate) | sign-off, run 005 |
-| Shapes on M8, M9, V7, V8 | none | none | own check, run 005 |
-| Outline | about 4:1, 50% starting utilization | 446.9 x 112.1 um core, 3.99:1, 50.0% start, 54.2% final | own check, run 005 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 005 |
-| Coverage | 90% lines and branches | 98.8% / 98.0% | sign-off, run 005 |
-| Mutants | 26 of 30, 14 of 20 in control | passed | sign-off, run 005 |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +32.7 ps | sign-off, run 008 |
+| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.4 ps | sign-off, run 008 |
+| APB clock | 5 ns, asynchronous | met | sign-off, run 008 |
+| Scan shift mode | 10 ns, 2 ns port budgets | setup +692 ps, hold +3.4 ps | sign-off, run 008 |
+| Port budgets | 380 / 430 / 2,500 ps | met, port skew 12.0 ps | sign-off, run 008 |
+| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 008 |
+| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 008 |
+| Size | about 50,000 cells, ceiling 100,000 | 74,277 synthesized, 82,520 placed | sign-off, run 008 |
+| Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 008 |
+| SLVT share | at most 35% | 10.1% | own check, run 008 |
+| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 008 |
+| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.40% (estimate) | sign-off, run 008 |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none | own check, run 008 |
+| Outline | fixed core 446.904 x 112.050 um, 45% to 55% starting utilization | 3.99:1, 50.9% start, 55.5% final | own check, run 008 |
+| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | own check, run 008 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 008 |
+| Coverage | 90% lines and branches | 99.3% / 98.4% | sign-off, run 008 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, run 008 |
 
 Open and weak points:
 
-- Hold at FF closes with 3.7 ps to spare; a layout change can break it.
+- Hold at FF closes with 3.4 ps to spare on an APB input port; a layout change can break it.
 - The SRAM clock pins are clocked 64 to 77 ps ahead of their registers at SS, short of
   the plan's 80 ps, because the lane gate cannot drive an earlier tap.
 - `LUMA_TAPS` is 2, the value whose synthesis came nearest the 50,000-cell estimate; the
-  design is still 44% over that estimate (plan section 12).
-- The chroma reader meets the transform limits of plan section 6.3 with no cycle to spare,
-  and the limit on chroma row spacing is covered by a unit test only.
-- The hand-off timing views (`make handoff`) carry no derates or uncertainty and have not
-  been compared with flat timing.
+  design is still about 49% over that estimate (plan section 12).
+- One frame of `max_transform` is the only bench frame that fails on the old two-row
+  chroma reader; the generator asserts the count of quick returns, not that frame.
+- Two mutant survivors of earlier draws are proved equal to the design by an open
+  model checker, because the equivalence tool gave no answer on them (runs/007).
+- The hand-off timing views carry the latest clock-to-output arrival only, so hold at
+  the chip is optimistic by up to 16.9 ps at FF (integration notes, section 8).
+- The scan ports are numbered with the `pclk` chain at 14 and the added `core_clk`
+  chain at 15.
 
 ## Documents
 
