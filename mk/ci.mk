@@ -7,8 +7,8 @@ CI_OUTPUT := build/ci
 CI_CORES  := 8
 
 # Steps in order; the run stops at the first that fails
-CI_STEPS := model_test vectors vectors_bad coefficients function place unconstrained \
-	floorplan floorplan_bad equivalence early
+CI_STEPS := model_test vectors vectors_bad coefficients function mutant_proof chroma_read \
+	place unconstrained floorplan floorplan_bad equivalence early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) \
 	ci-unconstrained-func ci-unconstrained-shift ci-unconstrained-bad
@@ -60,6 +60,16 @@ ci-vectors_bad:
 
 ci-coefficients:
 	python3 model/coefficients.py --check
+
+# The credit_return survivor's proof with its two failing cases, and the
+# chroma read check that kills the prefetch survivor, with its failure.
+# The chroma_offset proof takes 12 minutes and stays out of CI.
+ci-mutant_proof:
+	$(MAKE) --no-print-directory mutant-proof-credit-return mutant-proof-credit-return-bad \
+		mutant-proof-credit-return-test-mode
+
+ci-chroma_read:
+	$(MAKE) --no-print-directory chroma-read-check chroma-read-check-bad
 
 # ======================================================================
 # Function sign-off
