@@ -194,3 +194,40 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - A sixteenth chain (15, ``core_clk``), so fifteen ``core_clk`` chains hold
        1,147 or 1,148 flops (plan section 11, interface section 1).
      - Floorplan check ``scan_length``; scan shift simulation through 16 chains
+   * - 21
+     - Three mutants survived the bench and were only argued to be unobservable:
+       ``credit_return`` without reset, ``chroma_offset[2]`` inverted, and the
+       chroma prefetch condition inverted.
+     - moderate
+     - No design change. ``credit_return`` and ``chroma_offset`` are proved equal
+       to the design; the prefetch mutant changes only ``s*_axis_tready`` timing,
+       which the interface leaves to the design, and repeats chroma reads that
+       plan 6.1 rules out.
+     - Mutant proofs (``make mutant-proofs``, each with a failing fault beside
+       it), chroma read check over the twelve runs (runs 007). A fourth survivor
+       of run 008 in the busy counts is open.
+   * - 22
+     - The constraints source the sign-off command's SDC helper for the port
+       budgets, so an integrator without that command cannot read them.
+     - moderate
+     - The hand-off constraints are written by the timer for each mode and corner
+       with every port delay resolved (integration notes section 8.4).
+     - Port slacks of the hand-off files in plain OpenSTA against sign-off's, within
+       1.5 ps, with a failing case
+   * - 23
+     - The timing views gave VDD and VSS as plain inputs, covered the functional
+       mode only and were not compared with flat timing.
+     - moderate
+     - Supplies as ``pg_pin`` groups, views of ``func`` and ``shift`` at each
+       corner, each written in a session of its own, clock-to-output tables filled
+       from flat timing (integration notes section 8.5).
+     - Arc comparison of every view with flat timing of the routed block, with a
+       view with one altered arc that fails
+   * - 24
+     - The technology script removes V9 and Pad besides M8, M9, V7 and V8, which
+       the requirement's words do not name, and the GDS check did not look for
+       them.
+     - minor
+     - The reason stays in plan section 13 and is given in the integration notes
+       (section 8.2); the GDS check counts V9 and Pad shapes too.
+     - Own check ``gds_layers``; its failing case holds a V9 cut and a Pad shape
