@@ -21,7 +21,7 @@ supply with M7 under its 30% track cap.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. Sign-off run 005 measured 2.01% (14.0 mV) on the worse
+it. Sign-off run 008 (commit 3efa261) measured 2.40% (16.8 mV) on the worse
 rail with the feed above. The figure is an estimate, because the SRAM power
 rests on its typical-only view.
 
@@ -36,7 +36,7 @@ The block sits between the tile fetch engine and the output compositor, with its
 long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
 abuts the north edge, which the 380 ps port budget of the source streams
 assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of the
-layout of run 005 are summarized below by port, with their span along the edge
+layout of run 008 are summarized below by port, with their span along the edge
 measured from the west end (north and south edges) or from the south end (west
 edge). Pin positions come from the pin placement script and can move in a later
 layout.
@@ -44,40 +44,39 @@ layout.
 ==================  =====  ======  =====  ==================
 Port                Bits   Edge    Layer  Span, um
 ==================  =====  ======  =====  ==================
-``s0_axis_*``       131    north   M5     155.3 to 214.8
-``frame_start``,    3      north   M5     224.8 to 225.7
+``s0_axis_*``       132    north   M5     155.3 to 214.8
+``core_rst_n``      1      north   M5     214.9
+``frame_start``,    3      north   M5     218.7 to 225.7
 ``handoff``,
 ``core_clk``
-``core_rst_n``      1      north   M5     236.5
-``s1_axis_*``       131    north   M5     236.6 to 296.1
+``s1_axis_*``       132    north   M5     236.6 to 296.1
 ``m_axis_*``        36     south   M5     214.9 to 236.5
-``pwdata``          32     west    M4     0.8 to 114.3
-``paddr``,          19     west    M4     1.4 to 114.1
+``pwdata``          32     west    M4     2.1 to 115.0
+``paddr``,          19     west    M4     2.0 to 115.5
 ``pprot``,
 ``pstrb``
-``psel``,           5      west    M4     107.2 to 112.2
+``psel``,           5      west    M4     2.2 to 8.7
 ``penable``,
 ``pwrite``,
 ``pclk``,
 ``presetn``
-``prdata``,         34     west    M4     106.7 to 114.5
+``prdata``,         34     west    M4     0.8 to 9.0
 ``pready``,
 ``pslverr``
-``scan_in``,        32     west    M4     2.1 to 115.5
+``scan_in``,        32     west    M4     1.0 to 114.4
 ``scan_out``
-``scan_en``         1      west    M4     58.0
-``test_mode``       1      west    M4     108.5
+``scan_en``         1      west    M4     54.5
+``test_mode``       1      west    M4     52.2
 ==================  =====  ======  =====  ==================
 
-The layout of run 005 had fifteen scan chains, so its abstract has 426 signal pins
-(268 north, 36 south, 122 west). The design now has sixteen chains, which adds
-``scan_in[15]`` and ``scan_out[15]`` on the west edge.
+The abstract of the layout of run 008, with its sixteen scan chains, has 428
+signal pins (268 north, 36 south, 124 west).
 
 3. Clocks
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The insertion delays of the layout of run 005 are listed below,
+are asynchronous. The insertion delays of the layout of run 008 are listed below,
 in ps for a rising edge at the clock pin. The earliest and latest sink are the
 clock tree arcs of the timing views, which start from an ideal edge at the pin
 and include the SRAM clock pins. The mean is sign-off's mean arrival at the
@@ -88,12 +87,12 @@ the latest sink of ``pclk``.
 =========  ======  ==============  =============  ===========
 Clock      Corner  Earliest sink   Latest sink    Mean
 =========  ======  ==============  =============  ===========
-core_clk   SS      252.3           346.0          328.7
-core_clk   TT      186.5           254.4          241.2
-core_clk   FF      149.6           203.3          192.3
-pclk       SS      131.4           142.7          152.9
-pclk       TT      102.6           110.5          117.0
-pclk       FF      86.4            92.1           96.4
+core_clk   SS      239.9           337.1          326.2
+core_clk   TT      179.7           249.4          242.1
+core_clk   FF      145.8           204.3          194.7
+pclk       SS      149.0           159.2          161.7
+pclk       TT      116.4           124.5          124.7
+pclk       FF      97.8            104.5          103.6
 =========  ======  ==============  =============  ===========
 
 The chip tree must balance the block's registers against those at the other end
@@ -130,19 +129,19 @@ asynchronous flops is a scan flop. The scan flop has only an inverting output, s
 values are complemented along a chain, and ``scan_out`` carries the complement of
 the last flop's state. ``scan_chains.txt`` in the flow folder gives every chain's
 flops in order with the inversion at each position. Chain 14 runs on ``pclk`` and
-every other chain on ``core_clk``. The chains traced on the layout of run 005,
-which had fifteen, are listed below. Chain 15, added after that run, takes part of
-the ``core_clk`` flops, and the next layout's trace gives every length.
+every other chain on ``core_clk``. The chains traced on the layout of run 008
+are listed below.
 
 ======  ============  ==========  ================================
 Chain   Clock         Flops       Ports
 ======  ============  ==========  ================================
-0 to    ``core_clk``  1,151 or    ``scan_in[n]``, ``scan_out[n]``
-13                    1,152
+0 to    ``core_clk``  1,147       ``scan_in[n]``, ``scan_out[n]``
+13
 14      ``pclk``      124         ``scan_in[14]``, ``scan_out[14]``
+15      ``core_clk``  1,148       ``scan_in[15]``, ``scan_out[15]``
 ======  ============  ==========  ================================
 
-The fifteen chains held 16,248 flops in run 005.
+The sixteen chains held 17,330 flops in run 008.
 
 6.2 Test ports
 --------------
@@ -164,20 +163,20 @@ shift clock.
 ========
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
-18.7 us at the functional clocks) was measured by sign-off in run 005 at the
+18.7 us at the functional clocks) was measured by sign-off in run 008 at the
 typical corner. Every figure includes the SRAMs through their typical-only view
 and is an estimate.
 
 ========================  =========
 Figure                    Value
 ========================  =========
-Total                     67.9 mW
+Total                     68.7 mW
 SRAM macros               49.8 mW
-Clock network             4.7 mW
-Registers                 9.0 mW
-Combinational logic       4.4 mW
+Clock network             5.0 mW
+Registers                 9.1 mW
+Combinational logic       4.8 mW
 Leakage (in the above)    1.4 mW
-Energy of the workload    1,272 nJ
+Energy of the workload    1,288 nJ
 ========================  =========
 
 8. Hand-off views
@@ -428,14 +427,14 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 
 ``make release`` builds the block from its sources and hands it off in one run,
 and fails at the first part that fails. Its parts are listed below with the
-times measured for the hand-off parts on the layout of run 005, with four
-sessions at a time.
+time of the sign-off part in run 008 and the times measured for the hand-off
+parts on the layout of run 005, with four sessions at a time.
 
 =====================  ===========================================  ==========
 Part                   Runs                                         Time
 =====================  ===========================================  ==========
-``signoff``            Clean build to GDS, the whole sign-off run   about 30 min
-                       and the own checks, with one summary         (run 005)
+``signoff``            Clean build to GDS, the whole sign-off run   34 min
+                       and the own checks, with one summary         (run 008)
 ``handoff``            Every view of 8.1, written afresh            12 min
 ``handoff-check``      Every check of 8.6 on the views              14 min
 ``handoff-check-bad``  Every planted fault of 8.6                   1.3 min
