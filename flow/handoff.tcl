@@ -97,6 +97,50 @@ proc read_block {} {
 # file of its own. The timer writes the constraints out with that
 # register named in each port delay, which any OpenSTA session reads
 # without the helper that chose it.
+# The port budget helper picks, for each clock, the register whose
+# arrival lies nearest the mean, and near-equal candidates can rank
+# differently here than in the sign-off session (4 ps apart at SS in
+# run 008). Each clock's reference register is therefore taken from the
+# constraints that the sign-off run of this layout resolved, so that the
+# hand-off budgets equal sign-off's.
+proc reference_pins {text} {
+    set pins [dict create]
+    foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+            puts stderr "handoff: clock $clock has more than one reference register"
+            exit 1
+        }
+        dict set pins $clock $pin
+    }
+    return $pins
+}
+
+proc align_reference_pins {text} {
+    require HANDOFF_REFERENCE_SDC
+    if {![file readable $::env(HANDOFF_REFERENCE_SDC)]} {
+        puts stderr "handoff: cannot read the sign-off constraints $::env(HANDOFF_REFERENCE_SDC)"
+        exit 1
+    }
+    set ours   [reference_pins $text]
+    set theirs [reference_pins [read_text $::env(HANDOFF_REFERENCE_SDC)]]
+    set mapping {}
+    dict for {clock pin} $ours {
+        if {![dict exists $theirs $clock]} {
+            puts stderr "handoff: the sign-off constraints give no reference register for $clock"
+            exit 1
+        }
+        set signoff_pin [dict get $theirs $clock]
+        set found [sta::find_pin $signoff_pin]
+        if {$found eq "" || $found eq "NULL"} {
+            puts stderr "handoff: $signoff_pin of the sign-off constraints is not in this netlist"
+            exit 1
+        }
+        lappend mapping "\{$pin\}" "\{$signoff_pin\}"
+        puts "handoff: $clock budgets count from $signoff_pin (this session chose $pin)"
+    }
+    return [string map $mapping $text]
+}
+
 proc write_mode_constraints {} {
     require HANDOFF_LIBERTY_FILES HANDOFF_SOURCE_SDC HANDOFF_MODE_SDC
     foreach liberty $::env(HANDOFF_LIBERTY_FILES) {
@@ -115,6 +159,7 @@ proc write_mode_constraints {} {
         puts stderr "handoff: the written constraints still call the port budget helper"
         exit 1
     }
+    set text [align_reference_pins $text]
     set header "# [file tail $::env(HANDOFF_MODE_SDC)]: hand-off constraints, written by flow/handoff.tcl\n"
     append header "# from $::env(HANDOFF_SOURCE_SDC) on the final netlist and parasitics.\n"
     append header "# The reason for each exception is given in that file.\n"

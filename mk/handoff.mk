@@ -89,11 +89,17 @@ $(HANDOFF_LEF) $(HANDOFF_SPEF) &: $(HANDOFF_DEF_SOURCE) flow/handoff.tcl
 	openroad -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 
-# Constraints of one mode at one corner, from the netlist and SPEF
+# Constraints of one mode at one corner, from the netlist and SPEF, with
+# the port budgets counted from the registers that the sign-off run of
+# this layout chose (its resolved constraints of the same mode and corner)
+handoff_signoff_sdc = $(SIGNOFF_OUTPUT)/timing/$(call scene_mode,$(1))/$(call uppercase,$(call scene_corner,$(1)))/effective.sdc
+uppercase = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
 $(HANDOFF_OUTPUT)/zcr_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff.tcl \
 		$(HANDOFF_SOURCE_SDC_func) $(HANDOFF_SOURCE_SDC_shift)
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_STEP=constraints \
+	HANDOFF_REFERENCE_SDC=$(call handoff_signoff_sdc,$*) \
 	HANDOFF_LIBERTY_FILES="$(HANDOFF_LIBERTY_$(call scene_corner,$*))" \
 	HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	HANDOFF_SPEF=$(HANDOFF_SPEF) \
