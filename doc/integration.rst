@@ -255,8 +255,11 @@ after the committed file is sourced as the flow sources it, with the clock tree
 built and one corner loaded, on the netlist and SPEF of 8.1. Every port delay is
 then resolved to a plain ``set_input_delay`` or ``set_output_delay`` with
 ``-reference_pin`` naming the register whose clock arrival lies nearest the mean
-at that corner. That register differs by corner, so each corner has its own
-file. The reason for each exception is given in the committed file, which the
+at that corner. Registers of nearly equal arrival can rank differently in two
+sessions, so the register of each clock is taken from the constraints that the
+sign-off run of the same layout resolved for that mode and corner. ``make
+handoff`` therefore needs that run's output. The register differs by corner, so
+each corner has its own file. The reason for each exception is given in the committed file, which the
 written file names.
 
 The files read in a plain OpenSTA session (``sta``) with the netlist, the SPEF
