@@ -241,7 +241,7 @@ the check takes Pad's number (95/251) from the kit's place-and-route layer map.
 The technology LEF gives the cut layers no resistance. The extraction takes the
 via resistances of the platform's RC settings (17.2 ohm on V1 to V3, 11.8 ohm on
 V4 and V5, 8.2 ohm on V6), as sign-off's extraction does, and the SPEF of the
-layout of run 005 then equals sign-off's own line for line below its header.
+layout of run 009 then equals sign-off's own line for line below its header.
 The kit has one set of RC rules, so the one SPEF serves every corner.
 
 8.4 Constraints
@@ -281,10 +281,10 @@ The writer lists the supplies as plain pins, or not at all, and indexes each
 clock-to-output table by the whole load of the port's driver, the block's own
 wire to the pin included. The integrating level looks the table up with its own
 load alone, so where that wire is long the written table falls short of the
-block's delay (35 ps for ``pready`` at TT in run 005). The finishing script
-therefore makes ``VDD`` and ``VSS`` pg_pin groups with a ``voltage_map``, and
-fills every clock-to-output table with flat timing's arrival and transition at
-the port for each index load set on it. The conditions of the views are listed
+block's delay (35 ps for ``pready`` at TT on the layout of run 005). The
+finishing script therefore makes ``VDD`` and ``VSS`` pg_pin groups with a
+``voltage_map``, and fills every clock-to-output table with flat timing's
+arrival and transition at the port for each index load set on it. The conditions of the views are listed
 below.
 
 =========================  ==========================================================
@@ -307,7 +307,7 @@ Ports without arcs         ``test_mode`` (held in both modes), ``scan_en`` in
 
 A view holds one delay for each arc, the latest. Hold at the integrating level
 against a clock-to-output arc is therefore optimistic by the spread between the
-block's earliest and latest arrival at that port (up to 16.9 ps at FF in run 005,
+block's earliest and latest arrival at that port (up to 17.2 ps at FF in run 009,
 see 8.7), which the integrating level must leave as margin.
 
 The SRAM has a typical view only, so every figure of the SS and FF views that
@@ -352,17 +352,17 @@ GDS                                             and Pad (``make check-gds-bad``)
 8.7 Comparisons
 ---------------
 
-The figures of this section come from the hand-off views of the layout of run
-005 (commit 74da62b), made and checked by the hand-off scripts of this
-revision, and from sign-off run 005 on the same layout.
+The figures of this section come from the hand-off views and checks of the
+release run (run 009, commit e2f4b9d) and from its sign-off run on the same
+layout.
 
 The constraints are held to sign-off's per-endpoint slacks in each mode and
 corner, at every endpoint whose worst path starts or ends at a port. Each such
 endpoint of either list must be in the other, and the slacks must
-agree within 1.5 ps. The plain session and sign-off pick different registers
-of the same mean arrival (within 0.03 ps) as each port budget's reference, and
-the port delay takes the register's early or late arrival, whose spread differs
-from register to register by up to 1.1 ps.
+agree within 1.5 ps. Both name the same reference register for each clock
+(8.4). Before that, the plain session ranked other registers of nearly the same
+mean arrival first, and the slacks at SS differed by up to 4.2 ps on the layout
+of run 008.
 
 The endpoints compared, the largest difference and the worst port slacks of the
 hand-off constraints are listed below.
@@ -371,16 +371,16 @@ hand-off constraints are listed below.
 Scene      Endpoints  Largest          Worst setup      Worst hold
                       difference, ps   slack, ps        slack, ps
 =========  =========  ===============  ===============  ==============
-func SS    677        0.20             23.17            48.88
-func TT    679        1.12             171.35           27.61
-func FF    680        0.88             245.73           13.85
-shift SS   35,294     0.20             6,916.76         48.88
-shift TT   35,294     1.12             7,265.86         27.61
-shift FF   35,294     0.88             7,458.97         13.85
+func SS    688        0.00             32.68            25.36
+func TT    689        0.00             176.94           11.19
+func FF    689        0.00             254.33           3.40
+shift SS   37,552     0.00             6,872.38         25.36
+shift TT   37,544     0.00             7,225.00         11.19
+shift FF   37,543     0.00             7,422.75         3.40
 =========  =========  ===============  ===============  ==============
 
 In ``shift``, ``scan_en`` is timed at the scan enable of every scan flop and clock
-gate (16,436 pins in run 005), so most of the block's endpoints are port endpoints
+gate (17,526 pins in run 009), so most of the block's endpoints are port endpoints
 there.
 
 Every arc of each view is held to flat timing of the netlist and SPEF at the
@@ -398,19 +398,19 @@ listed below.
 =========  ============  ============  ============  ============  ======  ==========
 Scene      Check arcs    Largest, ps   Output arcs   Largest, ps   Tree    Largest, ps
 =========  ============  ============  ============  ============  ======  ==========
-func SS    982           0.00          148           +0.17         8       0.00
-func TT    982           0.00          148           -0.15         8       0.00
-func FF    982           0.00          148           -0.09         8       0.00
-shift SS   996           0.00          148           +0.17         8       0.00
-shift TT   996           0.00          148           -0.15         8       0.00
-shift FF   996           0.00          148           -0.09         8       0.00
+func SS    986           0.00          150           -0.23         8       0.00
+func TT    986           0.00          150           -0.14         8       0.00
+func FF    986           0.00          150           -0.10         8       0.00
+shift SS   1,000         0.00          150           -0.23         8       0.00
+shift TT   1,000         0.00          150           -0.14         8       0.00
+shift FF   1,000         0.00          150           -0.10         8       0.00
 =========  ============  ============  ============  ============  ======  ==========
 
 Before the output tables were filled from flat timing, the same check found the
-written tables up to 35.4 ps short at TT (``pready``, whose pin is 52 ps of wire
-from its buffer). The spread between a port's earliest and latest
-clock-to-output arrival, which the views leave out (8.5), is at most 37.7 ps at
-SS, 23.5 ps at TT and 16.9 ps at FF (``scan_out[6]``).
+written tables up to 35.4 ps short at TT on the layout of run 005 (``pready``,
+whose pin is 52 ps of wire from its buffer). The spread between a port's
+earliest and latest clock-to-output arrival, which the views leave out (8.5), is
+at most 37.7 ps at SS, 24.8 ps at TT and 17.2 ps at FF (``scan_out[13]``).
 
 8.8 Not checked
 ---------------
@@ -429,15 +429,16 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 ==========
 
 ``make release`` builds the block from its sources and hands it off in one run,
-and fails at the first part that fails. Its parts are listed below with the
-time of the sign-off part in run 008 and the times measured for the hand-off
-parts on the layout of run 005, with four sessions at a time.
+and fails at the first part that fails. Its parts are listed below with their
+times in the release run (run 009), the hand-off parts with four sessions at a
+time. The whole run took 62 minutes.
 
 =====================  ===========================================  ==========
 Part                   Runs                                         Time
 =====================  ===========================================  ==========
-``signoff``            Clean build to GDS, the whole sign-off run   34 min
-                       and the own checks, with one summary         (run 008)
+``signoff``            Clean build to GDS, the whole sign-off run   35 min
+                       at the release bars and the own checks,
+                       with one summary
 ``handoff``            Every view of 8.1, written afresh            12 min
 ``handoff-check``      Every check of 8.6 on the views              14 min
 ``handoff-check-bad``  Every planted fault of 8.6                   1.3 min
