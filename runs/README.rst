@@ -129,3 +129,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 82,520
      - 008_closure.rst
+   * - release
+     - e2f4b9d
+     - make release from a clean clone: sign-off with --release, own checks, hand-off views and their checks, all PASS
+     - +32.7
+     - 0
+     - +3.4
+     - 4 tracks at global route
+     - 0
+     - 82,520
+     - 009_release.rst

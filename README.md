@@ -12,33 +12,36 @@ on ASAP7 with the metal stack cut to M7, at 1.05 GHz, with ten 256x128 SRAMs.
 
 ## Status
 
-The block is signed off on its fixed outline: `make signoff` from a clean clone of commit
-3efa261 gave **SIGNOFF PASS** in both modes (`func`, `shift`) at SS, TT and FF on the
-derived M7 stack, with the die area goal, and every project check passed (run 008 in
-runs/). The RTL was frozen at commit 6cadeb8 and changed once after, at 39ee026, for the
-three-row chroma reader (plan section 1). CI (`make ci`) passes in about 11 minutes.
-Figures that involve the SRAMs rest on their typical-only view and are estimates.
+**Release 1.0 is commit e2f4b9d.** `make release` from a clean clone of that commit built
+the layout from the RTL, gave **SIGNOFF PASS** with `--release` (nothing open) in both
+modes (`func`, `shift`) at SS, TT and FF on the derived M7 stack, passed every project
+check, and wrote and checked every hand-off view (run 009 in runs/). The closure run of
+record, on the same layout, is run 008. The RTL was frozen at commit 6cadeb8 and changed
+once after, at 39ee026, for the three-row chroma reader (plan section 1). CI (`make ci`)
+passes in about 15 minutes. Figures that involve the SRAMs rest on their typical-only
+view and are estimates. The table below gives the figures of run 009, which equal
+those of run 008 except for the mutant draw.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +32.7 ps | sign-off, run 008 |
-| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.4 ps | sign-off, run 008 |
-| APB clock | 5 ns, asynchronous | met | sign-off, run 008 |
-| Scan shift mode | 10 ns, 2 ns port budgets | setup +692 ps, hold +3.4 ps | sign-off, run 008 |
-| Port budgets | 380 / 430 / 2,500 ps | met, port skew 12.0 ps | sign-off, run 008 |
-| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 008 |
-| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 008 |
-| Size | about 50,000 cells, ceiling 100,000 | 74,277 synthesized, 82,520 placed | sign-off, run 008 |
-| Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 008 |
-| SLVT share | at most 35% | 10.1% | own check, run 008 |
-| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 008 |
-| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.40% (estimate) | sign-off, run 008 |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none | own check, run 008 |
-| Outline | fixed core 446.904 x 112.050 um, 45% to 55% starting utilization | 3.99:1, 50.9% start, 55.5% final | own check, run 008 |
-| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | own check, run 008 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 008 |
-| Coverage | 90% lines and branches | 99.3% / 98.4% | sign-off, run 008 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, run 008 |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +32.7 ps | sign-off, run 009 |
+| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.4 ps | sign-off, run 009 |
+| APB clock | 5 ns, asynchronous | met | sign-off, run 009 |
+| Scan shift mode | 10 ns, 2 ns port budgets | setup +692 ps, hold +3.4 ps | sign-off, run 009 |
+| Port budgets | 380 / 430 / 2,500 ps | met, port skew 12.0 ps | sign-off, run 009 |
+| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 009 |
+| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 009 |
+| Size | about 50,000 cells, ceiling 100,000 | 74,277 synthesized, 82,520 placed | sign-off, run 009 |
+| Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 009 |
+| SLVT share | at most 35% | 10.1% | own check, run 009 |
+| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 009 |
+| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.40% (estimate) | sign-off, run 009 |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none | own check, run 009 |
+| Outline | fixed core 446.904 x 112.050 um, 45% to 55% starting utilization | 3.99:1, 50.9% start, 55.5% final | own check, run 009 |
+| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | own check, run 009 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 009 |
+| Coverage | 90% lines and branches | 99.3% / 98.4% | sign-off, run 009 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, run 009 |
 
 Open and weak points:
 
@@ -50,7 +53,8 @@ Open and weak points:
 - One frame of `max_transform` is the only bench frame that fails on the old two-row
   chroma reader; the generator asserts the count of quick returns, not that frame.
 - Two mutant survivors of earlier draws are proved equal to the design by an open
-  model checker, because the equivalence tool gave no answer on them (runs/007).
+  model checker, because the equivalence tool gave no answer on them, and a survivor
+  drawn in run 008 in the chroma reader's busy counts is not answered (runs/007).
 - The hand-off timing views carry the latest clock-to-output arrival only, so hold at
   the chip is optimistic by up to 16.9 ps at FF (integration notes, section 8).
 - The scan ports are numbered with the `pclk` chain at 14 and the added `core_clk`
@@ -86,5 +90,20 @@ equivalence tools named in tools/README.rst.
 | `make release` | `make signoff`, then the hand-off views written afresh and all their checks; fails at the first part that fails |
 | `tb/run_bench.sh` | The twelve testbench runs in Verilator |
 | `python3 model/generate_cases.py` | Writes the vectors into tests/cases from the reference model |
+
+`make release` leaves the hand-off views in build/handoff, listed below.
+
+| View | Files |
+|---|---|
+| Layout | `zcr.gds` (M1 to M7) |
+| Abstract | `zcr.lef`, pins on M4 and M5, obstructions on M1 to M7 |
+| Netlist | `zcr.v`, the final netlist with 16 scan chains |
+| Parasitics | `zcr.spef`, one set for every corner |
+| Constraints | `zcr_MODE_CORNER.sdc` for `func` and `shift` at `ss`, `tt`, `ff`, with every port delay resolved, readable in plain OpenSTA |
+| Timing views | `zcr_MODE_CORNER.lib`, the same six, supplies as pg_pin groups |
+| Technology script | `make_platform.tcl`, which derives the M7 platform from the kit |
+| Digests | `manifest.txt` |
+
+Their conditions and checks are in the integration notes, section 8.
 
 build/ is best made a link to a cache folder, so that results survive a fresh checkout.
