@@ -35,7 +35,8 @@ Port                  Dir  Width  Clock       Function
 ``pclk``              in   1                  APB clock, 200 MHz
 ``presetn``           in   1      async       APB reset, active low
 ``paddr``             in   12     pclk        Byte address
-``psel``, ``penable`` in   1      pclk
+``psel``              in   1      pclk
+``penable``           in   1      pclk
 ``pwrite``            in   1      pclk
 ``pwdata``            in   32     pclk
 ``pstrb``             in   4      pclk        Byte strobes of a write

@@ -567,13 +567,13 @@ flops of the reset synchronizers. The flops are swapped after the floorplan and
 stitched by location after the first global placement into 16 chains, one clock
 domain each, as listed below. No chain ends on a synchronizer's first stage.
 
-=========  ===========  ==============  ===============================================
-Chains     Clock        Scan flops      Ports
-=========  ===========  ==============  ===============================================
-0 to 13,   ``core_clk`` about 1,147     ``scan_in[13:0]``, ``scan_in[15]``,
-15                                      ``scan_out[13:0]``, ``scan_out[15]``
-14         ``pclk``     124             ``scan_in[14]``, ``scan_out[14]``
-=========  ===========  ==============  ===============================================
+=========  ============  ==============  ===============================================
+Chains     Clock         Scan flops      Ports
+=========  ============  ==============  ===============================================
+0 to 13,   ``core_clk``  1,147 or 1,148  ``scan_in[13:0]``, ``scan_in[15]``,
+15                                       ``scan_out[13:0]``, ``scan_out[15]``
+14         ``pclk``      124             ``scan_in[14]``, ``scan_out[14]``
+=========  ============  ==============  ===============================================
 
 Fifteen ``core_clk`` chains keep each under the limit of 1,200 flops. The first
 netlist needed fourteen. The three-row chroma reader (section 6.1) added about

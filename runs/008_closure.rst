@@ -124,16 +124,16 @@ the interconnect from driver to load.
 
 The five worst ``core_clk`` endpoints are listed below, one path each.
 
-==========  =======================================  ==================================  =====  ======  ========
-Slack, ps   Start                                    End                                 Cells  Repeat  Wire
-==========  =======================================  ==================================  =====  ======  ========
-+32.7       ``m_axis_tready`` (port, 430 ps budget)  ``u_output_stream.read_pointer[5]`` 15     7       5.4 ps
-+33.3       ``u_lane_1.u_luma_filter``               ``u_lane_1.u_luma_filter``          19     3       3.0 ps
+==========  =======================================  ====================================  =====  ======  ========
+Slack, ps   Start                                    End                                   Cells  Repeat  Wire
+==========  =======================================  ====================================  =====  ======  ========
++32.7       ``m_axis_tready`` (port, 430 ps budget)  ``u_output_stream.read_pointer[5]``   15     7       5.4 ps
++33.3       ``u_lane_1.u_luma_filter``               ``u_lane_1.u_luma_filter``            19     3       3.0 ps
             ``vertical_weight_3[2][1]``              ``row_pair_4[1][21]``
-+33.8       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[5]``      17     3       1.7 ps
-+34.1       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[6]``      17     3       1.7 ps
-+34.1       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[7]``      17     3       1.7 ps
-==========  =======================================  ==================================  =====  ======  ========
++33.8       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[5]``        17     3       1.7 ps
++34.1       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[6]``        17     3       1.7 ps
++34.1       ``u_frame_sequencer.alpha_step[0]``      ``u_frame_sequencer.alpha[7]``        17     3       1.7 ps
+==========  =======================================  ====================================  =====  ======  ========
 
 Wires carry 1.5% of the delay or less on every one of them. The first path is held
 by the port budget: 430 ps of the 952 ps period are outside the block, and seven of
