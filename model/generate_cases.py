@@ -517,6 +517,53 @@ class Case:
             count = section.steps[0].quick_returns[turn] + section.steps[1].quick_returns[turn]
             assert count >= least, (self.name, section.label, "quick returns", ("maximum", "minimum")[turn], count)
 
+    @contextlib.contextmanager
+    def require_return_runs(self, least, length):
+        """Even rows of the frames inside, least in each lane, that return to the pair just left length times running
+
+        A return counts when it comes sooner than QUICK_RETURN_PIXELS after
+        the change before it. A reader that holds two chroma rows reads a row
+        again on each of them.
+        """
+        def longest_run(pairs):
+            best = 0
+            run = 0
+            current = pairs[0]
+            left = None
+            changed_at = 0
+            for k in range(1, len(pairs)):
+                if pairs[k] == current:
+                    continue
+                quick = pairs[k] == left and 2 * (k - changed_at) < model.QUICK_RETURN_PIXELS
+                run = run + 1 if quick else 0
+                best = max(best, run)
+                left = current
+                current = pairs[k]
+                changed_at = k
+            return best
+
+        rows = [0, 0]
+        render = model.render_frame
+
+        def counted(state, scenes, taps):
+            result = render(state, scenes, taps)
+            for lane in range(2):
+                for index, tile in enumerate(result.tiles[lane]):
+                    positions = model.tile_positions(state.parameters[lane], index % state.tiles_x,
+                                                     index // state.tiles_x)
+                    for pairs in model.chroma_pair_rows(tile, positions):
+                        rows[lane] += longest_run(pairs) >= length
+            return result
+
+        model.render_frame = counted
+        try:
+            yield
+        finally:
+            model.render_frame = render
+        for lane in range(2):
+            assert rows[lane] >= least, (self.name, self.sections[-1].label, "rows with runs of quick returns",
+                                         "lane %d" % lane, rows[lane])
+
     def require_covered(self):
         """Every source tile of the current section covers all of its windows"""
         section = self.sections[-1]
@@ -712,19 +759,23 @@ def case_max_transform(taps):
 
     # Radial turns on chroma row boundaries, one tile a frame
     case.plan = None
+    # The rounding frame flips the pair back at every column pair for 17
+    # returns in each of its rows. A two-row reader falls behind on such
+    # runs, so the section must keep at least 8 rows a lane with runs of 8.
     case.section("turns")
-    case.program(1, 1, 48, [TURN_MAXIMUM, TURN_MINIMUM_START])
-    case.frame()
-    case.handoff()
-    case.frame()
-    case.program(1, 1, 48, [TURN_ROUNDING_RISING, TURN_ROUNDING_FALLING])
-    case.frame()
-    case.program(1, 1, 48, [TURN_TWO_MAXIMA, TURN_MINIMUM_END])
-    case.frame()
-    case.program(1, 1, 48, [TURN_SWEEP_MAXIMUM, TURN_SWEEP_MINIMUM])
-    case.frame()
-    case.status()
-    case.require_quick_returns(8)
+    with case.require_return_runs(8, 8):
+        case.program(1, 1, 48, [TURN_MAXIMUM, TURN_MINIMUM_START])
+        case.frame()
+        case.handoff()
+        case.frame()
+        case.program(1, 1, 48, [TURN_ROUNDING_RISING, TURN_ROUNDING_FALLING])
+        case.frame()
+        case.program(1, 1, 48, [TURN_TWO_MAXIMA, TURN_MINIMUM_END])
+        case.frame()
+        case.program(1, 1, 48, [TURN_SWEEP_MAXIMUM, TURN_SWEEP_MINIMUM])
+        case.frame()
+        case.status()
+        case.require_quick_returns(8)
     case.require_covered()
 
     # Steps exactly at each limit. The fade of the turns reaches alpha 256
