@@ -6,7 +6,7 @@
 .PHONY: signoff own-checks own-checks-bad signoff-summary \
 	check-slvt check-grid check-gds check-outline \
 	check-slvt-bad check-grid-bad check-gds-bad check-outline-bad check-summary-bad \
-	check-power-sources check-power-sources-bad power-sources
+	check-power-sources check-power-sources-bad power-sources check-unit-sizes-bad
 
 # ======================================================================
 # Inputs
@@ -216,7 +216,16 @@ check-summary-bad:
 		--out $(BAD_OUTPUT)/summary.txt --signoff tests/cases/signoff_summary/report.json 0 \
 		--checks slvt_share=tests/cases/signoff_summary/slvt_share.log scan_shift=tests/cases/signoff_summary/scan_shift.log)
 
+# Cells of no known unit stop the table of cells by unit
+check-unit-sizes-bad:
+	$(call expect_failure,unit_sizes_unknown,belongs to no known unit,\
+		python3 scripts/unit_sizes.py tests/cases/unit_sizes/unknown_unit.v --lef $(CELL_LEF_FILES))
+	$(call expect_failure,unit_sizes_loose,reaches no unit,\
+		python3 scripts/unit_sizes.py tests/cases/unit_sizes/loose_gate.v --lef $(CELL_LEF_FILES))
+	$(call expect_failure,unit_sizes_unnamed,has no hierarchical name,\
+		python3 scripts/unit_sizes.py tests/cases/unit_sizes/unnamed_register.v --lef $(CELL_LEF_FILES))
+
 # Every failure case; the scan case needs the netlist of CHECK_STAGE
 own-checks-bad:
 	$(MAKE) --no-print-directory -k check-slvt-bad check-grid-bad check-gds-bad check-outline-bad \
-		check-summary-bad check-four-state-bad check-scan-bad check-power-sources-bad
+		check-summary-bad check-four-state-bad check-scan-bad check-power-sources-bad check-unit-sizes-bad
