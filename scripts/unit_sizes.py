@@ -401,10 +401,8 @@ def print_table(cells, registers, total):
     print(rule)
     print(line(headers))
     print(rule)
-    for row in rows[:-1]:
+    for row in rows:
         print(line(row))
-    print(rule)
-    print(line(rows[-1]))
     print(rule)
 
 
