@@ -3,7 +3,7 @@
 # Release 1.1 sources from the release 1.0 tree and eco/
 # ----------------------------------------------------------------------
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff
 
 ECO_OUTPUT  := build/eco
 ECO_SOURCE  := $(ECO_OUTPUT)/src
@@ -28,3 +28,40 @@ $(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tb/*.sh)
 	sha256sum $(ECO_PATCHES) > $@
 
 $(ECO_RTL_FILES): $(ECO_STAMP)
+
+include tools/eco.mk
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+eco-layout: $(FRAMING_DB) $(FRAMING_DEF) $(FRAMING_NETLIST) $(FRAMING_GDS) $(ECO_CHAINS)
+
+eco-gds: $(FRAMING_GDS)
+
+# ----------------------------------------------------------------------
+# Patch of the routed database
+# ----------------------------------------------------------------------
+
+# Cones of the new and changed registers in the patched netlist, with
+# start positions, clock leaves and scan places from the release layout
+ECO_CELL_LEFS = $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
+
+$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_patch.py $(FINAL_DEF)
+	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+		--changed eco/changed_registers.txt --lef $(ECO_CELL_LEFS) --def $(FINAL_DEF) --out $@ \
+		| tee $(ECO_OUTPUT)/patch.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/zcr_eco.toml
+ECO_SIGNOFF_OUTPUT := build/signoff/zcr_eco
+ECO_CHECKS         := build/own_checks/eco
+
+# The release's sign-off target on the ECO's configuration, layout, chain
+# file and patched sources
+eco-signoff:
+	$(MAKE) --no-print-directory signoff-level SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+		SIGNOFF_OUTPUT=$(ECO_SIGNOFF_OUTPUT) SIGNOFF_BUILD=eco-layout \
+		SIGNOFF_CHECKS=$(ECO_CHECKS) OWN_CHECKS=$(ECO_CHECKS) \
+		CHECK_CHAIN_FILE=$(ECO_CHAINS) BENCH_DESIGN=$(ECO_DESIGN)

@@ -3,7 +3,7 @@
 # Sign-off run and the project's own target checks
 # ----------------------------------------------------------------------
 
-.PHONY: signoff own-checks own-checks-bad signoff-summary \
+.PHONY: signoff signoff-level own-checks own-checks-bad signoff-summary \
 	check-slvt check-grid check-gds check-outline \
 	check-slvt-bad check-grid-bad check-gds-bad check-outline-bad check-summary-bad \
 	check-power-sources check-power-sources-bad power-sources check-unit-sizes-bad
@@ -134,12 +134,19 @@ own-checks:
 # Sign-off
 # ======================================================================
 
-# From the sources to GDS, the sign-off command on the whole level, the
-# own checks on the final layout, and one summary that fails where any
-# of them fails outside signoff/pending
+# Release 1.0 from the sources, its sign-off and own checks, then the
+# release 1.1 ECO on its routed database with its own sign-off and own
+# checks; either failing outside signoff/pending stops the target
+signoff:
+	$(MAKE) --no-print-directory signoff-level
+	$(MAKE) --no-print-directory eco-signoff
+
+# One configuration: from the sources to GDS, the sign-off command on the
+# whole level, the own checks on the final layout, and one summary that
+# fails where any of them fails outside signoff/pending
 SIGNOFF_CHECKS := build/own_checks/final
 
-signoff:
+signoff-level:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_OUTPUT)/report.json $(SIGNOFF_CHECKS)/signoff_exit_code.txt \
