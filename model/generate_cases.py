@@ -16,6 +16,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import framing_model as framing  # noqa: E402
 import zcr_model as model  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -40,6 +41,9 @@ SWEEP_CYCLES = 30000
 RESET_CHECK_CYCLES = 33 * APB_CYCLES
 START_CHECK_CYCLES = 45 * APB_CYCLES
 DRAIN_CYCLES = 300
+
+# Release 1.1 vectors stand in their own folder beside those of 1.0
+RELEASE_FOLDERS = {"1.0": "", "1.1": "release_1_1"}
 
 FILES = ("counts.memh", "frames.memh", "segments.memh", "apb.memh", "s0.memh", "s1.memh", "expected.memh")
 
@@ -325,11 +329,14 @@ class Section:
 
 
 class Case:
+    release = "1.0"
+
     def __init__(self, name, taps, seed, options=0, filler=False):
         self.name = name
         self.taps = taps
         self.options = options
-        self.block = model.Block()
+        self.release = Case.release
+        self.block = framing.Block() if self.release == "1.1" else model.Block()
         self.scenes = [model.Scene(0), model.Scene(1)]
         self.frames = []
         self.segments = [(RESET_BOTH, RESET_MINIMUM, 0)]
@@ -349,6 +356,7 @@ class Case:
         self.plan = None
         self.tile_sizes = set()
         self.sections = []
+        self.framing = framing.FramingStreams(self.block, self.streams) if self.release == "1.1" else None
 
     # APB
     def write(self, address, data, strobes=0xF, error=False):
@@ -387,6 +395,25 @@ class Case:
 
     def status(self):
         self.read(model.ADDRESS_STATUS, self.block.status())
+
+    # Release 1.1 framing register and malformed tiles; release 1.0 has neither
+    def unmapped(self, addresses):
+        return [address for address in addresses
+                if self.framing is None or address & 0xFFC != framing.ADDRESS_FRAMING]
+
+    def malform(self, lane, name, tile, beat=1, last=1):
+        """A framing edit of the lane's next frame (framing_model.Edit)"""
+        if self.framing is not None:
+            self.framing.queue(lane, framing.Edit(name, tile, beat, last))
+
+    def check_framing(self, expect):
+        if self.framing is not None:
+            assert not self.handoff_pending, (self.name, "framing read between a handoff and its frame")
+            self.read(framing.ADDRESS_FRAMING, expect)
+
+    def clear_framing(self, data, strobes=0xF):
+        if self.framing is not None:
+            self.write(framing.ADDRESS_FRAMING, data, strobes)
 
     # Strobes and frames
     def handoff(self):
@@ -435,9 +462,14 @@ class Case:
 
         for lane in range(2):
             if state.running[lane]:
-                self.streams[lane].extend(model.pack_frame_tiles(result.tiles[lane], self.filler))
+                beats = model.pack_frame_tiles(result.tiles[lane], self.filler)
+                if self.framing is not None:
+                    beats = self.framing.shape(lane, result.tiles[lane], beats)
+                self.streams[lane].extend(beats)
                 self.largest_tile = max(self.largest_tile, max(tile.beats for tile in result.tiles[lane]))
                 self.tile_sizes.update((tile.width, tile.height) for tile in result.tiles[lane])
+        if self.framing is not None:
+            self.framing.frame(state.running, "%s frame %d" % (self.name, index))
         self.clamped_luma += result.clamped_luma
         self.clamped_chroma += result.clamped_chroma
         self.uncovered_tiles += result.uncovered_tiles
@@ -469,6 +501,8 @@ class Case:
         self.segments.append((kind, length, len(self.frames)))
         if kind & RESET_CORE:
             self.block.core_reset()
+            if self.framing is not None:
+                self.framing.core_reset("%s reset before frame %d" % (self.name, len(self.frames)))
             self.estimate += RESET_CHECK_CYCLES
         self.estimate += max(length, RESET_MINIMUM) + 12 * 5
 
@@ -577,6 +611,8 @@ class Case:
         if self.options & OPTION_SWEEP:
             self.estimate += SWEEP_CYCLES
         self.estimate += sum(APB_CYCLES for record in self.apb if record[5] == len(self.frames))
+        if self.framing is not None:
+            self.framing.finish(self.name)
 
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -597,7 +633,7 @@ class Case:
 
     def summary(self):
         return ("%-20s %3d %3d %4d %6d %6d %6d %7d %5d %5d %5d %5d"
-                % (self.name, len(self.segments), len(self.frames), len(self.apb),
+                % (os.path.join(RELEASE_FOLDERS[self.release], self.name), len(self.segments), len(self.frames), len(self.apb),
                    len(self.streams[0]), len(self.streams[1]), len(self.expected), self.estimate,
                    len(self.tile_sizes), self.uncovered_tiles, self.clamped_luma, self.clamped_chroma))
 
@@ -648,6 +684,7 @@ def case_workload(taps):
             case.handoff()
         case.frame()
     case.status()
+    case.check_framing(0)
     return case
 
 
@@ -656,11 +693,14 @@ def case_steady_tele(taps):
     case.program(1, 2, 256)
     case.frame()
     case.handoff()
+    case.malform(0, "last_low", 1)
     case.frame()
     case.status()
+    case.check_framing(0x1)
     for _index in range(4):
         case.frame()
         case.status()
+    case.check_framing(0x1)
     return case
 
 
@@ -669,10 +709,19 @@ def case_backpressure(taps):
     case.program(2, 1, 128)
     case.frame()
     case.handoff()
+    case.malform(0, "last_low", 1)
+    case.malform(1, "outside", 1, last=1)
     case.frame()
+    case.check_framing(0x3)
+    case.clear_framing(0x1)
+    case.check_framing(0x2)
+    case.clear_framing(0x2)
+    case.check_framing(0)
     case.frame()
+    case.malform(1, "header_last", 1)
     case.frame()
     case.status()
+    case.check_framing(0x2)
     return case
 
 
@@ -711,9 +760,29 @@ def case_source_stalls(taps):
     case.program(2, 2, 96)
     case.frame()
     case.handoff()
-    for _index in range(4):
-        case.frame()
+    case.malform(0, "truncated", 2, beat=2)
+    case.malform(1, "last_low", 3)
+    case.frame()
+    case.check_framing(0x3)
+    case.clear_framing(0x1)
+    case.check_framing(0x2)
+    case.clear_framing(0x2)
+    case.check_framing(0)
+    case.malform(0, "header_last", 3)
+    case.malform(1, "data_last", 2, beat=3)
+    case.frame()
+    case.check_framing(0x3)
+    case.clear_framing(0x3)
+    case.malform(0, "outside", 3, last=1)
+    case.malform(1, "truncated", 3, beat=2)
+    case.malform(1, "header_last", 3)
+    case.frame()
+    case.check_framing(0x3)
+    case.clear_framing(0x3)
+    case.malform(1, "outside", 2, last=0)
+    case.frame()
     case.status()
+    case.check_framing(0)
     return case
 
 
@@ -820,7 +889,8 @@ def case_registers(taps):
         case.read(address, 0)
 
     # Error responses, each leaves the map unchanged
-    for address in (0x014, 0x018, 0x03C, 0x03F, 0x074, 0x078, 0x07C, 0x0B4, 0x0B8, 0x0FC, 0x100, 0x800, 0xFFC):
+    for address in case.unmapped((0x014, 0x018, 0x03C, 0x03F, 0x074, 0x078, 0x07C, 0x0B4, 0x0B8, 0x0FC, 0x100, 0x800,
+                                  0xFFC)):
         case.read(address, error=True)
         case.write(address, 0xFFFFFFFF, error=True)
     for address in (model.ADDRESS_ID, model.ADDRESS_STATUS, model.ADDRESS_STATUS | 2):
@@ -833,6 +903,7 @@ def case_registers(taps):
     case.program(2, 1, 64, [WIDE, TELE], commit=False)
     for address in model.SHADOW_ADDRESSES:
         case.read(address)
+    case.malform(0, "last_low", 0)
     case.frame()
 
     # Commit writes that have no effect, then the commit
@@ -851,6 +922,18 @@ def case_registers(taps):
         case.read(address)
     case.write(model.ADDRESS_COMMIT, 1)
     case.read(model.ADDRESS_COMMIT, 1)
+
+    # Framing bits are served while the commit is pending. Only a 1 in
+    # byte 0 clears.
+    case.check_framing(0x1)
+    case.clear_framing(0x1, 0xE)
+    case.check_framing(0x1)
+    case.clear_framing(0x0)
+    case.check_framing(0x1)
+    case.clear_framing(0xFFFFFFFE)
+    case.check_framing(0x1)
+    case.clear_framing(0x1, 0x1)
+    case.check_framing(0)
     case.frame()
 
     # Copy done: commit clear, writes accepted again
@@ -861,34 +944,56 @@ def case_registers(taps):
     case.commit()
     case.status()
     case.handoff()
+    case.malform(0, "truncated", 1, beat=30)
+    case.malform(0, "header_last", 1)
+    case.malform(1, "header_last", 1)
     case.frame()
     case.status()
+    case.check_framing(0x3)
+    case.clear_framing(0x2, 0x1)
+    case.check_framing(0x1)
+    case.clear_framing(0x3)
+    case.check_framing(0)
     case.frame()
     case.status()
     for address in model.MAPPED_ADDRESSES:
         case.read(address)
+    case.check_framing(0)
     return case
 
 
 def case_core_reset(taps):
     case = Case("core_reset", taps, 7)
     case.program(2, 1, 128)
+    case.malform(0, "last_low", 1)
     case.frame()
+    case.check_framing(0x1)
+
+    # Lane 0 still holds the cut frame's tiles when the reset comes, so the
+    # malformed beats after them can only arrive while it aligns
+    case.malform(0, "tail", 1, beat=6)
     case.frame(reset=(RESET_CORE, 100, RESET_MINIMUM))
+    case.check_framing(0)
 
     case.program(2, 1, 128)
     case.handoff()
+    case.malform(1, "truncated", 1, beat=4)
     case.frame()
+    case.check_framing(0x2)
     case.frame(reset=(RESET_CORE, 1500, RESET_MINIMUM))
 
     case.status()
+    case.check_framing(0)
     case.program(2, 1, 128)
     case.frame()
     case.handoff()
     case.frame()
+    case.malform(0, "header_last", 1)
     case.frame()
+    case.check_framing(0x1)
     case.frame()
     case.status()
+    case.check_framing(0x1)
     return case
 
 
@@ -902,9 +1007,11 @@ def case_apb_reset(taps):
         case.read(address)
     case.status()
     case.handoff()
+    case.malform(1, "data_last", 1, beat=40)
     case.frame(reset=(RESET_APB, 1800, 0))
 
     case.status()
+    case.check_framing(0x2)
     case.write_lane(1, zoomed(TELE, 0.98, 0.5, 0.25), only_changed=True)
     case.commit()
     case.frame()
@@ -912,6 +1019,7 @@ def case_apb_reset(taps):
 
     case.read(model.ADDRESS_COMMIT, 0)
     case.status()
+    case.check_framing(0x2)
     case.frame()
     case.status()
     return case
@@ -929,6 +1037,11 @@ def case_reset_sweep(taps):
     case.read(model.lane_address(0, "TX"))
     case.status()
     case.handoff()
+
+    # Both lanes hold the cut frame's tiles at the reset. Lane 1 stays
+    # gated until the last frame and must discard the malformed beats then.
+    case.malform(0, "tail", 1, beat=3)
+    case.malform(1, "tail", 1, beat=5)
     case.frame(reset=(RESET_BOTH, 800, RESET_MINIMUM))
 
     case.program(2, 1, 256)
@@ -948,6 +1061,7 @@ def case_reset_sweep(taps):
     case.handoff()
     case.frame()
     case.status()
+    case.check_framing(0)
     return case
 
 
@@ -956,34 +1070,60 @@ def case_handback(taps):
     case.program(2, 1, 128)
     case.frame()
 
-    # Wide to tele
+    # Wide to tele. Each lane may take the whole next frame before the
+    # accesses end, so a frame after framing accesses stays well formed.
     case.handoff()
+    case.malform(0, "data_last", 1, beat=5)
     case.frame()
+    case.check_framing(0x1)
+    case.clear_framing(0x1)
+    case.check_framing(0)
     case.frame()
     case.frame()
     case.status()
 
-    # Tele to wide, then a handoff during that fade
+    # Tele to wide, then a handoff during that fade. Lane 0 realigns on a
+    # FIRST header with tlast high.
     case.handoff()
+    case.malform(0, "header_last", 0)
+    case.malform(1, "last_low", 1)
     case.frame()
     case.status()
+    case.check_framing(0x3)
+    case.clear_framing(0x1)
+    case.check_framing(0x2)
+    case.clear_framing(0x2)
+    case.check_framing(0)
     case.handoff()
     case.frame()
     case.status()
 
     # Reverse fade starts at the flip
+    case.malform(0, "truncated", 1, beat=1)
+    case.malform(1, "truncated", 1, beat=20)
     case.frame()
     case.status()
+    case.check_framing(0x3)
+    case.clear_framing(0x2)
+    case.check_framing(0x1)
     case.frame()
+    case.malform(1, "outside", 1, last=0)
     case.frame()
     case.status()
 
-    # Handoff with the frame start
+    # Lane 0 keeps its bit while gated and when it realigns at the
+    # handoff with the frame start
+    case.check_framing(0x1)
     case.frame(handoff_with=True)
     case.status()
+    case.check_framing(0x1)
+    case.clear_framing(0x1)
+    case.check_framing(0)
     case.frame()
+    case.malform(0, "outside", 1, last=1)
     case.frame()
     case.status()
+    case.check_framing(0x1)
     return case
 
 
@@ -997,19 +1137,24 @@ def case_idle_lane(taps):
     case.program(2, 1, 256)
     case.frame()
     case.handoff()
+    case.malform(1, "data_last", 1, beat=100)
     case.frame()
     case.frame()
     case.status()
+    case.check_framing(0x2)
     case.frame()
     case.reset(RESET_CORE, RESET_MINIMUM)
 
     case.status()
+    case.check_framing(0)
     case.program(2, 1, 0x1F0)
     case.frame()
     case.handoff()
+    case.malform(0, "last_low", 1)
     case.frame()
     case.frame()
     case.status()
+    case.check_framing(0x1)
 
     # Lane 0 gated after its last fade frame, then offered a whole tile
     # without FIRST, which it must discard once a handoff ungates it
@@ -1017,8 +1162,10 @@ def case_idle_lane(taps):
     case.frame()
     case.handoff()
     case.frame()
+    case.check_framing(0x1)
     case.frame()
     case.status()
+    case.check_framing(0x1)
     return case
 
 
@@ -1054,8 +1201,18 @@ def case_commit_race(taps):
     case.write(model.ADDRESS_ALPHA_STEP, 200)
     case.commit()
     case.handoff()
+    case.malform(0, "outside", 1, last=0)
+    case.malform(1, "last_low", 1)
     case.frame()
     case.status()
+
+    # Framing accesses while a commit of unchanged values is pending
+    if case.release == "1.1":
+        case.commit()
+        case.read(model.ADDRESS_COMMIT, 1)
+        case.check_framing(0x2)
+        case.clear_framing(0x2)
+        case.check_framing(0)
     case.frame()
     case.status()
     return case
@@ -1081,7 +1238,9 @@ CASES = (
 # Main
 # ======================================================================
 
-def generate(root, taps, names):
+def generate(root, taps, names, release="1.0"):
+    Case.release = release
+    root = os.path.join(root, RELEASE_FOLDERS[release])
     cases = []
     for make in CASES:
         case = make(taps)
@@ -1150,6 +1309,8 @@ def main():
     parser.add_argument("--output", default=CASE_ROOT, help="folder of the case folders")
     parser.add_argument("--check", action="store_true", help="fail if the committed vectors differ")
     parser.add_argument("--bad", help="file of lane set changes that each run must refuse")
+    parser.add_argument("--release", choices=sorted(RELEASE_FOLDERS),
+                        help="write or check one release only (default both, 1.1 in release_1_1)")
     parser.add_argument("names", nargs="*", help="runs to write (default all)")
     arguments = parser.parse_args()
 
@@ -1168,23 +1329,32 @@ def main():
     if arguments.bad:
         return check_bad(arguments.bad, taps)
 
+    releases = sorted(RELEASE_FOLDERS) if arguments.release is None else [arguments.release]
     if arguments.check:
-        scratch = tempfile.mkdtemp(prefix="zcr_cases_")
-        try:
-            cases = generate(scratch, taps, arguments.names)
-            differences = compare(scratch, arguments.output, [case.name for case in cases])
-        finally:
-            shutil.rmtree(scratch)
-        for line in differences:
-            print("generate_cases: %s" % line)
-        if differences:
-            print("generate_cases: FAIL, %d files differ from the generator (LUMA_TAPS %d)"
-                  % (len(differences), taps))
-            return 1
-        print("generate_cases: PASS, %d runs match the generator (LUMA_TAPS %d)" % (len(cases), taps))
-        return 0
+        failed = 0
+        for release in releases:
+            scratch = tempfile.mkdtemp(prefix="zcr_cases_")
+            present = os.path.join(arguments.output, RELEASE_FOLDERS[release])
+            try:
+                cases = generate(scratch, taps, arguments.names, release)
+                differences = compare(os.path.join(scratch, RELEASE_FOLDERS[release]), present,
+                                      [case.name for case in cases])
+            finally:
+                shutil.rmtree(scratch)
+            for line in differences:
+                print("generate_cases: %s%s" % (os.path.join(RELEASE_FOLDERS[release], ""), line))
+            if differences:
+                print("generate_cases: FAIL, %d files differ from the generator (LUMA_TAPS %d, release %s)"
+                      % (len(differences), taps, release))
+                failed += 1
+            else:
+                print("generate_cases: PASS, %d runs match the generator (LUMA_TAPS %d, release %s)"
+                      % (len(cases), taps, release))
+        return 1 if failed else 0
 
-    cases = generate(arguments.output, taps, arguments.names)
+    cases = []
+    for release in releases:
+        cases += generate(arguments.output, taps, arguments.names, release)
     print("LUMA_TAPS %d" % taps)
     print("run                  seg frm  apb s0beat s1beat outbeat  cycles sizes untl clmpY clmpC")
     for case in cases:
