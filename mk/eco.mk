@@ -3,7 +3,7 @@
 # Release 1.1 sources from the release 1.0 tree and eco/
 # ----------------------------------------------------------------------
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff eco-patch-bad eco-framing-register
 
 ECO_OUTPUT  := build/eco
 ECO_SOURCE  := $(ECO_OUTPUT)/src
@@ -15,16 +15,20 @@ ECO_DESIGN  := eco/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # rtl/ and tb/ of release 1.0 are copied and patched afresh whenever a
-# source or a patch changes, so no edit of the copy survives
+# source or a patch changes, so no edit of the copy survives. Files whose
+# content is unchanged keep their dates, so that synthesis and the ECO
+# stage run again only for a change of the RTL.
 eco-source: $(ECO_STAMP)
 
-$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tb/*.sh)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
+$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*.sh)
+	rm -rf $(ECO_OUTPUT)/src.new
+	mkdir -p $(ECO_OUTPUT)/src.new $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_OUTPUT)/src.new/
 	for patch in $(ECO_PATCHES); do \
-		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+		patch --no-backup-if-mismatch -s -p1 -d $(ECO_OUTPUT)/src.new < $$patch || exit 1; \
 	done
+	rsync -a --checksum --delete --exclude patched.txt $(ECO_OUTPUT)/src.new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_OUTPUT)/src.new
 	sha256sum $(ECO_PATCHES) > $@
 
 $(ECO_RTL_FILES): $(ECO_STAMP)
@@ -65,3 +69,32 @@ eco-signoff:
 		SIGNOFF_OUTPUT=$(ECO_SIGNOFF_OUTPUT) SIGNOFF_BUILD=eco-layout \
 		SIGNOFF_CHECKS=$(ECO_CHECKS) OWN_CHECKS=$(ECO_CHECKS) \
 		CHECK_CHAIN_FILE=$(ECO_CHAINS) BENCH_DESIGN=$(ECO_DESIGN)
+
+# ----------------------------------------------------------------------
+# Failure case
+# ----------------------------------------------------------------------
+
+# A changed register left off the list must stop the patch script
+eco-patch-bad: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call expect_failure,eco_patch,list that register as changed,\
+		python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+		--changed tests/cases/eco_patch/changed_missing.txt --lef $(ECO_CELL_LEFS) \
+		--def /dev/null --out $(BAD_OUTPUT)/eco_patch.json)
+
+# ----------------------------------------------------------------------
+# Unit bench of the framing register
+# ----------------------------------------------------------------------
+
+# A clear and an error of one lane in the same cycle cannot be lined up
+# from the ports, so the register file is tested on its own
+ECO_UNIT_OUTPUT := $(ECO_OUTPUT)/framing_register_tb
+
+eco-framing-register: $(ECO_STAMP)
+	mkdir -p $(ECO_UNIT_OUTPUT)
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(ECO_UNIT_OUTPUT) -o framing_register_tb \
+		--top-module framing_register_tb $(ECO_SOURCE)/rtl/zcr_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+		$(ECO_SOURCE)/rtl/clock_gate.sv $(ECO_SOURCE)/rtl/register_file.sv \
+		$(ECO_SOURCE)/tb/framing_register_tb.sv > $(ECO_UNIT_OUTPUT)/build.log 2>&1
+	$(ECO_UNIT_OUTPUT)/framing_register_tb > $(ECO_UNIT_OUTPUT)/run.log 2>&1
+	grep -v '^- ' $(ECO_UNIT_OUTPUT)/run.log | tail -n 2
+	test "$$(grep -v '^- ' $(ECO_UNIT_OUTPUT)/run.log | tail -n 1)" = "BENCH PASS"
