@@ -8,6 +8,10 @@
 Yerington-ZCR interface specification
 =====================================
 
+This specification describes release 1.1. Release 1.1 differs from release 1.0
+only by the framing-error register of section 4.4. Where the two differ, the
+text says so.
+
 1. Ports
 ========
 
@@ -22,7 +26,7 @@ Port                  Dir  Width  Clock       Function
 ``s0_axis_tdata``     in   128    core_clk    Source stream of lane 0 (wide camera)
 ``s0_axis_tvalid``    in   1      core_clk
 ``s0_axis_tready``    out  1      core_clk
-``s0_axis_tlast``     in   1      core_clk    Last beat of a tile (not checked)
+``s0_axis_tlast``     in   1      core_clk    Last beat of a tile (judged, 4.4)
 ``s0_axis_tuser``     in   1      core_clk    Header beat
 ``s1_axis_*``         as   s0     core_clk    Source stream of lane 1 (tele camera)
 ``frame_start``       in   1      core_clk    Frame-start strobe
@@ -82,9 +86,11 @@ of W/8 beats. A chroma beat holds Cb and Cr alternately, with Cb in containers 0
 of both components. Bits 15 to 10 of every container are ignored. A tile of 64 by
 40 pixels takes 481 beats.
 
-The writer counts beats from the header and does not check ``tlast``. A header
-beat in the middle of a tile abandons the partial tile and starts a new one in
-the same buffer.
+The writer counts beats from the header and does not use ``tlast`` to frame a
+tile. A header beat in the middle of a tile abandons the partial tile and starts
+a new one in the same buffer. Release 1.1 compares ``tlast`` with the count and
+records a disagreement as a framing error (section 4.4). Release 1.0 does not
+read ``tlast``.
 
 2.2 Flow control
 ----------------
@@ -141,6 +147,7 @@ Offset   Name          Access  Reset         Fields
                                              it, writing 0 has no effect
 0x00C    FRAME_SIZE    shadow  0             6:0 TILES_X - 1, 22:16 TILES_Y - 1
 0x010    ALPHA_STEP    shadow  0x40          8:0 alpha step (256 is 1.0)
+0x014    FRAMING       W1C     0             see 4.4 (release 1.1 only)
 =======  ============  ======  ============  ====================================
 
 Each lane L has the shadow registers below at 0x040 + 0x040 L.
@@ -193,13 +200,52 @@ changes nothing in the cases below. A read with an error returns 0.
 
 - The core is in reset, or its reset ended less than the core-ready
   synchronizer's delay before.
-- The offset is not in the map of 4.1 (0x014 to 0x03C, 0x074 to 0x07C, 0x0B4 and
-  above).
+- The offset is not in the map of 4.1 (0x018 to 0x03C, 0x074 to 0x07C, 0x0B4 and
+  above). In release 1.0, 0x014 is outside the map too.
 - A write to ID or STATUS.
 - A write to a shadow register while COMMIT_PENDING is set.
 
 ``pready`` is low while ``presetn`` is asserted. An access whose setup phase
 starts in the first ``pclk`` cycle after ``presetn`` rises is served normally.
+
+FRAMING is not a shadow register. Reads and writes of it are served while
+COMMIT_PENDING is set. During a core reset an access to it is answered with
+``pslverr`` like any other.
+
+4.4 Framing errors
+------------------
+
+Release 1.1 judges every beat that a lane takes from its source stream, except
+the beats that it discards while it aligns (section 2.2). The header with FIRST
+that ends the alignment is judged. A framing error is one of the following.
+
+1. A beat with ``tlast`` high that is not the last chroma beat that the header's
+   W and H give. A header with ``tlast`` high is one, and so is a data beat with
+   ``tlast`` high between the last beat of a tile and the next header.
+2. The last beat of a tile, as counted, with ``tlast`` low.
+3. A header before the counted last beat of the tile in progress.
+
+A data beat between tiles with ``tlast`` low is discarded, as in release 1.0,
+and is not an error. A header with ``tlast`` high in the middle of a tile is one
+error. The writer's behaviour does not change with an error.
+
+The FRAMING register holds one sticky bit a lane, as listed below.
+
+=======  ===============  =========================================================
+Bits     Field            Meaning
+=======  ===============  =========================================================
+0        LANE0_FRAMING    Lane 0 has taken a framing error
+1        LANE1_FRAMING    Lane 1 has taken a framing error
+31:2     (none)           Read as 0
+=======  ===============  =========================================================
+
+A framing error sets its lane's bit two core cycles after the lane takes the
+beat. The lane takes a beat one core cycle after its acceptance at the port at
+the earliest, and later while its input FIFO holds earlier beats or while it
+waits for a buffer or a write queue. Writing 1 to a bit with ``pstrb[0]`` high
+clears it, and writing 0 leaves it. A clear and a new error of the same lane in
+one core cycle leave the bit set. A core reset clears both bits. Gating a lane
+and its realignment leave them, and the APB reset does not reach them.
 
 5. Concurrent events
 ====================
@@ -215,6 +261,10 @@ Bank read and tile write in one cycle           The read is served, the write wa
 Shadow write and the frame-start copy           The write is answered with
                                                 ``pslverr`` from the commit until the
                                                 copy ends, so the copy takes one set
+FRAMING clear and a framing error of its lane   The bit stays set (release 1.1)
+in one core cycle
+FRAMING read and a framing error in the         The read returns either value; the
+cycle that the read samples                     next read returns 1 (release 1.1)
 COMMIT write and the frame-start copy decision  A commit is copied at the first
                                                 frame start whose copy decision sees
                                                 it; a COMMIT write during a copy has

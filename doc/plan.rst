@@ -772,3 +772,69 @@ no via can reach them, and the router's checker stops on a cut layer that no via
 uses, so the script removes them as well. No cell or macro draws on either. The
 GDS check fails on a shape on any of the six removed layers, in the layout of
 sign-off and in the hand-off copy.
+
+14. Release 1.1
+===============
+
+Release 1.1 adds the framing-error register of the interface specification
+(section 4.4) to release 1.0 (commit e2f4b9d). It is made as an ECO on the
+routed release 1.0 database, so that the layout, its timing and its checks stay
+those of release 1.0 outside the change. The release 1.0 RTL, bench and scripts
+stay as they are, and make still builds the release 1.0 database from them.
+
+14.1 Function
+-------------
+
+Each lane registers ``tlast`` at the port beside ``tuser``, and the tile writer
+keeps a ``tlast`` flag beside each input FIFO entry. The writer judges each beat
+that it takes against its own count of the tile, as section 4.4 of the interface
+specification gives, and registers an error pulse. The register file holds one
+sticky bit a lane in the core clock domain and answers offset 0x014, so the read
+goes through the APB bridge as every register does and no new clock crossing is
+made. The error pulse is cleared while the lane is cleared, so that a gated lane
+leaves no pulse standing. Ports, pins, the outline and the pipeline latency do
+not change.
+
+The release 1.1 RTL adds 14 registers: two port registers, four FIFO flags and
+one error pulse a lane, and two sticky bits. Three release 1.0 registers change
+their next state: bits 1:0 of the APB bridge's held read data, which now return
+the sticky bits at 0x014, and its held error, since 0x014 is now in the map.
+Every other register keeps its function.
+
+14.2 ECO
+--------
+
+The change is a patch of the release 1.0 RTL and bench that make applies to a
+copy. The patched RTL is synthesized with the release's script. A script takes
+the fan-in cone of each new and changed register from that netlist, cut at
+registers, macros and ports, and writes it into the routed release database with
+the database's own registers and ports at its edge. The data pins of the changed
+registers move to their new cones, and release logic left without a load is
+removed. New registers become scan flops. Each takes its clock from the leaf net
+of the nearest release register of its clock and joins the scan chain just ahead
+of that register, with its scan enable. The new cells start at the mean position
+of their neighbours and are legalized with every release cell held. The touched
+nets are routed again incrementally, and a repair round mends the hold of the
+new scan hops. The script fails if the patch reaches a register that is not
+listed as changed.
+
+14.3 ECO targets
+----------------
+
+The targets below are set from the synthesized patch before the sign-off run.
+The patch holds 327 gates and 14 registers. Its nets are 347 new nets, 187
+release nets at the cones' edge, 8 clock leaves, 12 scan enable nets, 14 chain
+hops and the 3 old data nets of the changed registers, 571 in all.
+
+==============  =======  ================================================
+Figure          Target   Derivation
+==============  =======  ================================================
+cells_added     410      341 cells of the patch plus 20% for repair
+cells_moved     0        Only new and resized cells are legalized
+nets_rerouted   860      571 nets of the patch plus half again for the
+                         removed release logic and the repair
+==============  =======  ================================================
+
+The sign-off start is the release 1.0 DEF. The ports, the pin shapes, the pin
+order, the outline and the clock tree are held to it, and the 14 new registers
+are listed as the clock tree's new sinks.
