@@ -34,7 +34,7 @@ FRAMING_DB      := $(ECO_RESULTS)/8_framing.odb
 FRAMING_DEF     := $(ECO_RESULTS)/8_framing.def
 FRAMING_NETLIST := $(ECO_RESULTS)/8_framing.v
 FRAMING_GDS     := $(ECO_RESULTS)/8_framing.gds
-ECO_CHAINS  := $(ECO_FLOW)/scan_chains.txt
+ECO_CHAINS  := $(ECO_OUTPUT)/scan_chains.txt
 
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
