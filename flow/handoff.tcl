@@ -215,6 +215,9 @@ proc write_view_constraints {source target} {
 # timing with each of its index loads set on the ports. A load takes
 # effect only with the wires read again, so the output nets are kept in
 # a SPEF of their own, which reads in a fraction of a second.
+# The writer gives the latest arrival only. The earliest arrival and
+# slew at each load are written beside it for the early view, which the
+# integrating level reads for hold.
 proc write_output_parasitics {source target} {
     set input [open $source r]
     set output [open $target w]
@@ -276,15 +279,18 @@ proc write_output_tables {liberty spef target} {
         set_load $load [all_outputs]
         read_spef $spef
         foreach rf {rise fall} {
-            foreach end [find_timing_paths -${rf}_to [all_outputs] -path_delay max -group_path_count 100000000] {
-                set launch [get_property $end startpoint_clock]
-                if {$launch eq "" || $launch eq "NULL" || [get_name $launch] ne [get_name [$end target_clk]]} {
-                    continue
+            foreach {arrival delay} {late max early min} {
+                foreach end [find_timing_paths -${rf}_to [all_outputs] -path_delay $delay \
+                                 -group_path_count 100000000] {
+                    set launch [get_property $end startpoint_clock]
+                    if {$launch eq "" || $launch eq "NULL" || [get_name $launch] ne [get_name [$end target_clk]]} {
+                        continue
+                    }
+                    set port [$end pin]
+                    puts $channel [format "%s %s %s %s %s %.5f %.5f" $arrival [get_full_name $port] $rf \
+                        [dict get $clock_port [get_name $launch]] $load \
+                        [expr {[$end data_arrival_time] * 1e12}] [get_property $port slew_${delay}_$rf]]
                 }
-                set port [$end pin]
-                puts $channel [format "%s %s %s %s %.5f %.5f" [get_full_name $port] $rf \
-                    [dict get $clock_port [get_name $launch]] $load \
-                    [expr {[$end data_arrival_time] * 1e12}] [get_property $port slew_max_$rf]]
             }
         }
     }

@@ -5,10 +5,10 @@
 #
 # Included by the root Makefile after tools/flow.mk and mk/signoff.mk,
 # which name the final layout files and define expect_failure. Every
-# view is written into build/handoff.
+# view is written into HANDOFF_OUTPUT.
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-lef-check handoff-liberty-check \
-	handoff-sdc-check handoff-flat-check handoff-gds-check
+	handoff-sdc-check handoff-flat-check handoff-chip-check handoff-gds-check
 
 # ======================================================================
 # Inputs
@@ -27,6 +27,10 @@ HANDOFF_JOBS    := 4
 HANDOFF_DEF_SOURCE     ?= $(FINAL_DEF)
 HANDOFF_GDS_SOURCE     ?= $(FINAL_GDS)
 HANDOFF_NETLIST_SOURCE ?= $(FINAL_NETLIST)
+
+# Sign-off run of that layout, whose resolved constraints name each
+# clock's reference register
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUTPUT)
 
 # Modes and corners of the constraints and timing views; the SRAM has a
 # typical view only, which every corner reads
@@ -53,8 +57,9 @@ HANDOFF_TECH_SCRIPT := $(HANDOFF_OUTPUT)/make_platform.tcl
 HANDOFF_SCENES      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS        := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUTPUT)/zcr_$(scene).sdc)
 HANDOFF_LIBERTY     := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUTPUT)/zcr_$(scene).lib)
+HANDOFF_EARLY       := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUTPUT)/zcr_$(scene)_early.lib)
 HANDOFF_VIEWS       := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) \
-	$(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_TECH_SCRIPT)
+	$(HANDOFF_SDCS) $(HANDOFF_LIBERTY) $(HANDOFF_EARLY) $(HANDOFF_TECH_SCRIPT)
 HANDOFF_MANIFEST    := $(HANDOFF_OUTPUT)/manifest.txt
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
@@ -92,7 +97,7 @@ $(HANDOFF_LEF) $(HANDOFF_SPEF) &: $(HANDOFF_DEF_SOURCE) flow/handoff.tcl
 # Constraints of one mode at one corner, from the netlist and SPEF, with
 # the port budgets counted from the registers that the sign-off run of
 # this layout chose (its resolved constraints of the same mode and corner)
-handoff_signoff_sdc = $(SIGNOFF_OUTPUT)/timing/$(call scene_mode,$(1))/$(call uppercase,$(call scene_corner,$(1)))/effective.sdc
+handoff_signoff_sdc = $(HANDOFF_SIGNOFF)/timing/$(call scene_mode,$(1))/$(call uppercase,$(call scene_corner,$(1)))/effective.sdc
 uppercase = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 $(HANDOFF_OUTPUT)/zcr_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff.tcl \
@@ -109,8 +114,10 @@ $(HANDOFF_OUTPUT)/zcr_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff.tcl
 		|| { tail -n 20 $(HANDOFF_LOGS)/constraints_$*.log; exit 1; }
 
 # One mode at one corner a session, then the supplies as pg_pin groups
-# and the output tables from flat timing
-$(HANDOFF_OUTPUT)/zcr_%.lib: $(HANDOFF_OUTPUT)/zcr_%.sdc scripts/finish_timing_view.py
+# and the output tables from flat timing. The session writes the latest
+# and earliest arrivals, and the early view is finished from the same
+# written view with the earliest.
+$(HANDOFF_OUTPUT)/zcr_%.lib: $(HANDOFF_OUTPUT)/zcr_%.sdc flow/handoff.tcl scripts/finish_timing_view.py
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	HANDOFF_STEP=timing \
 	HANDOFF_MODE=$(call scene_mode,$*) \
@@ -127,6 +134,10 @@ $(HANDOFF_OUTPUT)/zcr_%.lib: $(HANDOFF_OUTPUT)/zcr_%.sdc scripts/finish_timing_v
 		|| { tail -n 20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
 	python3 scripts/finish_timing_view.py $(HANDOFF_WORK)/zcr_$*_written.lib $(HANDOFF_WORK)/zcr_$*_outputs.txt $@
 
+$(HANDOFF_EARLY): $(HANDOFF_OUTPUT)/zcr_%_early.lib: $(HANDOFF_OUTPUT)/zcr_%.lib scripts/finish_timing_view.py
+	python3 scripts/finish_timing_view.py --early $(HANDOFF_WORK)/zcr_$*_written.lib \
+		$(HANDOFF_WORK)/zcr_$*_outputs.txt $@
+
 # Size and digest of each view, with the layout it was made from
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 	{ echo "# Hand-off views of zcr, written by make handoff (mk/handoff.mk)"; \
@@ -141,11 +152,11 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 # where any of them fails
 handoff-check: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-lef-check handoff-liberty-check handoff-sdc-check \
-		handoff-flat-check handoff-gds-check
+		handoff-flat-check handoff-chip-check handoff-gds-check
 
 HANDOFF_CHECK := python3 scripts/check_handoff.py --config signoff/zcr.toml
 HANDOFF_CHECK_LAYOUT = $(HANDOFF_CHECK) --def $(HANDOFF_DEF_SOURCE) --netlist $(HANDOFF_NETLIST)
-handoff_liberty_arguments = $(foreach scene,$(HANDOFF_SCENES),$(subst _,:,$(scene))=$(1)/zcr_$(scene).lib)
+handoff_liberty_arguments = $(foreach scene,$(HANDOFF_SCENES),$(subst _,:,$(scene))=$(1)/zcr_$(scene)$(2).lib)
 
 # Abstract against the die and netlist
 handoff-lef-check: $(HANDOFF_LEF) $(HANDOFF_NETLIST)
@@ -153,11 +164,14 @@ handoff-lef-check: $(HANDOFF_LEF) $(HANDOFF_NETLIST)
 	$(HANDOFF_CHECK_LAYOUT) --lef $(HANDOFF_LEF) \
 		| tee $(HANDOFF_CHECKS)/lef.log; test $${PIPESTATUS[0]} -eq 0
 
-# Ports, arcs, supplies and corner order of every timing view
-handoff-liberty-check: $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST)
+# Ports, arcs, supplies and corner order of every timing view, late
+# and early
+handoff-liberty-check: $(HANDOFF_LIBERTY) $(HANDOFF_EARLY) $(HANDOFF_NETLIST)
 	mkdir -p $(HANDOFF_CHECKS)
 	$(HANDOFF_CHECK_LAYOUT) --liberty $(call handoff_liberty_arguments,$(HANDOFF_OUTPUT)) \
-		| tee $(HANDOFF_CHECKS)/liberty.log; test $${PIPESTATUS[0]} -eq 0
+		| tee $(HANDOFF_CHECKS)/liberty.log; late=$${PIPESTATUS[0]}; \
+	$(HANDOFF_CHECK_LAYOUT) --liberty $(call handoff_liberty_arguments,$(HANDOFF_OUTPUT),_early) \
+		| tee $(HANDOFF_CHECKS)/liberty_early.log; test $$late -eq 0 -a $${PIPESTATUS[0]} -eq 0
 
 # Port path slacks of the netlist, SPEF and each constraints file in a
 # plain OpenSTA session, one mode and corner a session
@@ -169,7 +183,6 @@ $(HANDOFF_CHECKS)/slacks_%.txt: $(HANDOFF_OUTPUT)/zcr_%.sdc scripts/handoff_port
 		|| { tail -n 20 $(HANDOFF_CHECKS)/slacks_$*.log; exit 1; }
 
 # Sign-off's own slacks of the same ports, from its last whole run
-HANDOFF_SIGNOFF := $(SIGNOFF_OUTPUT)
 HANDOFF_SDC_TOLERANCE_PS := 1.5
 HANDOFF_SDC_CHECK = python3 scripts/check_handoff_sdc.py --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF_SOURCE) \
 	--tolerance $(HANDOFF_SDC_TOLERANCE_PS)
@@ -188,14 +201,28 @@ $(HANDOFF_CHECKS)/flat_%.txt: $(HANDOFF_OUTPUT)/zcr_%.sdc scripts/handoff_flat_a
 		|| { tail -n 20 $(HANDOFF_CHECKS)/flat_$*.log; exit 1; }
 
 # Checks and trees are flat timing's own figures; a clock-to-output
-# table is read between its index loads
+# table is read between its index loads. The early views are held to
+# the earliest arrivals of the same sessions.
 HANDOFF_FLAT_CHECK := python3 scripts/check_handoff_flat.py --check-tolerance 0.1 --tree-tolerance 0.1 \
 	--output-tolerance 0.5
-handoff_flat_arguments = $(foreach scene,$(HANDOFF_SCENES),$(subst _,:,$(scene))=$(1)/zcr_$(scene).lib,$(HANDOFF_CHECKS)/flat_$(scene).txt)
+handoff_flat_arguments = $(foreach scene,$(HANDOFF_SCENES),\
+	$(subst _,:,$(scene))=$(1)/zcr_$(scene).lib,$(HANDOFF_CHECKS)/flat_$(scene).txt \
+	$(subst _,:,$(scene)):early=$(1)/zcr_$(scene)_early.lib,$(HANDOFF_CHECKS)/flat_$(scene).txt)
 
-handoff-flat-check: $(HANDOFF_LIBERTY) $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_CHECKS)/flat_$(scene).txt)
+handoff-flat-check: $(HANDOFF_LIBERTY) $(HANDOFF_EARLY) $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_CHECKS)/flat_$(scene).txt)
 	$(HANDOFF_FLAT_CHECK) --scene $(call handoff_flat_arguments,$(HANDOFF_OUTPUT)) \
 		| tee $(HANDOFF_CHECKS)/flat.log; test $${PIPESTATUS[0]} -eq 0
+
+# Each scene's late and early views read together by a chip session
+# with read_liberty -max and -min, against each view read alone
+HANDOFF_CHIP_CHECK := python3 scripts/check_handoff_chip.py --load 4
+handoff_chip_arguments = $(foreach scene,$(HANDOFF_SCENES),\
+	$(subst _,:,$(scene))=$(HANDOFF_OUTPUT)/zcr_$(scene).lib,$(HANDOFF_OUTPUT)/zcr_$(scene)_early.lib)
+
+handoff-chip-check: $(HANDOFF_LIBERTY) $(HANDOFF_EARLY) $(HANDOFF_NETLIST) scripts/handoff_chip_arrivals.tcl
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_CHIP_CHECK) --netlist $(HANDOFF_NETLIST) --work $(HANDOFF_CHECKS)/chip \
+		--scene $(handoff_chip_arguments) | tee $(HANDOFF_CHECKS)/chip.log; test $${PIPESTATUS[0]} -eq 0
 
 # No shape on the removed layers in the GDS that is handed over
 handoff-gds-check: $(HANDOFF_GDS)
@@ -216,7 +243,8 @@ HANDOFF_GOOD_SCENES = $(foreach scene,$(filter-out func_ss,$(HANDOFF_SCENES)),$(
 $(HANDOFF_BAD)/planted.txt: $(HANDOFF_VIEWS) tests/cases/handoff/plant_faults.py
 	mkdir -p $(HANDOFF_BAD)
 	python3 tests/cases/handoff/plant_faults.py --lef $(HANDOFF_LEF) --liberty $(HANDOFF_OUTPUT)/zcr_func_ss.lib \
-		--sdc $(HANDOFF_OUTPUT)/zcr_func_ss.sdc --out $(HANDOFF_BAD) > $@
+		--early-liberty $(HANDOFF_OUTPUT)/zcr_func_ss_early.lib --sdc $(HANDOFF_OUTPUT)/zcr_func_ss.sdc \
+		--out $(HANDOFF_BAD) > $@
 
 # The altered constraints are timed like the good ones
 $(HANDOFF_BAD)/slacks_%.txt: $(HANDOFF_BAD)/planted.txt scripts/handoff_port_slacks.tcl
@@ -249,6 +277,14 @@ handoff-check-bad: $(HANDOFF_BAD)/planted.txt $(HANDOFF_BAD)/slacks_late_output.
 		$(HANDOFF_FLAT_CHECK) --scene func:ss=$(HANDOFF_BAD)/altered_arc.lib$(comma)$(HANDOFF_CHECKS)/flat_func_ss.txt)
 	$(call expect_failure,handoff_fast_view,differs,\
 		$(HANDOFF_FLAT_CHECK) --scene func:ss=$(HANDOFF_OUTPUT)/zcr_func_ff.lib$(comma)$(HANDOFF_CHECKS)/flat_func_ss.txt)
+	$(call expect_failure,handoff_altered_early_arc,m_axis_tvalid clock-to-output rise from core_clk .*differs,\
+		$(HANDOFF_FLAT_CHECK) --scene func:ss:early=$(HANDOFF_BAD)/altered_early.lib$(comma)$(HANDOFF_CHECKS)/flat_func_ss.txt)
+	$(call expect_failure,handoff_late_as_early,clock-to-output .*differs,\
+		$(HANDOFF_FLAT_CHECK) --scene func:ss:early=$(HANDOFF_OUTPUT)/zcr_func_ss.lib$(comma)$(HANDOFF_CHECKS)/flat_func_ss.txt)
+	$(call expect_failure,handoff_chip_late_hold,min arrival .* differs from the early view,\
+		$(HANDOFF_CHIP_CHECK) --netlist $(HANDOFF_NETLIST) --work $(HANDOFF_BAD)/chip \
+		--hold-view $(HANDOFF_OUTPUT)/zcr_func_ss.lib \
+		--scene func:ss=$(HANDOFF_OUTPUT)/zcr_func_ss.lib$(comma)$(HANDOFF_OUTPUT)/zcr_func_ss_early.lib)
 	$(call expect_failure,handoff_late_output,m_axis_tvalid .*differs,\
 		$(HANDOFF_SDC_CHECK) --scene func:ss=$(HANDOFF_BAD)/late_output.sdc$(comma)$(HANDOFF_BAD)/slacks_late_output.txt)
 	$(call expect_failure,handoff_helper_call,calls the port budget helper,\

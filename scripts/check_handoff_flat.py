@@ -11,17 +11,19 @@ view's port context (scripts/handoff_flat_arcs.tcl):
                                           check, per data edge
   clock-to-output arcs                    the latest arrival at the port,
                                           read from the view's table at
-                                          the constraints' load
+                                          the constraints' load; in an
+                                          early view the earliest arrival
   clock tree arcs                         earliest and latest arrival at
                                           the clock's sinks
 
 Every arc of the view must have its flat figure and every flat figure
-its arc, and each pair must agree within the tolerance of its kind. The
-largest spread between a port's earliest and latest clock-to-output
-arrival, which a view does not carry, is printed too.
+its arc, and each pair must agree within the tolerance of its kind. An
+early view (MODE:CORNER:early) is held to the earliest arrivals at the
+same tolerance as a late view to the latest. The largest spread between
+a port's earliest and latest clock-to-output arrival is printed too.
 
   python3 check_handoff_flat.py [--check-tolerance PS] [--output-tolerance PS]
-      [--tree-tolerance PS] --scene MODE:CORNER=LIB,FLAT ...
+      [--tree-tolerance PS] --scene MODE:CORNER[:early]=LIB,FLAT ...
 """
 
 import argparse
@@ -61,9 +63,11 @@ def read_flat(path):
             port, edge, clock, value, load = words[1:]
             figures[("output", port, "clock-to-output", clock, edge)] = float(value)
             loads[port] = float(load)
-        elif words[0] == "EARLIEST" and len(words) == 5:
-            port, edge, clock, value = words[1:]
+        elif words[0] == "EARLIEST" and len(words) == 6:
+            port, edge, clock, value, load = words[1:]
             earliest[(port, edge, clock)] = float(value)
+            figures[("early", port, "clock-to-output", clock, edge)] = float(value)
+            loads[port] = float(load)
         elif words[0] == "TREE" and len(words) == 5:
             clock, edge, side, value = words[1:]
             figures[("tree", clock, side, clock, edge)] = float(value)
@@ -79,8 +83,10 @@ def read_flat(path):
     return figures, loads, max(spreads, default=(0.0, "-"))
 
 
-def read_view(path, loads):
-    """Arc figures of a view by the keys of read_flat, outputs at their load."""
+def read_view(path, loads, output_family):
+    """Arc figures of a view by the keys of read_flat, outputs at their load
+    under output_family (output for the latest arrival, early for the
+    earliest)."""
     unit, templates, pins, _, _, _ = read_cell(path)
     if unit != "1ps":
         raise CheckError(f"{path}: time unit {unit}, not 1ps")
@@ -97,7 +103,7 @@ def read_view(path, loads):
             elif kind == "rising_edge":
                 if port not in loads:
                     raise CheckError(f"{path}: output {port} has no load in the flat timing")
-                family, side = "output", "clock-to-output"
+                family, side = output_family, "clock-to-output"
             elif kind in TREE_TYPES:
                 family, side = "tree", TREE_TYPES[kind]
             else:
@@ -121,26 +127,30 @@ def main():
     parser.add_argument("--scene", nargs="+", required=True, metavar="MODE:CORNER=LIB,FLAT")
     arguments = parser.parse_args()
     tolerances = {"check": arguments.check_tolerance, "output": arguments.output_tolerance,
-                  "tree": arguments.tree_tolerance}
+                  "early": arguments.output_tolerance, "tree": arguments.tree_tolerance}
 
     failures = []
     rows = []
     spreads = []
     try:
         for entry in arguments.scene:
-            match = re.fullmatch(r"(\w+):(\w+)=([^,]+),([^,]+)", entry)
+            match = re.fullmatch(r"(\w+):(\w+)(:early)?=([^,]+),([^,]+)", entry)
             if not match:
-                raise CheckError(f"--scene {entry}: give MODE:CORNER=LIB,FLAT")
-            mode, corner, view_path, flat_path = match.groups()
-            scene = f"{mode} {corner.upper()}"
+                raise CheckError(f"--scene {entry}: give MODE:CORNER[:early]=LIB,FLAT")
+            mode, corner, early, view_path, flat_path = match.groups()
+            scene = f"{mode} {corner.upper()}" + (" early" if early else "")
+            output_family = "early" if early else "output"
             flat, loads, spread = read_flat(flat_path)
-            spreads.append((scene, *spread))
-            view = read_view(view_path, loads)
+            flat = {key: value for key, value in flat.items()
+                    if key[0] in ("check", "tree", output_family)}
+            if not early:
+                spreads.append((scene, *spread))
+            view = read_view(view_path, loads, output_family)
             largest = {}
             for key in sorted(set(view) | set(flat)):
                 family, port, side, clock, edge = key
                 arc = f"{port} {side} {edge}" + (f" to {clock}" if family == "check" else
-                                                 f" from {clock}" if family == "output" else "")
+                                                 f" from {clock}" if family in ("output", "early") else "")
                 if key not in flat:
                     failures.append(f"{scene}: {arc} is in the view but not in flat timing")
                     continue
@@ -155,7 +165,7 @@ def main():
                 if abs(difference) > tolerances[family]:
                     failures.append(f"{scene}: {arc} {view[key]:.2f} ps differs from flat timing's "
                                     f"{flat[key]:.2f} ps by {difference:+.2f} ps")
-            for family in ("check", "output", "tree"):
+            for family in ("check", "output", "early", "tree"):
                 if family in largest:
                     rows.append((scene, family, *largest[family]))
     except (CheckError, OSError) as error:
@@ -166,12 +176,12 @@ def main():
     print("Timing view arcs against flat timing (view minus flat; tolerance: checks "
           f"{arguments.check_tolerance} ps, outputs {arguments.output_tolerance} ps, "
           f"trees {arguments.tree_tolerance} ps):")
-    print(f"  {'scene':10} {'arcs':8} {'count':>6} {'largest, ps':>12}  arc")
+    print(f"  {'scene':16} {'arcs':8} {'count':>6} {'largest, ps':>12}  arc")
     for scene, family, count, worst, arc in rows:
-        print(f"  {scene:10} {family:8} {count:6d} {worst:+12.2f}  {arc}")
-    print("Largest spread of a port's earliest and latest clock-to-output arrival, which the views leave out:")
+        print(f"  {scene:16} {family:8} {count:6d} {worst:+12.2f}  {arc}")
+    print("Largest spread of a port's earliest and latest clock-to-output arrival in flat timing:")
     for scene, spread, port in spreads:
-        print(f"  {scene:10} {spread:7.2f} ps  {port}")
+        print(f"  {scene:16} {spread:7.2f} ps  {port}")
     for failure in failures[:50]:
         print(f"FAIL {failure}")
     if len(failures) > 50:

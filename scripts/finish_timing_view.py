@@ -15,11 +15,15 @@ Output tables. Every cell_rise, cell_fall, rise_transition and
 fall_transition table of a clock-to-output arc takes, at each of its
 index loads, the arrival and transition that flat timing gave at the
 port with that load set on it (TABLES, written by flow/handoff.tcl as
-lines 'port rf clock load_ff arrival_ps transition_ps').
+lines 'late|early port rf clock load_ff arrival_ps transition_ps').
+The late view takes the latest arrival and largest slew, the early view
+(--early) the earliest arrival and smallest slew, and its library name
+gains the suffix _early. Every other arc is the same in both views.
 
-  python3 finish_timing_view.py WRITTEN.lib TABLES OUT.lib
+  python3 finish_timing_view.py [--early] WRITTEN.lib TABLES OUT.lib
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -46,16 +50,17 @@ def group_end(text, start):
     fail("unbalanced braces")
 
 
-def read_tables(path):
+def read_tables(path, arrival_kind):
     figures = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
-        if len(words) != 6:
+        if len(words) != 7 or words[0] not in ("late", "early"):
             fail(f"{path} line {number}: unparsed '{line}'")
-        port, edge, clock, load, arrival, transition = words
-        figures[(port, edge, clock, float(load))] = (float(arrival), float(transition))
+        kind, port, edge, clock, load, arrival, transition = words
+        if kind == arrival_kind:
+            figures[(port, edge, clock, float(load))] = (float(arrival), float(transition))
     if not figures:
-        fail(f"{path} holds no figure")
+        fail(f"{path} holds no {arrival_kind} figure")
     return figures
 
 
@@ -135,23 +140,38 @@ def fill_output_tables(text, figures, source):
     return "".join(pieces), filled
 
 
+def rename_library(text, source):
+    library = re.search(r"^library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    if not library:
+        fail(f"{source} has no library group")
+    return text[:library.start(1)] + library.group(1) + "_early" + text[library.end(1):]
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit(__doc__)
-    source, tables, target = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
-    for path in (source, tables):
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--early", action="store_true", help="earliest arrival in the output tables")
+    parser.add_argument("written", type=Path)
+    parser.add_argument("tables", type=Path)
+    parser.add_argument("target", type=Path)
+    arguments = parser.parse_args()
+    source, target = arguments.written, arguments.target
+    arrival_kind = "early" if arguments.early else "late"
+    for path in (source, arguments.tables):
         if not path.is_file():
             fail(f"missing file {path}")
     text = source.read_text()
     text, volts = add_supplies(text, source)
-    text, filled = fill_output_tables(text, read_tables(tables), source)
+    text, filled = fill_output_tables(text, read_tables(arguments.tables, arrival_kind), source)
     if filled == 0:
         fail(f"{source} has no clock-to-output table")
+    if arguments.early:
+        text = rename_library(text, source)
 
-    header = f"/* {target.name}: timing view of zcr, written by flow/handoff.tcl and finished by\n" \
-             f"   scripts/finish_timing_view.py (supplies, output tables from flat timing) */\n"
+    header = f"/* {target.name}: {arrival_kind} timing view of zcr, written by flow/handoff.tcl and finished by\n" \
+             f"   scripts/finish_timing_view.py (supplies, {arrival_kind} output tables from flat timing) */\n"
     target.write_text(header + text)
-    print(f"finish_timing_view: {target} with VDD at {volts} V and {filled} output tables from flat timing")
+    print(f"finish_timing_view: {target} with VDD at {volts} V and {filled} {arrival_kind} output tables "
+          f"from flat timing")
 
 
 if __name__ == "__main__":

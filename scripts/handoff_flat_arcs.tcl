@@ -13,7 +13,7 @@
 #                                             capture latency and check
 #   OUTPUT port rf clock arrival_ps load_ff   latest arrival at the port
 #                                             from its clock's edge
-#   EARLIEST port rf clock arrival_ps         earliest arrival there
+#   EARLIEST port rf clock arrival_ps load_ff earliest arrival there
 #   TREE clock rf min|max latency_ps          clock arrival at the sinks
 # with each clock named by the port that it enters at.
 # and a closing END line. An error writes an ERROR line instead.
@@ -143,7 +143,7 @@ if {[catch {
                 incr outputs
             }
 
-            # Earliest arrival, which no view carries
+            # Earliest arrival, which the early view carries
             set earliest [dict create]
             foreach end [find_timing_paths -${rf}_to $port -path_delay min -group_path_count 100 \
                              -endpoint_path_count 100] {
@@ -157,7 +157,7 @@ if {[catch {
                 }
             }
             dict for {clock arrival} $earliest {
-                puts $out "EARLIEST $name $rf [dict get $clock_port $clock] [ps $arrival]"
+                puts $out "EARLIEST $name $rf [dict get $clock_port $clock] [ps $arrival] $load"
             }
         }
     }

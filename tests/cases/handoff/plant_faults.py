@@ -2,9 +2,9 @@
 # plant_faults.py
 # Hand-off views with one planted fault each
 # ----------------------------------------------------------------------
-"""Writes copies of the hand-off LEF, the functional SS timing view and
-the functional SS constraints into OUT, each with one fault that a
-hand-off check must find:
+"""Writes copies of the hand-off LEF, the functional SS timing views
+(late and early) and the functional SS constraints into OUT, each with
+one fault that a hand-off check must find:
 
   upper_layer.lef     an obstruction on M8
   wrong_edge.lef      s0_axis_tvalid's pin moved to the south edge
@@ -14,10 +14,12 @@ hand-off check must find:
   truncated.lib       the view cut off halfway
   plain_supply.lib    VDD a plain input pin instead of a pg_pin
   altered_arc.lib     frame_start's rising setup arc 20 ps larger
+  altered_early.lib   m_axis_tvalid's earliest rising clock-to-output
+                      arrival 20 ps later at every load (early view)
   late_output.sdc     m_axis_tvalid's output delay 50 ps larger
   helper_call.sdc     the port budget helper sourced again
 
-  python3 plant_faults.py --lef LEF --liberty LIB --sdc SDC --out OUT
+  python3 plant_faults.py --lef LEF --liberty LIB --early-liberty LIB --sdc SDC --out OUT
 """
 
 import argparse
@@ -37,11 +39,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--early-liberty", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     lef = Path(arguments.lef).read_text()
     liberty = Path(arguments.liberty).read_text()
+    early = Path(arguments.early_liberty).read_text()
     sdc = Path(arguments.sdc).read_text()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -88,6 +92,15 @@ def main():
         r'(pin\("frame_start"\) \{(?:(?!\n    \}).)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*'
         r'values\(")([-0-9.]+)("\))',
         later, "frame_start's setup arc"))
+
+    def later_table(match):
+        values = ",".join(f"{float(value) + 20.0:.5f}" for value in match.group(2).split(","))
+        return f"{match.group(1)}{values}{match.group(3)}"
+    write("altered_early.lib", replace_once(
+        early,
+        r'(pin\("m_axis_tvalid"\) \{(?:(?!\n    \}).)*?timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*'
+        r'index_1\("[^"]*"\);\s*values\(")([-0-9.,]+)("\))',
+        later_table, "m_axis_tvalid's early clock-to-output arc"))
 
     # Constraints
     write("late_output.sdc", replace_once(
