@@ -187,36 +187,44 @@ Energy of the workload    1,288 nJ
 
 ``make handoff`` writes the views of the block into ``build/handoff`` from the
 final layout that sign-off judges (``6_final.def`` in the flow's results). The
-scripted ECO stage is not applied, because the routed layout meets every limit. Each view, its file and the way it is made are listed below.
+scripted ECO stage is not applied, because the routed layout meets every limit.
+The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
+``HANDOFF_GDS_SOURCE`` and ``HANDOFF_NETLIST_SOURCE``, the sign-off run of that
+layout by ``HANDOFF_SIGNOFF`` and the output folder by ``HANDOFF_OUTPUT``, so the
+views can be written from a layout at any other path. Each view, its file and
+the way it is made are listed below.
 ``manifest.txt`` in the same folder holds the SHA-256 digest of every file and of
 the DEF the views were made from.
 
-===  ===============  ========================  ============================================
-No.  View             File                      Made by
-===  ===============  ========================  ============================================
-1    Layout           ``zcr.gds``               Copy of the final GDS, streamed by KLayout
-                                                from the final DEF
-2    Abstract         ``zcr.lef``               OpenROAD ``write_abstract_lef
-                                                -bloat_occupied_layers`` on the final DEF:
-                                                one ``CLASS BLOCK`` macro of the die's size,
-                                                pins on their own layers, every layer in
-                                                use blocked over the die, M1 to M7 and no
-                                                layer above
-3    Parasitics       ``zcr.spef``              OpenROAD ``extract_parasitics`` with the
-                                                kit's RC rules on the final DEF, see 8.3
-4    Netlist          ``zcr.v``                 Copy of the final netlist, without tap,
-                                                fill and decap cells
-5    Constraints      ``zcr_MODE_CORNER.sdc``   Written by the timer for each mode and
-                                                corner, see 8.4
-6    Timing           ``zcr_MODE_CORNER.lib``   OpenSTA ``write_timing_model`` for each mode
-                                                and corner, finished by
-                                                ``scripts/finish_timing_view.py``, see 8.5
-7    Technology       ``make_platform.tcl``     Copy of the technology script, see 8.2
+===  ===============  ===============================  ============================================
+No.  View             File                             Made by
+===  ===============  ===============================  ============================================
+1    Layout           ``zcr.gds``                      Copy of the final GDS, streamed by KLayout
+                                                       from the final DEF
+2    Abstract         ``zcr.lef``                      OpenROAD ``write_abstract_lef
+                                                       -bloat_occupied_layers`` on the final DEF:
+                                                       one ``CLASS BLOCK`` macro of the die's size,
+                                                       pins on their own layers, every layer in
+                                                       use blocked over the die, M1 to M7 and no
+                                                       layer above
+3    Parasitics       ``zcr.spef``                     OpenROAD ``extract_parasitics`` with the
+                                                       kit's RC rules on the final DEF, see 8.3
+4    Netlist          ``zcr.v``                        Copy of the final netlist, without tap,
+                                                       fill and decap cells
+5    Constraints      ``zcr_MODE_CORNER.sdc``          Written by the timer for each mode and
+                                                       corner, see 8.4
+6    Late timing      ``zcr_MODE_CORNER.lib``          OpenSTA ``write_timing_model`` for each mode
+                                                       and corner, finished by
+                                                       ``scripts/finish_timing_view.py`` with the
+                                                       latest clock-to-output arrivals, see 8.5
+7    Early timing     ``zcr_MODE_CORNER_early.lib``    The same written view, finished with the
+                                                       earliest clock-to-output arrivals, see 8.5
+8    Technology       ``make_platform.tcl``            Copy of the technology script, see 8.2
                       script
-===  ===============  ========================  ============================================
+===  ===============  ===============================  ============================================
 
 MODE is ``func`` or ``shift`` and CORNER is ``ss``, ``tt`` or ``ff``, so there are
-six constraints files and six timing views.
+six constraints files, six late timing views and six early timing views.
 
 8.2 Technology script
 ---------------------
@@ -298,17 +306,40 @@ Cell libraries             The kit's SS, TT or FF tables of the three threshold
 SRAM                       The typical view of ``fakeram_256x128`` at every corner
 Time and load units        ps and fF
 Derates, uncertainty       Not carried, the integrating level applies its own
-Clock-to-output arcs       The latest arrival only, also for hold at the
-                           integrating level
+Clock-to-output arcs       The latest arrival and largest slew in the late
+                           view, the earliest arrival and smallest slew in
+                           the early view
 Ports without arcs         ``test_mode`` (held in both modes), ``scan_en`` in
                            ``func``, the inputs that nothing reads and the outputs
                            tied to 0 (101 bits)
 =========================  ==========================================================
 
-A view holds one delay for each arc, the latest. Hold at the integrating level
-against a clock-to-output arc is therefore optimistic by the spread between the
-block's earliest and latest arrival at that port (up to 17.2 ps at FF in run 009,
-see 8.7), which the integrating level must leave as margin.
+A Liberty view holds one delay for each arc, so each mode and corner has two
+views, written in the same session. The late view (library ``zcr_MODE_CORNER``)
+carries in each clock-to-output table the latest arrival and the largest slew at
+each index load, and the early view (library ``zcr_MODE_CORNER_early``) the
+earliest arrival and the smallest slew. Every other arc is the same in both: the
+setup and recovery checks from the latest data arrival, the hold and removal
+checks from the earliest, and the tree arcs. The two views have the same pins
+and arcs, so a timer can pair them.
+
+The integrating level reads the late view for setup and the early view for hold
+at each corner. In OpenSTA (version 3.1.0 as installed) both are read into the
+same single-corner session, after the cell libraries of that corner, as shown
+below. The timer then takes every late path (setup) from the ``-max`` library
+and every early path (hold) from the ``-min`` library, with each of its analysis
+types (``single``, ``bc_wc`` and ``on_chip_variation`` were tried).
+
+.. code-block:: tcl
+
+   read_liberty -max zcr_func_ff.lib
+   read_liberty -min zcr_func_ff_early.lib
+   read_verilog chip.v
+   link_design chip
+
+Note that the early view must never be read alone for setup, because its
+clock-to-output arcs then fall short by the spread between each port's earliest
+and latest arrival (8.7).
 
 The SRAM has a typical view only, so every figure of the SS and FF views that
 reaches an SRAM pin is an estimate. That covers both tree arcs of ``core_clk``,
@@ -330,7 +361,8 @@ Abstract size equal to the die                  Macro 1 um wider
 Every port a pin of the netlist's direction     ``s0_axis_tvalid`` moved to the
 on its specified edge                           south edge
 No layer above M7, obstructions on M1 to M7     Obstruction on M8
-Each view read by OpenSTA without error         View cut off halfway
+Each late and early view read by OpenSTA        View cut off halfway
+without error
 Every port with a direction written in the      ``m_axis_tready`` without one
 view
 Setup and hold arcs on every clocked input,     ``frame_start`` without its
@@ -339,9 +371,16 @@ clock-to-output arcs on every clocked output    setup arc
 ``voltage_map``
 Clock-to-output and tree delays ordered         SS and TT views swapped
 FF < TT < SS in each mode
-Every arc of each view against flat timing      ``frame_start`` setup 20 ps
-(8.7)                                           larger; the FF view against SS
+Every arc of each late view against flat        ``frame_start`` setup 20 ps
+timing (8.7)                                    larger; the FF view against SS
                                                 flat timing
+Every arc of each early view against flat       ``m_axis_tvalid`` earliest
+timing at the earliest arrival (8.7)            rising arrival 20 ps later;
+                                                the late view given as early
+Late and early views read together by a chip    The late view read as the
+session: setup and latest arrival as the late   ``-min`` view
+view alone, hold and earliest arrival as the
+early view alone (8.7)
 Constraints without the sign-off helper         The helper sourced again
 Port slacks of the constraints against          ``m_axis_tvalid`` output delay
 sign-off (8.7)                                  50 ps larger
@@ -408,9 +447,38 @@ shift FF   1,000         0.00          150           -0.10         8       0.00
 
 Before the output tables were filled from flat timing, the same check found the
 written tables up to 35.4 ps short at TT on the layout of run 005 (``pready``,
-whose pin is 52 ps of wire from its buffer). The spread between a port's
-earliest and latest clock-to-output arrival, which the views leave out (8.5), is
-at most 37.7 ps at SS, 24.8 ps at TT and 17.2 ps at FF (``scan_out[13]``).
+whose pin is 52 ps of wire from its buffer).
+
+The early views are held to the earliest arrivals of the same flat sessions, at
+the same tolerances and the same load. Their figures come from a hand-off run on
+the release 1.0 layout (final DEF MD5 ``53898e2aeb6a16a70917768bbb74f5f5``), with
+the reference registers from a sign-off run that judged the same DEF. In that
+run the port slacks of the constraints and every figure of the late views above
+came out as in run 009. The output arcs of the early views, their largest
+difference from flat timing (view minus flat) and the largest spread between a
+port's earliest and latest arrival are listed below. Their check and tree arcs
+equal those of the late views (0.00 ps).
+
+=========  ===========  ============  ===========  ================
+Scene      Output arcs  Largest, ps   Spread, ps   Port of spread
+=========  ===========  ============  ===========  ================
+func SS    150          -0.23         37.66        ``scan_out[13]``
+func TT    150          -0.14         24.83        ``scan_out[13]``
+func FF    150          -0.11         17.21        ``scan_out[13]``
+shift SS   150          -0.23         37.66        ``scan_out[13]``
+shift TT   150          -0.14         24.83        ``scan_out[13]``
+shift FF   150          -0.11         17.21        ``scan_out[13]``
+=========  ===========  ============  ===========  ================
+
+A chip-level session of OpenSTA reads each scene's late view with
+``read_liberty -max`` and its early view with ``read_liberty -min``. Its netlist
+holds the block with every port passed through to a top-level port, 4 fF on every output and no chip
+clock tree. Every setup slack and latest arrival of that session equals the late
+view's read alone, and every hold slack and earliest arrival the early view's
+read alone, within 0.01 ps (0.00 ps in all six scenes of the same run). Against
+the late view alone, the earliest arrival at ``scan_out[13]`` is earlier by the
+spread listed above, which hold at the integrating level no longer needs as
+margin.
 
 8.8 Not checked
 ---------------
@@ -418,7 +486,10 @@ at most 37.7 ps at SS, 24.8 ps at TT and 17.2 ps at FF (``scan_out[13]``).
 No placement and routing tool of the integrating level has read the abstract or
 the timing views. The views have not been used in a timing run of a chip, so the
 block's arcs have not been compared with flat timing of the block inside a chip.
-The clock-to-output arcs carry no earliest arrival (8.5), and a change of
+The early views have been read only by the pass-through session of 8.7, with
+one corner a session. Reading several corners into one session with ``define_corners``
+has not been tried. The planted faults of the port, arc and supply checks are in
+a late view, and the early views pass through the same checks. A change of
 ``test_mode`` is timed in no mode (6.2). Power views (UPF or Liberty power
 tables) are not made. The hand-off netlist is the one the flow writes from the
 final database. Sign-off's LVS and equivalence judge the layout against the

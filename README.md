@@ -100,7 +100,8 @@ equivalence tools named in tools/README.rst.
 | Netlist | `zcr.v`, the final netlist with 16 scan chains |
 | Parasitics | `zcr.spef`, one set for every corner |
 | Constraints | `zcr_MODE_CORNER.sdc` for `func` and `shift` at `ss`, `tt`, `ff`, with every port delay resolved, readable in plain OpenSTA |
-| Timing views | `zcr_MODE_CORNER.lib`, the same six, supplies as pg_pin groups |
+| Timing views | `zcr_MODE_CORNER.lib`, the same six, supplies as pg_pin groups, latest clock-to-output arrival (setup) |
+| Early timing views | `zcr_MODE_CORNER_early.lib`, the same six with the earliest clock-to-output arrival (hold), read with `read_liberty -min` beside the late view's `-max` |
 | Technology script | `make_platform.tcl`, which derives the M7 platform from the kit |
 | Digests | `manifest.txt` |
 
