@@ -185,4 +185,4 @@ sign-off command still counts this mutant as a survivor.
   window reader alone and its inputs free, the proof script finds it changing
   ``chroma_write_grant`` after four cycles, so an answer needs the transform
   limits as assumptions on the reader's inputs, or a test that reaches the
-  case. It is not answered here.
+  case. It is not answered here. Run 010 proves it equal under those limits.
