@@ -118,6 +118,17 @@ tile of the lane's last cross-fade frame. The compositor aligns the output strea
 through a fixed delay: each beat leaves 26 cycles after its position is issued
 unless the compositor holds ``m_axis_tready`` low.
 
+From release 1.1 the fetch engine must drive ``s0_axis_tlast`` and
+``s1_axis_tlast`` on the last beat of each tile, because the block compares them
+with its beat count. A beat that is dropped or added, or a tile cut short by a
+header, sets the lane's bit in the FRAMING register at 0x014 (interface
+specification section 4.4). The bit stays set until software writes 1 to it or
+the core is reset, so software can read the register once per frame, clear it,
+and repeat or drop the frame. The block still frames tiles by its own count, as
+release 1.0 did, so the tile with the error is stored short or long, and the
+writer starts the next tile at its header.
+Release 1.0 leaves ``tlast`` unread and answers 0x014 with ``pslverr``.
+
 6. Scan
 =======
 

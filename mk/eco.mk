@@ -3,7 +3,8 @@
 # Release 1.1 sources from the release 1.0 tree and eco/
 # ----------------------------------------------------------------------
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff eco-patch-bad eco-framing-register
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff eco-patch-bad eco-framing-register \
+	eco-handoff eco-handoff-check eco-handoff-check-bad
 
 ECO_OUTPUT  := build/eco
 ECO_SOURCE  := $(ECO_OUTPUT)/src
@@ -98,3 +99,15 @@ eco-framing-register: $(ECO_STAMP)
 	$(ECO_UNIT_OUTPUT)/framing_register_tb > $(ECO_UNIT_OUTPUT)/run.log 2>&1
 	grep -v '^- ' $(ECO_UNIT_OUTPUT)/run.log | tail -n 2
 	test "$$(grep -v '^- ' $(ECO_UNIT_OUTPUT)/run.log | tail -n 1)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------
+
+# The release's hand-off targets, written from the ECO's layout and
+# checked against the ECO's sign-off run
+ECO_HANDOFF_VARS := HANDOFF_DEF_SOURCE=$(FRAMING_DEF) HANDOFF_GDS_SOURCE=$(FRAMING_GDS) \
+	HANDOFF_NETLIST_SOURCE=$(FRAMING_NETLIST) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_OUTPUT)
+
+eco-handoff eco-handoff-check eco-handoff-check-bad: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_HANDOFF_VARS)
