@@ -67,10 +67,10 @@ ci-coefficients:
 # The chroma_offset proof takes 12 minutes and stays out of CI.
 ci-mutant_proof:
 	$(MAKE) --no-print-directory mutant-proof-credit-return mutant-proof-credit-return-bad \
-		mutant-proof-credit-return-test-mode
+		mutant-proof-credit-return-test-mode mutant-proof-busy-top-slot mutant-proof-busy-top-slot-y-free
 
 ci-chroma_read:
-	$(MAKE) --no-print-directory chroma-read-check chroma-read-check-bad
+	$(MAKE) --no-print-directory chroma-read-check chroma-read-check-bad position-rules-check position-rules-check-bad
 
 # ======================================================================
 # Function sign-off
