@@ -231,3 +231,98 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - The reason stays in plan section 13 and is given in the integration notes
        (section 8.2); the GDS check counts V9 and Pad shapes too.
      - Own check ``gds_layers``; its failing case holds a V9 cut and a Pad shape
+   * - 25
+     - The timing views carry only the latest clock-to-output arrival, so hold at
+       the chip reads up to 17.2 ps too much slack at FF (37.7 ps at SS).
+     - moderate
+     - Early views beside the late ones for each mode and corner, with the
+       earliest clock-to-output arrival and the hold checks; a chip reads the late
+       view with ``read_liberty -max`` and the early one with ``-min`` (integration
+       notes section 8.5). The margin note is removed.
+     - Early views compared with flat timing at the earliest arrival (largest
+       difference 0.23 ps at SS), a chip session of both views against each alone,
+       and three failing cases (an altered early arc, the late view given as early,
+       the late view read for hold)
+   * - 26
+     - A mutant survived the bench unanswered: the window reader's busy-count
+       compare of slot 0 with the top slot stuck at 0 (run 008). With the reader
+       alone and free inputs it changes ``chroma_write_grant``.
+     - moderate
+     - No design change. Proved equal to the design by k-induction under the
+       position order and the transform limits of plan section 6.3 stated as
+       assumptions; the proof fails once the y step limit is dropped, and a miter
+       then shows the difference at the reader's ports.
+     - ``make mutant-proof-busy-top-slot`` and its failing case, the position
+       rules checked at both readers in the twelve bench runs with a failing case
+       (run 010)
+   * - 27
+     - The chroma turn case rested on one frame, and the generator asserted only a
+       count of quick returns, so a change of the generator could drop the case
+       that the two-row reader failed on.
+     - moderate
+     - The generator asserts at least 8 rows a lane with runs of 8 returns to the
+       chroma row pair just left, each under 4 pixels after the change before it,
+       and stops otherwise.
+     - ``max_transform`` frame 10, the only frame that the two-row reader fails;
+       the generator's check seen to fail with that frame removed
+   * - 28
+     - The plan's size is the requirements' estimate of 50,000 cells, and section 12
+       showed only that the luma taps move the count by 5%, while the block is
+       74,277 synthesized cells.
+     - moderate
+     - No logic change. Plan section 12 gives the cells and registers of each unit
+       with the cause of each large share, and holds the block to 82,000
+       synthesized cells from release 1.1 on; the requirements' figure stays their
+       estimate.
+     - ``scripts/unit_sizes.py`` with its failing cases; goal ``logic_cells`` of the
+       release 1.1 sign-off
+   * - 29
+     - A register whose next state the change alters, but which no new register
+       feeds (the APB bridge's held error, since 0x014 joins the map), is left
+       out of the ECO, so the layout keeps the release 1.0 function there.
+     - serious
+     - The changed registers are listed with their reasons; the patch script stops
+       where a new register or a newly read port reaches an unlisted register.
+       A decode change such as the held error is found only by equivalence.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO layout; failing case of the patch
+       script (``make eco-patch-bad``)
+   * - 30
+     - A new register hung on the wrong clock (the ungated clock for a register of
+       the gated lane clock, or a leaf of the other lane) passes every function
+       check in simulation of the RTL.
+     - serious
+     - Each new register takes the leaf net of the nearest release register whose
+       synthesized clock net is its own.
+     - Sign-off ``equiv`` (clocks item) and ``frozen`` ``clock_tree`` with the 14
+       new sinks listed; gate-level bench on the ECO netlist
+   * - 31
+     - New scan flops cut or lengthen a chain beyond 1,200 flops, or leave a new
+       register out of every chain.
+     - moderate
+     - Each new register joins the chain just ahead of its clock neighbour, which
+       keeps the chain in one clock; the longest chain grows from 1,148 to 1,154 flops.
+     - Chain trace of the ECO database and the scan shift simulation through all
+       16 chains (own check ``scan_shift`` of the release 1.1 run)
+   * - 32
+     - An error pulse left standing when a lane's clock gate closes would set the
+       sticky bit again after software clears it.
+     - moderate
+     - The pulse register clears with the lane (``lane_run`` low or reset), and the
+       gate stays open two edges after ``lane_run`` falls.
+     - None reaches the case itself: no bench run takes an error in the cycle
+       that its lane's gate closes. ``handback`` and ``idle_lane`` read and clear
+       the bits across gatings.
+   * - 33
+     - A clear and a new error of one lane in the same cycle can lose the error.
+     - moderate
+     - The error wins (interface sections 4.4 and 5).
+     - Unit bench of the register file (``make eco-framing-register``); the top
+       bench cannot line the two up from the ports
+   * - 34
+     - The incremental route of the ECO disturbs neighbouring wires or breaks an
+       antenna or spacing rule that the release passed.
+     - moderate
+     - Only the touched nets are routed again, with antenna repair after the
+       route; every release cell is held in place.
+     - Sign-off ``drc``, ``lvs``, ``antenna`` and ``routing`` on the ECO layout;
+       ``cells_moved`` 0
