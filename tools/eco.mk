@@ -18,10 +18,25 @@ ECO_OBJECTS := $(ECO_FLOW)/objects/asap7/zcr/base
 
 ECO_SYNTH_NETLIST := $(ECO_RESULTS)/1_2_yosys.v
 
-# The release's synthesis rule, run again with the ECO's work folder,
-# builds the patched netlist; that run must not see this rule
-ifneq ($(FLOW_OUTPUT),$(ECO_FLOW))
-$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(SDC_FILE) tools/synthesis.tcl
+# The release RTL is synthesized once more to write how its operators
+# were built; the run must give the release netlist byte for byte
+ECO_RELEASE_FLOW    := $(ECO_OUTPUT)/release_flow
+ECO_RELEASE_NETLIST := $(ECO_RELEASE_FLOW)/results/asap7/zcr/base/1_2_yosys.v
+ECO_CHOICES         := $(ECO_OUTPUT)/release_choices.txt
+
+# The release's synthesis rule, run again with the ECO's work folders,
+# builds both netlists; those runs must not see these rules
+ifeq ($(filter $(FLOW_OUTPUT),$(ECO_FLOW) $(ECO_RELEASE_FLOW)),)
+$(ECO_CHOICES): $(SYNTH_NETLIST) $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl
+	mkdir -p $(ECO_OUTPUT)
+	rm -f $(ECO_RELEASE_NETLIST)
+	SYNTH_CHOICES=$(abspath $@).new $(MAKE) --no-print-directory $(ECO_RELEASE_NETLIST) FLOW_OUTPUT=$(ECO_RELEASE_FLOW)
+	cmp $(ECO_RELEASE_NETLIST) $(SYNTH_NETLIST)
+	mv $@.new $@
+
+# The patched RTL, with the release's operators where they still fit
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(ECO_CHOICES) $(SDC_FILE) tools/synthesis.tcl
+	SYNTH_LIKE=$(abspath $(ECO_CHOICES)) \
 	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST) FLOW_OUTPUT=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
 endif
 
