@@ -818,6 +818,16 @@ nets are routed again incrementally, and a repair round mends the hold of the
 new scan hops. The script fails if the patch reaches a register that is not
 listed as changed.
 
+The patched RTL is synthesized with the operators built as in the release
+synthesis wherever they still fit (219 of 229). Even so, a whole new synthesis
+builds the multipliers of one lane's luma filter in another form, and the
+sign-off equivalence proof leaves about 115 of their registers undecided
+against the layout, however long it searches. The same script therefore also
+writes the patch into the release's synthesized netlist, with the same cones,
+names and removed logic, and that netlist is the reference of the sign-off
+equivalence proof. The layout is compared with the patched RTL directly as
+well, by the sign-off RTL check.
+
 14.3 ECO targets
 ----------------
 

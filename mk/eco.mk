@@ -38,7 +38,7 @@ include tools/eco.mk
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-eco-layout: $(FRAMING_DB) $(FRAMING_DEF) $(FRAMING_NETLIST) $(FRAMING_GDS) $(ECO_CHAINS)
+eco-layout: $(FRAMING_DB) $(FRAMING_DEF) $(FRAMING_NETLIST) $(FRAMING_GDS) $(ECO_CHAINS) $(ECO_PATCHED_NETLIST)
 
 eco-gds: $(FRAMING_GDS)
 
@@ -47,13 +47,17 @@ eco-gds: $(FRAMING_GDS)
 # ----------------------------------------------------------------------
 
 # Cones of the new and changed registers in the patched netlist, with
-# start positions, clock leaves and scan places from the release layout
-ECO_CELL_LEFS = $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
+# start positions, clock leaves and scan places from the release layout.
+# The same patch on the release's synthesized netlist is the reference of
+# the equivalence proof: a whole new synthesis builds one lane's luma
+# multipliers in another form, which the proof cannot decide.
+ECO_CELL_LEFS       = $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
+ECO_PATCHED_NETLIST := $(ECO_RESULTS)/1_3_patched.v
 
-$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_patch.py $(FINAL_DEF)
+$(ECO_PATCH) $(ECO_PATCHED_NETLIST) &: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_patch.py $(FINAL_DEF)
 	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-		--changed eco/changed_registers.txt --lef $(ECO_CELL_LEFS) --def $(FINAL_DEF) --out $@ \
-		| tee $(ECO_OUTPUT)/patch.log; test $${PIPESTATUS[0]} -eq 0
+		--changed eco/changed_registers.txt --lef $(ECO_CELL_LEFS) --def $(FINAL_DEF) --out $(ECO_PATCH) \
+		--netlist $(ECO_PATCHED_NETLIST) | tee $(ECO_OUTPUT)/patch.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
 # Sign-off of release 1.1

@@ -75,16 +75,27 @@ def parse_netlist(path):
     if re.search(r"^\s*assign\b", body, re.M):
         sys.exit("FAIL: %s has assign statements, which this script does not read" % path)
     cells = {}
+    spans = {}
+    offset = module.start(3)
     pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    net_pattern = r"\\\S+\s|[^(){},\s]+"
     for match in pattern.finditer(body):
         master = match.group(1)
         if master in ("input", "output", "inout", "wire", "assign"):
             continue
         name = unescape(match.group(2))
         pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3)):
-            pins[pin.group(1)] = unescape(pin.group(2))
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|%s)\s*\)" % net_pattern, match.group(3)):
+            value = pin.group(2)
+            if value.startswith("{"):
+                bits = [unescape(bit) for bit in re.findall(net_pattern, value[1:-1])]
+                for index, net in enumerate(reversed(bits)):
+                    pins["%s[%d]" % (pin.group(1), index)] = net
+            else:
+                pins[pin.group(1)] = unescape(value)
         cells[name] = (master, pins)
+        spans[name] = (offset + match.start(), offset + match.end())
+    parse_netlist.spans = spans
     return ports, cells
 
 
@@ -135,6 +146,88 @@ def parse_def(path, wanted_pins):
     return components, port_positions, pin_nets
 
 
+def verilog_name(name):
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_patched_netlist(path, base_path, base_cells, base_spans, outputs, patch_cells, patch_registers, changed):
+    """The release netlist with the patch: new cells, data pins moved, dead logic removed."""
+    driver = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in base_cells.items():
+        for pin, net in pins.items():
+            if pin in outputs.get(master, ()):
+                driver[net] = name
+            else:
+                loads[net].append((name, pin))
+    cells = {name: (master, dict(pins)) for name, (master, pins) in base_cells.items()}
+
+    # Data pins of the changed registers onto their new nets
+    dead = []
+    for name, net in changed:
+        master, pins = cells[name]
+        dead.append(pins["D"])
+        loads[pins["D"]].remove((name, "D"))
+        pins["D"] = net
+
+    # Release logic that no longer drives anything
+    removed = 0
+    while dead:
+        net = dead.pop()
+        if loads.get(net) or net not in driver or driver[net] not in cells:
+            continue
+        name = driver[net]
+        master, pins = cells[name]
+        if SEQUENTIAL.match(master):
+            continue
+        for pin, input_net in pins.items():
+            if pin not in outputs.get(master, ()):
+                loads[input_net].remove((name, pin))
+                dead.append(input_net)
+        del cells[name]
+        removed += 1
+
+    # Unchanged cells keep their text; the changed data pins are edited in
+    # place and the new cells follow
+    text = open(base_path).read()
+    spans = base_spans
+    edits = []
+    for name in base_cells:
+        if name not in cells:
+            edits.append((spans[name][0], spans[name][1], ""))
+    for name, net in changed:
+        start, end = spans[name]
+        block = text[start:end]
+        block, count = re.subn(r"\.D\(\s*[^()\s]+\s*\)", ".D(%s)" % verilog_name(net), block)
+        if count != 1:
+            sys.exit("FAIL: no single data pin in the text of %s" % name)
+        edits.append((start, end, block))
+    new_nets = sorted({net for entry in patch_cells + patch_registers for net in entry["pins"].values()
+                       if net.startswith("eco_")})
+    first_cell = min(start for start, end in spans.values())
+    line_start = text.rindex("\n", 0, first_cell) + 1
+    edits.append((line_start, line_start, "".join("  wire %s;\n" % net for net in new_nets)))
+    added = []
+    for entry in patch_cells + patch_registers:
+        connections = ",\n".join("    .%s(%s)" % (pin, verilog_name(net)) for pin, net in entry["pins"].items())
+        added.append("  %s %s (\n%s\n  );\n" % (entry["master"], verilog_name(entry["name"]), connections))
+    end_module = text.rindex("endmodule")
+    edits.append((end_module, end_module, "".join(added)))
+    pieces = []
+    position = 0
+    for start, end, replacement in sorted(edits, key=lambda edit: (edit[0], edit[1])):
+        pieces.append(text[position:start])
+        pieces.append(replacement)
+        position = end
+    pieces.append(text[position:])
+    with open(path, "w") as stream:
+        stream.write("// Written by scripts/eco_patch.py: %s with the patch applied\n" % base_path)
+        stream.write("".join(pieces))
+    return removed
+
+
 def tcl_value(value):
     """A JSON value as a Tcl dict or list, every word in braces."""
     if isinstance(value, dict):
@@ -155,11 +248,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="routed release layout")
     parser.add_argument("--prefix", default="eco_framing")
+    parser.add_argument("--netlist", help="writes the release netlist with the patch applied")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     outputs = parse_lef_outputs(args.lef)
     base_ports, base_cells = parse_netlist(args.base)
+    base_spans = parse_netlist.spans
     ports, cells = parse_netlist(args.patched)
 
     def is_register(name, table):
@@ -297,6 +392,35 @@ def main():
         master, pins = cells[name]
         patch["changed"].append({"name": database_name(name), "pin": "D", "net": reference(pins["D"])})
     patch["nets"] = sorted(new_nets.values(), key=lambda net: int(net.rsplit("_", 1)[1]))
+
+    # The same patch on the release netlist, as synthesis would have
+    # merged it, for the equivalence proof of the layout
+    if args.netlist:
+        base_pin_net = {(name, pin): net for name, (master, pins) in base_cells.items() for pin, net in pins.items()}
+
+        def base_net(ref):
+            if "new" in ref:
+                return ref["new"]
+            if "port" in ref:
+                return ref["port"].replace("\\", "")
+            key = (ref["inst"].replace("\\", ""), ref["pin"])
+            if key not in base_pin_net:
+                sys.exit("FAIL: %s/%s is not in the release netlist" % key)
+            return base_pin_net[key]
+
+        netlist_cells = [{"name": entry["name"], "master": entry["master"],
+                          "pins": {pin: base_net(ref) for pin, ref in entry["pins"].items()}}
+                         for entry in patch["cells"]]
+        netlist_registers = []
+        for entry in patch["registers"]:
+            pins = {pin: base_net(ref) for pin, ref in entry["pins"].items()}
+            sibling = entry["clock_like"][0].replace("\\", "")
+            pins["CLK"] = base_cells[sibling][1]["CLK"]
+            netlist_registers.append({"name": entry["name"].replace("\\", ""), "master": entry["master"], "pins": pins})
+        changed_nets = [(entry["name"].replace("\\", ""), base_net(entry["net"])) for entry in patch["changed"]]
+        removed = write_patched_netlist(args.netlist, args.base, base_cells, base_spans, outputs, netlist_cells,
+                                        netlist_registers, changed_nets)
+        print("Patched release netlist: %s, %d release cells removed" % (args.netlist, removed))
 
     # Start positions: each new cell at the mean of its neighbours, the
     # database's cells and ports held, until the positions settle

@@ -13,9 +13,13 @@ design  = "eco/design.json"
 # Implementation files
 # ----------------------------------------------------------------------
 
-# The patched RTL synthesized afresh, and the ECO's layout
+# The synthesized patch merged into the release's synthesized netlist, as
+# the ECO puts it into the layout, and the ECO's layout. A whole new
+# synthesis of the patched RTL builds one lane's luma multipliers in
+# another form, and the equivalence proof left 115 of their registers
+# undecided against the layout (plan section 14.2).
 [files]
-synth = "build/eco/flow/results/asap7/zcr/base/1_2_yosys.v"
+synth = "build/eco/flow/results/asap7/zcr/base/1_3_patched.v"
 def   = "build/eco/flow/results/asap7/zcr/base/8_framing.def"
 gds   = "build/eco/flow/results/asap7/zcr/base/8_framing.gds"
 
