@@ -583,7 +583,7 @@ are walked again after the clock tree, leaf clock by leaf clock, so that most
 shift hops stay within one leaf and need no hold buffer. ``scan_en`` is buffered
 as a tree of five levels.
 
-The design has 188 clock gates, all ``ICGx1`` behind ``clock_gate`` with the test
+The design has 196 clock gates, all ``ICGx1`` behind ``clock_gate`` with the test
 enable on ``scan_en``: one per lane, and one per register group with a common
 enable (held words, tile registers, writer FIFO entries, shadow and active banks,
 output FIFO entries). The synchronized core reset holds every gate open.
