@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff eco-patch-bad eco-framing-register \
-	eco-handoff eco-handoff-check eco-handoff-check-bad
+	eco-handoff eco-handoff-check eco-handoff-check-bad eco-picture
 
 ECO_OUTPUT  := build/eco
 ECO_SOURCE  := $(ECO_OUTPUT)/src
@@ -115,3 +115,14 @@ ECO_HANDOFF_VARS := HANDOFF_DEF_SOURCE=$(FRAMING_DEF) HANDOFF_GDS_SOURCE=$(FRAMI
 
 eco-handoff eco-handoff-check eco-handoff-check-bad: eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------
+# Picture of the release 1.1 layout
+# ----------------------------------------------------------------------
+
+eco-picture: doc/images/zcr_eco_routed.png
+
+doc/images/zcr_eco_routed.png: $(FRAMING_DEF) flow/picture.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(FRAMING_DEF) SHOW_ROUTING=1 IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
