@@ -121,7 +121,7 @@ unless the compositor holds ``m_axis_tready`` low.
 From release 1.1 the fetch engine must drive ``s0_axis_tlast`` and
 ``s1_axis_tlast`` on the last beat of each tile, because the block compares them
 with its beat count. A beat that is dropped or added, or a tile cut short by a
-header, sets the lane's bit in the FRAMING register at 0x014 (interface
+header, sets the lane's bit in the FRAMING_ERROR register at 0x014 (interface
 specification section 4.4). The bit stays set until software writes 1 to it or
 the core is reset, so software can read the register once per frame, clear it,
 and repeat or drop the frame. The block still frames tiles by its own count, as

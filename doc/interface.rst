@@ -138,17 +138,17 @@ The registers are 32 bits wide at the byte addresses below. ``paddr[1:0]`` and
 ``pstrb`` byte by byte. Shadow registers are copied into the active bank at the
 first frame start after a commit (plan section 8.1).
 
-=======  ============  ======  ============  ====================================
-Offset   Name          Access  Reset         Fields
-=======  ============  ======  ============  ====================================
-0x000    ID            RO      0x5A43_5201   Block identifier
-0x004    STATUS        RO      0x20          see 4.2 (lane 0 runs)
-0x008    COMMIT        RW      0             bit 0: commit pending; writing 1 sets
-                                             it, writing 0 has no effect
-0x00C    FRAME_SIZE    shadow  0             6:0 TILES_X - 1, 22:16 TILES_Y - 1
-0x010    ALPHA_STEP    shadow  0x40          8:0 alpha step (256 is 1.0)
-0x014    FRAMING       W1C     0             see 4.4 (release 1.1 only)
-=======  ============  ======  ============  ====================================
+=======  ==============  ======  ============  ====================================
+Offset   Name            Access  Reset         Fields
+=======  ==============  ======  ============  ====================================
+0x000    ID              RO      0x5A43_5201   Block identifier
+0x004    STATUS          RO      0x20          see 4.2 (lane 0 runs)
+0x008    COMMIT          RW      0             bit 0: commit pending; writing 1 sets
+                                               it, writing 0 has no effect
+0x00C    FRAME_SIZE      shadow  0             6:0 TILES_X - 1, 22:16 TILES_Y - 1
+0x010    ALPHA_STEP      shadow  0x40          8:0 alpha step (256 is 1.0)
+0x014    FRAMING_ERROR   W1C     0             see 4.4 (release 1.1 only)
+=======  ==============  ======  ============  ====================================
 
 Each lane L has the shadow registers below at 0x040 + 0x040 L.
 
@@ -208,7 +208,7 @@ changes nothing in the cases below. A read with an error returns 0.
 ``pready`` is low while ``presetn`` is asserted. An access whose setup phase
 starts in the first ``pclk`` cycle after ``presetn`` rises is served normally.
 
-FRAMING is not a shadow register. Reads and writes of it are served while
+FRAMING_ERROR is not a shadow register. Reads and writes of it are served while
 COMMIT_PENDING is set. During a core reset an access to it is answered with
 ``pslverr`` like any other.
 
@@ -229,7 +229,7 @@ A data beat between tiles with ``tlast`` low is discarded, as in release 1.0,
 and is not an error. A header with ``tlast`` high in the middle of a tile is one
 error. The writer's behaviour does not change with an error.
 
-The FRAMING register holds one sticky bit a lane, as listed below.
+The FRAMING_ERROR register holds one sticky bit a lane, as listed below.
 
 =======  ===============  =========================================================
 Bits     Field            Meaning
@@ -261,9 +261,9 @@ Bank read and tile write in one cycle           The read is served, the write wa
 Shadow write and the frame-start copy           The write is answered with
                                                 ``pslverr`` from the commit until the
                                                 copy ends, so the copy takes one set
-FRAMING clear and a framing error of its lane   The bit stays set (release 1.1)
-in one core cycle
-FRAMING read and a framing error in the         The read returns either value; the
+FRAMING_ERROR clear and a framing error of its  The bit stays set (release 1.1)
+lane in one core cycle
+FRAMING_ERROR read and a framing error in the   The read returns either value; the
 cycle that the read samples                     next read returns 1 (release 1.1)
 COMMIT write and the frame-start copy decision  A commit is copied at the first
                                                 frame start whose copy decision sees

@@ -11,7 +11,7 @@ Run 011: framing-error ECO
 1. Change
 =========
 
-Release 1.1 adds the FRAMING register of the interface specification (section
+Release 1.1 adds the FRAMING_ERROR register of the interface specification (section
 4.4) as an ECO on the routed release 1.0 database (final DEF digest
 ``53898e2a``), as plan section 14 describes. The patch script found 14 new
 registers and the 3 listed changed ones in the patched netlist, and cut their

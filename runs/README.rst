@@ -139,3 +139,43 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 82,520
      - 009_release.rst
+   * - busy-count proof
+     - 96f8813
+     - the busy-count survivor of run 008 proved equal under the transform limits
+     -
+     -
+     -
+     -
+     -
+     -
+     - 010_busy_count_proof.rst
+   * - eco-1
+     - 8d8dbe8
+     - release 1.1 ECO, whole sign-off: FAIL on ``equiv`` (117 registers undecided against a whole new synthesis)
+     - +30.5
+     - 0
+     - +3.4
+     - 0 (incremental)
+     - 0
+     - 82,850
+     - 011_framing_eco.rst
+   * - eco-2
+     - af5afa9
+     - release 1.1 ECO with the patched release netlist as the equivalence reference: ``equiv`` PASS; record written
+     - +33.0
+     - 0
+     - +3.4
+     - 0 (incremental)
+     - 0
+     - 82,845
+     - 011_framing_eco.rst
+   * - release 1.1
+     - af5afa9
+     - make release from a clean clone: release 1.0 and the ECO each SIGNOFF PASS with --release, own checks, hand-off views of 1.1 and their checks
+     - +33.0
+     - 0
+     - +3.4
+     - 0 (incremental)
+     - 0
+     - 82,845
+     - 012_release_1_1.rst

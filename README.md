@@ -8,55 +8,74 @@ affine and radial model, filters a luma and a chroma window, applies a residual
 shading gain, and a blender cross-fades the two lanes. It is one flat block, `zcr`,
 on ASAP7 with the metal stack cut to M7, at 1.05 GHz, with ten 256x128 SRAMs.
 
-<img src="doc/images/zcr_routed.png" alt="Routed block" width="720">
+<img src="doc/images/zcr_eco_routed.png" alt="Routed block, release 1.1" width="720">
 
 ## Status
 
-**Release 1.0 is commit e2f4b9d.** `make release` from a clean clone of that commit built
-the layout from the RTL, gave **SIGNOFF PASS** with `--release` (nothing open) in both
-modes (`func`, `shift`) at SS, TT and FF on the derived M7 stack, passed every project
-check, and wrote and checked every hand-off view (run 009 in runs/). The closure run of
-record, on the same layout, is run 008. The RTL was frozen at commit 6cadeb8 and changed
-once after, at 39ee026, for the three-row chroma reader (plan section 1). CI (`make ci`)
-passes in about 15 minutes. Figures that involve the SRAMs rest on their typical-only
-view and are estimates. The table below gives the figures of run 009, which equal
-those of run 008 except for the mutant draw.
+**Release 1.1 is commit af5afa9.** It is release 1.0 with the FRAMING_ERROR register at
+0x014, which records a source tile whose `tlast` disagrees with the beat count
+(interface specification section 4.4), made as an ECO on the routed release 1.0
+database (plan section 14). `make release` from a clean clone of that commit built
+release 1.0 from the RTL and gave **SIGNOFF PASS** with `--release` for it, applied
+the ECO and gave **SIGNOFF PASS** with `--release` (nothing open) for the ECO's
+configuration `signoff/zcr_eco.toml`, in both modes (`func`, `shift`) at SS, TT and FF
+on the derived M7 stack, passed every project check on both layouts, and wrote and
+checked the hand-off views of release 1.1 from the ECO layout (run 012; the ECO's
+development and figures are in run 011). Figures that involve the SRAMs rest on
+their typical-only view and are estimates. The table below gives the figures of
+the release 1.1 sign-off in run 012.
 
-| Target | Limit | Measured | Source |
+**Release 1.0 is commit e2f4b9d** (run 009). Its RTL, bench and scripts are
+unchanged here, and this commit rebuilds the same release 1.0 layout (final DEF
+digest `53898e2a`): `make signoff-level` builds and signs it off, and `make handoff`
+writes its views. `make release` at e2f4b9d repeats run 009.
+
+| Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +32.7 ps | sign-off, run 009 |
-| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.4 ps | sign-off, run 009 |
-| APB clock | 5 ns, asynchronous | met | sign-off, run 009 |
-| Scan shift mode | 10 ns, 2 ns port budgets | setup +692 ps, hold +3.4 ps | sign-off, run 009 |
-| Port budgets | 380 / 430 / 2,500 ps | met, port skew 12.0 ps | sign-off, run 009 |
-| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 009 |
-| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 009 |
-| Size | about 50,000 cells, ceiling 100,000 | 74,277 synthesized, 82,520 placed | sign-off, run 009 |
-| Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 009 |
-| SLVT share | at most 35% | 10.1% | own check, run 009 |
-| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 009 |
-| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.40% (estimate) | sign-off, run 009 |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none | own check, run 009 |
-| Outline | fixed core 446.904 x 112.050 um, 45% to 55% starting utilization | 3.99:1, 50.9% start, 55.5% final | own check, run 009 |
-| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | own check, run 009 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 009 |
-| Coverage | 90% lines and branches | 99.3% / 98.4% | sign-off, run 009 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, run 009 |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +33.0 ps | sign-off, run 012 |
+| Hold at FF (and SS, TT) | uncertainty 10 ps | hold WNS +3.4 ps | sign-off, run 012 |
+| APB clock | 5 ns, asynchronous | met | sign-off, run 012 |
+| Scan shift mode | 10 ns, 2 ns port budgets | setup +692 ps, hold +3.4 ps | sign-off, run 012 |
+| Port budgets | 380 / 430 / 2,500 ps | met, port skew 11.8 ps | sign-off, run 012 |
+| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 012 |
+| Latency | at most 32 cycles | 26 cycles | bench `workload`, run 012 |
+| Size | about 50,000 cells (estimate), planned 82,000 (plan section 12), ceiling 100,000 | 74,569 synthesized, 82,845 placed | sign-off, run 012 |
+| Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 012 |
+| ECO: cells added, moved, nets rerouted | 410, 0, 860 (plan section 14.3) | 369, 0, 825 | sign-off `frozen`, run 012 |
+| ECO: ports, pins, pin order, outline, clock tree | as release 1.0 | unchanged (14 new clock sinks listed) | sign-off `frozen`, run 012 |
+| SLVT share | at most 35% | 10.2% | own check, run 012 |
+| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | own check, run 012 |
+| Static IR drop (3 mW per SRAM) | at most 3% per rail | 2.40% (estimate) | sign-off, run 012 |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none | own check, run 012 |
+| Outline | fixed core 446.904 x 112.050 um, 45% to 55% starting utilization | 3.99:1, 51.0% start, 55.5% final | own check, run 012 |
+| Scan | chains of at most 1,200 flops | 16 chains, longest 1,154 | own check, run 012 |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | sign-off, run 012 |
+| Coverage | 90% lines and branches | 99.3% / 98.4% | sign-off, run 012 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off, run 012 |
 
 Open and weak points:
 
+- The sign-off equivalence proof holds the ECO layout to the release's synthesized
+  netlist with the same patch merged in, not to a whole new synthesis of the patched
+  RTL: against that one, 115 registers of lane 0's luma multipliers stay undecided,
+  because synthesis built them in another form (run 011, plan section 14.2). The
+  sign-off RTL check holds the layout to the patched RTL directly.
 - Hold at FF closes with 3.4 ps to spare on an APB input port; a layout change can break it.
 - The SRAM clock pins are clocked 64 to 77 ps ahead of their registers at SS, short of
   the plan's 80 ps, because the lane gate cannot drive an earlier tap.
-- `LUMA_TAPS` is 2, the value whose synthesis came nearest the 50,000-cell estimate; the
-  design is still about 49% over that estimate (plan section 12).
-- One frame of `max_transform` is the only bench frame that fails on the old two-row
-  chroma reader; the generator asserts the count of quick returns, not that frame.
-- Two mutant survivors of earlier draws are proved equal to the design by an open
-  model checker, because the equivalence tool gave no answer on them, and a survivor
-  drawn in run 008 in the chroma reader's busy counts is not answered (runs/007).
-- The hand-off timing views carry the latest clock-to-output arrival only, so hold at
-  the chip is optimistic by up to 16.9 ps at FF (integration notes, section 8).
+- The design is 74,569 synthesized cells against the requirements' estimate of about
+  50,000; plan section 12 gives the cells of each unit and holds the block to 82,000.
+- A clear and a framing error of one lane in the same cycle are tested by a unit bench
+  of the register file only, and no bench run takes a framing error in the cycle that
+  its lane's clock gate closes (design review rows 32 and 33).
+- Three control mutants survive the sign-off draw. The busy-count survivor is proved
+  equal under the transform limits taken as assumptions, which the bench checks in
+  every run but no proof derives (run 010); the `credit_return` survivor is proved
+  equal (run 007); the prefetch survivor is killed by the chroma read check (run 007).
+- The release 1.0 `idle_lane` run offers its stray tile while lane 0 still runs, so it
+  tests a normal tile, not the discard on ungating that its description gives; release
+  1.1 tests that discard in `reset_sweep`.
+- The early timing views are compared with flat timing from the same timer.
 - The scan ports are numbered with the `pclk` chain at 14 and the added `core_clk`
   chain at 15.
 
@@ -81,17 +100,19 @@ equivalence tools named in tools/README.rst.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model self-test, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the flow through placement, the constraint, floorplan and scan checks, the equivalence proof and the early sign-off |
+| `make ci` | The test command (about 22 minutes): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants for both releases, the framing register's unit bench, the mutant proofs, the flow through placement, the ECO patch script and its failing case, the constraint, floorplan and scan checks, the equivalence proof and the early sign-off |
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
-| `make eco` | The scripted ECO on the routed database |
-| `make signoff` | Clean build to GDS, the whole sign-off run and the project's own checks, with a summary in build/own_checks/final/summary.txt |
+| `make eco` | The scripted timing ECO on the routed release 1.0 database |
+| `make eco-layout` | Release 1.1: the patched copy of the sources (eco/), its synthesis and the ECO on the routed release 1.0 database, in build/eco |
+| `make signoff` | Release 1.0 from a clean build to GDS with its whole sign-off run and own checks (`make signoff-level`), then the release 1.1 ECO with its own (`make eco-signoff`), summaries in build/own_checks/final and build/own_checks/eco |
+| `make eco-framing-register` | The unit bench of the framing register |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
 | `make handoff-check` | The checks of the hand-off views, against the layout, sign-off's port slacks and flat timing; `make handoff-check-bad` shows each failing on a planted fault |
-| `make release` | `make signoff`, then the hand-off views written afresh and all their checks; fails at the first part that fails |
-| `tb/run_bench.sh` | The twelve testbench runs in Verilator |
-| `python3 model/generate_cases.py` | Writes the vectors into tests/cases from the reference model |
+| `make release` | Release 1.1: `make signoff`, then the hand-off views written afresh from the ECO layout and all their checks (`make eco-handoff eco-handoff-check eco-handoff-check-bad`); fails at the first part that fails |
+| `tb/run_bench.sh` | The twelve testbench runs in Verilator (`DESIGN_JSON=eco/design.json` for release 1.1 after `make eco-source`) |
+| `python3 model/generate_cases.py` | Writes the vectors of both releases into tests/cases (release 1.1 in tests/cases/release_1_1) from the reference model |
 
-`make release` leaves the hand-off views in build/handoff, listed below.
+`make release` leaves the hand-off views of release 1.1 in build/handoff, listed below.
 
 | View | Files |
 |---|---|
