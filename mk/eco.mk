@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-signoff eco-patch-bad eco-framing-register \
-	eco-handoff eco-handoff-check eco-handoff-check-bad eco-picture
+	eco-handoff eco-handoff-check eco-handoff-check-bad eco-handoff-layout-bad eco-picture
 
 ECO_OUTPUT  := build/eco
 ECO_SOURCE  := $(ECO_OUTPUT)/src
@@ -126,3 +126,13 @@ doc/images/zcr_eco_routed.png: $(FRAMING_DEF) flow/picture.tcl
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(FRAMING_DEF) SHOW_ROUTING=1 IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# The sign-off run of an ECO also reads the release DEF it started from;
+# the hand-off check must judge the ECO layout that the configuration
+# names, so the release DEF offered as the hand-off layout fails
+eco-handoff-layout-bad:
+	$(call expect_failure,handoff_sdc_eco_layout,whose digest differs,\
+		python3 scripts/check_handoff_sdc.py --signoff $(ECO_SIGNOFF_OUTPUT) --def $(FINAL_DEF) --tolerance 1.5 \
+		--scene func:ss=$(HANDOFF_OUTPUT)/zcr_func_ss.sdc$(comma)$(HANDOFF_CHECKS)/slacks_func_ss.txt)
+
+eco-handoff-check-bad: eco-handoff-layout-bad
