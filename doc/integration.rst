@@ -196,9 +196,12 @@ Energy of the workload    1,288 nJ
 8.1 Views
 ---------
 
-``make handoff`` writes the views of the block into ``build/handoff`` from the
-final layout that sign-off judges (``6_final.def`` in the flow's results). The
-scripted ECO stage is not applied, because the routed layout meets every limit.
+``make handoff`` writes the views of release 1.0 into ``build/handoff`` from the
+final layout that sign-off judges (``6_final.def`` in the flow's results), and
+``make eco-handoff`` writes those of release 1.1 from the ECO layout
+(``8_framing.def`` in ``build/eco``) against the ECO's sign-off run. The timing
+ECO stage (``make eco``) is not applied, because the routed layout meets every
+limit.
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
 ``HANDOFF_GDS_SOURCE`` and ``HANDOFF_NETLIST_SOURCE``, the sign-off run of that
 layout by ``HANDOFF_SIGNOFF`` and the output folder by ``HANDOFF_OUTPUT``, so the
@@ -403,8 +406,11 @@ GDS                                             and Pad (``make check-gds-bad``)
 ---------------
 
 The figures of this section come from the hand-off views and checks of the
-release run (run 009, commit e2f4b9d) and from its sign-off run on the same
-layout.
+release 1.0 run (run 009, commit e2f4b9d) and from its sign-off run on the same
+layout. The views of release 1.1 (run 012) gave the same check results: port
+slacks 0.00 ps from sign-off's in every scene, checks and trees 0.00 ps and
+clock-to-output at most -0.23 ps from flat timing, in the late and the early
+views.
 
 The constraints are held to sign-off's per-endpoint slacks in each mode and
 corner, at every endpoint whose worst path starts or ends at a port. Each such
@@ -510,20 +516,25 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds the block from its sources and hands it off in one run,
+``make release`` builds release 1.1 from its sources and hands it off in one run,
 and fails at the first part that fails. Its parts are listed below with their
-times in the release run (run 009), the hand-off parts with four sessions at a
-time. The whole run took 62 minutes.
+times in the release run of release 1.1 (run 012), the hand-off parts with four
+sessions at a time.
 
-=====================  ===========================================  ==========
-Part                   Runs                                         Time
-=====================  ===========================================  ==========
-``signoff``            Clean build to GDS, the whole sign-off run   35 min
-                       at the release bars and the own checks,
-                       with one summary
-``handoff``            Every view of 8.1, written afresh            12 min
-``handoff-check``      Every check of 8.6 on the views              14 min
-``handoff-check-bad``  Every planted fault of 8.6                   1.3 min
-=====================  ===========================================  ==========
+=========================  =============================================  ==========
+Part                       Runs                                           Time
+=========================  =============================================  ==========
+``signoff``                Clean build of release 1.0 to GDS, its whole   82 min
+                           sign-off run at the release bars and its own
+                           checks; the ECO, the whole sign-off run of
+                           release 1.1 at the release bars and its own
+                           checks
+``eco-handoff``            Every view of 8.1, written afresh from the     16 min
+                           ECO layout
+``eco-handoff-check``      Every check of 8.6 on the views                19 min
+``eco-handoff-check-bad``  Every planted fault of 8.6                     2 min
+=========================  =============================================  ==========
 
-The part times are written to ``build/release/times.txt``.
+The part times are written to ``build/release/times.txt``. Release 1.0's views
+come from ``make handoff`` after ``make signoff-level``, which build the same
+release 1.0 layout.

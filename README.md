@@ -12,18 +12,22 @@ on ASAP7 with the metal stack cut to M7, at 1.05 GHz, with ten 256x128 SRAMs.
 
 ## Status
 
-**Release 1.1 is commit af5afa9.** It is release 1.0 with the FRAMING_ERROR register at
-0x014, which records a source tile whose `tlast` disagrees with the beat count
+**Release 1.1 is commit 980fcde.** It is release 1.0 with the FRAMING_ERROR register
+at 0x014, which records a source tile whose `tlast` disagrees with the beat count
 (interface specification section 4.4), made as an ECO on the routed release 1.0
-database (plan section 14). `make release` from a clean clone of that commit built
+database (plan section 14). `make release` from a clean clone of commit af5afa9 built
 release 1.0 from the RTL and gave **SIGNOFF PASS** with `--release` for it, applied
 the ECO and gave **SIGNOFF PASS** with `--release` (nothing open) for the ECO's
 configuration `signoff/zcr_eco.toml`, in both modes (`func`, `shift`) at SS, TT and FF
-on the derived M7 stack, passed every project check on both layouts, and wrote and
-checked the hand-off views of release 1.1 from the ECO layout (run 012; the ECO's
-development and figures are in run 011). Figures that involve the SRAMs rest on
-their typical-only view and are estimates. The table below gives the figures of
-the release 1.1 sign-off in run 012.
+on the derived M7 stack, passed every project check on both layouts, and wrote the
+hand-off views of release 1.1 from the ECO layout. Its hand-off constraint check then
+stopped on a fault of the check itself (the ECO's run reads two DEFs); commit 980fcde
+mends that check and changes nothing else but make targets of the checks and
+documents, and the hand-off checks and their failing cases then passed in the same
+build (run 012). A clean build of 980fcde itself was not run. The ECO's development
+and figures are in run 011. Figures that involve the SRAMs rest on their typical-only
+view and are estimates. The table below gives the figures of the release 1.1
+sign-off in run 012.
 
 **Release 1.0 is commit e2f4b9d** (run 009). Its RTL, bench and scripts are
 unchanged here, and this commit rebuilds the same release 1.0 layout (final DEF
