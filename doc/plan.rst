@@ -831,10 +831,13 @@ well, by the sign-off RTL check.
 14.3 ECO targets
 ----------------
 
-The targets below are set from the synthesized patch before the sign-off run.
-The patch holds 327 gates and 14 registers. Its nets are 347 new nets, 187
-release nets at the cones' edge, 8 clock leaves, 12 scan enable nets, 14 chain
-hops and the 3 old data nets of the changed registers, 571 in all.
+The targets below were set from the first synthesized patch before the first
+sign-off run. That patch held 327 gates and 14 registers. Its nets were 347 new
+nets, 187 release nets at the cones' edge, 8 clock leaves, 12 scan enable nets,
+14 chain hops and the 3 old data nets of the changed registers, 571 in all. The
+patch of release 1.1, synthesized with the release's operator choices (section
+14.2), holds 322 gates and 566 nets, which the same allowances put at 403 cells
+and 849 nets, within the targets.
 
 ==============  =======  ================================================
 Figure          Target   Derivation
