@@ -22,7 +22,6 @@ and routed the touched nets incrementally. The stage log is excerpted below.
 .. code-block:: text
 
    ECO: 336 cells added, 44 cells removed
-   [WARNING DPL-9537] On the routed layout 9 cell(s) moved over 12 rows, eco_framing_319 by 17.6 um
    ECO patch: 336 cells placed, 616 nets routed again
    After the patch        setup    24.36 ps  hold   -16.48 ps  slew 0  capacitance 0
    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
@@ -87,8 +86,8 @@ although its RTL is unchanged, because the timing-driven choices of synthesis
 moved with the rest of the design: its latest path moved from lane 1's luma
 filter to lane 0's shading gain. Ten minutes of the same SAT search with four
 times the conflict limit gave no answer on the undecided part. Building the
-patched RTL with the release's operator choices (``synthesize -like``, 219 of
-229 operators followed) still left 115 registers undecided.
+patched RTL with the release's operator choices (Tools, section 3; 219 of 229
+operators followed) still left 115 registers undecided.
 
 The reference of the equivalence proof is therefore the release's synthesized
 netlist with the same patch merged by ``scripts/eco_patch.py``: the same cones,
