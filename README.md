@@ -43,7 +43,7 @@ writes its views. `make release` at e2f4b9d repeats run 009.
 | Port budgets | 380 / 430 / 2,500 ps | met, port skew 11.8 ps | sign-off, run 012 |
 | Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | bench `workload`, run 012 |
 | Latency | at most 32 cycles | 26 cycles | bench `workload`, run 012 |
-| Size | about 50,000 cells (estimate), planned 82,000 (plan section 12), ceiling 100,000 | 74,569 synthesized, 82,845 placed | sign-off, run 012 |
+| Size | about 50,000 cells (estimate), planned 82,000 (plan section 12), ceiling 100,000 | 74,569 in the synthesized netlist with the patch, 82,845 placed | sign-off, run 012 |
 | Die area | at most 52,510 um2 | 52,508.9 um2 (451.224 x 116.370 um) | sign-off, run 012 |
 | ECO: cells added, moved, nets rerouted | 410, 0, 860 (plan section 14.3) | 369, 0, 825 | sign-off `frozen`, run 012 |
 | ECO: ports, pins, pin order, outline, clock tree | as release 1.0 | unchanged (14 new clock sinks listed) | sign-off `frozen`, run 012 |
