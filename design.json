@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/release_1_1"
     ],
     "seconds": 40,
     "plusargs": [

@@ -17,6 +17,7 @@ module lane
   input  logic [127:0] source_data,
   input  logic         source_valid,
   input  logic         source_header,
+  input  logic         source_last,
   output logic         source_ready,
 
   // Issue bus, cycle t
@@ -34,6 +35,7 @@ module lane
 
   // Sequencer
   output logic         tile_available,
+  output logic         framing_error,
 
   // Results, cycle t+22
   output logic [9:0]   lane_luma,
@@ -205,8 +207,10 @@ module lane
     .s_tdata              (source_data),
     .s_tvalid             (source_valid),
     .s_tuser              (source_header),
+    .s_tlast              (source_last),
     .writer_ready         (writer_ready),
     .tile_available       (tile_available),
+    .framing_error        (framing_error),
     .read_start           (read_start),
     .read_release         (read_release),
     .read_release_buffer  (read_release_buffer),

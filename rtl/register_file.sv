@@ -19,6 +19,9 @@ module register_file
   output logic [31:0] access_read_data,
   output logic        access_error,
 
+  // Framing errors, one pulse per lane
+  input  logic [1:0]  framing_error,
+
   // Frame sequencer
   input  logic        copy_request,
   output logic        copy_done,
@@ -47,6 +50,7 @@ module register_file
   logic       hit_commit;
   logic       hit_frame_size;
   logic       hit_alpha_step;
+  logic       hit_framing;
   logic       hit_lane;
   logic       lane_select;
   logic [3:0] lane_index;
@@ -59,6 +63,7 @@ module register_file
   assign hit_commit     = word == ADDRESS_COMMIT[11:2];
   assign hit_frame_size = word == ADDRESS_FRAME_SIZE[11:2];
   assign hit_alpha_step = word == ADDRESS_ALPHA_STEP[11:2];
+  assign hit_framing    = word == ADDRESS_FRAMING[11:2];
 
   // Lane blocks at 0x040 and 0x080, 13 words each
   assign lane_select = word[5];
@@ -68,7 +73,7 @@ module register_file
                      && (lane_index < 4'(LANE_REGISTERS));
 
   assign hit_shadow    = hit_frame_size || hit_alpha_step || hit_lane;
-  assign address_valid = hit_id || hit_status || hit_commit || hit_shadow;
+  assign address_valid = hit_id || hit_status || hit_commit || hit_framing || hit_shadow;
 
   // ----------------------------------------------------------------------
   // Error rules
@@ -268,6 +273,24 @@ module register_file
   end
 
   // ----------------------------------------------------------------------
+  // Framing errors
+  // ----------------------------------------------------------------------
+  // Write 1 to clear. An error in the cycle of its lane's clear leaves
+  // the bit set, so that no error is lost.
+  logic [1:0] framing_status;
+  logic [1:0] framing_clear;
+
+  assign framing_clear = (write_accepted && hit_framing && access_strobe[0]) ? access_write_data[1:0] : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framing_status <= 2'b00;
+    end else begin
+      framing_status <= (framing_status & ~framing_clear) | framing_error;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Register bus
   // ----------------------------------------------------------------------
   logic [25:0] copy_data;
@@ -333,6 +356,8 @@ module register_file
       read_word = status_word;
     end else if (hit_commit) begin
       read_word = {31'd0, commit_pending};
+    end else if (hit_framing) begin
+      read_word = {30'd0, framing_status};
     end else if (hit_frame_size) begin
       read_word = {9'd0, shadow_tiles_y, 9'd0, shadow_tiles_x};
     end else if (hit_alpha_step) begin

@@ -14,10 +14,12 @@ module tile_writer (
   input  logic [127:0]         s_tdata,
   input  logic                 s_tvalid,
   input  logic                 s_tuser,
+  input  logic                 s_tlast,
   output logic                 writer_ready,
 
   // Sequencer
   output logic                 tile_available,
+  output logic                 framing_error,
 
   // Window reader: buffer hand-over and headers
   input  logic                 read_start,
@@ -132,6 +134,20 @@ module tile_writer (
 
     assign fifo_entry[entry] = beat;
   end
+
+  // Last flags beside the entries
+  logic fifo_last [FIFO_DEPTH];
+  logic head_last;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (fifo_push && (fifo_write_pointer == 2'(entry))) begin
+        fifo_last[entry] <= s_tlast;
+      end
+    end
+  end
+
+  assign head_last = (fifo_count != 3'd0) ? fifo_last[fifo_read_pointer] : s_tlast;
 
   // ----------------------------------------------------------------------
   // Head beat fields
@@ -566,6 +582,26 @@ module tile_writer (
       end
     end else if (beat_take && chroma_phase && chroma_beat_push) begin
       chroma_push = 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Framing check
+  // ----------------------------------------------------------------------
+  // Every beat taken is judged, except those discarded while the lane
+  // aligns; the FIRST header that ends the alignment is judged too.
+  logic beat_judged;
+  logic framing_now;
+
+  assign beat_judged = consume && ((mode != MODE_ALIGN) || start_tile);
+  assign framing_now = beat_judged
+                    && ((head_last != tile_end) || (start_tile && (mode == MODE_FILL)));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      framing_error <= 1'b0;
+    end else begin
+      framing_error <= framing_now;
     end
   end
 

@@ -91,6 +91,8 @@ module zcr
   logic         source_1_valid;
   logic         source_0_header;
   logic         source_1_header;
+  logic         source_0_last;
+  logic         source_1_last;
   logic         frame_start_port;
   logic         handoff_port;
 
@@ -114,6 +116,8 @@ module zcr
     source_1_data   <= s1_axis_tdata;
     source_0_header <= s0_axis_tuser[0];
     source_1_header <= s1_axis_tuser[0];
+    source_0_last   <= s0_axis_tlast;
+    source_1_last   <= s1_axis_tlast;
   end
 
   // ----------------------------------------------------------------------
@@ -166,6 +170,7 @@ module zcr
   logic        reg_global;
   logic [3:0]  reg_index;
   logic [25:0] reg_data;
+  logic [1:0]  framing_error;
 
   register_file u_register_file (
     .clk               (core_clk),
@@ -178,6 +183,7 @@ module zcr
     .access_strobe     (access_strobe),
     .access_read_data  (access_read_data),
     .access_error      (access_error),
+    .framing_error     (framing_error),
     .copy_request      (copy_request),
     .copy_done         (copy_done),
     .status_steady     (steady),
@@ -258,6 +264,7 @@ module zcr
     .source_data      (source_0_data),
     .source_valid     (source_0_valid),
     .source_header    (source_0_header),
+    .source_last      (source_0_last),
     .source_ready     (s0_axis_tready),
     .issue_valid      (issue_valid[0]),
     .issue_u          (issue_u),
@@ -269,6 +276,7 @@ module zcr
     .reg_index        (reg_index),
     .reg_data         (reg_data),
     .tile_available   (tile_available[0]),
+    .framing_error    (framing_error[0]),
     .lane_luma        (lane_0_luma),
     .lane_chroma      (lane_0_chroma)
   );
@@ -283,6 +291,7 @@ module zcr
     .source_data      (source_1_data),
     .source_valid     (source_1_valid),
     .source_header    (source_1_header),
+    .source_last      (source_1_last),
     .source_ready     (s1_axis_tready),
     .issue_valid      (issue_valid[1]),
     .issue_u          (issue_u),
@@ -294,6 +303,7 @@ module zcr
     .reg_index        (reg_index),
     .reg_data         (reg_data),
     .tile_available   (tile_available[1]),
+    .framing_error    (framing_error[1]),
     .lane_luma        (lane_1_luma),
     .lane_chroma      (lane_1_chroma)
   );

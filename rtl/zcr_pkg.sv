@@ -88,6 +88,7 @@ package zcr_pkg;
   localparam logic [11:0] ADDRESS_COMMIT     = 12'h008;
   localparam logic [11:0] ADDRESS_FRAME_SIZE = 12'h00C;
   localparam logic [11:0] ADDRESS_ALPHA_STEP = 12'h010;
+  localparam logic [11:0] ADDRESS_FRAMING    = 12'h014;
   localparam logic [11:0] ADDRESS_LANE_0     = 12'h040;
   localparam logic [11:0] ADDRESS_LANE_1     = 12'h080;
 

@@ -104,15 +104,15 @@ names  = [
     "s0_axis_tdata[78]", "s0_axis_tdata[79]", "s0_axis_tdata[90]", "s0_axis_tdata[91]", "s0_axis_tdata[92]", "s0_axis_tdata[93]",
     "s0_axis_tdata[94]", "s0_axis_tdata[95]", "s0_axis_tdata[106]", "s0_axis_tdata[107]", "s0_axis_tdata[108]", "s0_axis_tdata[109]",
     "s0_axis_tdata[110]", "s0_axis_tdata[111]", "s0_axis_tdata[122]", "s0_axis_tdata[123]", "s0_axis_tdata[124]", "s0_axis_tdata[125]",
-    "s0_axis_tdata[126]", "s0_axis_tdata[127]", "s0_axis_tlast", "s1_axis_tdata[13]", "s1_axis_tdata[14]", "s1_axis_tdata[15]",
+    "s0_axis_tdata[126]", "s0_axis_tdata[127]", "s1_axis_tdata[13]", "s1_axis_tdata[14]", "s1_axis_tdata[15]",
     "s1_axis_tdata[29]", "s1_axis_tdata[30]", "s1_axis_tdata[31]", "s1_axis_tdata[46]", "s1_axis_tdata[47]", "s1_axis_tdata[58]",
     "s1_axis_tdata[59]", "s1_axis_tdata[60]", "s1_axis_tdata[61]", "s1_axis_tdata[62]", "s1_axis_tdata[63]", "s1_axis_tdata[74]",
     "s1_axis_tdata[75]", "s1_axis_tdata[76]", "s1_axis_tdata[77]", "s1_axis_tdata[78]", "s1_axis_tdata[79]", "s1_axis_tdata[90]",
     "s1_axis_tdata[91]", "s1_axis_tdata[92]", "s1_axis_tdata[93]", "s1_axis_tdata[94]", "s1_axis_tdata[95]", "s1_axis_tdata[106]",
     "s1_axis_tdata[107]", "s1_axis_tdata[108]", "s1_axis_tdata[109]", "s1_axis_tdata[110]", "s1_axis_tdata[111]", "s1_axis_tdata[122]",
-    "s1_axis_tdata[123]", "s1_axis_tdata[124]", "s1_axis_tdata[125]", "s1_axis_tdata[126]", "s1_axis_tdata[127]", "s1_axis_tlast",
+    "s1_axis_tdata[123]", "s1_axis_tdata[124]", "s1_axis_tdata[125]", "s1_axis_tdata[126]", "s1_axis_tdata[127]",
 ]
-reason = "Bits 15 to 10 of every 16-bit container are ignored except where a header field lies, and the tile writer counts beats instead of reading tlast"
+reason = "Bits 15 to 10 of every 16-bit container are ignored except where a header field lies"
 
 # ----------------------------------------------------------------------
 # Clock domain crossings

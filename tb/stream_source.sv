@@ -62,25 +62,28 @@ module stream_source (
     return 1 + (height + height / 2) * (width / 8);
   endfunction
 
-  // Header and tile bookkeeping for one accepted beat
+  // Header and tile bookkeeping for one accepted beat. A header without
+  // FIRST before the counted end replaces the partial tile in its buffer,
+  // so it keeps the tile's number. Data beats outside a tile are
+  // discarded and complete nothing.
   task automatic track(input logic [129:0] beat, input longint when);
     if (beat[129]) begin
       if (beat[48]) begin
         firsts_accepted++;
         tile_in_frame = 0;
       end
-      else begin
+      else if (tile_remaining == 0) begin
         tile_in_frame++;
       end
       tile_remaining = tile_beats(beat[127:0]) - 1;
     end
     else if (tile_remaining > 0) begin
       tile_remaining--;
-    end
-    if (tile_remaining == 0 && firsts_accepted > 0) begin
-      tile_done_cycle[(firsts_accepted - 1) * TILE_KEY + tile_in_frame] = when;
-      if (tile_in_frame == 0) begin
-        first_tiles_done = firsts_accepted;
+      if (tile_remaining == 0 && firsts_accepted > 0) begin
+        tile_done_cycle[(firsts_accepted - 1) * TILE_KEY + tile_in_frame] = when;
+        if (tile_in_frame == 0) begin
+          first_tiles_done = firsts_accepted;
+        end
       end
     end
     last_accept_cycle = when;

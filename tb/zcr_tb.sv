@@ -22,6 +22,7 @@ module zcr_tb;
   localparam int          RESET_PCLK_CYCLES = 4;
   localparam logic [31:0] ID_VALUE          = 32'h5A43_5201;
   localparam logic [31:0] LANE0_ON_BIT      = 32'h0000_0020;
+  localparam logic [11:0] FRAMING_ADDRESS   = 12'h014;
 
   // ----------------------------------------------------------------------
   // Bench limits
@@ -164,7 +165,7 @@ module zcr_tb;
   // ----------------------------------------------------------------------
 
   string test_name = "workload";
-  string case_root = "tests/cases";
+  string case_root = "tests/cases/release_1_1";
   string case_dir;
   int    stall_percent = 0;
   int    gap_percent = 0;
@@ -373,6 +374,8 @@ module zcr_tb;
     $display("SUMMARY checks: %0d frames rated, %0d timed, %0d on the exact issue rule, %0d core and %0d APB resets, %0d and %0d beats offered to a gated lane, %0d cycles of a held output beat",
              rated_frames, timed_frames, exact_frames, core_resets, apb_resets, u_source_0.idle_offers,
              u_source_1.idle_offers, u_sink.held_cycles);
+    $display("SUMMARY framing: %0d FRAMING_ERROR accesses refused during %0d core resets", framing_refusals,
+             core_alone_resets / 2);
     $display("SUMMARY errors: bench %0d, output %0d, APB %0d, port rules %0d",
              bench_errors, u_sink.errors, u_apb.errors, u_port_checker.violations);
     if (test_name == "workload") begin
@@ -583,6 +586,7 @@ module zcr_tb;
     expect_read(12'h008, 32'h0, 32'hFFFF_FFFF, what);
     expect_read(12'h00C, 32'h0, 32'hFFFF_FFFF, what);
     expect_read(12'h010, 32'h40, 32'hFFFF_FFFF, what);
+    expect_read(FRAMING_ADDRESS, 32'h0, 32'hFFFF_FFFF, what);
     for (int lane = 0; lane < 2; lane++) begin
       for (int offset = 0; offset <= 12'h30; offset += 4) begin
         logic [31:0] value;
@@ -594,7 +598,7 @@ module zcr_tb;
 
   // Refused accesses that change nothing
   task automatic check_refusals();
-    expect_refused(1'b0, 12'h014, "unmapped");
+    expect_refused(1'b0, 12'h018, "unmapped");
     expect_refused(1'b0, 12'h03C, "unmapped");
     expect_refused(1'b0, 12'h074, "unmapped");
     expect_refused(1'b0, 12'h07C, "unmapped");
@@ -713,6 +717,9 @@ module zcr_tb;
         repeat (apb_edges) @(posedge pclk);
       end
     join
+    while (framing_access_busy) begin
+      @(negedge core_clk);
+    end
     if (kind == RESET_CORE) begin
       @(negedge core_clk);
       step_off_edges();
@@ -770,6 +777,32 @@ module zcr_tb;
     end
   endtask
 
+  // A read and a clear of FRAMING_ERROR while the core alone is in reset,
+  // which must both be refused. The reset is held until they end, so that
+  // the access after the reset still starts in the first pclk cycle. Only
+  // every second core reset carries them, and the others keep the exact
+  // length of their segment.
+  int core_alone_resets = 0;
+  int framing_refusals = 0;
+  bit framing_access_busy = 0;
+
+  task automatic framing_in_reset();
+    logic [31:0] data;
+    bit error;
+    bit done;
+    for (int write = 0; write < 2; write++) begin
+      u_apb.access(write[0], FRAMING_ADDRESS, 32'h3, 4'h1, 0, data, error, done);
+      if (!done || !error || data !== 32'h0 || core_rst_n !== 1'b0) begin
+        fail($sformatf("%s of FRAMING_ERROR during a core reset gave pslverr %0b data %h done %0b, expected pslverr 1 and data 0 before the release",
+                       write ? "clear" : "read", error, data, done));
+      end
+      else begin
+        framing_refusals++;
+      end
+    end
+    framing_access_busy = 0;
+  endtask
+
   // Reset at a falling edge of core_clk, with its checks
   task automatic run_reset(input int kind, input int length);
     if (kind == 0) begin
@@ -779,7 +812,19 @@ module zcr_tb;
       beat_limit = u_sink.received;
     end
     assert_reset(kind);
-    hold_and_release(kind, length);
+    if (kind == RESET_CORE) begin
+      core_alone_resets++;
+    end
+    if (kind == RESET_CORE && core_alone_resets % 2 == 0) begin
+      framing_access_busy = 1;
+      fork
+        hold_and_release(kind, length);
+        framing_in_reset();
+      join
+    end
+    else begin
+      hold_and_release(kind, length);
+    end
     after_reset(kind, kind != RESET_CORE, 1);
     beat_limit = expected_count;
   endtask
