@@ -63,6 +63,7 @@ doc/images/zcr_routed.png: $(FINAL_DEF) flow/picture.tcl
 # ======================================================================
 
 include tools/simulation.mk
+include mk/unit_benches.mk
 include mk/mutants.mk
 include tools/mutant_equivalence.mk
 
