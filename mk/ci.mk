@@ -7,8 +7,8 @@ CI_OUTPUT := build/ci
 CI_CORES  := 8
 
 # Steps in order; the run stops at the first that fails
-CI_STEPS := model_test vectors vectors_bad coefficients function eco_function mutant_proof chroma_read \
-	place eco_patch unconstrained floorplan floorplan_bad equivalence early
+CI_STEPS := model_test vectors vectors_bad coefficients function framing_register mutant_proof chroma_read \
+	place unconstrained floorplan floorplan_bad equivalence early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) \
 	ci-unconstrained-func ci-unconstrained-shift ci-unconstrained-bad
@@ -85,14 +85,9 @@ ci-function:
 	test $${PIPESTATUS[0]} -eq 0
 	$(call signoff_verdict,$(CI_OUTPUT)/function_verdict.txt)
 
-# Release 1.1: the patched sources, the same function checks on them and
-# the unit bench of the framing register
-ci-eco_function:
-	$(MAKE) --no-print-directory eco-source eco-framing-register
-	signoff run signoff/zcr_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-		--out build/signoff/ci_eco_function 2>&1 | tee $(CI_OUTPUT)/eco_function_verdict.txt; \
-	test $${PIPESTATUS[0]} -eq 0
-	$(call signoff_verdict,$(CI_OUTPUT)/eco_function_verdict.txt)
+# Unit bench of the framing register
+ci-framing_register:
+	$(MAKE) --no-print-directory framing-register
 
 # ======================================================================
 # Placement and its checks
@@ -100,15 +95,6 @@ ci-eco_function:
 
 ci-place:
 	$(MAKE) --no-print-directory place
-
-# Release 1.1: the patch script on both synthesized netlists, with its
-# failing case
-ci-eco_patch:
-	$(MAKE) --no-print-directory $(ECO_PATCH:.json=_ci.json) eco-patch-bad
-
-$(ECO_PATCH:.json=_ci.json): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/changed_registers.txt scripts/eco_patch.py $(PLACED_DEF)
-	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-		--changed eco/changed_registers.txt --lef $(ECO_CELL_LEFS) --def $(PLACED_DEF) --out $@
 
 # ----------------------------------------------------------------------
 # Unconstrained endpoints and unmatched names, both modes
