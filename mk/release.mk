@@ -9,14 +9,13 @@ RELEASE_OUTPUT := build/release
 RELEASE_TIMES  := $(RELEASE_OUTPUT)/times.txt
 
 # Parts in order; the first that fails stops the release
-RELEASE_PARTS := signoff eco-handoff eco-handoff-check eco-handoff-check-bad
+RELEASE_PARTS := signoff handoff handoff-check handoff-check-bad
 
-# Release 1.1. The sign-off part builds release 1.0 from the sources,
-# runs its whole sign-off at the release bars (nothing may be open) and
-# its own checks, applies the ECO and does the same for release 1.1; it
-# fails outside the pending list. The views are then written afresh from
-# the ECO's layout, so that no view of an earlier layout survives, and
-# checked. Each part's time and verdict go to the times file.
+# The sign-off part builds the layout from the sources, runs the whole
+# sign-off command at the release bars (nothing may be open) and the own
+# checks, and fails outside the pending list. The views are then written
+# afresh from that layout, so that no view of an earlier layout survives,
+# and checked. Each part's time and verdict go to the times file.
 release:
 	@mkdir -p $(RELEASE_OUTPUT); \
 	: > $(RELEASE_TIMES); \
@@ -27,7 +26,7 @@ release:
 		if [ $$part = signoff ]; then \
 			jobs=1; \
 		fi; \
-		if [ $$part = eco-handoff ]; then \
+		if [ $$part = handoff ]; then \
 			rm -rf $(HANDOFF_OUTPUT); \
 		fi; \
 		flags=""; \

@@ -134,16 +134,11 @@ own-checks:
 # Sign-off
 # ======================================================================
 
-# Release 1.0 from the sources, its sign-off and own checks, then the
-# release 1.1 ECO on its routed database with its own sign-off and own
-# checks; either failing outside signoff/pending stops the target
-signoff:
-	$(MAKE) --no-print-directory signoff-level
-	$(MAKE) --no-print-directory eco-signoff
+# From the sources to GDS, the sign-off command on the whole level, the
+# own checks on the final layout, and one summary that fails where any
+# of them fails outside signoff/pending
+signoff: signoff-level
 
-# One configuration: from the sources to GDS, the sign-off command on the
-# whole level, the own checks on the final layout, and one summary that
-# fails where any of them fails outside signoff/pending
 SIGNOFF_CHECKS := build/own_checks/final
 
 signoff-level:
