@@ -253,8 +253,10 @@ $(HANDOFF_BAD)/slacks_%.txt: $(HANDOFF_BAD)/planted.txt scripts/handoff_port_sla
 	sta -no_init -exit -threads 1 scripts/handoff_port_slacks.tcl > $(HANDOFF_BAD)/slacks_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_BAD)/slacks_$*.log; exit 1; }
 
+# The last case offers the placed DEF of the same build, a layout that
+# sign-off did not judge, as the hand-off layout
 handoff-check-bad: $(HANDOFF_BAD)/planted.txt $(HANDOFF_BAD)/slacks_late_output.txt \
-		$(HANDOFF_CHECKS)/slacks_func_ss.txt $(HANDOFF_CHECKS)/flat_func_ss.txt
+		$(HANDOFF_CHECKS)/slacks_func_ss.txt $(HANDOFF_CHECKS)/flat_func_ss.txt $(PLACED_DEF)
 	$(call expect_failure,handoff_upper_layer,layer M8,\
 		$(HANDOFF_CHECK_LAYOUT) --lef $(HANDOFF_BAD)/upper_layer.lef)
 	$(call expect_failure,handoff_wrong_edge,s0_axis_tvalid .* not on the north edge,\
@@ -289,3 +291,7 @@ handoff-check-bad: $(HANDOFF_BAD)/planted.txt $(HANDOFF_BAD)/slacks_late_output.
 		$(HANDOFF_SDC_CHECK) --scene func:ss=$(HANDOFF_BAD)/late_output.sdc$(comma)$(HANDOFF_BAD)/slacks_late_output.txt)
 	$(call expect_failure,handoff_helper_call,calls the port budget helper,\
 		$(HANDOFF_SDC_CHECK) --scene func:ss=$(HANDOFF_BAD)/helper_call.sdc$(comma)$(HANDOFF_CHECKS)/slacks_func_ss.txt)
+	$(call expect_failure,handoff_other_layout,whose digest differs,\
+		python3 scripts/check_handoff_sdc.py --signoff $(HANDOFF_SIGNOFF) --def $(PLACED_DEF) \
+		--tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+		--scene func:ss=$(HANDOFF_OUTPUT)/zcr_func_ss.sdc$(comma)$(HANDOFF_CHECKS)/slacks_func_ss.txt)

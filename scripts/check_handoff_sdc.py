@@ -23,7 +23,6 @@ import hashlib
 import json
 import re
 import sys
-import tomllib
 from pathlib import Path
 
 HELPER = re.compile(r"^\s*source\b|\bat_mean_arrival\b|\bmean_clock_arrival\b|/opt/signoff", re.M)
@@ -48,17 +47,6 @@ def check_layout(signoff, def_file):
         raise CheckError(f"missing file {report_path}")
     report = json.loads(report_path.read_text())
     judged = [path for path in report.get("inputs", {}) if path.endswith(".def")]
-
-    # An ECO's run also reads the DEF it started from; the judged layout is
-    # then the one that the configuration names under [files]
-    if len(judged) > 1:
-        config_path = Path("signoff") / f"{report.get('name')}.toml"
-        if not config_path.is_file():
-            raise CheckError(f"{report_path} lists several DEF inputs, and {config_path} is missing")
-        named = tomllib.loads(config_path.read_text()).get("files", {}).get("def")
-        judged = [path for path in judged if path == named]
-        if len(judged) != 1:
-            raise CheckError(f"{report_path} lists several DEF inputs, and none is {config_path}'s {named}")
     if len(judged) != 1:
         raise CheckError(f"{report_path} lists {len(judged)} DEF inputs, not one")
     if not Path(def_file).is_file():
