@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.870,
+      "target_ns": 0.870
     },
     {
       "port": "pclk",

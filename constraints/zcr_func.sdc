@@ -9,7 +9,7 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name core_clk -period 952  [get_ports core_clk]
+create_clock -name core_clk -period 870  [get_ports core_clk]
 create_clock -name pclk     -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -65,7 +65,7 @@ set_load 4 [all_outputs]
 # are built apart.
 
 # Request level into the core_clk synchronizer
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells u_apb_bridge.request_level*] -to [get_clocks core_clk]
 
 # Request level: a synchronizer's first stage has no hold relation to pclk
@@ -74,7 +74,7 @@ set_false_path -hold \
 
 # Held address, write data, strobes and direction, sampled by core_clk
 # only after the request level has passed its synchronizer
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.held_address* u_apb_bridge.held_write* u_apb_bridge.held_strobe*}] \
     -to [get_clocks core_clk]
 
@@ -84,7 +84,7 @@ set_false_path -hold \
     -to [get_clocks core_clk]
 
 # Acknowledge and core-ready levels into the pclk synchronizers
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.acknowledge_level* u_apb_bridge.core_ready_level*}] \
     -to [get_clocks pclk]
 
@@ -95,7 +95,7 @@ set_false_path -hold \
 
 # Held read data and error, sampled by pclk only after the acknowledge
 # level has passed its synchronizer
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.held_read_data* u_apb_bridge.held_error*}] \
     -to [get_clocks pclk]
 
@@ -110,7 +110,7 @@ set_false_path -hold \
 
 # core_rst_n asserts asynchronously and only into the core reset
 # synchronizer. One core_clk period bounds its wire from the north edge.
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 870 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # core_rst_n has no clock, so it has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -118,7 +118,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # presetn asserts asynchronously and only into the APB reset
 # synchronizer beside its port. The core_clk period bounds it like
 # every other asynchronous path of the block.
-set_max_delay 952 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 870 -ignore_clock_latency -from [get_ports presetn]
 
 # presetn has no clock, so it has no hold requirement.
 set_false_path -hold -from [get_ports presetn]

@@ -68,7 +68,7 @@ set_load 4 [all_outputs]
 # are built apart.
 
 # Request level into the core_clk synchronizer
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells u_apb_bridge.request_level*] -to [get_clocks core_clk]
 
 # Request level: a synchronizer's first stage has no hold relation to pclk
@@ -76,7 +76,7 @@ set_false_path -hold \
     -from [get_cells u_apb_bridge.request_level*] -to [get_clocks core_clk]
 
 # Held address, write data, strobes and direction into core_clk
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.held_address* u_apb_bridge.held_write* u_apb_bridge.held_strobe*}] \
     -to [get_clocks core_clk]
 
@@ -86,7 +86,7 @@ set_false_path -hold \
     -to [get_clocks core_clk]
 
 # Acknowledge and core-ready levels into the pclk synchronizers
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.acknowledge_level* u_apb_bridge.core_ready_level*}] \
     -to [get_clocks pclk]
 
@@ -96,7 +96,7 @@ set_false_path -hold \
     -to [get_clocks pclk]
 
 # Held read data and error into pclk
-set_max_delay 952 -ignore_clock_latency \
+set_max_delay 870 -ignore_clock_latency \
     -from [get_cells {u_apb_bridge.held_read_data* u_apb_bridge.held_error*}] \
     -to [get_clocks pclk]
 

@@ -10,9 +10,11 @@ set block       [ord::get_db_block]
 set results_dir $::env(RESULTS_DIR)
 set eco_rounds  2
 
-# Slack to keep in hand at SS and FF, in ps
+# Slack to keep in hand at SS and FF, in ps. Sign-off's extraction read
+# hold at FF up to 1.3 ps worse than this stage's on the first grade
+# layout, so hold keeps 5 ps.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 source [file join [file dirname [info script]] timing_modes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)

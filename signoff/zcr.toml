@@ -10,10 +10,11 @@ design  = "design.json"
 # Implementation files
 # ----------------------------------------------------------------------
 
+# The layout after the hold and setup ECO on the routed database
 [files]
 synth = "build/flow/results/asap7/zcr/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/zcr/base/6_final.def"
-gds   = "build/flow/results/asap7/zcr/base/6_final.gds"
+def   = "build/flow/results/asap7/zcr/base/7_eco.def"
+gds   = "build/flow/results/asap7/zcr/base/7_eco.gds"
 
 # Technology LEF without M8, M9, V7 and V8, then the cell views
 [platform]
