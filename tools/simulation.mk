@@ -24,14 +24,10 @@ SIM_THREADS := 4
 FOUR_STATE_RUN  := test=workload
 FOUR_STATE_SEED := 1
 
-# The design description of the sources under test; release 1.1 names
-# its patched copy
-BENCH_DESIGN ?= design.json
-
 # $(1) output folder, $(2) sed script on the bench's file list
 define four_state_run
 	mkdir -p $(1)
-	DESIGN_JSON=$(BENCH_DESIGN) BENCH_OUT=$(1)/bench tb/run_bench.sh --files
+	BENCH_OUT=$(1)/bench tb/run_bench.sh --files
 	sed -e '$(2)' $(1)/bench/files.f > $(1)/files.f
 	grep -m 1 -e '^+$(FOUR_STATE_RUN) ' $(1)/bench/runs.txt > $(1)/plusargs.txt
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(FOUR_STATE_SEED) \

@@ -56,16 +56,7 @@ if {[llength $clock_gates] > 0} {
 }
 puts "Clock gates kept: [llength $clock_gates]"
 
-# An ECO builds its operators as the release it patches did, so that the
-# patched netlist can be proved against the routed release netlist
-if {[info exists ::env(SYNTH_LIKE)]} {
-    synthesize -stages $output_dir/stages -like $::env(SYNTH_LIKE)
-} else {
-    synthesize -stages $output_dir/stages
-}
-if {[info exists ::env(SYNTH_CHOICES)]} {
-    report_choices > $::env(SYNTH_CHOICES)
-}
+synthesize -stages $output_dir/stages
 report_results
 report_cell_usage
 write_netlist $output_dir/$design.v
