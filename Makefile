@@ -66,6 +66,7 @@ include tools/simulation.mk
 include mk/unit_benches.mk
 include mk/mutants.mk
 include tools/mutant_equivalence.mk
+include mk/framing_timing.mk
 
 # ======================================================================
 # Sign-off
