@@ -75,6 +75,7 @@ include mk/framing_timing.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/release.mk
+include mk/history.mk
 
 # ======================================================================
 # Continuous integration
