@@ -32,7 +32,7 @@ LANE_RULES = (
     (r"u_lane_(\d+)\.(g_parameter\[|parameter_)", "Active parameters"),
     (r"u_lane_(\d+)\.(r2n_pipe|r4_pipe|even_column_pipe|chroma_r2n_held|chroma_r4_held)", "Radius delay"),
     (r"u_lane_(\d+)\.(run_delayed_|source_ready|u_lane_gate\.)", "Lane gate and ready"),
-    (r"source_(\d+)_(data|valid|header)", "Port registers"),
+    (r"source_(\d+)_(data|valid|header|last)", "Port registers"),
 )
 SHARED_RULES = (
     (r"u_blender\.", "Blender"),
