@@ -123,11 +123,13 @@ $(SCAN_CHAINS): $(FINAL_DB) flow/scan_trace.tcl
 # ECO on the routed database
 # ----------------------------------------------------------------------
 
-ECO_DB  := $(FLOW_RESULTS)/7_eco.odb
-ECO_DEF := $(FLOW_RESULTS)/7_eco.def
-ECO_GDS := $(FLOW_RESULTS)/7_eco.gds
+ECO_DB      := $(FLOW_RESULTS)/7_eco.odb
+ECO_DEF     := $(FLOW_RESULTS)/7_eco.def
+ECO_NETLIST := $(FLOW_RESULTS)/7_eco.v
+ECO_GDS     := $(FLOW_RESULTS)/7_eco.gds
+ECO_CHAINS  := $(FLOW_OUTPUT)/scan_chains_eco.txt
 
-$(ECO_DB) $(ECO_DEF) &: $(FINAL_DB) flow/eco.tcl
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FINAL_DB) flow/eco.tcl
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 
 # The ECO's layout is streamed like the final one, with the technology
@@ -141,4 +143,11 @@ $(ECO_GDS): $(ECO_DEF) $(FINAL_GDS)
 	    -rd tech_file=$(abspath $(FLOW_OUTPUT))/objects/asap7/zcr/base/klayout.lyt \
 	    -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(abspath $(FLOW_LOGS))/7_eco_merge.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Hold repair can put buffers on scan hops, so the chains are traced
+# again on the ECO's database
+$(ECO_CHAINS): $(ECO_DB) flow/scan_trace.tcl
+	DATABASE=$(ECO_DB) SCAN_CHAIN_FILE=$@ \
+	$(PNR_EXE) -exit -no_init flow/scan_trace.tcl 2>&1 | tee $(FLOW_LOGS)/7_scan_chains.log; \
 	test $${PIPESTATUS[0]} -eq 0
