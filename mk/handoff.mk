@@ -22,11 +22,10 @@ HANDOFF_THREADS := 4
 HANDOFF_JOBS    := 4
 
 # The views are written from the layout that sign-off judges ([files] of
-# the configuration). The scripted ECO is not part of it while the routed
-# layout meets every limit.
-HANDOFF_DEF_SOURCE     ?= $(FINAL_DEF)
-HANDOFF_GDS_SOURCE     ?= $(FINAL_GDS)
-HANDOFF_NETLIST_SOURCE ?= $(FINAL_NETLIST)
+# the configuration)
+HANDOFF_DEF_SOURCE     ?= $(SIGNOFF_DEF)
+HANDOFF_GDS_SOURCE     ?= $(word 3,$(SIGNOFF_FILES))
+HANDOFF_NETLIST_SOURCE ?= $(HANDOFF_DEF_SOURCE:.def=.v)
 
 # Sign-off run of that layout, whose resolved constraints name each
 # clock's reference register

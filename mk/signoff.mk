@@ -19,12 +19,18 @@ SIGNOFF_JOBS   := 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# The flow's last target, which writes the DEF and GDS of [files]
-SIGNOFF_BUILD ?= gds
-
 # Synthesized netlist, DEF, GDS and platform LEFs of the configuration
 SIGNOFF_FILES := $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
 	print(config["files"]["synth"], config["files"]["def"], config["files"]["gds"], *config["platform"]["lef"])')
+
+# The DEF of [files] is the final layout or the one after the ECO on the
+# routed database, each with its netlist and its traced chains
+SIGNOFF_DEF    := $(word 2,$(SIGNOFF_FILES))
+SIGNOFF_CHAINS := $(if $(filter $(ECO_DEF),$(SIGNOFF_DEF)),$(ECO_CHAINS),$(SCAN_CHAINS))
+
+# The flow's targets that write the files of [files] and what the own
+# checks read with them
+SIGNOFF_BUILD ?= $(wordlist 1,3,$(SIGNOFF_FILES)) $(SIGNOFF_DEF:.def=.v) $(SIGNOFF_CHAINS)
 
 TECH_LEF_FILE   := $(word 4,$(SIGNOFF_FILES))
 CELL_LEF_FILES  := $(wordlist 5,$(words $(SIGNOFF_FILES)),$(SIGNOFF_FILES))
@@ -46,12 +52,12 @@ OWN_CHECKS  := build/own_checks/$(CHECK_STAGE)
 CHECK_SYNTH := $(word 1,$(SIGNOFF_FILES))
 
 # The chain file gives each chain's length and polarity: traced from
-# the ports on the final database, as stitched on the placed one.
+# the ports on the routed database, as stitched on the placed one.
 ifeq ($(CHECK_STAGE),final)
-CHECK_DEF        ?= $(word 2,$(SIGNOFF_FILES))
+CHECK_DEF        ?= $(SIGNOFF_DEF)
 CHECK_NETLIST    ?= $(CHECK_DEF:.def=.v)
 CHECK_GDS        ?= $(word 3,$(SIGNOFF_FILES))
-CHECK_CHAIN_FILE ?= $(FLOW_OUTPUT)/scan_chains.txt
+CHECK_CHAIN_FILE ?= $(SIGNOFF_CHAINS)
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_DEF        ?= $(PLACED_DEF)
 CHECK_NETLIST    := $(OWN_CHECKS)/zcr_placed.v
@@ -113,7 +119,7 @@ check-power-sources:
 
 # Writes the feed points of the final layout, for a commit
 power-sources:
-	python3 scripts/power_sources.py $(word 2,$(SIGNOFF_FILES)) signoff/zcr_power_sources.toml
+	python3 scripts/power_sources.py $(SIGNOFF_DEF) signoff/zcr_power_sources.toml
 
 # The die and core are judged against the flow's fixed outline
 check-outline:
