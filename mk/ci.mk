@@ -4,45 +4,44 @@
 # ----------------------------------------------------------------------
 
 CI_OUTPUT := build/ci
-CI_CORES  := 8
+CI_CORES  := 15
 
-# Steps in order; the run stops at the first that fails
-CI_STEPS := model_test vectors vectors_bad coefficients function framing_register mutant_proof chroma_read \
-	place unconstrained floorplan floorplan_bad equivalence early
+# Each step as NAME:THREADS or NAME:THREADS:NEEDS. Steps start in this
+# order once their needs have passed and their threads fit into
+# CI_CORES beside the running ones, and each passes its count to its
+# tools as CI_THREADS. chroma_read builds its benches at 4 threads, and
+# unconstrained runs three single-thread sessions.
+CI_STEPS := \
+	place:8 \
+	function:6 \
+	early:6:place \
+	equivalence:8:place \
+	mutant_proof:3 \
+	chroma_read:4 \
+	unconstrained:3:place \
+	floorplan:1:place \
+	floorplan_bad:1:place \
+	framing_timing:4 \
+	framing_timing_bad:4 \
+	framing_register:2 \
+	model_test:1 \
+	vectors:1 \
+	vectors_bad:1 \
+	coefficients:1
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS)) \
+CI_STEP_NAMES := $(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step))))
+
+# Threads of a step that is run by hand
+CI_THREADS ?= 4
+
+.PHONY: ci $(addprefix ci-,$(CI_STEP_NAMES)) \
 	ci-unconstrained-func ci-unconstrained-shift ci-unconstrained-bad
 
 # Each step runs as its own make target with its log in build/ci, and
-# prints one line; a failing step also shows the end of its log.
+# prints one line as it ends; a failed step also shows the end of its log.
 ci:
-	@mkdir -p $(CI_OUTPUT); \
-	passed=0; \
-	failed=0; \
-	not_run=""; \
-	start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-		if [ $$failed -ne 0 ]; then \
-			not_run="$$not_run $$step"; \
-			continue; \
-		fi; \
-		begin=$$(date +%s); \
-		if $(MAKE) --no-print-directory ci-$$step > $(CI_OUTPUT)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); \
-			printf 'ci: PASS %-14s %4d s\n' $$step $$(( $$(date +%s) - begin )); \
-		else \
-			failed=$$((failed + 1)); \
-			printf 'ci: FAIL %-14s %4d s, log %s\n' $$step $$(( $$(date +%s) - begin )) $(CI_OUTPUT)/$$step.log; \
-			tail -n 25 $(CI_OUTPUT)/$$step.log | sed 's/^/    /'; \
-		fi; \
-	done; \
-	elapsed=$$(( $$(date +%s) - start )); \
-	if [ -n "$$not_run" ]; then \
-		echo "ci: not run:$$not_run"; \
-	fi; \
-	echo "ci: $$(( elapsed / 60 )) min $$(( elapsed % 60 )) s"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	python3 scripts/ci_steps.py --cores $(CI_CORES) --logs $(CI_OUTPUT) --make "$(MAKE) --no-print-directory" \
+		$(CI_STEPS)
 
 # ======================================================================
 # Model and generated files
@@ -66,7 +65,7 @@ ci-coefficients:
 # chroma read check that kills the prefetch survivor, with its failure.
 # The chroma_offset proof takes 12 minutes and stays out of CI.
 ci-mutant_proof:
-	$(MAKE) --no-print-directory mutant-proof-credit-return mutant-proof-credit-return-bad \
+	$(MAKE) --no-print-directory -j $(CI_THREADS) mutant-proof-credit-return mutant-proof-credit-return-bad \
 		mutant-proof-credit-return-test-mode mutant-proof-busy-top-slot mutant-proof-busy-top-slot-y-free
 
 ci-chroma_read:
@@ -80,21 +79,28 @@ ci-chroma_read:
 signoff_verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
 ci-function:
-	signoff run signoff/zcr.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	signoff run signoff/zcr.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 		--out build/signoff/ci_function 2>&1 | tee $(CI_OUTPUT)/function_verdict.txt; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(call signoff_verdict,$(CI_OUTPUT)/function_verdict.txt)
 
 # Unit bench of the framing register
 ci-framing_register:
-	$(MAKE) --no-print-directory framing-register
+	$(MAKE) --no-print-directory framing-register UNIT_THREADS=$(CI_THREADS)
+
+# Framing error timing at the ports, and the RTL faults it must find
+ci-framing_timing:
+	$(MAKE) --no-print-directory framing-timing FRAMING_TIMING_THREADS=$(CI_THREADS)
+
+ci-framing_timing_bad:
+	$(MAKE) --no-print-directory framing-timing-bad FRAMING_TIMING_THREADS=$(CI_THREADS)
 
 # ======================================================================
 # Placement and its checks
 # ======================================================================
 
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory place FLOW_THREADS=$(CI_THREADS)
 
 # ----------------------------------------------------------------------
 # Unconstrained endpoints and unmatched names, both modes
@@ -191,10 +197,10 @@ ci-floorplan_bad:
 # ======================================================================
 
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_THREADS=$(CI_THREADS)
 
 ci-early:
-	signoff run signoff/zcr.toml --early $(PLACED_DEF) -j $(CI_CORES) \
+	signoff run signoff/zcr.toml --early $(PLACED_DEF) -j $(CI_THREADS) \
 		--out build/signoff/ci_early 2>&1 | tee $(CI_OUTPUT)/early_verdict.txt; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(call signoff_verdict,$(CI_OUTPUT)/early_verdict.txt)
