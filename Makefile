@@ -44,7 +44,8 @@ route: $(ROUTED_DB)
 # Final database, DEF, netlist and GDS, with the scan chain order
 gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SCAN_CHAINS)
 
-eco: $(ECO_DB) $(ECO_GDS)
+# Database, DEF, netlist and GDS after the timing ECO, with the chain order
+eco: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS) $(ECO_CHAINS)
 
 picture: doc/images/zcr_placed.png doc/images/zcr_routed.png
 
