@@ -343,6 +343,7 @@ def count_units(instances, directions, macros):
     # Counts
     cells = Counter()
     registers = Counter()
+    slvt = Counter()
     unplaced = []
     for number, (name, master, _) in enumerate(instances):
         if master in macros:
@@ -359,9 +360,11 @@ def count_units(instances, directions, macros):
         if CLOCK_GATE.match(master):
             unit = (CLOCK_GATES, unit[1])
         cells[unit] += 1
+        if master.endswith("_SL"):
+            slvt[unit] += 1
         if REGISTER.match(master):
             registers[unit] += 1
-    return cells, registers, how, failures, unplaced
+    return cells, registers, slvt, how, failures, unplaced
 
 
 def row_order(unit):
@@ -381,15 +384,16 @@ def row_order(unit):
     return (3, tail.index(label) if label in tail else len(tail), label)
 
 
-def print_table(cells, registers, total):
+def print_table(cells, registers, slvt, total):
     rows = []
     for unit in sorted(cells, key=row_order):
         label, lane = unit
         rows.append((label, lane or "", f"{cells[unit]:,}", f"{registers[unit]:,}" if registers[unit] else "0",
-                     f"{100.0 * cells[unit] / total:.1f}"))
-    rows.append(("Total", "", f"{sum(cells.values()):,}", f"{sum(registers.values()):,}", "100.0"))
-    headers = ("Unit", "Lane", "Cells", "Registers", "Share, %")
-    widths = [max(len(headers[column]), *(len(row[column]) for row in rows)) for column in range(5)]
+                     f"{100.0 * cells[unit] / total:.1f}", f"{100.0 * slvt[unit] / cells[unit]:.1f}"))
+    rows.append(("Total", "", f"{sum(cells.values()):,}", f"{sum(registers.values()):,}", "100.0",
+                 f"{100.0 * sum(slvt.values()) / total:.1f}"))
+    headers = ("Unit", "Lane", "Cells", "Registers", "Share, %", "SLVT, %")
+    widths = [max(len(headers[column]), *(len(row[column]) for row in rows)) for column in range(6)]
     rule = "  ".join("=" * width for width in widths)
 
     def line(values):
@@ -415,7 +419,7 @@ def main():
     try:
         directions, macros = read_lef_pins(arguments.lef)
         instances = read_netlist(arguments.netlist)
-        cells, registers, how, failures, unplaced = count_units(instances, directions, macros)
+        cells, registers, slvt, how, failures, unplaced = count_units(instances, directions, macros)
     except NetlistError as error:
         print(f"FAIL {error}")
         print("RESULT unit_sizes FAIL cannot run")
@@ -429,7 +433,7 @@ def main():
           f"by both {how['both']}, shared {how['shared']}; macros {how['macros']}, not counted")
     print(f"inverters on register outputs {how['register_inverters']}")
     print()
-    print_table(cells, registers, total)
+    print_table(cells, registers, slvt, total)
     print()
     for failure in failures + unplaced[:20]:
         print(f"FAIL {failure}")
