@@ -24,6 +24,7 @@ CI_STEPS := \
 	framing_timing:4 \
 	framing_timing_bad:4 \
 	framing_register:2 \
+	history_rtl:1 \
 	model_test:1 \
 	vectors:1 \
 	vectors_bad:1 \
@@ -60,6 +61,10 @@ ci-vectors_bad:
 
 ci-coefficients:
 	python3 model/coefficients.py --check
+
+# The grade's RTL is release 1.1's; release 1.0's must differ
+ci-history_rtl:
+	$(MAKE) --no-print-directory history-rtl history-rtl-bad
 
 # The credit_return survivor's proof with its two failing cases, and the
 # chroma read check that kills the prefetch survivor, with its failure.

@@ -124,3 +124,33 @@ history-release-bad:
 	@rm -f $(HISTORY_BAD)/changed.def
 	$(call history_expect_failure,history_empty_digest,is not 8 to 32 hex digits,\
 		$(HISTORY_BAD_DEF),)
+
+# ======================================================================
+# Sources of the grade against release 1.1
+# ======================================================================
+
+# The grade keeps release 1.1's behaviour cycle for cycle because its RTL
+# is release 1.1's, byte for byte: the release commit's rtl/ with its
+# patch applied. $(1) commit, $(2) patch in that commit or empty, $(3)
+# folder. A missing commit or a patch that fails to apply fails.
+history_rtl = \
+	rm -rf $(3) && mkdir -p $(3) && \
+	git archive $(1) rtl $(2) | tar -x -C $(3) && \
+	$(if $(2),patch --no-backup-if-mismatch -s -p1 -d $(3) < $(3)/$(2) &&) \
+	if diff -r $(3)/rtl rtl > $(3).diff; then \
+		echo "PASS rtl/ equals rtl/ of $(1)$(if $(2), with $(2))"; \
+	else \
+		echo "FAIL rtl/ differs from rtl/ of $(1)$(if $(2), with $(2)) ($$(grep -c '^diff' $(3).diff) files, see $(3).diff)"; exit 1; \
+	fi
+
+.PHONY: history-rtl history-rtl-bad
+
+history-rtl:
+	@$(call history_rtl,$(call history_commit,1.1),eco/rtl.patch,$(HISTORY_OUTPUT)/rtl_1.1)
+
+# Release 1.0's RTL lacks the framing-error change and must differ
+history-rtl-bad:
+	@if ( $(call history_rtl,$(call history_commit,1.0),,$(HISTORY_OUTPUT)/rtl_1.0) ) > $(HISTORY_OUTPUT)/rtl_bad.log 2>&1; then \
+		cat $(HISTORY_OUTPUT)/rtl_bad.log; echo "MISSED: release 1.0's RTL passed as the grade's"; exit 1; \
+	fi; \
+	grep '^FAIL' $(HISTORY_OUTPUT)/rtl_bad.log
