@@ -19,11 +19,11 @@ applies a residual shading gain. A blender cross-fades the two lanes. In steady
 state only the steady lane runs and the other lane's clock is gated.
 
 The block is one flat level, ``zcr``, with ten ``fakeram_256x128`` macros. It
-has two clocks, ``core_clk`` at 1.05 GHz and ``pclk`` at 200 MHz, and two
-sign-off modes, ``func`` and ``shift``. The ports, registers and the rules seen
-at them are given in the interface specification. This document gives the
-function, the arithmetic, the pipeline, the memories, the clocks and resets,
-and the floorplan.
+has two clocks, ``core_clk`` and ``pclk`` (section 7.1), and two sign-off modes,
+``func`` and ``shift``. The ports, registers and the rules seen at them are given
+in the interface specification. This document gives the function, the
+arithmetic, the pipeline, the memories, the clocks and resets, and the
+floorplan.
 
 The RTL was frozen at commit 6cadeb8. One change followed at commit 39ee026: the
 chroma reader holds three chroma rows instead of two (section 6.1), because a
@@ -32,6 +32,10 @@ y stays close to a chroma row boundary the row pair can change and change back
 at every pixel pair. The two-row reader read the row that it had just left again
 on each return, fell behind and delivered wrong chroma. The layout was built
 again from that RTL in the fixed outline of section 9.
+
+Releases 1.0 and 1.1 ran ``core_clk`` at 1.05 GHz. Release 1.2 is a faster
+speed grade of the same block, with release 1.1's RTL and a shorter clock period
+(section 15). Release 1.1 added the framing-error register (section 14).
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
@@ -361,9 +365,12 @@ The block has two clocks, asynchronous to each other.
 =============  ========  ===============  =================================
 Clock          Period    Shift period     Domain
 =============  ========  ===============  =================================
-``core_clk``   0.952 ns  10 ns            everything except the APB side
+``core_clk``   0.870 ns  10 ns            everything except the APB side
 ``pclk``       5.0 ns    10 ns            APB slave side of the bridge
 =============  ========  ===============  =================================
+
+The ``core_clk`` period is that of release 1.2, whose targets and budgets are
+derived in section 15.
 
 The only crossing is the APB bridge. The ``pclk`` side latches address, data and
 direction, raises a request level and holds them until the acknowledge level
@@ -552,11 +559,12 @@ the least width, because the kit's width tables hold no double width and the
 router draws a wider clock rule at the least width without its spacing. The SRAM
 clock pins are taken off before the tree is built and hung on their lane's tree
 after it, on the first large buffer behind the lane gate, so that each macro is
-clocked ahead of the registers that feed it. The advance is 64 to 77 ps at SS and
-28 to 34 ps at FF, which covers the macro's 50 ps hold (55 ps with the 10% derate
-of its typical-only view) with 18 hold buffers on its 1,380 inputs. The ICGx1
-output itself is too weak to drive an earlier tap, and the plan's 80 ps was not
-reached. ``pclk`` has its own small tree at the west strip.
+clocked ahead of the registers that feed it. The ICGx1 output itself is too weak
+to drive an earlier tap. In the release 1.0 layout the advance was 64 to 77 ps at
+SS and 28 to 34 ps at FF, short of the 80 ps planned, and covered the macro's
+50 ps hold (55 ps with the 10% derate of its typical-only view) with 18 hold
+buffers on its 1,380 inputs. Section 15.3 gives the advance of release 1.2.
+``pclk`` has its own small tree at the west strip.
 
 11. Scan and clock gating
 =========================
@@ -570,7 +578,7 @@ domain each, as listed below. No chain ends on a synchronizer's first stage.
 =========  ============  ==============  ===============================================
 Chains     Clock         Scan flops      Ports
 =========  ============  ==============  ===============================================
-0 to 13,   ``core_clk``  1,147 or 1,148  ``scan_in[13:0]``, ``scan_in[15]``,
+0 to 13,   ``core_clk``  1,148           ``scan_in[13:0]``, ``scan_in[15]``,
 15                                       ``scan_out[13:0]``, ``scan_out[15]``
 14         ``pclk``      124             ``scan_in[14]``, ``scan_out[14]``
 =========  ============  ==============  ===============================================
@@ -851,3 +859,242 @@ nets_rerouted   860      571 nets of the patch plus half again for the
 The sign-off start is the release 1.0 DEF. The ports, the pin shapes, the pin
 order, the outline and the clock tree are held to it, and the 14 new registers
 are listed as the clock tree's new sinks.
+
+15. Speed grade
+===============
+
+Release 1.2 runs the block of release 1.1 at 1.15 GHz, the ``core_clk`` period
+of section 7.1. Its RTL is release 1.1's without change, so its ports, registers
+and behaviour are release 1.1's in every cycle. ``make history-rtl`` rebuilds
+release 1.1's RTL from commit 980fcde and fails on any difference from the main
+sources. The constraints of both modes and the sign-off design description take
+the new period, and the asynchronous bounds follow it. The floorplan, the
+outline, the pin sides, the grid, the flow's hooks and its settings are those of
+release 1.1.
+
+15.1 Targets
+------------
+
+The targets of release 1.2 are listed below. They replace those of releases 1.0
+and 1.1 for the main line.
+
+=============================  ==================================================
+Target                         Value
+=============================  ==================================================
+Setup corner                   SS, 0.63 V, 100 C, at the period of section 7.1
+Hold corners                   FF, SS and TT
+Clock uncertainty              30 ps for setup, 10 ps for hold
+On-chip variation              5% on cell and net delays, 10% on the SRAM view
+``pclk``                       5 ns, asynchronous to ``core_clk``
+Scan shift                     10 ns on both clocks, 2 ns port budgets
+Source streams and strobes     380 ps outside the block, ``s*_axis_tready``
+                               included
+Output stream                  430 ps outside the block
+APB                            2.5 ns outside the block
+SLVT cells                     at most 35% of the cells
+Power grid                     at most 30% of the M6 tracks and of the M7 tracks
+Static IR drop                 at most 3% per rail, with 3 mW per SRAM macro
+Removed layers                 no shape on M8, M9, V7 or V8
+Outline and pins               release 1.1's, die 451.224 x 116.370 um
+Throughput                     1.0 pixel per cycle through the locked testbench
+Latency                        26 cycles through the locked testbench, 32 at
+                               most
+Scan chains                    at most 1,200 flops each
+Size                           82,000 synthesized cells planned (section 12.2)
+=============================  ==================================================
+
+15.2 Timing budgets
+-------------------
+
+A register-to-register path gets the period less the setup uncertainty, and the
+5% late derate leaves 800 ps of it for clock-to-output, logic, wire and setup at
+nominal delay. A port path gets the period less the outside budget and the
+uncertainty, counted from the mean clock arrival of the registers, where the
+constraints place every port delay. Every budget that counts from the period is
+82 ps shorter than at 1.05 GHz. The budgets are listed below.
+
+==================================  ========================  ==========
+Path                                Derivation, ps            Budget, ps
+==================================  ========================  ==========
+Register to register                870 - 30                  840
+Register to register, nominal       840 / 1.05                800
+Source stream inputs, strobes and   870 - 380 - 30            460
+``s*_axis_tready``
+Output stream                       870 - 430 - 30            410
+APB ports                           5,000 - 2,500 - 30        2,470
+Scan ports in ``shift``             10,000 - 2,000 - 30       7,970
+SRAM read, macro to register        870 - 30 - 240 + 64.8     664.8
+SRAM inputs, register to macro      870 - 30 - 55 - 82.2      702.8
+Asynchronous bounds                 one ``core_clk`` period   870
+==================================  ========================  ==========
+
+The window alignment sits in the SRAM read cycle (section 5). The macro's
+clock-to-output is 218 ps in its typical view, 240 ps with the 10% derate. Each
+macro is clocked ahead of the registers (section 15.3), so its read path gains
+the advance, at least 64.8 ps, and its input paths lose it, at most 82.2 ps. The
+inputs also need the macro's 50 ps setup, 55 ps with the derate. After the 5%
+derate the two SRAM budgets leave about 633 ps and 669 ps at nominal delay.
+
+The asynchronous bounds are the maximum delays of the APB handshake words and
+levels and of the two reset ports. One ``core_clk`` period is shorter than the two
+edges that a qualifying level needs through its synchronizer, so a held word has
+settled before the other clock samples it.
+
+15.3 Clock tree
+---------------
+
+The tree is built as section 10 describes, and the tree builder is asked for at
+most 30 ps of skew (``-max_skew 30``). The figures measured by the first whole
+sign-off of the grade on the run-013 layout are listed below.
+
+===========================================  ===================
+Figure                                       Value
+===========================================  ===================
+``core_clk`` mean arrival at the registers   310.4 ps at SS
+``core_clk`` skew                            51.3 ps
+Skew at the port registers                   29.0 ps
+SRAM clock advance                           64.8 to 82.2 ps at SS
+===========================================  ===================
+
+The skew is above the builder's target, which is not a limit. Setup and hold
+slack judge it (section 15.6). The worst hold path before the hold ECO was a scan
+hop from a flop on the free ``core_clk`` tree into lane 1's gated tree.
+
+Each SRAM clock pin hangs two buffers below its lane's tree. The advance at SS
+runs from 64.8 ps (lane 1, luma bank 3) to 82.2 ps (lane 0, luma bank 2). It
+serves the macro's 50 ps hold at its inputs (55 ps with the 10% derate),
+together with the launching register's clock-to-output and the wire. The 5%
+derates of the two clock paths take part of it, so the hold of the macro inputs
+is judged by sign-off's hold check, which the run-013 layout passed at every
+corner. The advance was not measured at FF for release 1.2.
+
+15.4 Power grid and IR drop
+---------------------------
+
+The grid of section 10 is unchanged. The own grid check found 20.67% of the M6
+tracks and 24.42% of the M7 tracks under grid metal on the run-013 layout,
+against 30% each. Every recorded run since run 005 gave the same shares.
+
+The first whole sign-off of the grade measured the power and the static drop
+below at the typical corner, with the activity of the testbench's sustained
+workload at the grade's clocks. The drop takes 3 mW per SRAM macro. Both figures
+rest on the SRAM's typical-only view and are estimates.
+
+===================================  ================  ================
+Figure                               Release 1.2       Release 1.1
+                                     (run-013 layout)  (run 012)
+===================================  ================  ================
+Power at the workload                71.50 mW          68.67 mW
+SRAM macros in the above             51.50 mW
+Static IR drop, worse rail           2.22% (15.6 mV)   2.40% (16.8 mV)
+===================================  ================  ================
+
+The drop is linear in the currents, so the grid would carry 35% more current
+(3 / 2.22) before the drop reached 3%.
+
+15.5 Size and threshold voltages
+--------------------------------
+
+The synthesized netlist of release 1.2 holds 74,633 cells, of which 74,526 are
+logic cells without buffers and ties, and 17,351 registers. Release 1.1's
+patched netlist held 74,569 and 74,437 with the same registers. The grade stands
+at 0.91 of the planned 82,000 cells, so the plan of section 12.2 holds. The
+layout holds 84,527 placed cells at 55.8% utilization, against 82,845 at 55.5% in
+release 1.1 (run 012).
+
+The cells and the SLVT share of each unit are listed below for both releases.
+Both columns were generated by ``scripts/unit_sizes.py``, for release 1.2 from its
+synthesized netlist at 0.870 ns and for release 1.1 from its patched netlist. The
+318 gates that the release 1.1 ECO wrote into that netlist carry the ECO's names
+and no unit's, so they are a row of their own there.
+
+========================  ====  ======  ======  ========  ========
+Unit                      Lane   Cells   Cells   SLVT, %   SLVT, %
+                                   1.2     1.1       1.2       1.1
+========================  ====  ======  ======  ========  ========
+Tile writer               0      4,880   4,917       2.7       5.9
+Tile writer               1      4,896   4,890       4.8       3.0
+Window reader             0      7,673   7,697       4.7       4.4
+Window reader             1      7,669   7,685       4.2       5.1
+Coordinate generator      0     11,675  11,548      18.9      19.5
+Coordinate generator      1     11,703  11,645      19.7      19.5
+Luma filter               0      3,521   3,300      17.8      18.3
+Luma filter               1      3,608   3,693      18.4      19.7
+Chroma filter             0      1,325   1,336      22.4      21.7
+Chroma filter             1      1,315   1,310      22.4      21.6
+Shading gain              0      4,244   4,167      27.1      26.4
+Shading gain              1      4,254   4,200      24.4      25.0
+Active parameters         0        318     318      16.7       9.7
+Active parameters         1        319     319      19.7      11.9
+Radius delay              0        789     789       4.3       3.5
+Radius delay              1        789     789       4.1       3.5
+Lane gate and ready       0          7       8       0.0      12.5
+Lane gate and ready       1          8       7      12.5       0.0
+Port registers            0         96      95       1.0       1.1
+Port registers            1         95      96       1.1       1.0
+Clock gates               0         45      45       0.0       0.0
+Clock gates               1         45      45       0.0       0.0
+Clock gates                        106     106       0.0       0.0
+Blender                            806     811      18.5      20.2
+Output stream                    1,524   1,541       1.8       3.4
+Frame sequencer                    838     851       5.8       4.8
+Register file                    1,014   1,008       0.3       0.2
+Resets and synchronizers            28      28      10.7      10.7
+APB bridge                         922     862       2.6       0.6
+Port registers                       4       4       0.0       0.0
+Shared between units                10       9      80.0      55.6
+Buffers and ties                   107     132       0.0       0.0
+No unit name (ECO gates)             0     318                18.9
+Total                           74,633  74,569      13.5      13.7
+========================  ====  ======  ======  ========  ========
+
+Most SLVT cells lie in the arithmetic units: the shading gain at 24.4% and 27.1%,
+the chroma filter at 22.4%, the coordinate generator at 18.9% and 19.7% and the
+luma filter at 17.8% and 18.4%. Every unit stays under the 35% cap on its own,
+except the ten gates shared between units. The synthesized netlist holds 13.5%
+SLVT cells (release 1.1, 13.7%), and the layout 13.2% of its placed cells
+(release 1.1, 10.2% in run 012). The grade leaves 21.8 points of the cap unused.
+
+15.6 Closure
+------------
+
+Release 1.2 closed without an RTL change. Synthesis at 0.870 ns estimated that the
+layout would miss the period by 53 ps, and its worst slack with ideal clocks and
+wires by fan-out, before any repair, was -285 ps. The flow, with the floorplan,
+hooks and settings of release 1.1, repaired setup in layout. Its final report gave
++11.5 ps of setup at SS and -3.8 ps of hold at FF. Sign-off's slack check on that
+routed layout passed setup at +25.1 ps and failed hold at FF by 5.1 ps on two
+scan hops, one of them from ``u_lane_1.parameter_data[16]`` to the scan input of
+``u_lane_1.u_coordinate_generator.square_low_y[17]``.
+
+The hold ECO on the routed database (``make eco``) repairs hold with a margin of
+5 ps on the extracted wires, in one round. It added or resized 166 cells, moved
+only those, and routed the touched nets again. Its timer took hold at FF from
+-3.84 ps to +9.56 ps. The margin is 5 ps because sign-off's extraction read hold
+at FF up to 1.3 ps worse than the flow's. Sign-off judges the ECO's layout, and the
+scan chains are traced on it.
+
+The first whole sign-off of the grade ran on the ECO's layout, the run-013 layout.
+It passed every check except ``record``, whose recorded figures are still those
+of release 1.0 (period, power and bench cycles). Its results are listed below
+beside those of release 1.1.
+
+=================================  ====================  ====================
+Figure                             Release 1.2           Release 1.1
+                                   (run-013 layout)      (run 012)
+=================================  ====================  ====================
+Setup WNS, ``func`` SS             +25.1 ps              +33.0 ps at 0.952 ns
+Setup WNS, ``func`` TT and FF      +166.9 ps, +220.9 ps
+Hold WNS, FF                       +9.3 ps               +3.4 ps
+Hold WNS, SS                       +28.2 ps              +25.4 ps
+Hold WNS, TT                       +16.3 ps
+Setup WNS, ``shift`` SS            +556.6 ps             +692 ps
+DRC violations                     0                     0
+Throughput, pixels per cycle       1.0                   1.0
+Latency, cycles                    26                    26
+Lines and branches covered         99.3%, 98.4%          99.3%, 98.4%
+Mutants caught                     100%                  100%
+=================================  ====================  ====================
+
+The testbench ran its 16 items at 0.870 ns. The paths of the release 1.1 layout
+that fail at 0.870 ns are classified in the run record of the grade.
