@@ -784,11 +784,9 @@ sign-off and in the hand-off copy.
 14. Release 1.1
 ===============
 
-Release 1.1 adds the framing-error register of the interface specification
-(section 4.4) to release 1.0 (commit e2f4b9d). It is made as an ECO on the
-routed release 1.0 database, so that the layout, its timing and its checks stay
-those of release 1.0 outside the change. The release 1.0 RTL, bench and scripts
-stay as they are, and make still builds the release 1.0 database from them.
+Release 1.1 (commit 980fcde) added the framing-error register of the interface
+specification (section 4.4) to release 1.0 (commit e2f4b9d). The main sources
+carry the change, and release 1.2 keeps it unchanged.
 
 14.1 Function
 -------------
@@ -803,62 +801,31 @@ made. The error pulse is cleared while the lane is cleared, so that a gated lane
 leaves no pulse standing. Ports, pins, the outline and the pipeline latency do
 not change.
 
-The release 1.1 RTL adds 14 registers: two port registers, four FIFO flags and
-one error pulse a lane, and two sticky bits. Three release 1.0 registers change
-their next state: bits 1:0 of the APB bridge's held read data, which now return
-the sticky bits at 0x014, and its held error, since 0x014 is now in the map.
-Every other register keeps its function.
+The change adds 14 registers to release 1.0: two port registers, four FIFO flags
+and one error pulse a lane, and two sticky bits. Three release 1.0 registers
+change their next state: bits 1:0 of the APB bridge's held read data, which now
+return the sticky bits at 0x014, and its held error, since 0x014 is now in the
+map. Every other register keeps its function.
 
-14.2 ECO
---------
+14.2 How release 1.1 was built
+------------------------------
 
-The change is a patch of the release 1.0 RTL and bench that make applies to a
-copy. The patched RTL is synthesized with the release's script. A script takes
-the fan-in cone of each new and changed register from that netlist, cut at
-registers, macros and ports, and writes it into the routed release database with
-the database's own registers and ports at its edge. The data pins of the changed
-registers move to their new cones, and release logic left without a load is
-removed. New registers become scan flops. Each takes its clock from the leaf net
-of the nearest release register of its clock and joins the scan chain just ahead
-of that register, with its scan enable. The new cells start at the mean position
-of their neighbours and are legalized with every release cell held. The touched
-nets are routed again incrementally, and a repair round mends the hold of the
-new scan hops. The script fails if the patch reaches a register that is not
-listed as changed.
+Release 1.1 was made as an ECO on the routed release 1.0 database, so that its
+layout, timing and checks stayed those of release 1.0 outside the change. A patch
+of the release 1.0 RTL and bench was applied to a copy and synthesized. A script
+wrote the fan-in cones of the new and changed registers into the routed database,
+hung each new register on the clock leaf of its nearest release neighbour, joined
+it to that neighbour's scan chain, and routed the touched nets again. The ECO
+added 369 cells, moved none and rerouted 825 nets, against targets of 410, 0 and
+860 (run 012).
 
-The patched RTL is synthesized with the operators built as in the release
-synthesis wherever they still fit (219 of 229). Even so, a whole new synthesis
-builds the multipliers of one lane's luma filter in another form, and the
-sign-off equivalence proof leaves about 115 of their registers undecided
-against the layout, however long it searches. The same script therefore also
-writes the patch into the release's synthesized netlist, with the same cones,
-names and removed logic, and that netlist is the reference of the sign-off
-equivalence proof. The layout is compared with the patched RTL directly as
-well, by the sign-off RTL check.
-
-14.3 ECO targets
-----------------
-
-The targets below were set from the first synthesized patch before the first
-sign-off run. That patch held 327 gates and 14 registers. Its nets were 347 new
-nets, 187 release nets at the cones' edge, 8 clock leaves, 12 scan enable nets,
-14 chain hops and the 3 old data nets of the changed registers, 571 in all. The
-patch of release 1.1, synthesized with the release's operator choices (section
-14.2), holds 322 gates and 566 nets, which the same allowances put at 403 cells
-and 849 nets, within the targets.
-
-==============  =======  ================================================
-Figure          Target   Derivation
-==============  =======  ================================================
-cells_added     410      341 cells of the patch plus 20% for repair
-cells_moved     0        Only new and resized cells are legalized
-nets_rerouted   860      571 nets of the patch plus half again for the
-                         removed release logic and the repair
-==============  =======  ================================================
-
-The sign-off start is the release 1.0 DEF. The ports, the pin shapes, the pin
-order, the outline and the clock tree are held to it, and the 14 new registers
-are listed as the clock tree's new sinks.
+The patch, the ECO script, its sign-off configuration and their make targets
+remain at commit 980fcde and are not part of the main line.
+``make history-release RELEASE=1.1`` checks that commit out as a work tree under
+``build/history``, builds the ECO layout there with the commit's own targets,
+and fails unless the md5 digest of the final DEF starts with the recorded
+``bff4ddda``. ``RELEASE=1.0`` does the same for commit e2f4b9d and its digest
+``53898e2a``.
 
 15. Speed grade
 ===============
