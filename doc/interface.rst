@@ -8,9 +8,11 @@
 Yerington-ZCR interface specification
 =====================================
 
-This specification describes release 1.1. Release 1.1 differs from release 1.0
-only by the framing-error register of section 4.4. Where the two differ, the
-text says so.
+This specification describes release 1.2, the main line. Release 1.2 has the
+ports, registers, behaviour and port budgets of release 1.1 in every cycle, with
+a faster ``core_clk`` (plan section 15). Release 1.0 lacks the framing-error
+register of section 4.4 and does not read ``tlast``. Where release 1.0 differs,
+the text says so.
 
 1. Ports
 ========
@@ -21,7 +23,7 @@ an output port. The ports are listed below by interface.
 ====================  ===  =====  ==========  =====================================
 Port                  Dir  Width  Clock       Function
 ====================  ===  =====  ==========  =====================================
-``core_clk``          in   1                  Core clock, 1.05 GHz
+``core_clk``          in   1                  Core clock, 1.15 GHz
 ``core_rst_n``        in   1      async       Core reset, active low
 ``s0_axis_tdata``     in   128    core_clk    Source stream of lane 0 (wide camera)
 ``s0_axis_tvalid``    in   1      core_clk
@@ -88,7 +90,7 @@ of both components. Bits 15 to 10 of every container are ignored. A tile of 64 b
 
 The writer counts beats from the header and does not use ``tlast`` to frame a
 tile. A header beat in the middle of a tile abandons the partial tile and starts
-a new one in the same buffer. Release 1.1 compares ``tlast`` with the count and
+a new one in the same buffer. The block compares ``tlast`` with the count and
 records a disagreement as a framing error (section 4.4). Release 1.0 does not
 read ``tlast``.
 
@@ -147,7 +149,7 @@ Offset   Name            Access  Reset         Fields
                                                it, writing 0 has no effect
 0x00C    FRAME_SIZE      shadow  0             6:0 TILES_X - 1, 22:16 TILES_Y - 1
 0x010    ALPHA_STEP      shadow  0x40          8:0 alpha step (256 is 1.0)
-0x014    FRAMING_ERROR   W1C     0             see 4.4 (release 1.1 only)
+0x014    FRAMING_ERROR   W1C     0             see 4.4 (not in release 1.0)
 =======  ==============  ======  ============  ====================================
 
 Each lane L has the shadow registers below at 0x040 + 0x040 L.
@@ -215,8 +217,8 @@ COMMIT_PENDING is set. During a core reset an access to it is answered with
 4.4 Framing errors
 ------------------
 
-Release 1.1 judges every beat that a lane takes from its source stream, except
-the beats that it discards while it aligns (section 2.2). The header with FIRST
+The block judges every beat that a lane takes from its source stream, except the
+beats that it discards while it aligns (section 2.2). The header with FIRST
 that ends the alignment is judged. A framing error is one of the following.
 
 1. A beat with ``tlast`` high that is not the last chroma beat that the header's
@@ -261,10 +263,10 @@ Bank read and tile write in one cycle           The read is served, the write wa
 Shadow write and the frame-start copy           The write is answered with
                                                 ``pslverr`` from the commit until the
                                                 copy ends, so the copy takes one set
-FRAMING_ERROR clear and a framing error of its  The bit stays set (release 1.1)
+FRAMING_ERROR clear and a framing error of its  The bit stays set
 lane in one core cycle
 FRAMING_ERROR read and a framing error in the   The read returns either value; the
-cycle that the read samples                     next read returns 1 (release 1.1)
+cycle that the read samples                     next read returns 1
 COMMIT write and the frame-start copy decision  A commit is copied at the first
                                                 frame start whose copy decision sees
                                                 it; a COMMIT write during a copy has
