@@ -138,21 +138,21 @@ Release 1.0 leaves ``tlast`` unread and answers 0x014 with ``pslverr``.
 Every register except the synchronizers' first stages and the reset synchronizers'
 asynchronous flops is a scan flop. The scan flop has only an inverting output, so
 values are complemented along a chain, and ``scan_out`` carries the complement of
-the last flop's state. ``scan_chains.txt`` in the flow folder gives every chain's
-flops in order with the inversion at each position. Chain 14 runs on ``pclk`` and
-every other chain on ``core_clk``. The chains traced on the layout of run 008
-are listed below.
+the last flop's state. ``build/flow/scan_chains_eco.txt`` gives every chain's
+flops in order with the inversion at each position, traced on the layout that
+sign-off judges (8.1). Chain 14 runs on ``pclk`` and every other chain on
+``core_clk``. The chains of the run-013 layout are listed below.
 
 ======  ============  ==========  ================================
 Chain   Clock         Flops       Ports
 ======  ============  ==========  ================================
-0 to    ``core_clk``  1,147       ``scan_in[n]``, ``scan_out[n]``
+0 to    ``core_clk``  1,148       ``scan_in[n]``, ``scan_out[n]``
 13
 14      ``pclk``      124         ``scan_in[14]``, ``scan_out[14]``
 15      ``core_clk``  1,148       ``scan_in[15]``, ``scan_out[15]``
 ======  ============  ==========  ================================
 
-The sixteen chains held 17,330 flops in run 008.
+The sixteen chains hold 17,344 flops.
 
 6.2 Test ports
 --------------
@@ -196,12 +196,14 @@ Energy of the workload    1,288 nJ
 8.1 Views
 ---------
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff`` from the
-final layout that sign-off judges (``6_final.def`` in the flow's results), and
-``make eco-handoff`` writes those of release 1.1 from the ECO layout
-(``8_framing.def`` in ``build/eco``) against the ECO's sign-off run. The timing
-ECO stage (``make eco``) is not applied, because the routed layout meets every
-limit.
+``make handoff`` writes the views of release 1.2 into ``build/handoff`` from the
+layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
+its GDS and netlist. The hold ECO on the routed database (``make eco``) writes
+that layout from ``6_final``, and it is the final layout in this section. The
+ECO is applied because the routed layout at 0.870 ns missed hold at FF by
+5.1 ps in sign-off (plan section 15.6). The views of releases 1.0 and 1.1 are
+made at their own commits (section 9).
+
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
 ``HANDOFF_GDS_SOURCE`` and ``HANDOFF_NETLIST_SOURCE``, the sign-off run of that
 layout by ``HANDOFF_SIGNOFF`` and the output folder by ``HANDOFF_OUTPUT``, so the
@@ -312,7 +314,8 @@ below.
 =========================  ==========================================================
 Condition                  Value
 =========================  ==========================================================
-Modes                      ``func``: ``test_mode`` and ``scan_en`` held at 0.
+Modes                      ``func``: ``test_mode`` and ``scan_en`` held at 0,
+                           ``core_clk`` at 0.870 ns, ``pclk`` at 5 ns.
                            ``shift``: ``test_mode`` held at 1, ``scan_en`` free,
                            both clocks at 10 ns
 Cell libraries             The kit's SS, TT or FF tables of the three threshold
@@ -366,7 +369,8 @@ bank.
 
 ``make handoff-check`` runs every check below on the views, and
 ``make handoff-check-bad`` plants one fault in a copy of a view for each listed
-case and fails unless the check finds it. Each check is a script of the project.
+case, or offers a layout that sign-off did not judge, and fails unless the check
+finds it. Each check is a script of the project.
 
 ==============================================  ================================
 Check                                           Planted fault
@@ -398,6 +402,8 @@ early view alone (8.7)
 Constraints without the sign-off helper         The helper sourced again
 Port slacks of the constraints against          ``m_axis_tvalid`` output delay
 sign-off (8.7)                                  50 ps larger
+Hand-off layout equal to the one that the       The placed DEF of the same build
+sign-off run judged, by its DEF digest          offered as the hand-off layout
 No shape on M8, M9, V7, V8, V9 or Pad in the    Shapes on M8 and V7, and on V9
 GDS                                             and Pad (``make check-gds-bad``)
 ==============================================  ================================
@@ -405,12 +411,13 @@ GDS                                             and Pad (``make check-gds-bad``)
 8.7 Comparisons
 ---------------
 
-The figures of this section come from the hand-off views and checks of the
-release 1.0 run (run 009, commit e2f4b9d) and from its sign-off run on the same
-layout. The views of release 1.1 (run 012) gave the same check results: port
-slacks 0.00 ps from sign-off's in every scene, checks and trees 0.00 ps and
-clock-to-output at most -0.23 ps from flat timing, in the late and the early
-views.
+The hand-off views of release 1.2 have not yet been written and checked on the
+run-013 layout, so no figure of this section is of release 1.2. The figures come
+from the hand-off views and checks of the release 1.0 run (run 009, commit
+e2f4b9d) and from its sign-off run on the same layout. The views of release 1.1
+(run 012) gave the same check results: port slacks 0.00 ps from sign-off's in
+every scene, checks and trees 0.00 ps and clock-to-output at most -0.23 ps from
+flat timing, in the late and the early views.
 
 The constraints are held to sign-off's per-endpoint slacks in each mode and
 corner, at every endpoint whose worst path starts or ends at a port. Each such
@@ -516,25 +523,28 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.1 from its sources and hands it off in one run,
-and fails at the first part that fails. Its parts are listed below with their
-times in the release run of release 1.1 (run 012), the hand-off parts with four
-sessions at a time.
+``make release`` builds release 1.2 from its sources and hands it off in one run,
+and fails at the first part that fails. Its parts are listed below. The hand-off
+parts run four sessions at a time. Each part's time and verdict are written to
+``build/release/times.txt``. The target has not yet run for release 1.2.
 
-=========================  =============================================  ==========
-Part                       Runs                                           Time
-=========================  =============================================  ==========
-``signoff``                Clean build of release 1.0 to GDS, its whole   82 min
-                           sign-off run at the release bars and its own
-                           checks; the ECO, the whole sign-off run of
-                           release 1.1 at the release bars and its own
-                           checks
-``eco-handoff``            Every view of 8.1, written afresh from the     16 min
-                           ECO layout
-``eco-handoff-check``      Every check of 8.6 on the views                19 min
-``eco-handoff-check-bad``  Every planted fault of 8.6                     2 min
-=========================  =============================================  ==========
+=====================  ==========================================================
+Part                   Runs
+=====================  ==========================================================
+``signoff``            Clean build to the final layout (synthesis, the flow to
+                       GDS and the hold ECO), the whole sign-off run at the
+                       release bars and the own checks
+``handoff``            Every view of 8.1, written afresh from the final layout
+``handoff-check``      Every check of 8.6 on the views
+``handoff-check-bad``  Every planted fault of 8.6, the placed DEF offered as the
+                       hand-off layout among them
+=====================  ==========================================================
 
-The part times are written to ``build/release/times.txt``. Release 1.0's views
-come from ``make handoff`` after ``make signoff-level``, which build the same
-release 1.0 layout.
+Releases 1.0 and 1.1 are rebuilt from their commits.
+``make history-release RELEASE=1.0`` or ``RELEASE=1.1`` checks the release commit
+(e2f4b9d or 980fcde) out as a work tree under ``build/history``, runs the
+commit's own layout target there and fails unless the md5 digest of its final
+DEF starts with the recorded one (``53898e2a`` or ``bff4ddda``). Both ran once
+from the main line and matched, in 324 s and 553 s. The views of either release
+come from the commit's own ``make release`` in that work tree, as in runs 009
+and 012.
