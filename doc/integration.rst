@@ -21,9 +21,9 @@ supply with M7 under its 30% track cap.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. Sign-off run 008 (commit 3efa261) measured 2.40% (16.8 mV) on the worse
-rail with the feed above. The figure is an estimate, because the SRAM power
-rests on its typical-only view.
+it. The first whole sign-off of release 1.2 measured 2.22% (15.6 mV) on the
+worse rail of the run-013 layout with the feed above. The figure is an estimate,
+because the SRAM power rests on its typical-only view.
 
 ``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
 timing views' pg_pin groups. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V
@@ -36,64 +36,63 @@ The block sits between the tile fetch engine and the output compositor, with its
 long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
 abuts the north edge, which the 380 ps port budget of the source streams
 assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of the
-layout of run 008 are summarized below by port, with their span along the edge
+run-013 layout are summarized below by port, with their span along the edge
 measured from the west end (north and south edges) or from the south end (west
 edge). Pin positions come from the pin placement script and can move in a later
-layout.
+layout, while their edges and layers stay.
 
 ==================  =====  ======  =====  ==================
 Port                Bits   Edge    Layer  Span, um
 ==================  =====  ======  =====  ==================
 ``s0_axis_*``       132    north   M5     155.3 to 214.8
 ``core_rst_n``      1      north   M5     214.9
-``frame_start``,    3      north   M5     218.7 to 225.7
+``frame_start``,    3      north   M5     220.7 to 225.7
 ``handoff``,
 ``core_clk``
 ``s1_axis_*``       132    north   M5     236.6 to 296.1
-``m_axis_*``        36     south   M5     214.9 to 236.5
-``pwdata``          32     west    M4     2.1 to 115.0
-``paddr``,          19     west    M4     2.0 to 115.5
+``m_axis_*``        36     south   M5     223.3 to 236.5
+``pwdata``          32     west    M4     1.6 to 115.0
+``paddr``,          19     west    M4     1.5 to 115.5
 ``pprot``,
 ``pstrb``
-``psel``,           5      west    M4     2.2 to 8.7
+``psel``,           5      west    M4     2.5 to 8.8
 ``penable``,
 ``pwrite``,
 ``pclk``,
 ``presetn``
-``prdata``,         34     west    M4     0.8 to 9.0
+``prdata``,         34     west    M4     1.1 to 8.7
 ``pready``,
 ``pslverr``
-``scan_in``,        32     west    M4     1.0 to 114.4
+``scan_in``,        32     west    M4     0.8 to 114.6
 ``scan_out``
-``scan_en``         1      west    M4     54.5
-``test_mode``       1      west    M4     52.2
+``scan_en``         1      west    M4     54.3
+``test_mode``       1      west    M4     51.8
 ==================  =====  ======  =====  ==================
 
-The abstract of the layout of run 008, with its sixteen scan chains, has 428
-signal pins (268 north, 36 south, 124 west).
+The run-013 layout, with its sixteen scan chains, has 428 signal pins (268 north,
+36 south, 124 west).
 
 3. Clocks
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The insertion delays of the layout of run 008 are listed below,
-in ps for a rising edge at the clock pin. The earliest and latest sink are the
-clock tree arcs of the timing views, which start from an ideal edge at the pin
-and include the SRAM clock pins. The mean is sign-off's mean arrival at the
-registers, from which every port budget counts. It includes the BUFx2 driver that
-the constraints put on each input, clock pins too, which is why it can lie above
-the latest sink of ``pclk``.
+are asynchronous. The mean clock arrivals at the registers of the run-013 layout
+are listed below, in ps for a rising edge at the clock pin. They are sign-off's
+figures, from which every port budget counts, and they include the BUFx2 driver
+that the constraints put on each input, clock pins too. The earliest and latest
+sinks, the SRAM clock pins among them, are the clock tree arcs of the timing
+views (8.5), which start from an ideal edge at the pin.
 
-=========  ======  ==============  =============  ===========
-Clock      Corner  Earliest sink   Latest sink    Mean
-=========  ======  ==============  =============  ===========
-core_clk   SS      239.9           337.1          326.2
-core_clk   TT      179.7           249.4          242.1
-core_clk   FF      145.8           204.3          194.7
-pclk       SS      149.0           159.2          161.7
-pclk       TT      116.4           124.5          124.7
-pclk       FF      97.8            104.5          103.6
-=========  ======  ==============  =============  ===========
+=========  ======  ===========
+Clock      Corner  Mean
+=========  ======  ===========
+core_clk   SS      310.4
+core_clk   TT      228.1
+core_clk   FF      181.5
+pclk       SS      152.8
+pclk       TT      116.6
+pclk       FF      96.0
+=========  ======  ===========
 
 The chip tree must balance the block's registers against those at the other end
 of each interface, so it reaches the block's clock pin earlier than the
@@ -174,20 +173,20 @@ shift clock.
 ========
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
-18.7 us at the functional clocks) was measured by sign-off in run 008 at the
-typical corner. Every figure includes the SRAMs through their typical-only view
-and is an estimate.
+17.6 us at the functional clocks of release 1.2) was measured at the typical
+corner by the first whole sign-off of release 1.2 on the run-013 layout. Every
+figure includes the SRAMs through their typical-only view and is an estimate.
 
 ========================  =========
 Figure                    Value
 ========================  =========
-Total                     68.7 mW
-SRAM macros               49.8 mW
-Clock network             5.0 mW
-Registers                 9.1 mW
-Combinational logic       4.8 mW
+Total                     71.5 mW
+SRAM macros               51.5 mW
+Clock network             4.9 mW
+Registers                 9.9 mW
+Combinational logic       5.2 mW
 Leakage (in the above)    1.4 mW
-Energy of the workload    1,288 nJ
+Energy of the workload    1,257 nJ
 ========================  =========
 
 8. Hand-off views
