@@ -274,8 +274,9 @@ output or hangs, and moderate where a rule is broken in a corner case.
        with the cause of each large share, and holds the block to 82,000
        synthesized cells from release 1.1 on; the requirements' figure stays their
        estimate.
-     - ``scripts/unit_sizes.py`` with its failing cases; goal ``logic_cells`` of the
-       release 1.1 sign-off
+     - ``scripts/unit_sizes.py`` with its failing cases. The goal ``logic_cells``
+       of the release 1.1 sign-off ran in run 012 and is kept in the history of
+       commit 980fcde. Plan section 15.5 compares release 1.2 unit by unit
    * - 29
      - A register whose next state the change alters, but which no new register
        feeds (the APB bridge's held error, since 0x014 joins the map), is left
@@ -284,8 +285,10 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - The changed registers are listed with their reasons; the patch script stops
        where a new register or a newly read port reaches an unlisted register.
        A decode change such as the held error is found only by equivalence.
-     - Sign-off ``equiv`` and ``rtl`` on the ECO layout; failing case of the patch
-       script (``make eco-patch-bad``)
+     - Run for release 1.1 (commit 980fcde, run 012) and kept in its history:
+       sign-off ``equiv`` and ``rtl`` on the ECO layout, and the failing case of
+       the patch script (``make eco-patch-bad`` at that commit). The main line
+       synthesizes the change with the rest, so the case no longer arises
    * - 30
      - A new register hung on the wrong clock (the ungated clock for a register of
        the gated lane clock, or a leaf of the other lane) passes every function
@@ -293,16 +296,21 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - serious
      - Each new register takes the leaf net of the nearest release register whose
        synthesized clock net is its own.
-     - Sign-off ``equiv`` (clocks item) and ``frozen`` ``clock_tree`` with the 14
-       new sinks listed; gate-level bench on the ECO netlist
+     - Run for release 1.1 (commit 980fcde, run 012) and kept in its history:
+       sign-off ``equiv`` (clocks item), ``frozen`` ``clock_tree`` with the 14 new
+       sinks listed, and the gate-level bench on the ECO netlist. On the main line
+       synthesis clocks the registers from the RTL
    * - 31
      - New scan flops cut or lengthen a chain beyond 1,200 flops, or leave a new
        register out of every chain.
      - moderate
      - Each new register joins the chain just ahead of its clock neighbour, which
        keeps the chain in one clock; the longest chain grows from 1,148 to 1,154 flops.
-     - Chain trace of the ECO database and the scan shift simulation through all
-       16 chains (own check ``scan_shift`` of the release 1.1 run)
+     - Run for release 1.1 (commit 980fcde, run 012) and kept in its history:
+       chain trace of the ECO database and the scan shift simulation through all
+       16 chains. On the main line the flow stitches every register, and the
+       own check ``scan_shift`` passed on the run-013 layout (16 chains, 17,344
+       flops, 1,148 in each ``core_clk`` chain)
    * - 32
      - An error pulse left standing when a lane's clock gate closes would set the
        sticky bit again after software clears it.
@@ -316,7 +324,7 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - A clear and a new error of one lane in the same cycle can lose the error.
      - moderate
      - The error wins (interface sections 4.4 and 5).
-     - Unit bench of the register file (``make eco-framing-register``); the top
+     - Unit bench of the register file (``make framing-register``); the top
        bench cannot line the two up from the ports
    * - 34
      - The incremental route of the ECO disturbs neighbouring wires or breaks an
@@ -324,5 +332,8 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - moderate
      - Only the touched nets are routed again, with antenna repair after the
        route; every release cell is held in place.
-     - Sign-off ``drc``, ``lvs``, ``antenna`` and ``routing`` on the ECO layout;
-       ``cells_moved`` 0
+     - Run for release 1.1 (commit 980fcde, run 012) and kept in its history:
+       sign-off ``drc``, ``lvs``, ``antenna`` and ``routing`` on the ECO layout,
+       and ``cells_moved`` 0. The hold ECO of release 1.2 also routes only the
+       touched nets, and sign-off ``drc``, ``lvs`` and ``routing`` passed on its
+       layout (first whole sign-off of the grade)
