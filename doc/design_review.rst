@@ -317,15 +317,21 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - moderate
      - The pulse register clears with the lane (``lane_run`` low or reset), and the
        gate stays open two edges after ``lane_run`` falls.
-     - None reaches the case itself: no bench run takes an error in the cycle
-       that its lane's gate closes. ``handback`` and ``idle_lane`` read and clear
-       the bits across gatings.
+     - Framing timing bench (``tb/framing_timing_tb.sv``, ``make framing-timing``,
+       236 checks, in CI): in both lanes an erroneous header or data beat is
+       accepted 6 to 1 cycles before the gated lane's ``tready`` falls, and a
+       clear must then hold for 64 cycles. Each of its five RTL faults
+       (``make framing-timing-bad``) is caught, among them a pulse kept until
+       reset and a gate that closes as ``lane_run`` falls
    * - 33
      - A clear and a new error of one lane in the same cycle can lose the error.
      - moderate
      - The error wins (interface sections 4.4 and 5).
-     - Unit bench of the register file (``make framing-register``); the top
-       bench cannot line the two up from the ports
+     - Unit bench of the register file (``make framing-register``, 40 checks, in
+       CI), which fails when the clear wins. The framing timing bench fixes at
+       the ports the cycle in which an error sets the bit (row 35),
+       so a clear can be lined up with it, but no bench makes the two meet at
+       the ports
    * - 34
      - The incremental route of the ECO disturbs neighbouring wires or breaks an
        antenna or spacing rule that the release passed.
@@ -337,3 +343,33 @@ output or hangs, and moderate where a rule is broken in a corner case.
        and ``cells_moved`` 0. The hold ECO of release 1.2 also routes only the
        touched nets, and sign-off ``drc``, ``lvs`` and ``routing`` passed on its
        layout (first whole sign-off of the grade)
+   * - 35
+     - A framing error in a beat accepted in cycle A sets the bit in A + 3, two
+       core cycles after the lane takes the beat, which is one cycle after
+       acceptance at the earliest. A beat accepted in either of the two cycles
+       before the gated lane's ``tready`` falls (G - 2, G - 1) is dropped by the
+       gating without being judged, so its error never sets the bit. The
+       interface specification does not say what gating does with such beats.
+     - moderate, open
+     - None in release 1.2, which keeps release 1.1's behaviour cycle for cycle.
+       Open question for the specification (interface section 4.4): judge such
+       beats, or state that gating may drop them unjudged.
+     - Framing timing bench: the bit in exactly A + 3 for beats accepted from
+       G - 6 to G - 3, and at G - 2 and G - 1 either the bit in A + 3 or no bit.
+       On the RTL neither of the last two sets the bit, in either lane
+   * - 36
+     - Release 1.2 runs the release 1.1 block at 0.870 ns. Synthesis estimated
+       a miss of 53 ps, and the routed layout missed hold at FF by 5.1 ps in
+       sign-off on two scan hops from the free ``core_clk`` tree into lane 1's
+       gated tree.
+     - moderate
+     - No RTL change. The flow with release 1.1's floorplan, hooks and settings
+       repaired setup, and the hold ECO on the routed database (``make eco``,
+       5 ps hold margin, one round, 166 new or resized cells) repaired hold.
+       Sign-off judges the ECO's layout (plan section 15.6).
+     - ``make history-rtl``: the RTL equals release 1.1's patched RTL (0 files
+       differ), so its equivalence with release 1.1 holds by identity, and
+       ``make history-rtl-bad`` fails on release 1.0's RTL (5 files differ),
+       both in CI. The first whole sign-off of the grade on the run-013 layout:
+       setup +25.1 ps at SS, hold +9.3 ps at FF, every check passed but
+       ``record``
