@@ -329,9 +329,8 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - The error wins (interface sections 4.4 and 5).
      - Unit bench of the register file (``make framing-register``, 40 checks, in
        CI), which fails when the clear wins. The framing timing bench fixes at
-       the ports the cycle in which an error sets the bit (row 35),
-       so a clear can be lined up with it, but no bench makes the two meet at
-       the ports
+       the ports the cycle in which an error sets the bit (row 35), so a clear
+       can be lined up with it, but no bench makes the two meet at the ports
    * - 34
      - The incremental route of the ECO disturbs neighbouring wires or breaks an
        antenna or spacing rule that the release passed.
@@ -360,8 +359,8 @@ output or hangs, and moderate where a rule is broken in a corner case.
    * - 36
      - Release 1.2 runs the release 1.1 block at 0.870 ns. Synthesis estimated
        a miss of 53 ps, and the routed layout missed hold at FF by 5.1 ps in
-       sign-off on two scan hops from the free ``core_clk`` tree into lane 1's
-       gated tree.
+       sign-off on two scan hops, the worst from the free ``core_clk`` tree into
+       lane 1's gated tree.
      - moderate
      - No RTL change. The flow with release 1.1's floorplan, hooks and settings
        repaired setup, and the hold ECO on the routed database (``make eco``,
