@@ -862,7 +862,8 @@ SLVT cells                     at most 35% of the cells
 Power grid                     at most 30% of the M6 tracks and of the M7 tracks
 Static IR drop                 at most 3% per rail, with 3 mW per SRAM macro
 Removed layers                 no shape on M8, M9, V7 or V8
-Outline and pins               release 1.1's, die 451.224 x 116.370 um
+Outline                        release 1.1's die, 451.224 x 116.370 um
+Pins                           release 1.1's ports, edges and layers
 Throughput                     1.0 pixel per cycle through the locked testbench
 Latency                        26 cycles through the locked testbench, 32 at
                                most
