@@ -54,9 +54,10 @@ doc/images/zcr_placed.png: $(PLACED_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(PLACED_DEF) SHOW_ROUTING=0 IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-doc/images/zcr_routed.png: $(FINAL_DEF) flow/picture.tcl
+# The routed picture shows the layout that sign-off judges, after the ECO
+doc/images/zcr_routed.png: $(ECO_DEF) flow/picture.tcl
 	mkdir -p $(dir $@)
-	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(FINAL_DEF) SHOW_ROUTING=1 IMAGE=$@ \
+	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(ECO_DEF) SHOW_ROUTING=1 IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # ======================================================================

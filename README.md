@@ -8,7 +8,7 @@ affine and radial model, filters a luma and a chroma window, applies a residual
 shading gain, and a blender cross-fades the two lanes. It is one flat block, `zcr`,
 on ASAP7 with the metal stack cut to M7, at 1.05 GHz, with ten 256x128 SRAMs.
 
-<img src="doc/images/zcr_eco_routed.png" alt="Routed block, release 1.1" width="720">
+<img src="doc/images/zcr_routed.png" alt="Routed block, release 1.2" width="720">
 
 ## Status
 
