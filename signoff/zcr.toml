@@ -147,3 +147,18 @@ scheme = "other"
 from   = ["core_rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the internal resets from the pins in step with its clocks"
+
+# ----------------------------------------------------------------------
+# Goals of the speed grade
+# ----------------------------------------------------------------------
+
+# Planned size (plan section 12.2)
+[[goal]]
+figure = "logic_cells"
+max    = 82000
+
+# The grade keeps release 1.1's latency cycle for cycle (plan section 15.1)
+[[goal]]
+figure = "bench_latency_cycles"
+min    = 26
+max    = 26
