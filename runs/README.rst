@@ -179,3 +179,33 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 82,845
      - 012_release_1_1.rst
+   * - grade-1
+     - 194951f
+     - first layout at 0.870 ns, routed; sign-off slack group: FAIL on hold at FF (-5.1 ps, 2 scan hops), setup +25.1 ps
+     - +11.5
+     - 0
+     - -3.84
+     - 0
+     - 0
+     - 84,376
+     - 013_speed_grade.rst
+   * - grade-eco
+     - 194951f
+     - routed-database hold ECO, whole sign-off: every check passed but ``record`` (release 1.0's figures)
+     - +25.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 84,527
+     - 013_speed_grade.rst
+   * - grade-record
+     - d5bee20
+     - the same layout built again (ECO DEF digest unchanged), whole sign-off with --record: SIGNOFF PASS, own checks PASS
+     - +25.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 84,527
+     - 013_speed_grade.rst
