@@ -209,3 +209,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,527
      - 013_speed_grade.rst
+   * - release 1.2
+     - 2a171f6
+     - make release from a clean clone: SIGNOFF PASS with --release (29 passed), own checks, hand-off views and their checks
+     - +25.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0 (incremental)
+     - 0
+     - 84,527
+     - 014_release_1_2.rst
