@@ -410,13 +410,12 @@ GDS                                             and Pad (``make check-gds-bad``)
 8.7 Comparisons
 ---------------
 
-The hand-off views of release 1.2 have not yet been written and checked on the
-run-013 layout, so no figure of this section is of release 1.2. The figures come
-from the hand-off views and checks of the release 1.0 run (run 009, commit
-e2f4b9d) and from its sign-off run on the same layout. The views of release 1.1
-(run 012) gave the same check results: port slacks 0.00 ps from sign-off's in
-every scene, checks and trees 0.00 ps and clock-to-output at most -0.23 ps from
-flat timing, in the late and the early views.
+The figures of this section come from the hand-off views and checks of release
+1.2 (run 014, commit 2a171f6) and from its sign-off run on the same layout. The
+views of releases 1.0 and 1.1 (runs 009 and 012) gave the same kind of result:
+port slacks 0.00 ps from sign-off's in every scene, checks and trees 0.00 ps and
+clock-to-output at most -0.23 ps from flat timing, in the late and the early
+views.
 
 The constraints are held to sign-off's per-endpoint slacks in each mode and
 corner, at every endpoint whose worst path starts or ends at a port. Each such
@@ -433,12 +432,12 @@ hand-off constraints are listed below.
 Scene      Endpoints  Largest          Worst setup      Worst hold
                       difference, ps   slack, ps        slack, ps
 =========  =========  ===============  ===============  ==============
-func SS    688        0.00             32.68            25.36
-func TT    689        0.00             176.94           11.19
-func FF    689        0.00             254.33           3.40
-shift SS   37,552     0.00             6,872.38         25.36
-shift TT   37,544     0.00             7,225.00         11.19
-shift FF   37,543     0.00             7,422.75         3.40
+func SS    722        0.00             56.95            52.48
+func TT    721        0.00             166.87           32.04
+func FF    719        0.00             220.86           18.62
+shift SS   37,578     0.00             6,905.44         52.48
+shift TT   37,577     0.00             7,247.18         32.04
+shift FF   37,575     0.00             7,440.94         18.62
 =========  =========  ===============  ===============  ==============
 
 In ``shift``, ``scan_en`` is timed at the scan enable of every scan flop and clock
@@ -460,12 +459,12 @@ listed below.
 =========  ============  ============  ============  ============  ======  ==========
 Scene      Check arcs    Largest, ps   Output arcs   Largest, ps   Tree    Largest, ps
 =========  ============  ============  ============  ============  ======  ==========
-func SS    986           0.00          150           -0.23         8       0.00
-func TT    986           0.00          150           -0.14         8       0.00
-func FF    986           0.00          150           -0.10         8       0.00
-shift SS   1,000         0.00          150           -0.23         8       0.00
-shift TT   1,000         0.00          150           -0.14         8       0.00
-shift FF   1,000         0.00          150           -0.10         8       0.00
+func SS    994           0.00          150           -0.21         8       0.00
+func TT    994           0.00          150           -0.13         8       0.00
+func FF    994           0.00          150           -0.10         8       0.00
+shift SS   1,008         0.00          150           -0.21         8       0.00
+shift TT   1,008         0.00          150           -0.13         8       0.00
+shift FF   1,008         0.00          150           -0.10         8       0.00
 =========  ============  ============  ============  ============  ======  ==========
 
 Before the output tables were filled from flat timing, the same check found the
@@ -473,25 +472,21 @@ written tables up to 35.4 ps short at TT on the layout of run 005 (``pready``,
 whose pin is 52 ps of wire from its buffer).
 
 The early views are held to the earliest arrivals of the same flat sessions, at
-the same tolerances and the same load. Their figures come from a hand-off run on
-the release 1.0 layout (final DEF MD5 ``53898e2aeb6a16a70917768bbb74f5f5``), with
-the reference registers from a sign-off run that judged the same DEF. In that
-run the port slacks of the constraints and every figure of the late views above
-came out as in run 009. The output arcs of the early views, their largest
-difference from flat timing (view minus flat) and the largest spread between a
-port's earliest and latest arrival are listed below. Their check and tree arcs
-equal those of the late views (0.00 ps).
+the same tolerances and the same load. The output arcs of the early views of run
+014, their largest difference from flat timing (view minus flat) and the largest
+spread between a port's earliest and latest arrival are listed below. Their check
+and tree arcs equal those of the late views (0.00 ps).
 
-=========  ===========  ============  ===========  ================
+=========  ===========  ============  ===========  ====================
 Scene      Output arcs  Largest, ps   Spread, ps   Port of spread
-=========  ===========  ============  ===========  ================
-func SS    150          -0.23         37.66        ``scan_out[13]``
-func TT    150          -0.14         24.83        ``scan_out[13]``
-func FF    150          -0.11         17.21        ``scan_out[13]``
-shift SS   150          -0.23         37.66        ``scan_out[13]``
-shift TT   150          -0.14         24.83        ``scan_out[13]``
-shift FF   150          -0.11         17.21        ``scan_out[13]``
-=========  ===========  ============  ===========  ================
+=========  ===========  ============  ===========  ====================
+func SS    150          -0.21         31.86        ``m_axis_tdata[19]``
+func TT    150          -0.15         20.56        ``m_axis_tdata[19]``
+func FF    150          -0.10         14.61        ``scan_out[6]``
+shift SS   150          -0.21         31.86        ``m_axis_tdata[19]``
+shift TT   150          -0.15         20.56        ``m_axis_tdata[19]``
+shift FF   150          -0.10         14.61        ``scan_out[6]``
+=========  ===========  ============  ===========  ====================
 
 A chip-level session of OpenSTA reads each scene's late view with
 ``read_liberty -max`` and its early view with ``read_liberty -min``. Its netlist
@@ -499,9 +494,8 @@ holds the block with every port passed through to a top-level port, 4 fF on ever
 clock tree. Every setup slack and latest arrival of that session equals the late
 view's read alone, and every hold slack and earliest arrival the early view's
 read alone, within 0.01 ps (0.00 ps in all six scenes of the same run). Against
-the late view alone, the earliest arrival at ``scan_out[13]`` is earlier by the
-spread listed above, which hold at the integrating level no longer needs as
-margin.
+the late view alone, the earliest arrival of each port is earlier by the spread
+listed above, which hold at the integrating level no longer needs as margin.
 
 8.8 Not checked
 ---------------
@@ -525,7 +519,8 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 ``make release`` builds release 1.2 from its sources and hands it off in one run,
 and fails at the first part that fails. Its parts are listed below. The hand-off
 parts run four sessions at a time. Each part's time and verdict are written to
-``build/release/times.txt``. The target has not yet run for release 1.2.
+``build/release/times.txt``. From a clean clone of commit 2a171f6 on 15 cores
+(run 014) the parts took 2,153 s, 694 s, 960 s and 90 s, 64 minutes in all.
 
 =====================  ==========================================================
 Part                   Runs
