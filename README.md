@@ -108,7 +108,7 @@ equivalence tools named in tools/README.rst.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 8 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the unit bench of the framing register, the framing timing bench and its failing cases, the RTL held to release 1.1's, the mutant proofs, the flow through placement, the constraint, floorplan and scan checks, the equivalence proof and the early sign-off |
+| `make ci` | The test command (about 10 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the unit bench of the framing register, the framing timing bench and its failing cases, the RTL held to release 1.1's, the mutant proofs, the flow through placement, the constraint, floorplan and scan checks, the equivalence proof and the early sign-off |
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
 | `make eco` | The scripted hold and setup ECO on the routed database, the layout that sign-off judges |
 | `make signoff` | A clean build to the ECO layout, its whole sign-off run and the own checks, summary in build/own_checks/final |
