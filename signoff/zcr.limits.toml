@@ -22,10 +22,11 @@ macro_mw = { fakeram_256x128 = 3.0 }
 # Clocks
 # ----------------------------------------------------------------------
 
+# 1.15 GHz grade
 [[timing.clock]]
 name           = ["core_clk"]
 modes          = ["func"]
-period_ns      = 0.952
+period_ns      = 0.870
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
