@@ -3,7 +3,7 @@
 # Synthesis and place-and-route tool invocations
 # ----------------------------------------------------------------------
 #
-# Included by the root Makefile, which sets RTL_FILES, SDC_FILE,
+# Included by the root Makefile, which sets PRODUCT, RTL_FILES, SDC_FILE,
 # PLATFORM_OUTPUT and FLOW_OUTPUT before this file is read.
 
 SYNTH_EXE    := gatesyn
@@ -39,6 +39,8 @@ flow_variable = $(shell env -u MAKEFLAGS $(FLOW_MAKE) -s print-$(1) | sed -n 's/
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 SYNTH_SDC     := $(FLOW_RESULTS)/1_2_yosys.sdc
 
+ifeq ($(PRODUCT),zcr)
+
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl $(PLATFORM_DIGEST)
 	mkdir -p $(SYNTH_OUTPUT) $(FLOW_RESULTS) $(FLOW_LOGS)
 	DESIGN_NAME=zcr \
@@ -55,6 +57,22 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl $(
 	test $${PIPESTATUS[0]} -eq 0
 	cp $(SYNTH_OUTPUT)/zcr.v $(SYNTH_NETLIST)
 	cp $(SDC_FILE) $(SYNTH_SDC)
+
+else
+
+# A derivative places the main line's netlist and constraints, made in
+# the main line's folder. They are copied only when their content
+# differs, so that an unchanged netlist leaves the derivative's stages
+# alone.
+$(MAIN_FLOW_RESULTS)/1_2_yosys.v $(MAIN_FLOW_RESULTS)/1_2_yosys.sdc &: FORCE
+	$(MAKE) --no-print-directory PRODUCT=zcr synth
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(MAIN_FLOW_RESULTS)/1_2_yosys.v $(MAIN_FLOW_RESULTS)/1_2_yosys.sdc
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cmp -s $(MAIN_FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) || cp $(MAIN_FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
+	cmp -s $(MAIN_FLOW_RESULTS)/1_2_yosys.sdc $(SYNTH_SDC) || cp $(MAIN_FLOW_RESULTS)/1_2_yosys.sdc $(SYNTH_SDC)
+
+endif
 
 # ----------------------------------------------------------------------
 # Floorplan and placement
