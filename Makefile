@@ -12,9 +12,13 @@ SHELL := /bin/bash
 # final views, ECO and pictures
 # ======================================================================
 
+# The product whose layout the flow, sign-off and hand-off targets build
+# (mk/products.mk): zcr, the main line, or a derivative
+include mk/products.mk
+
 PLATFORM_OUTPUT := build/platform/asap7_m7
 PLATFORM_DIGEST := $(PLATFORM_OUTPUT)/source_digest.txt
-FLOW_OUTPUT     := build/flow
+FLOW_OUTPUT     := build/flow$(PRODUCT_SUFFIX)
 
 # Sources in the order of design.json, else the packages first
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv) $(filter-out rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv,$(wildcard rtl/*.sv)))
@@ -47,15 +51,15 @@ gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SCAN_CHAINS)
 # Database, DEF, netlist and GDS after the timing ECO, with the chain order
 eco: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS) $(ECO_CHAINS)
 
-picture: doc/images/zcr_placed.png doc/images/zcr_routed.png
+picture: doc/images/$(PRODUCT)_placed.png doc/images/$(PRODUCT)_routed.png
 
-doc/images/zcr_placed.png: $(PLACED_DEF) flow/picture.tcl
+doc/images/$(PRODUCT)_placed.png: $(PLACED_DEF) flow/picture.tcl
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(PLACED_DEF) SHOW_ROUTING=0 IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # The routed picture shows the layout that sign-off judges, after the ECO
-doc/images/zcr_routed.png: $(ECO_DEF) flow/picture.tcl
+doc/images/$(PRODUCT)_routed.png: $(ECO_DEF) flow/picture.tcl
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) DEF=$(ECO_DEF) SHOW_ROUTING=1 IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl

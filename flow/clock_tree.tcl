@@ -27,7 +27,8 @@ create_ndr -name clock_spacing -spacing {M4:M7 *2}
 
 # The trunk runs from the north edge centre to each lane column, where
 # the lane's gate drives the lane's own tree. The columns lie between
-# the chroma banks and take 55 of the 130 nominal micrometres each.
+# the chroma banks and take their nominal share of the gap each (55 of
+# 130 um in the main line).
 foreach inst [$block getInsts] {
     if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro$} [$inst getName] -> lane]} {
         set chroma_box($lane) [$inst getBBox]
@@ -35,7 +36,10 @@ foreach inst [$block getInsts] {
 }
 set gap_left  [expr {[$chroma_box(0) xMax] / double($dbu)}]
 set gap_right [expr {[$chroma_box(1) xMin] / double($dbu)}]
-set column    [expr {($gap_right - $gap_left) * 55.0 / 130.0}]
+# A lane column's share of the gap, from the flow's settings
+# (FLOORPLAN_LANE_COLUMN over twice the sum with FLOORPLAN_HALF_CENTRE)
+set column_span [expr {2.0 * ($::env(FLOORPLAN_LANE_COLUMN) + $::env(FLOORPLAN_HALF_CENTRE))}]
+set column    [expr {($gap_right - $gap_left) * $::env(FLOORPLAN_LANE_COLUMN) / $column_span}]
 
 set core        [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]

@@ -59,6 +59,21 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 
+# Bank row (flow/macro_placement.tcl), in nominal micrometres: the gap
+# west of each slot of lane 0 (luma banks 0 to 3, chroma bank), the lane
+# column and half the centre column. The gaps stretch together to the
+# core's width and the banks keep theirs; the lane columns and the
+# centre column between the chroma banks keep their shares of the gap
+# between them (flow/pins.tcl, flow/clock_tree.tcl).
+export FLOORPLAN_BANK_GAPS   = 20.0 22.0 0.0 22.0 0.0
+export FLOORPLAN_LANE_COLUMN = 55.0
+export FLOORPLAN_HALF_CENTRE = 10.0
+
+# Outline bands that the own checks hold the product to: the core's
+# aspect ratio, and the synthesized cells and macros over the core
+export OUTLINE_ASPECT_BAND      = 3.6 4.4
+export OUTLINE_UTILIZATION_BAND = 0.45 0.55
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -107,3 +122,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # ----------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# ----------------------------------------------------------------------
+# Derivatives
+# ----------------------------------------------------------------------
+
+# A derivative's outline and floorplan, over the settings above
+ifeq ($(PRODUCT),zcr_compact)
+include $(FLOW_DIR)/zcr_compact.mk
+endif

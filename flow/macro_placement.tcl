@@ -45,11 +45,21 @@ set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 # ----------------------------------------------------------------------
 
 # Nominal widths of the gaps west of each slot of lane 0, then of the
-# lane column and half the centre column. They stretch together with
-# the core, and the macros keep their own width.
-set gap_before_slot {20.0 22.0 0.0 22.0 0.0}
-set lane_column     55.0
-set half_centre     10.0
+# lane column and half the centre column, from the flow's settings
+# (FLOORPLAN_BANK_GAPS, FLOORPLAN_LANE_COLUMN, FLOORPLAN_HALF_CENTRE).
+# They stretch together with the core, and the macros keep their own
+# width.
+foreach name {FLOORPLAN_BANK_GAPS FLOORPLAN_LANE_COLUMN FLOORPLAN_HALF_CENTRE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        utl::error FLW 904 "$name is not set"
+    }
+}
+set gap_before_slot $::env(FLOORPLAN_BANK_GAPS)
+set lane_column     $::env(FLOORPLAN_LANE_COLUMN)
+set half_centre     $::env(FLOORPLAN_HALF_CENTRE)
+if {[llength $gap_before_slot] != 5} {
+    utl::error FLW 905 "FLOORPLAN_BANK_GAPS gives [llength $gap_before_slot] gaps, not one for each of the 5 slots"
+}
 
 set nominal_gaps [expr {[tcl::mathop::+ {*}$gap_before_slot] + $lane_column + $half_centre}]
 set half_width   [expr {($core_right - $core_left) / 2.0}]

@@ -24,8 +24,9 @@ set ::sided_ports {core_clk}
 # Columns between the chroma banks
 # ----------------------------------------------------------------------
 
-# The chroma banks bound the lane columns, which take 55 and 55 of the
-# 130 nominal micrometres between them, and the centre column the rest.
+# The chroma banks bound the lane columns, which take their nominal
+# share of the gap between them (55 and 55 of 130 um in the main line),
+# and the centre column the rest.
 foreach inst [$block getInsts] {
     if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro$} [$inst getName] -> lane]} {
         set chroma_box($lane) [$inst getBBox]
@@ -33,7 +34,10 @@ foreach inst [$block getInsts] {
 }
 set gap_left  [expr {[$chroma_box(0) xMax] / double($dbu)}]
 set gap_right [expr {[$chroma_box(1) xMin] / double($dbu)}]
-set column    [expr {($gap_right - $gap_left) * 55.0 / 130.0}]
+# A lane column's share of the gap, from the flow's settings
+# (FLOORPLAN_LANE_COLUMN over twice the sum with FLOORPLAN_HALF_CENTRE)
+set column_span [expr {2.0 * ($::env(FLOORPLAN_LANE_COLUMN) + $::env(FLOORPLAN_HALF_CENTRE))}]
+set column    [expr {($gap_right - $gap_left) * $::env(FLOORPLAN_LANE_COLUMN) / $column_span}]
 
 set lane_0_column [list $gap_left [expr {$gap_left + $column}]]
 set centre_column [list [expr {$gap_left + $column}] [expr {$gap_right - $column}]]

@@ -15,6 +15,9 @@ CI_STEPS := \
 	place:8 \
 	function:6 \
 	early:6:place \
+	place_compact:6:place \
+	early_compact:6:place_compact \
+	floorplan_compact:1:place_compact \
 	equivalence:8:place \
 	mutant_proof:3 \
 	chroma_read:4 \
@@ -107,6 +110,10 @@ ci-framing_timing_bad:
 ci-place:
 	$(MAKE) --no-print-directory place FLOW_THREADS=$(CI_THREADS)
 
+# The derivative places the netlist that the main line's step made
+ci-place_compact:
+	$(MAKE) --no-print-directory place PRODUCT=zcr_compact FLOW_THREADS=$(CI_THREADS)
+
 # ----------------------------------------------------------------------
 # Unconstrained endpoints and unmatched names, both modes
 # ----------------------------------------------------------------------
@@ -139,17 +146,21 @@ ci-unconstrained-bad:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 
-CI_FLOW_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
+CI_FLOW_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA \
+	OUTLINE_ASPECT_BAND OUTLINE_UTILIZATION_BAND
 
-$(CI_OUTPUT)/flow_settings.txt: flow/config.mk FORCE
+CI_SETTINGS_FILE := $(CI_OUTPUT)/flow_settings$(PRODUCT_SUFFIX).txt
+
+$(CI_SETTINGS_FILE): flow/config.mk FORCE
 	mkdir -p $(CI_OUTPUT)
 	rm -f $@.new
 	$(foreach name,$(CI_FLOW_SETTINGS),echo "$(name) $(call flow_variable,$(name))" >> $@.new;)
 	mv $@.new $@
 
-ci-floorplan: $(CI_OUTPUT)/flow_settings.txt
+# Each product's placed design against its own settings
+ci-floorplan: $(CI_SETTINGS_FILE)
 	DEF_FILE=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	SETTINGS_FILE=$(CI_OUTPUT)/flow_settings.txt \
+	SETTINGS_FILE=$(CI_SETTINGS_FILE) \
 	PLATFORM_DIR=$(PLATFORM_OUTPUT) \
 	CHAIN_LIST=$(FLOW_RESULTS)/scan_chains_stitched.txt \
 	PENDING_FILE=signoff/pending \
@@ -205,7 +216,10 @@ ci-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_THREADS=$(CI_THREADS)
 
 ci-early:
-	signoff run signoff/zcr.toml --early $(PLACED_DEF) -j $(CI_THREADS) \
-		--out build/signoff/ci_early 2>&1 | tee $(CI_OUTPUT)/early_verdict.txt; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) \
+		--out build/signoff/ci_early$(PRODUCT_SUFFIX) 2>&1 | tee $(CI_OUTPUT)/early_verdict$(PRODUCT_SUFFIX).txt; \
 	test $${PIPESTATUS[0]} -eq 0
-	$(call signoff_verdict,$(CI_OUTPUT)/early_verdict.txt)
+	$(call signoff_verdict,$(CI_OUTPUT)/early_verdict$(PRODUCT_SUFFIX).txt)
+
+ci-early_compact ci-floorplan_compact: ci-%_compact:
+	$(MAKE) --no-print-directory ci-$* PRODUCT=zcr_compact

@@ -14,7 +14,7 @@
 # Inputs
 # ======================================================================
 
-HANDOFF_OUTPUT  ?= build/handoff
+HANDOFF_OUTPUT  ?= build/handoff$(PRODUCT_SUFFIX)
 HANDOFF_LOGS    := $(HANDOFF_OUTPUT)/logs
 HANDOFF_WORK    := $(HANDOFF_OUTPUT)/work
 HANDOFF_CHECKS  := $(HANDOFF_OUTPUT)/check
@@ -139,7 +139,7 @@ $(HANDOFF_EARLY): $(HANDOFF_OUTPUT)/zcr_%_early.lib: $(HANDOFF_OUTPUT)/zcr_%.lib
 
 # Size and digest of each view, with the layout it was made from
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
-	{ echo "# Hand-off views of zcr, written by make handoff (mk/handoff.mk)"; \
+	{ echo "# Hand-off views of zcr ($(PRODUCT)), written by make handoff (mk/handoff.mk)"; \
 	  echo "# Layout: $(HANDOFF_DEF_SOURCE) $$(sha256sum < $(HANDOFF_DEF_SOURCE) | cut -c1-64)"; \
 	  cd $(HANDOFF_OUTPUT) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
@@ -153,7 +153,7 @@ handoff-check: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-lef-check handoff-liberty-check handoff-sdc-check \
 		handoff-flat-check handoff-chip-check handoff-gds-check
 
-HANDOFF_CHECK := python3 scripts/check_handoff.py --config signoff/zcr.toml
+HANDOFF_CHECK := python3 scripts/check_handoff.py --config $(SIGNOFF_CONFIG)
 HANDOFF_CHECK_LAYOUT = $(HANDOFF_CHECK) --def $(HANDOFF_DEF_SOURCE) --netlist $(HANDOFF_NETLIST)
 handoff_liberty_arguments = $(foreach scene,$(HANDOFF_SCENES),$(subst _,:,$(scene))=$(1)/zcr_$(scene)$(2).lib)
 

@@ -14,15 +14,16 @@ HISTORY_OUTPUT := build/history
 #               commit                                    target      digest    final DEF
 HISTORY_1.0 := e2f4b9da4026c5b255e1ccdf43131350bae6dc54  gds         53898e2a  build/flow/results/asap7/zcr/base/6_final.def
 HISTORY_1.1 := 980fcde2240365d9c28f55acb3449b78a1d1ebe6  eco-layout  bff4ddda  build/eco/flow/results/asap7/zcr/base/8_framing.def
+HISTORY_1.2 := 2a171f670cb891ea0cec3b1115c5f97dd744ccc4  eco         12da6106  build/flow/results/asap7/zcr/base/7_eco.def
 
-HISTORY_RELEASES := 1.0 1.1
+HISTORY_RELEASES := 1.0 1.1 1.2
 
 history_commit = $(word 1,$(HISTORY_$(1)))
 history_target = $(word 2,$(HISTORY_$(1)))
 history_digest = $(word 3,$(HISTORY_$(1)))
 history_def    = $(HISTORY_OUTPUT)/$(1)/src/$(word 4,$(HISTORY_$(1)))
 
-.PHONY: history-release history-release-bad $(addprefix history-,$(HISTORY_RELEASES))
+.PHONY: history-release history-release-bad $(addprefix history-,$(HISTORY_RELEASES)) main-layout main-layout-bad
 
 # ======================================================================
 # Build from the history
@@ -154,3 +155,25 @@ history-rtl-bad:
 		cat $(HISTORY_OUTPUT)/rtl_bad.log; echo "MISSED: release 1.0's RTL passed as the grade's"; exit 1; \
 	fi; \
 	grep '^FAIL' $(HISTORY_OUTPUT)/rtl_bad.log
+
+# ======================================================================
+# Main line's layout
+# ======================================================================
+
+# The main line keeps release 1.2's layout: its layout after the ECO must
+# give release 1.2's digest, built in this tree
+MAIN_LAYOUT     := build/flow/results/asap7/zcr/base/7_eco.def
+MAIN_LAYOUT_LOG := $(HISTORY_OUTPUT)/main_layout.txt
+
+main-layout:
+	@mkdir -p $(HISTORY_OUTPUT)
+	@{ $(call history_compare,$(MAIN_LAYOUT),$(call history_digest,1.2)); } | tee $(MAIN_LAYOUT_LOG); \
+	exit $${PIPESTATUS[0]}
+
+# The same comparison fails on the main line's layout held to release
+# 1.1's digest, and on the derivative's layout
+main-layout-bad:
+	$(call history_expect_failure,main_layout_release_1_1,does not start with the recorded,\
+		$(MAIN_LAYOUT),$(call history_digest,1.1))
+	$(call history_expect_failure,main_layout_compact,does not start with the recorded,\
+		build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def,$(call history_digest,1.2))

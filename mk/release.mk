@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # mk/release.mk
-# Clean build, sign-off and checked hand-off views
+# Clean build, sign-off and checked hand-off views of every product
 # ----------------------------------------------------------------------
 
 .PHONY: release
@@ -8,40 +8,68 @@
 RELEASE_OUTPUT := build/release
 RELEASE_TIMES  := $(RELEASE_OUTPUT)/times.txt
 
-# Parts in order; the first that fails stops the release
-RELEASE_PARTS := signoff handoff handoff-check handoff-check-bad
+# Simple expansion keeps make -n from running the parts
+RELEASE_MAKE := $(MAKE) --no-print-directory
 
-# The sign-off part builds the layout from the sources, runs the whole
-# sign-off command at the release bars (nothing may be open) and the own
-# checks, and fails outside the pending list. The views are then written
-# afresh from that layout, so that no view of an earlier layout survives,
-# and checked. Each part's time and verdict go to the times file.
+# Steps in order, each as PART:PRODUCTS, where products joined by '+'
+# run side by side; the first step that fails stops the release. Sign-off
+# runs one product at a time. The main line's layout must be release
+# 1.2's (main-layout) before the derivative is signed off.
+RELEASE_STEPS := \
+	signoff-level:zcr \
+	main-layout:zcr \
+	signoff-level:zcr_compact \
+	handoff:zcr+zcr_compact \
+	handoff-check:zcr+zcr_compact \
+	handoff-check-bad:zcr+zcr_compact
+
+# The sign-off part builds the product's layout from the sources, runs
+# the whole sign-off command at the release bars (nothing may be open)
+# and the own checks, and fails outside the pending list. The views are
+# then written afresh from that layout, so that no view of an earlier
+# layout survives, and checked. Each part's time and verdict go to the
+# times file, with the end of its log where it fails.
 release:
 	@mkdir -p $(RELEASE_OUTPUT); \
 	: > $(RELEASE_TIMES); \
 	start=$$(date +%s); \
-	for part in $(RELEASE_PARTS); do \
+	for step in $(RELEASE_STEPS); do \
+		part=$${step%%:*}; \
+		products=$${step#*:}; \
 		begin=$$(date +%s); \
 		jobs=$(HANDOFF_JOBS); \
-		if [ $$part = signoff ]; then \
-			jobs=1; \
-		fi; \
-		if [ $$part = handoff ]; then \
-			rm -rf $(HANDOFF_OUTPUT); \
-		fi; \
 		flags=""; \
-		if [ $$part = signoff ]; then \
+		if [ $$part = signoff-level ]; then \
+			jobs=1; \
 			flags="SIGNOFF_FLAGS=--release"; \
 		fi; \
-		if $(MAKE) --no-print-directory -j$$jobs $$part $$flags; then \
-			verdict=PASS; \
-		else \
-			verdict=FAIL; \
-		fi; \
-		printf 'release: %s %-18s %5d s\n' $$verdict $$part $$(( $$(date +%s) - begin )) | tee -a $(RELEASE_TIMES); \
+		pids=""; \
+		for product in $${products//+/ }; do \
+			if [ $$part = handoff ]; then \
+				rm -rf $$($(RELEASE_MAKE) -s PRODUCT=$$product release-handoff-folder); \
+			fi; \
+			log=$(RELEASE_OUTPUT)/$${part}_$$product.log; \
+			$(RELEASE_MAKE) -j$$jobs PRODUCT=$$product $$part $$flags > $$log 2>&1 & \
+			pids="$$pids $$!:$$product"; \
+		done; \
+		verdict=PASS; \
+		for entry in $$pids; do \
+			if ! wait $${entry%%:*}; then \
+				verdict=FAIL; \
+				tail -n 30 $(RELEASE_OUTPUT)/$${part}_$${entry#*:}.log; \
+			fi; \
+		done; \
+		printf 'release: %s %-18s %-18s %5d s\n' $$verdict $$part $${products//+/,} $$(( $$(date +%s) - begin )) \
+			| tee -a $(RELEASE_TIMES); \
 		if [ $$verdict = FAIL ]; then \
-			echo "release: FAIL at $$part" | tee -a $(RELEASE_TIMES); \
+			echo "release: FAIL at $$part ($$products)" | tee -a $(RELEASE_TIMES); \
 			exit 1; \
 		fi; \
 	done; \
-	echo "release: PASS in $$(( ($$(date +%s) - start) / 60 )) min, views in $(HANDOFF_OUTPUT)" | tee -a $(RELEASE_TIMES)
+	echo "release: PASS in $$(( ($$(date +%s) - start) / 60 )) min, views in build/handoff and build/handoff_zcr_compact" \
+		| tee -a $(RELEASE_TIMES)
+
+# The product's hand-off folder, which the release empties first
+.PHONY: release-handoff-folder
+release-handoff-folder:
+	@echo $(HANDOFF_OUTPUT)

@@ -12,16 +12,18 @@
 # Inputs
 # ======================================================================
 
-SIGNOFF_CONFIG := signoff/zcr.toml
-SIGNOFF_OUTPUT := build/signoff/zcr
+# Each product has its own configuration, run folder, check folders and
+# feed points (mk/products.mk)
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+SIGNOFF_OUTPUT := build/signoff/$(PRODUCT)
+POWER_SOURCES  := signoff/$(PRODUCT)_power_sources.toml
 SIGNOFF_JOBS   := 8
 
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
 # Synthesized netlist, DEF, GDS and platform LEFs of the configuration
-SIGNOFF_FILES := $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
-	print(config["files"]["synth"], config["files"]["def"], config["files"]["gds"], *config["platform"]["lef"])')
+SIGNOFF_FILES := $(shell python3 scripts/signoff_files.py $(SIGNOFF_CONFIG))
 
 # The DEF of [files] is the final layout or the one after the ECO on the
 # routed database, each with its netlist and its traced chains
@@ -47,8 +49,9 @@ GDS_LAYERS_CHECK   = $(PYTHON_EXE) scripts/check_gds_layers.py --layer-map $(KIT
 # The layout checks judge the final layout. CHECK_STAGE=placed points
 # them at the placed design (CHECK_DEF), with a netlist and a GDS
 # written from its DEF, while the flow stops before routing.
-CHECK_STAGE ?= final
-OWN_CHECKS  := build/own_checks/$(CHECK_STAGE)
+CHECK_STAGE     ?= final
+OWN_CHECKS_ROOT := build/own_checks$(PRODUCT_SUFFIX)
+OWN_CHECKS      := $(OWN_CHECKS_ROOT)/$(CHECK_STAGE)
 CHECK_SYNTH := $(word 1,$(SIGNOFF_FILES))
 
 # The chain file gives each chain's length and polarity: traced from
@@ -72,12 +75,12 @@ endif
 # ======================================================================
 
 # Written afresh on every call, so that no check starts the flow
-build/own_checks/placed/zcr_placed.v: FORCE
+$(OWN_CHECKS_ROOT)/placed/zcr_placed.v: FORCE
 	mkdir -p $(dir $@)
 	NETLIST_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ \
 	openroad -no_init -exit -threads 4 scripts/def_to_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-build/own_checks/placed/zcr_placed.gds: FORCE
+$(OWN_CHECKS_ROOT)/placed/zcr_placed.gds: FORCE
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_OUTPUT)/KLayout/asap7.lyt $@ $(CHECK_DEF) \
 		$(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) --gds $(CELL_GDS_FILES) > $@.log 2>&1 \
@@ -114,18 +117,21 @@ check-gds:
 # The committed feed points must be the final layout's strap ends
 check-power-sources:
 	mkdir -p $(OWN_CHECKS)
-	python3 scripts/power_sources.py $(CHECK_DEF) signoff/zcr_power_sources.toml --check \
+	python3 scripts/power_sources.py $(CHECK_DEF) $(POWER_SOURCES) --check \
 		| tee $(OWN_CHECKS)/power_sources.log; test $${PIPESTATUS[0]} -eq 0
 
 # Writes the feed points of the final layout, for a commit
 power-sources:
-	python3 scripts/power_sources.py $(SIGNOFF_DEF) signoff/zcr_power_sources.toml
+	python3 scripts/power_sources.py $(SIGNOFF_DEF) $(POWER_SOURCES)
 
-# The die and core are judged against the flow's fixed outline
+# The die and core are judged against the flow's fixed outline, and the
+# aspect ratio and starting utilization against the product's bands
 check-outline:
 	mkdir -p $(OWN_CHECKS)
 	python3 scripts/check_outline.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CELL_LEF_FILES) $(MACRO_LEF_FILES) \
 		--die $(call flow_variable,DIE_AREA) --core $(call flow_variable,CORE_AREA) \
+		--aspect-band $(call flow_variable,OUTLINE_ASPECT_BAND) \
+		--utilization-band $(call flow_variable,OUTLINE_UTILIZATION_BAND) \
 		| tee $(OWN_CHECKS)/outline.log; test $${PIPESTATUS[0]} -eq 0
 
 # Every own check, each run whatever the others give, then the summary
@@ -142,10 +148,16 @@ own-checks:
 
 # From the sources to GDS, the sign-off command on the whole level, the
 # own checks on the final layout, and one summary that fails where any
-# of them fails outside signoff/pending
-signoff: signoff-level
+# of them fails outside signoff/pending; for every product, one after
+# the other, the main line first. signoff-level runs one product.
+signoff:
+	status=0; \
+	for product in $(PRODUCTS); do \
+		$(MAKE) --no-print-directory PRODUCT=$$product signoff-level || status=1; \
+	done; \
+	exit $$status
 
-SIGNOFF_CHECKS := build/own_checks/final
+SIGNOFF_CHECKS := $(OWN_CHECKS_ROOT)/final
 
 signoff-level:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
@@ -207,8 +219,11 @@ check-power-sources-bad:
 	$(call expect_failure,power_sources,differs,\
 		python3 scripts/power_sources.py $(CHECK_DEF) tests/cases/power_sources_bad.toml --check)
 
-# Both cases are judged against the square core's own outline
-SQUARE_OUTLINE := --die 0 0 5.400 5.400 --core 1.350 1.350 4.050 4.050
+# Both cases are judged against the square core's own outline, in the
+# product's bands
+SQUARE_OUTLINE = --die 0 0 5.400 5.400 --core 1.350 1.350 4.050 4.050 \
+	--aspect-band $(call flow_variable,OUTLINE_ASPECT_BAND) \
+	--utilization-band $(call flow_variable,OUTLINE_UTILIZATION_BAND)
 
 check-outline-bad:
 	$(call expect_failure,outline,aspect ratio,\

@@ -112,7 +112,8 @@ foreach line [split [read $channel] "\n"] {
     dict set settings $name [string trim $value]
 }
 close $channel
-foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA} {
+foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA
+        OUTLINE_ASPECT_BAND OUTLINE_UTILIZATION_BAND} {
     if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
         fail "$settings_file does not give $name"
     }
@@ -120,6 +121,13 @@ foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA COR
 foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![string is double -strict [dict get $settings $name]]} {
         fail "$name is '[dict get $settings $name]', not a number"
+    }
+}
+foreach name {OUTLINE_ASPECT_BAND OUTLINE_UTILIZATION_BAND} {
+    set band [dict get $settings $name]
+    if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]]
+            || ![string is double -strict [lindex $band 1]] || [lindex $band 0] > [lindex $band 1]} {
+        fail "$name is '$band', not a low and a high bound"
     }
 }
 foreach name {DIE_AREA CORE_AREA} {
@@ -209,10 +217,13 @@ foreach {item name box} [list die_area DIE_AREA $die core_area CORE_AREA $core] 
     }
 }
 
+# Aspect and utilization bands are the product's (OUTLINE_ASPECT_BAND,
+# OUTLINE_UTILIZATION_BAND)
 set aspect [expr {$core_width / $core_height}]
-verdict outline_aspect [expr {$aspect >= 3.5 && $aspect <= 4.5}] \
-    [format "core %.3f x %.3f um, aspect %.2f (3.5 to 4.5, long edges north and south)" \
-        $core_width $core_height $aspect]
+lassign [dict get $settings OUTLINE_ASPECT_BAND] aspect_low aspect_high
+verdict outline_aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+    [format "core %.3f x %.3f um, aspect %.2f (%.2f to %.2f, long edges north and south)" \
+        $core_width $core_height $aspect $aspect_low $aspect_high]
 
 # ----------------------------------------------------------------------
 # Starting utilization
@@ -249,12 +260,11 @@ if {$synthesized_cells == 0} {
 }
 
 # The outline is fixed, so a netlist after the freeze may fill its core
-# to somewhat more or less than the 50% that sized it
+# to somewhat more or less than the share that sized it
 lassign [dict get $settings CORE_AREA] x_low y_low x_high y_high
 set fixed_core_area [expr {($x_high - $x_low) * ($y_high - $y_low)}]
 set utilization [expr {$synthesized_area / $fixed_core_area}]
-set lowest  0.45
-set highest 0.55
+lassign [dict get $settings OUTLINE_UTILIZATION_BAND] lowest highest
 verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
     [format "%d synthesized cells and macros of %.1f um2 in the set core of %.1f um2: %.2f%% (%.0f%% to %.0f%%)" \
         $synthesized_cells $synthesized_area $fixed_core_area [expr {100 * $utilization}] \

@@ -278,15 +278,21 @@ def check_lef(path, die, ports, failures):
 
 def allowed_unused(config_path):
     """Patterns of unread inputs and constant outputs of the
-    configuration's [[allow]] entries."""
-    if not Path(config_path).is_file():
-        raise CheckError(f"missing file {config_path}")
-    with open(config_path, "rb") as handle:
-        config = tomllib.load(handle)
+    configuration's [[allow]] entries, its included files' too (paths
+    from the project's root, as sign-off reads them)."""
     patterns = []
-    for entry in config.get("allow", []):
-        if entry.get("what") in ("unread_input", "constant_output"):
-            patterns.extend(entry.get("names", []))
+    pending = [config_path]
+    while pending:
+        path = pending.pop(0)
+        if not Path(path).is_file():
+            raise CheckError(f"missing file {path}")
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+        included = config.get("include", [])
+        pending.extend([included] if isinstance(included, str) else included)
+        for entry in config.get("allow", []):
+            if entry.get("what") in ("unread_input", "constant_output"):
+                patterns.extend(entry.get("names", []))
     return patterns
 
 

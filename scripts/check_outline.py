@@ -9,10 +9,11 @@ of a DEF and prints their sizes, the aspect ratio and the utilization.
 Judged against the specification and the fixed outline:
   die, core      equal to the outline given (the flow's DIE_AREA and
                  CORE_AREA), to the DEF's database unit
-  aspect ratio   core width over core height within the given band
-                 (about 4:1, long edges north and south)
+  aspect ratio   core width over core height within the product's band
+                 (3.6 to 4.4 in the main line), long edges north and south
   starting       area of the synthesized netlist's cells and macros over
-  utilization    the given core, from 45% to 55%
+  utilization    the given core, within the product's band (45% to 55%
+                 in the main line)
 
 The utilization of the DEF itself (cells, taps and macros over the core,
 without fill and decap) is printed and not judged, since timing repair
@@ -55,10 +56,10 @@ def main():
                         help="fixed die in um")
     parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X_LOW", "Y_LOW", "X_HIGH", "Y_HIGH"),
                         help="fixed core in um")
-    parser.add_argument("--aspect", type=float, default=4.0)
-    parser.add_argument("--aspect-tolerance-pct", type=float, default=10.0)
-    parser.add_argument("--utilization-min-pct", type=float, default=45.0)
-    parser.add_argument("--utilization-max-pct", type=float, default=55.0)
+    parser.add_argument("--aspect-band", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
+                        help="core aspect ratio band")
+    parser.add_argument("--utilization-band", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
+                        help="starting utilization band, as fractions")
     arguments = parser.parse_args()
 
     try:
@@ -107,14 +108,12 @@ def main():
     for name, found, fixed in (("die", layout.die, arguments.die), ("core", core, arguments.core)):
         if any(round(value * layout.dbu) != round(setting * layout.dbu) for value, setting in zip(found, fixed)):
             failures.append(f"{name} {box_text(found)}, not the fixed {box_text(fixed)}")
-    low = arguments.aspect * (1 - arguments.aspect_tolerance_pct / 100)
-    high = arguments.aspect * (1 + arguments.aspect_tolerance_pct / 100)
+    low, high = arguments.aspect_band
     if not low <= aspect <= high:
         failures.append(f"core aspect ratio {aspect:.3f} outside {low:.2f} to {high:.2f}")
     if core_width <= core_height:
         failures.append("the long edges are not north and south")
-    low = arguments.utilization_min_pct
-    high = arguments.utilization_max_pct
+    low, high = (100 * value for value in arguments.utilization_band)
     if not low <= starting <= high:
         failures.append(f"starting utilization {starting:.2f}% of the fixed core outside {low:.1f} to {high:.1f}%")
     if synth_macros != placed_macros:

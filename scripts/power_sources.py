@@ -12,6 +12,7 @@ committed one, and any difference fails.
 """
 
 import re
+import os
 import sys
 
 # A point lies this far inside the strap end, on the strap's metal
@@ -80,10 +81,10 @@ def feed_points(units, die, straps):
     return points
 
 
-def render(units, points):
+def render(units, points, name):
     lines = [
         "# ----------------------------------------------------------------------",
-        "# zcr_power_sources.toml",
+        "# %s" % name,
         "# Feed points at the strap ends, generated",
         "# ----------------------------------------------------------------------",
         "",
@@ -106,7 +107,7 @@ def main():
     if len(arguments) != 2:
         fail(__doc__.strip().splitlines()[0])
     units, die, straps = read_def(arguments[0])
-    text = render(units, feed_points(units, die, straps))
+    text = render(units, feed_points(units, die, straps), os.path.basename(arguments[1]))
     if "--check" in sys.argv:
         try:
             committed = open(arguments[1]).read()

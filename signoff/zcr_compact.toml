@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# zcr_compact.toml
+# Sign-off configuration of the compact derivative
+# ----------------------------------------------------------------------
+
+include = ["signoff/zcr_compact.limits.toml", "signoff/zcr_compact_power_sources.toml", "signoff/zcr_design.toml"]
+
+# ----------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------
+
+# The main line's synthesized netlist, and the derivative's layout after
+# the ECO on its routed database
+[files]
+synth = "build/flow/results/asap7/zcr/base/1_2_yosys.v"
+def   = "build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def"
+gds   = "build/flow_zcr_compact/results/asap7/zcr/base/7_eco.gds"
