@@ -318,11 +318,11 @@ output or hangs, and moderate where a rule is broken in a corner case.
      - The pulse register clears with the lane (``lane_run`` low or reset), and the
        gate stays open two edges after ``lane_run`` falls.
      - Framing timing bench (``tb/framing_timing_tb.sv``, ``make framing-timing``,
-       236 checks, in CI): in both lanes an erroneous header or data beat is
+       314 checks, in CI): in both lanes an erroneous header or data beat is
        accepted 6 to 1 cycles before the gated lane's ``tready`` falls, and a
-       clear must then hold for 64 cycles. Each of its five RTL faults
-       (``make framing-timing-bad``) is caught, among them a pulse kept until
-       reset and a gate that closes as ``lane_run`` falls
+       clear must then hold for 64 cycles and through the lane's ungating. Each
+       of its seven RTL faults (``make framing-timing-bad``) is caught, among
+       them a pulse kept until reset and a gate that closes as ``lane_run`` falls
    * - 33
      - A clear and a new error of one lane in the same cycle can lose the error.
      - moderate
@@ -348,14 +348,21 @@ output or hangs, and moderate where a rule is broken in a corner case.
        acceptance at the earliest. A beat accepted in either of the two cycles
        before the gated lane's ``tready`` falls (G - 2, G - 1) is dropped by the
        gating without being judged, so its error never sets the bit. The
-       interface specification does not say what gating does with such beats.
-     - moderate, open
-     - None in release 1.2, which keeps release 1.1's behaviour cycle for cycle.
-       Open question for the specification (interface section 4.4): judge such
-       beats, or state that gating may drop them unjudged.
-     - Framing timing bench: the bit in exactly A + 3 for beats accepted from
-       G - 6 to G - 3, and at G - 2 and G - 1 either the bit in A + 3 or no bit.
-       On the RTL neither of the last two sets the bit, in either lane
+       interface specification did not say what gating does with such beats.
+     - moderate
+     - The specification states the block's behaviour as the rule (interface
+       section 4.4). The lane stops in G - 1, when its STATUS bit LANE0_ON or
+       LANE1_ON falls, and a beat accepted in G - 2 or G - 1 is discarded
+       without being judged and sets no bit. A source must not rely on such a
+       beat. The RTL is unchanged.
+     - Framing timing bench (314 checks, in CI), in both lanes and for both beat
+       kinds: the bit in exactly A + 3 for beats accepted from G - 6 to G - 3,
+       no bit for beats accepted in G - 2 and G - 1, LANE0_ON or LANE1_ON low
+       from G - 1, and no bit once the ungated lane takes a correct tile.
+       ``make framing-timing-bad`` catches each of its seven RTL faults, among
+       them a writer that clears one cycle after ``lane_run`` falls and so
+       judges the beat of G - 2 (check ``gate_drop``), and a lane that stops
+       one cycle late (check ``gate_status``)
    * - 36
      - Release 1.2 runs the release 1.1 block at 0.870 ns. Synthesis estimated
        a miss of 53 ps, and the routed layout missed hold at FF by 5.1 ps in

@@ -99,8 +99,10 @@ read ``tlast``.
 
 ``s0_axis_tready`` and ``s1_axis_tready`` are low while the lane is gated, while
 the core is in reset and for three cycles after it, and while the writer's input
-FIFO is full. While the lane aligns its stream after a reset or an ungating
-(plan section 8.4) it accepts and discards beats until a header with FIRST set.
+FIFO is full. Section 4.4 gives the outcome for the beats that a lane accepts
+in the two cycles before its ``tready`` falls at a gating. While the lane aligns
+its stream after a reset or an ungating (plan section 8.4) it accepts and
+discards beats until a header with FIRST set.
 A lane holds at most two tiles, one per buffer, and takes the next tile only
 when a buffer is empty.
 
@@ -219,7 +221,8 @@ COMMIT_PENDING is set. During a core reset an access to it is answered with
 
 The block judges every beat that a lane takes from its source stream, except the
 beats that it discards while it aligns (section 2.2). The header with FIRST
-that ends the alignment is judged. A framing error is one of the following.
+that ends the alignment is judged. Beats that a lane discards at its gating are
+never taken and are not judged. A framing error is one of the following.
 
 1. A beat with ``tlast`` high that is not the last chroma beat that the header's
    W and H give. A header with ``tlast`` high is one, and so is a data beat with
@@ -248,6 +251,31 @@ waits for a buffer or a write queue. Writing 1 to a bit with ``pstrb[0]`` high
 clears it, and writing 0 leaves it. A clear and a new error of the same lane in
 one core cycle leave the bit set. A core reset clears both bits. Gating a lane
 and its realignment leave them, and the APB reset does not reach them.
+
+Outside a core reset, a lane is gated only at a frame start, by rule 1 of plan
+section 8.3. The lane stops in cycle G - 1, in which its bit in STATUS (LANE0_ON
+or LANE1_ON) falls, and its ``tready`` is low from cycle G until it is ungated.
+From G - 1 the lane takes no beat, and it discards the beats in its input FIFO
+and empties its buffers. ``tready`` can still be high in G - 2 and G - 1, so beats can be accepted
+in those two cycles. The outcome for a beat accepted in cycle A is given below.
+
+=================  ==========================================  ==========================
+Accepted in        Beat                                        FRAMING_ERROR
+=================  ==========================================  ==========================
+G - 3 or earlier   Taken as usual if the lane takes it by       Judged, so an error sets
+                   G - 2, which is A + 1 at the earliest.       the bit two cycles after
+                   A beat still in the FIFO in G - 1 is         the take, by cycle G
+                   discarded without being judged.
+G - 2 or G - 1     Discarded without being taken                Not judged, no bit is set
+=================  ==========================================  ==========================
+
+A discarded beat has completed its transfer at the port. Its data is lost with
+the lane's buffers and never reaches the output stream. It is not judged later
+either, because the lane realigns on a FIRST header when it is ungated again
+(section 2.2). A source must not rely on a beat accepted in G - 2 or G - 1 being
+written or judged. A source that ends the lane's stream with the last tile of
+the lane's last cross-fade frame (plan section 8.4) offers no beat there. From
+cycle G on, FRAMING_ERROR holds the errors of every beat that the lane took.
 
 5. Concurrent events
 ====================
@@ -283,4 +311,6 @@ APB reset during an APB access                  The access may take effect once 
                                                 the core; the master sees no answer
 Core reset during a source or output transfer   The beat in flight is lost; the lane
                                                 realigns on the next FIRST header
+Lane gating and a source beat accepted in       The beat is discarded and not
+G - 2 or G - 1 (section 4.4)                    judged
 ==============================================  ====================================

@@ -44,13 +44,16 @@ framing-timing:
 
 # Each patch is applied to a copy of rtl/ and the bench must fail on it,
 # with a FAIL line of the check named here
-FRAMING_TIMING_FAULTS := set_delay_late set_delay_early gate_pulse_kept gate_error_lost gate_early_close
+FRAMING_TIMING_FAULTS := set_delay_late set_delay_early gate_pulse_kept gate_error_lost gate_early_close \
+	gate_clear_late gate_stop_late
 
 FRAMING_TIMING_CHECK_set_delay_late   := set_delay
 FRAMING_TIMING_CHECK_set_delay_early  := set_delay
 FRAMING_TIMING_CHECK_gate_pulse_kept  := gate_clear
 FRAMING_TIMING_CHECK_gate_error_lost  := gate_delay
 FRAMING_TIMING_CHECK_gate_early_close := gate_clear
+FRAMING_TIMING_CHECK_gate_clear_late  := gate_drop
+FRAMING_TIMING_CHECK_gate_stop_late   := gate_status
 
 framing-timing-bad: $(addprefix framing-timing-bad-,$(FRAMING_TIMING_FAULTS))
 

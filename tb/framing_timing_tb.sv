@@ -19,9 +19,11 @@ module framing_timing_tb;
   localparam int          CORE_RESET_CYCLES  = 24;
   localparam int          RESET_PCLK_CYCLES  = 4;
   localparam int          OUTPUT_TILE_BEATS  = 48 * 24;
+  localparam logic [11:0] STATUS_ADDRESS     = 12'h004;
   localparam logic [11:0] COMMIT_ADDRESS     = 12'h008;
   localparam logic [11:0] ALPHA_STEP_ADDRESS = 12'h010;
   localparam logic [11:0] FRAMING_ADDRESS    = 12'h014;
+  localparam int          LANE_ON_FIRST_BIT  = 5;
 
   // ----------------------------------------------------------------------
   // Bench settings
@@ -135,11 +137,13 @@ module framing_timing_tb;
   );
 
   // The register bits are not visible at the ports cycle by cycle, because
-  // every APB read crosses into pclk. The bench watches the register itself
-  // and confirms each value with an APB read.
+  // every APB read crosses into pclk. The bench watches the registers
+  // themselves and confirms each value with an APB read.
   logic [1:0] framing_bits;
+  logic [1:0] lane_on_bits;
 
   assign framing_bits = dut.u_register_file.framing_status;
+  assign lane_on_bits = dut.u_register_file.status_lane_on;
 
   // ----------------------------------------------------------------------
   // Clocks
@@ -322,6 +326,7 @@ module framing_timing_tb;
   int     output_beats = 0;
   logic   ready_history [2][longint];
   logic [1:0] bits_history [longint];
+  logic [1:0] lane_on_history [longint];
 
   assign m_axis_tready = 1'b1;
 
@@ -330,6 +335,7 @@ module framing_timing_tb;
       output_beats++;
     end
     bits_history[cycle]     = framing_bits;
+    lane_on_history[cycle]  = lane_on_bits;
     ready_history[0][cycle] = s0_axis_tready;
     ready_history[1][cycle] = s1_axis_tready;
   end
@@ -438,6 +444,7 @@ module framing_timing_tb;
     @(negedge core_clk);
     output_beats = 0;
     bits_history.delete();
+    lane_on_history.delete();
     ready_history[0].delete();
     ready_history[1].delete();
     accepted_at.delete();
@@ -621,6 +628,35 @@ module framing_timing_tb;
     repeat (int'(2 * READY_BEFORE)) @(negedge core_clk);
   endtask
 
+  // Both lanes run from the frame start until G - 2, and the gated lane is
+  // off from G - 1 on, in the register and in an APB read of STATUS
+  task automatic check_lane_on(input int lane, input longint start, input longint fall, input string what);
+    logic [1:0]  wanted;
+    logic [1:0]  seen;
+    logic [31:0] data;
+    bit          good;
+    good = 1;
+    for (longint when = start; when < cycle; when++) begin
+      wanted = (when >= fall - 1) ? 2'(1 << (1 - lane)) : 2'b11;
+      seen   = lane_on_history.exists(when) ? lane_on_history[when] : 2'bxx;
+      if (seen !== wanted) begin
+        fail("gate_status", $sformatf("%s: LANE0_ON and LANE1_ON %b in cycle %0d, expected %b (tready low from %0d)",
+                                      what, {seen[0], seen[1]}, when, {wanted[0], wanted[1]}, fall));
+        good = 0;
+        break;
+      end
+    end
+    if (good) begin
+      pass();
+    end
+    apb_read(STATUS_ADDRESS, data);
+    if (data[LANE_ON_FIRST_BIT +: 2] !== 2'(1 << (1 - lane))) begin
+      fail("gate_status", $sformatf("%s: STATUS reads 0x%08h after the gating", what, data));
+    end else begin
+      pass();
+    end
+  endtask
+
   // The frame start that gates the lane, with one erroneous beat accepted
   // offset cycles before the lane's tready falls. The calibration sends
   // none and measures gate_delay, from frame_start to that fall, which
@@ -635,10 +671,11 @@ module framing_timing_tb;
     int     tag;
     string  what;
     logic   set_at_delay;
-    logic   ever_set;
+    longint first_set;
     logic [1:0] expected;
     longint first_cycle;
     string  kind;
+    string  check;
 
     if (header) begin
       kind = "FIRST header with tlast high";
@@ -697,10 +734,14 @@ module framing_timing_tb;
       end
     end
 
-    // Taken before the gating, the beat sets the bit in A + 3. In the last
-    // two cycles before tready falls the gating may discard it unjudged,
-    // but if it is judged it sets the bit in A + 3.
+    // Lane state at the gating
+    check_lane_on(lane, start, fall, what);
+
+    // Taken before the gating, the beat sets the bit in A + 3. Accepted in
+    // G - 2 or G - 1, it reaches the lane after the lane has stopped and is
+    // discarded unjudged.
     expected = 2'b00;
+    check    = "gate_delay";
     if (!calibrate) begin
       if (!accepted_at.exists(tag)) begin
         fail("lineup", $sformatf("%s: beat never accepted", what));
@@ -711,42 +752,42 @@ module framing_timing_tb;
         fail("lineup", $sformatf("%s: beat accepted in cycle %0d, planned %0d", what, accepted, target));
         return;
       end
-      set_at_delay = bit_at(lane, accepted + ERROR_DELAY - 1) === 1'b0
-                  && bit_at(lane, accepted + ERROR_DELAY) === 1'b1;
-      ever_set = 1'b0;
-      for (longint when = accepted; when < cycle; when++) begin
-        if (bit_at(lane, when) === 1'b1) begin
-          ever_set = 1'b1;
-        end
-      end
       if (offset <= OFFSET_TAKEN) begin
+        set_at_delay = bit_at(lane, accepted + ERROR_DELAY - 1) === 1'b0
+                    && bit_at(lane, accepted + ERROR_DELAY) === 1'b1;
         if (!set_at_delay) begin
-          fail("gate_delay", $sformatf("%s (cycle %0d, tready low from %0d): bit %b in cycle %0d and %b in %0d, expected 0 then 1",
-                                       what, accepted, fall, bit_at(lane, accepted + ERROR_DELAY - 1),
-                                       accepted + ERROR_DELAY - 1, bit_at(lane, accepted + ERROR_DELAY),
-                                       accepted + ERROR_DELAY));
+          fail(check, $sformatf("%s (cycle %0d, tready low from %0d): bit %b in cycle %0d and %b in %0d, expected 0 then 1",
+                                what, accepted, fall, bit_at(lane, accepted + ERROR_DELAY - 1),
+                                accepted + ERROR_DELAY - 1, bit_at(lane, accepted + ERROR_DELAY),
+                                accepted + ERROR_DELAY));
         end else begin
           pass();
         end
         expected = 2'(1 << lane);
       end else begin
-        if (ever_set && !set_at_delay) begin
-          fail("gate_delay", $sformatf("%s (cycle %0d): bit set, but not in cycle %0d", what, accepted,
-                                       accepted + ERROR_DELAY));
+        check = "gate_drop";
+        first_set = -1;
+        for (longint when = accepted; when < cycle; when++) begin
+          if (bits_at(when) !== 2'b00) begin
+            first_set = when;
+            break;
+          end
+        end
+        if (first_set >= 0) begin
+          fail(check, $sformatf("%s (cycle %0d, tready low from %0d): bits %b in cycle %0d, expected no bit",
+                                what, accepted, fall, bits_at(first_set), first_set));
         end else begin
           pass();
         end
-        expected = set_at_delay ? 2'(1 << lane) : 2'b00;
       end
       for (longint when = accepted + ERROR_DELAY; when < cycle; when++) begin
         if (bits_at(when) !== expected) begin
-          fail("gate_delay", $sformatf("%s: bits %b in cycle %0d, expected %b", what, bits_at(when), when,
-                                       expected));
+          fail(check, $sformatf("%s: bits %b in cycle %0d, expected %b", what, bits_at(when), when, expected));
           break;
         end
       end
     end
-    expect_register(expected, "gate_delay", what);
+    expect_register(expected, check, what);
 
     // A gated lane takes no beat, so a clear must hold
     clear_bit(lane);
@@ -765,11 +806,32 @@ module framing_timing_tb;
     end
     expect_register(2'b00, "gate_clear", $sformatf("%s, %0d cycles after the clear", what, CLEAR_WATCH));
 
+    // A handoff ungates the lane, which realigns on a FIRST header, so a
+    // correct tile sets no bit and the discarded beat is never judged
+    begin
+      longint ungated;
+      int     last_tag;
+      ungated = cycle;
+      strobe(0, 1, cycle + 2);
+      wait_ready(lane, what);
+      last_tag = queue_tile(lane);
+      wait_accepted(last_tag, $sformatf("%s, tile after the ungating", what));
+      repeat (CLEAR_WATCH) @(negedge core_clk);
+      for (longint when = ungated; when < cycle; when++) begin
+        if (bits_at(when) !== 2'b00) begin
+          fail("gate_realign", $sformatf("%s: bits %b in cycle %0d, after the ungating in cycle %0d", what,
+                                         bits_at(when), when, ungated));
+          break;
+        end
+      end
+    end
+    expect_register(2'b00, "gate_realign", $sformatf("%s, after a correct tile in the ungated lane", what));
+
     if (calibrate) begin
       $display("- gate lane %0d: tready falls %0d cycles after frame_start (cycle %0d)", lane, gate_delay, fall);
     end else begin
       $display("- gate %s: cycle %0d, tready low from %0d, bit %s", what, accepted, fall,
-               expected != 2'b00 ? $sformatf("set in cycle %0d", accepted + ERROR_DELAY) : "not set");
+               expected != 2'b00 ? $sformatf("set in cycle %0d", accepted + ERROR_DELAY) : "not set, discarded");
     end
   endtask
 

@@ -66,10 +66,10 @@ md5 digest starts with the recorded one (`53898e2a` for 1.0, `bff4ddda` for the
 
 Open and weak points:
 
-- A source beat accepted in the two cycles before a gated lane's `tready` falls is
-  dropped without the framing judge seeing it. The specification does not say what
-  gating does with such beats, and the framing timing bench accepts either outcome
-  there (design review row 35). The grade keeps release 1.1's behaviour.
+- A source beat that still waits in a lane's input FIFO when the lane stops is
+  discarded unjudged (interface section 4.4). The framing timing bench sends its
+  beats to an idle lane, which takes each one cycle after acceptance, so it does
+  not reach that case.
 - A clear and a framing error of one lane in the same cycle are tested by the unit
   bench of the register file only; no port-level bench lines them up.
 - The `core_clk` skew is 51.3 ps against the tree builder's 30 ps target, which
@@ -113,7 +113,7 @@ equivalence tools named in tools/README.rst.
 | `make eco` | The scripted hold and setup ECO on the routed database, the layout that sign-off judges |
 | `make signoff` | A clean build to the ECO layout, its whole sign-off run and the own checks, summary in build/own_checks/final |
 | `make framing-register` | The unit bench of the framing register |
-| `make framing-timing` | The framing timing bench; `make framing-timing-bad` shows it failing on five RTL faults |
+| `make framing-timing` | The framing timing bench; `make framing-timing-bad` shows it failing on seven RTL faults |
 | `make history-release RELEASE=1.0` or `1.1` | An earlier release built from its commit in build/history, checked against its DEF digest |
 | `make history-rtl` | Fails unless rtl/ equals release 1.1's RTL; `make history-rtl-bad` shows it failing on release 1.0's |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
