@@ -82,6 +82,7 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/release.mk
 include mk/history.mk
+include mk/clock_groups.mk
 
 # ======================================================================
 # Continuous integration
