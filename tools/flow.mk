@@ -33,6 +33,31 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_variable = $(shell env -u MAKEFLAGS $(FLOW_MAKE) -s print-$(1) | sed -n 's/^$(1): *//p')
 
 # ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage is redone when the content of its scripts and settings
+# changes, not their dates. Each stamp holds the digests of one stage's
+# inputs and is written again only when they differ, so a fresh
+# checkout of the same files leaves the built stages alone.
+STAMPS        := $(FLOW_OUTPUT)/stamps
+FLOW_SETTINGS := flow/config.mk $(wildcard flow/$(PRODUCT).mk)
+
+stamp_inputs_synth     = $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl
+stamp_inputs_floorplan = $(FLOORPLAN_HOOKS) $(FLOW_SETTINGS)
+stamp_inputs_place     = $(PLACE_HOOKS)
+stamp_inputs_cts       = $(CTS_HOOKS)
+stamp_inputs_route     = $(ROUTE_HOOKS)
+stamp_inputs_final     = $(FINAL_HOOKS)
+stamp_inputs_eco       = flow/eco.tcl
+stamp_inputs_chains    = flow/scan_trace.tcl
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(stamp_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
@@ -41,7 +66,7 @@ SYNTH_SDC     := $(FLOW_RESULTS)/1_2_yosys.sdc
 
 ifeq ($(PRODUCT),zcr)
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl $(PLATFORM_DIGEST)
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sha256 $(PLATFORM_DIGEST)
 	mkdir -p $(SYNTH_OUTPUT) $(FLOW_RESULTS) $(FLOW_LOGS)
 	DESIGN_NAME=zcr \
 	PLATFORM_DIR=$(abspath $(PLATFORM_OUTPUT)) \
@@ -83,15 +108,15 @@ PLACED_DB    := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF   := $(FLOW_OUTPUT)/zcr_placed.def
 
 # The flow does not track its hooks, so a changed hook or setting
-# clears the stage before it is run again.
+# (its stamp) clears the stage before it is run again.
 FLOORPLAN_HOOKS := $(wildcard flow/scan_swap.tcl flow/macro_placement.tcl flow/tapcell.tcl flow/pdn.tcl)
 PLACE_HOOKS     := $(wildcard flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_HOOKS) flow/config.mk
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha256
 	$(FLOW_MAKE) clean_floorplan
 	$(FLOW_MAKE) floorplan
 
-$(PLACED_DB): $(FLOORPLAN_DB) $(PLACE_HOOKS)
+$(PLACED_DB): $(FLOORPLAN_DB) $(STAMPS)/place.sha256
 	$(FLOW_MAKE) clean_place
 	$(FLOW_MAKE) place
 
@@ -118,21 +143,21 @@ CTS_HOOKS   := $(wildcard flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/sc
 ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/timing_modes.tcl)
 FINAL_HOOKS := $(wildcard flow/final_timing.tcl)
 
-$(CTS_DB): $(PLACED_DB) $(CTS_HOOKS)
+$(CTS_DB): $(PLACED_DB) $(STAMPS)/cts.sha256
 	$(FLOW_MAKE) clean_cts
 	$(FLOW_MAKE) cts
 
-$(ROUTED_DB): $(CTS_DB) $(ROUTE_HOOKS)
+$(ROUTED_DB): $(CTS_DB) $(STAMPS)/route.sha256
 	$(FLOW_MAKE) clean_route
 	$(FLOW_MAKE) route
 
 # The final report in laypnr writes the DEF from the database, which
 # sign-off reads, and KLayout streams the GDS from that DEF.
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(ROUTED_DB) $(FINAL_HOOKS)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(ROUTED_DB) $(STAMPS)/final.sha256
 	$(FLOW_MAKE) clean_finish
 	$(FLOW_MAKE) finish
 
-$(SCAN_CHAINS): $(FINAL_DB) flow/scan_trace.tcl
+$(SCAN_CHAINS): $(FINAL_DB) $(STAMPS)/chains.sha256
 	DATABASE=$(FINAL_DB) SCAN_CHAIN_FILE=$@ \
 	$(PNR_EXE) -exit -no_init flow/scan_trace.tcl 2>&1 | tee $(FLOW_LOGS)/6_scan_chains.log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -147,7 +172,7 @@ ECO_NETLIST := $(FLOW_RESULTS)/7_eco.v
 ECO_GDS     := $(FLOW_RESULTS)/7_eco.gds
 ECO_CHAINS  := $(FLOW_OUTPUT)/scan_chains_eco.txt
 
-$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FINAL_DB) flow/eco.tcl
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FINAL_DB) $(STAMPS)/eco.sha256
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 
 # The ECO's layout is streamed like the final one, with the technology
@@ -165,7 +190,7 @@ $(ECO_GDS): $(ECO_DEF) $(FINAL_GDS)
 
 # Hold repair can put buffers on scan hops, so the chains are traced
 # again on the ECO's database
-$(ECO_CHAINS): $(ECO_DB) flow/scan_trace.tcl
+$(ECO_CHAINS): $(ECO_DB) $(STAMPS)/chains.sha256
 	DATABASE=$(ECO_DB) SCAN_CHAIN_FILE=$@ \
 	$(PNR_EXE) -exit -no_init flow/scan_trace.tcl 2>&1 | tee $(FLOW_LOGS)/7_scan_chains.log; \
 	test $${PIPESTATUS[0]} -eq 0
