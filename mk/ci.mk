@@ -28,6 +28,7 @@ CI_STEPS := \
 	framing_timing_bad:4 \
 	framing_register:2 \
 	history_rtl:1 \
+	clock_groups_bad:1 \
 	model_test:1 \
 	vectors:1 \
 	vectors_bad:1 \
@@ -64,6 +65,10 @@ ci-vectors_bad:
 
 ci-coefficients:
 	python3 model/coefficients.py --check
+
+# The clock group measurement on a small tree and its faults
+ci-clock_groups_bad:
+	$(MAKE) --no-print-directory clock-groups-bad
 
 # The grade's RTL is release 1.1's; release 1.0's must differ
 ci-history_rtl:
