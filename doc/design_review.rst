@@ -379,3 +379,121 @@ output or hangs, and moderate where a rule is broken in a corner case.
        both in CI. The first whole sign-off of the grade on the run-013 layout:
        setup +25.1 ps at SS, hold +9.3 ps at FF, every check passed but
        ``record``
+
+3. Findings on the compact derivative
+=====================================
+
+Plan section 16 was read against the requirements by two readers who had the
+requirements and the plan alone, one on the outline, floorplan, pins and grid,
+the other on the clock tree, timing and closure. Their failing cases are listed
+below, with the change to the plan and the run or test that covers each. Cases
+they checked and found to hold (the outline's sites and area, the gap sum, the
+bands, the pin pitch, the budget arithmetic) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The drop of 2.14% holds only with the block fed at the ends of its straps
+       on all four edges. In the second chip the fetch engine and the compositor
+       abut the north and south edges, so the chip mesh must continue the M7
+       straps through them, and the die's position is fixed to within 0.036 um by
+       the slot. Fed from the west and east edges alone, the drop would be many
+       times the limit.
+     - serious, open
+     - The feed condition and the strap ends of the derivative are stated in the
+       integration notes (section 10.1), generated from its layout and held to
+       it by the own check ``power_sources``. The second chip's mesh is not the
+       project's to build.
+     - Sign-off ``ir`` with the four-edge feed (run 015: 2.14%, an estimate).
+       No other feed was measured; the condition stands as for the main line,
+       whose single-edge feed dropped about 5.9%
+   * - 38
+     - The nominal gaps and the text disagreed: the region between the chroma
+       banks is 108.444 um and the centre column 16.444 um, not 104.444 and 12.4.
+     - moderate
+     - Plan section 16.3 corrected; the flow's settings were already right.
+     - Floorplan check in CI (``ci-floorplan_compact``); ``region_density.py``
+       on the run-015 layout measured 108.36 um between the chroma banks
+   * - 39
+     - The channels were said to be sized for about 50% of their area once the
+       halos are off. By the region table's own measure, the main line's cells
+       would fill about two thirds of the channels' rows.
+     - moderate
+     - Plan section 16.3 states the sizing as it was done: about half of the
+       channel's area between the macros, two thirds of its rows.
+     - Run 015: the routed derivative placed 41.2% and 51.9% of lane 0's
+       channel areas (40.5% and 48.5% in lane 1), setup +27.7 ps at SS, no
+       path into or out of a bank among the worst
+   * - 40
+     - The placement density and the derivative's utilization band were stated
+       without a derivation, and the band's ceiling limits the size margin of
+       plan section 12.2 for both products.
+     - moderate
+     - Plan section 16.2 derives the band from the growth of the first layout
+       (64.06% to 70.06%) and states the placement density of 0.70.
+     - Own check ``outline`` and the floorplan check on both products
+   * - 41
+     - A 4 um gap at each core edge leaves rows 2 um long beside luma bank 0.
+       Each needs a tap and a strap to its rails, or its rails float.
+     - moderate
+     - None; the tapcell script caps every row segment with taps, and the grid
+       reaches them.
+     - Sign-off ``grid`` (unconnected supplies), ``lvs`` and ``drc`` on the
+       run-015 layout, all passed
+   * - 42
+     - The drop was expected between 2.2% and 2.8% by scaling the mesh, and
+       came out at 2.14%. The worst drop is local, so the scaling argument does
+       not predict the margin.
+     - low
+     - Plan section 16.5 gives the measured figure and where the worst cell
+       sits in both products.
+     - Sign-off ``ir``, runs 014 and 015
+   * - 43
+     - The lanes' registers were clocked 15 to 18 ps ahead of the free tree's
+       in the derivative's first layout, and the plan argued against a pad from
+       one direction of paths only.
+     - moderate
+     - The derivative pads each lane gate's clock input with one buffer
+       (``CLOCK_LANE_PAD``, plan section 16.6). The flow cannot size the pad at
+       the tree stage, whose estimate ranks the groups the other way.
+     - Run 015: setup +17.2 to +27.7 ps at SS, the ECO's 274 hold buffers to
+       none, hold at FF +9.9 to +7.9 ps; run 016 measures the groups
+   * - 44
+     - Every figure of the closure table that involves the SRAMs (the read
+       cycle, the macro inputs' hold) rests on the typical-only view and was
+       not marked as an estimate, and several targets of plan section 15.1 had
+       no figure of the derivative.
+     - moderate
+     - Plan section 16.7 marks them and lists every target with its figure.
+     - Whole sign-off of run 015 and the own checks on the derivative
+   * - 45
+     - The port budgets count from the mean clock arrival of the registers.
+       The derivative's mean differs from the main line's, and its output
+       registers sit on the later free tree.
+     - moderate
+     - None to the constraints: the sign-off helper takes each product's own
+       reference register, and the integration notes (section 10.3) give the
+       derivative's arrivals.
+     - Sign-off ``slack`` (port paths at every corner) and ``clocks`` (port
+       skew) on the run-015 layout
+   * - 46
+     - Plan section 10 puts each lane gate at the root of its lane column. The
+       tree builder moves it to near the median of its lane's registers in
+       both products, which lengthens the SRAM taps.
+     - low
+     - Plan sections 10 and 16.6 state where the gates end.
+     - Run 016 (gate positions); sign-off ``slack`` and ``clocks`` cover the
+       gates' enable paths and the banks' hold
+   * - 47
+     - Section 9 plans the APB bridge and register file in the west strip, but
+       the main line's layout placed 106.5 um2 of cells there.
+     - low
+     - Plan section 16.3 notes it; the derivative keeps a 4 um gap.
+     - ``region_density.py`` on the run-014 and run-015 layouts

@@ -542,3 +542,91 @@ DEF starts with the recorded one (``53898e2a`` or ``bff4ddda``). Both ran once
 from the main line and matched, in 324 s and 553 s. The views of either release
 come from the commit's own ``make release`` in that work tree, as in runs 009
 and 012.
+
+10. Compact derivative
+======================
+
+The compact derivative, ``zcr_compact``, is the same block in a die of 359.964 by
+116.370 um (plan section 16), for a slot of at most 360 um between a fetch engine
+and a compositor. Its netlist, ports, registers, constraints, resets, scan
+chains, test ports and timing budgets are the main line's, and sections 3 to 6
+hold for it with the figures below. Every figure is from the sign-off run of the
+derivative's layout after its ECO (run 015), and those that involve the SRAMs
+rest on their typical-only view and are estimates.
+
+10.1 Power feed
+---------------
+
+The feed condition of section 1 holds unchanged. The chip mesh must continue the
+block's M7 straps across the north and south edges and its M6 straps across the
+west and east edges, at their pitch and width. The derivative has 124 M7 strap
+ends on each rail along the north and south edges and 26 M6 strap ends on each
+rail along each of the west and east edges (``signoff/zcr_compact_power_sources.toml``,
+written from the layout by ``make power-sources PRODUCT=zcr_compact`` and held to
+it by the own check ``power_sources``). With that feed, sign-off measured a
+static drop of 2.13% (14.9 mV) on the worse rail at 71.50 mW, against the block's
+budget of 3%.
+
+10.2 Pins
+---------
+
+The ports keep their edges and layers. Their spans in the derivative's layout are
+listed below, measured from the west end (north and south edges) or from the
+south end (west edge). The layout has 428 signal pins, as the main line has: 268
+north, 36 south and 124 west.
+
+==================================  =====  ======  =====  ==============
+Port                                Bits   Edge    Layer  Span, um
+==================================  =====  ======  =====  ==============
+``s0_axis_*``                       132    north   M5     126.0 to 171.8
+``core_rst_n``                      1      north   M5     171.9
+``frame_start``, ``handoff``,       3      north   M5     179.2 to 183.7
+``core_clk``
+``s1_axis_*``                       132    north   M5     188.4 to 234.2
+``m_axis_*``                        36     south   M5     171.9 to 188.3
+``pwdata``                          32     west    M4     0.8 to 114.2
+``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.4 to 113.2
+``psel``, ``penable``, ``pwrite``,  5      west    M4     108.2 to 114.1
+``pclk``, ``presetn``
+``prdata``, ``pready``,             34     west    M4     107.1 to 114.3
+``pslverr``
+``scan_in``, ``scan_out``           32     west    M4     2.1 to 115.5
+``scan_en``                         1      west    M4     58.5
+``test_mode``                       1      west    M4     110.8
+==================================  =====  ======  =====  ==============
+
+10.3 Clocks
+-----------
+
+The mean clock arrivals at the registers of the derivative's layout are listed
+below, in ps, as in section 3. The chip tree reaches the block's clock pins
+earlier than the neighbours' registers by about these figures.
+
+=========  ======  ==========  =========
+Clock      Corner  Derivative  Main line
+=========  ======  ==========  =========
+core_clk   SS      316.2       310.4
+core_clk   TT      231.4       228.1
+core_clk   FF      183.7       181.5
+pclk       SS      163.6       152.8
+pclk       TT      125.1       116.6
+pclk       FF      103.2       96.0
+=========  ======  ==========  =========
+
+The ``core_clk`` skew at the registers is 33.0 ps and the skew at the port
+registers 18.3 ps. Each lane gate's clock input has one more buffer than in the
+main line (plan section 16.6), so the lanes' registers are clocked with the free
+tree's.
+
+10.4 Views
+----------
+
+``make handoff PRODUCT=zcr_compact`` writes the derivative's views into
+``build/handoff_zcr_compact`` from its layout after the ECO
+(``build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def``), with the same
+files and names as the main line's (section 8.1): the GDS, the abstract, the
+netlist, the SPEF, the constraints and the late and early timing views of both
+modes at SS, TT and FF, and the technology script. The cell is named ``zcr`` in
+both products, so a chip that holds both must rename one. ``make handoff-check``
+and ``make handoff-check-bad`` with ``PRODUCT=zcr_compact`` run the checks and
+failing cases of section 8.6 on them. Section 8.8 applies to them too.

@@ -515,7 +515,7 @@ ECO removes and points to logic lost in synthesis.
 
 Each macro is 16.72 by 84 um, with all pins on its west edge on M4. The macros
 stand upright in R0 (pins west) or MY (pins east), in one row along the long
-axis, about 10 um from the north and south core edges, so that the macro row
+axis, about 14 um from the north and south core edges, so that the macro row
 leaves a cell strip on both sides. The regions of lane 0 are listed below from
 west to east. Lane 1 is its mirror image about the centre line.
 
@@ -553,8 +553,9 @@ supply pins. The block is fed at the ends of its M7 straps on the north and sout
 edges and of its M6 straps on the west and east edges, and the chip mesh must
 continue those straps at their pitch across every edge (integration notes).
 
-``core_clk`` enters at the north edge centre, and each lane's clock gate stands at
-the root of its lane column. Clock nets route on M4 to M7 with double spacing at
+``core_clk`` enters at the north edge centre, and each lane's clock gate is placed
+at the root of its lane column before the tree is built. The tree builder then
+moves it to near the median of its lane's registers (run 016). Clock nets route on M4 to M7 with double spacing at
 the least width, because the kit's width tables hold no double width and the
 router draws a wider clock rule at the least width without its spacing. The SRAM
 clock pins are taken off before the tree is built and hung on their lane's tree
@@ -1066,3 +1067,273 @@ Mutants caught                     100%                  100%
 
 The testbench ran its 16 items at 0.870 ns. The paths of the release 1.1 layout
 that fail at 0.870 ns are classified in the run record of the grade.
+
+16. Compact derivative
+======================
+
+The compact derivative, ``zcr_compact``, is the block of release 1.2 in a shorter
+slot of a second chip, between its fetch engine and its compositor. The slot is as
+high as the main line's die, 116.370 um, and at most 360.000 um long. The
+derivative places the main line's synthesized netlist and constraints at 0.870 ns
+into that outline, so its RTL, registers, ports and behaviour are release 1.2's
+in every cycle. The two products part at the floorplan. The derivative's flow
+settings (``flow/zcr_compact.mk``) set only its outline, bank row, placement
+density and outline bands over the main line's, and every hook serves both by
+querying the design. Its limits are the specification's limits of
+``zcr_compact``, which differ from the main line's in the die area alone. ``make
+TARGET PRODUCT=zcr_compact`` builds it in folders of its own, and ``make signoff`` and ``make release`` build and sign off both
+products. The main line keeps release 1.2's layout, and ``make main-layout`` fails
+unless its layout after the ECO gives release 1.2's digest.
+
+16.1 Targets
+------------
+
+Every target of section 15.1 holds for the derivative except the outline, as
+listed below.
+
+=============================  ==================================================
+Target                         Value
+=============================  ==================================================
+Die                            116.370 um high, at most 360.000 um long, at most
+                               41,894 um2
+Pins                           the ports, edges and layers of release 1.2: source
+                               streams and strobes north above their lanes,
+                               output south, APB, test and scan west, the clock
+                               root at the north centre
+Outline bands                  core aspect ratio 3.0 to 3.3, starting
+                               utilization 60% to 68% (16.2)
+=============================  ==================================================
+
+16.2 Outline
+------------
+
+The core keeps the main line's height of 415 rows (112.050 um) and its margin of
+2.16 um on every side. Its width is the largest whole number of 0.054 um sites
+that keeps the die within 360 um, 6,586 sites or 355.644 um. The outline is given
+below, with the origin at the south-west corner of the die.
+
+=======  ==============  ================  =================  =========
+Outline  Lower left, um  Upper right, um   Size, um           Area, um2
+=======  ==============  ================  =================  =========
+Die      0, 0            359.964, 116.370  359.964 x 116.370  41,889.0
+Core     2.160, 2.160    357.804, 114.210  355.644 x 112.050  39,849.9
+=======  ==============  ================  =================  =========
+
+The synthesized netlist holds 74,633 cells of 11,482.1 um2 and ten macros of
+14,044.8 um2. They fill 64.06% of the core, against 50.98% of the main line's,
+and the core aspect ratio is 3.174. Both follow from the slot. The aspect band
+of the own checks is 3.0 to 3.3 for the derivative. Its utilization band follows
+section 9's reasoning: scan, the clock tree, repair and taps added 4.8 points in
+the main line (50.98% to 55.77%), and 6.0 points in the derivative's first
+layout (64.06% to 70.06%), so a netlist at 68% would end near 74%, the highest
+final utilization that the placement density of 0.70 (16.3) leaves room for
+once the 2 um halos are taken off. The band is 60% to 68%. The planned 82,000
+cells (section 12.2) would start at 66.9%, inside it.
+
+The final layout's cells, taps and repair buffers included, take 54% of the core
+area beside the macros, against 39% in the main line.
+
+16.3 Bank row
+-------------
+
+The macros keep the main line's row, order and orientations (section 9), for
+the same reasons. Every macro pin lies on one long edge on M4, and the macros are
+84 um high in a core of 112.050 um, so one row of upright macros is the only
+arrangement that leaves a cell strip on both sides. Luma banks 0 and 1, and 2 and
+3, face each other across a channel that holds their window alignment and
+horizontal filters, and each chroma bank faces its lane column. The row stays
+centred, 14.064 um above the south core edge.
+
+The row's ten macros take 167.200 um of the core's width, which leaves 188.444 um
+of gaps, against 279.704 um in the main line. Scaling section 9's nominal widths
+(which the main line stretches by 1.084) by 0.730 instead would keep their
+proportions. The gaps were instead sized from the cell
+area that the release 1.2 layout placed in each region (``scripts/region_density.py``
+on the run-014 layout), which is listed below for lane 0. Lane 1 is within 4% of
+it.
+
+======================================  ============  ============  =======
+Region (lane 0)                         Width, um     Cells, um2    Density
+======================================  ============  ============  =======
+West core edge to luma bank 0           21.70         106.5         5.8%
+Channel of luma banks 0 and 1           23.83         667.9         33.4%
+Channel of luma banks 2 and 3           23.78         909.2         45.5%
+Between the chroma banks (both lanes)   140.86        5,581.7       47.2%
+North strip, south strip (whole width)  14.00 each    2,187.7,      35.0%,
+                                                      2,886.8       45.9%
+======================================  ============  ============  =======
+
+The gap at each core edge holds almost nothing, because no bank pin faces it and
+the west pins are APB and scan ports, whose logic the placer puts in the strips
+(section 9 planned the APB bridge and register file there; the main line's
+layout did not follow it). The derivative gives the gap 4 um, enough for the
+pins' wires to reach the strips. Each channel is sized so that the main line's
+cells of that channel take about half of its area between the macros: 16 um for
+banks 0 and 1 (620 um2 in 1,344 um2, 46%) and 20 um for banks 2 and 3 (900 um2
+in 1,680 um2, 54%). After the 2 um halos on both sides that is about two thirds
+of the channel's rows. The rest, 108.444 um, goes to the region between the
+chroma banks, which holds the coordinate generators, filters, frame sequencer,
+blender and output stream. Its split into two lane columns and a centre column
+keeps close to the main line's proportion of 55 to 10: the lane columns are 46.0
+um each and the centre column 16.444 um.
+
+The nominal widths of the flow settings are given below. They add up to the
+half core less five macros, 94.222 um, so the macro placement stretches nothing.
+
+=====================================  ===========  ==============
+Gap (lane 0, west to east)             Main line    Derivative
+=====================================  ===========  ==============
+Core edge to luma bank 0               20 x 1.084   4.0
+Luma banks 0 and 1                     22 x 1.084   16.0
+Luma banks 1 and 2                     0            0
+Luma banks 2 and 3                     22 x 1.084   20.0
+Luma bank 3 and chroma bank            0            0
+Lane column                            55 x 1.084   46.0
+Half the centre column                 10 x 1.084   8.222
+=====================================  ===========  ==============
+
+The derivative's placement density is 0.70, against 0.60, since its cells take
+about 58% of the free rows at global placement against 39%. Both rows of gaps
+were placed (run 015). With ideal clocks the derived row gave
+-41.3 ps of setup slack and -68.8 ps of total negative slack after placement, and
+the scaled row -61.2 ps and -3,766 ps. The scaled row's wider edge gaps drew 916
+um2 of cells away from the centre, to the far ends of paths that start or end
+between the chroma banks. The main line gave -23.0 ps and -317 ps at the same
+stage.
+
+16.4 Pins
+---------
+
+The ports keep their edges and layers. The north pins stand above their lane
+columns, which are 46.0 um wide against 59.6 um in the main line. Each source
+stream's 132 pins then have 0.35 um of edge each, against the 0.048 um pitch of
+M5 tracks. The strobes, the reset and the clock root stand in the centre column,
+and the output stream leaves on the south edge under it. The APB, test and scan
+pins keep the whole west edge.
+
+16.5 Power grid and IR drop
+---------------------------
+
+The grid of section 10 is unchanged, with the same strap widths and pitches. The
+block is fed at the ends of its straps on all four edges, as the main line is:
+124 M7 strap ends on each rail along the north and south edges, against 154 and
+156, and the same 26 M6 strap ends on each rail along each of the west and east
+edges. The own grid check found 20.67% of the M6 tracks and 24.55% of the M7
+tracks under grid metal, against 20.67% and 24.42% in the main line.
+
+The workload's power is the main line's, about 71.5 mW, in a die of 80% of the
+area, so the current density rises by a quarter. The M7 straps run the full
+height of 116.370 um in both products, and the farthest point of a rail from an
+M7 feed stays 58 um away. With the current of the M7 straps alone the drop would
+grow with the current density, from 2.22% to about 2.8%. The M6 straps, fed from
+the west and east edges, are 20% shorter, so the drop was expected between 2.2%
+and 2.8%. The drop takes 3 mW per SRAM macro, as the specification sets.
+Sign-off measured the figures below (run 015). Both rest on the SRAM's
+typical-only view and are estimates.
+
+===================================  ================  ================
+Figure                               Derivative        Main line
+                                     (run 015)         (run 014)
+===================================  ================  ================
+Power at the workload                71.50 mW          71.50 mW
+Static IR drop, worse rail           2.13% (14.9 mV)   2.22% (15.6 mV)
+Cell with the worst drop             at (129.1, 58.6)  at (100.5, 39.7)
+                                     um                um
+===================================  ================  ================
+
+The drop came out below the scaling estimate. In both products the worst cell sits
+beside a macro, where the M1 and M2 rails end at the bank's halo: in the
+derivative's lane 0 column next to the chroma bank, in the main line's channel
+between luma banks 2 and 3. The drop there depends on the rails and straps near
+the bank more than on the mesh's length, so the scaling estimate only bounded it.
+
+16.6 Clock tree
+---------------
+
+The derivative's tree is built as the main line's (sections 10 and 15.3): the
+root at the north edge centre, one central buffer that feeds both lane gates and
+the free tree's first buffers, the SRAM clock pins taken off before the tree and
+hung on their lane's tree after it, and the builder's bound of 30 ps. The
+``core_clk`` sinks fall into three groups: the free tree (every register whose
+clock passes no lane gate, the parameter banks and the register file behind
+their own gates included), and the gated tree of each lane. ``make
+clock-groups`` measures the arrivals of each group on the sign-off run's
+extraction, one corner a session (run 016).
+
+On the derivative's first layout the free tree was the late group, 15.3 to 18.5
+ps after the lanes at SS, and every hold miss at FF before the ECO ran from a lane
+into the free tree. Such a hop shares only the trunk with its capture, so the
+pessimism removal gives back about 5 ps at FF, against about 26 ps on one leaf
+(run 013). The flow cannot size a pad for that offset at the tree stage, because
+its estimate there, on global routes after the builder's own repair, ranks the
+groups the other way: the lanes at 376.0 and 371.1 ps and the free tree at 365.7
+ps (mean late arrivals at SS, run 015). The pad is therefore a setting of the
+derivative, taken from the measured offset: one ``BUFx4f`` ahead of each lane
+gate's clock input, placed beside the gate (``CLOCK_LANE_PAD``). The main line
+takes none and keeps release 1.2's layout.
+
+The mean arrivals at SS are listed below, with each group's spread in
+parentheses, in ps. The skew is the spread of all register clock arrivals, as
+sign-off reports it.
+
+=======================  ======  ============  ============  ============  ======
+Layout                   Sinks   Free tree     Lane 0        Lane 1        Skew
+=======================  ======  ============  ============  ============  ======
+Main line (run 014)      17,223  310.6 (43.5)  304.6 (30.7)  316.0 (31.4)  51.3
+Derivative, first        17,223  316.4 (29.7)  297.9 (27.7)  301.1 (25.9)  45.5
+Derivative, with the     17,223  315.6 (29.1)  314.6 (25.0)  318.0 (23.9)  33.0
+pad (run 015)
+=======================  ======  ============  ============  ============  ======
+
+With the pad the three means lie within 3.4 ps of each other at SS and 1.1 ps at
+FF, and the skew is 33.0 ps at SS, 23.8 ps at TT and 22.2 ps at FF, against 51.3,
+36.3 and 29.8 ps in the main line. The spread within each group stays near the
+builder's bound. Each lane's SRAM clock pins moved with their lane and stand 47.4
+and 56.8 ps ahead of their lane's mean at SS, 26.7 and 31.7 ps at FF (estimates on
+the typical-only view), against 62.6 and 50.4 ps and 37.3 and 25.0 ps in the main
+line. Sign-off's hold check judges the macro inputs, whose worst slack at FF is
++8.5 ps (an estimate).
+
+The tree builder moves each lane gate from its lane column, where
+``flow/clock_tree.tcl`` places it, to near the median of its lane's registers, in
+both products (section 10).
+
+16.7 Closure
+------------
+
+The derivative closed on the first floorplan of section 16.3 and the pad of
+section 16.6, without a change to the main line's layout. Its flow gave +16.9 ps
+of setup at SS and +7.8 ps of hold at FF on the routed layout, and the
+routed-database ECO (``make eco PRODUCT=zcr_compact``) found nothing to repair.
+The whole sign-off of that layout gave SIGNOFF PASS (run 015). Its figures are
+listed below beside the main line's, against the targets of sections 15.1 and
+16.1. Figures marked E rest on the SRAM's typical-only view and are estimates.
+
+=================================  ====================  ====================
+Figure                             Derivative (run 015)  Main line (run 014)
+=================================  ====================  ====================
+Die                                359.964 x 116.370 um  451.224 x 116.370 um
+Die area                           41,889.0 um2          52,508.9 um2
+Setup WNS, ``func`` SS (E)         +27.7 ps              +25.1 ps
+Setup WNS, ``func`` TT, FF (E)     +170.0, +225.8 ps     +166.9, +220.9 ps
+Hold WNS, FF, SS, TT (E)           +7.9, +21.9, +15.3    +9.3, +28.2, +16.3
+                                   ps                    ps
+Setup WNS, ``shift`` SS            +614.9 ps             +556.6 ps
+Hold WNS, ``shift`` FF             +7.9 ps               +9.3 ps
+``core_clk`` skew, port skew       33.0 ps, 18.3 ps      51.3 ps, 29.0 ps
+Throughput, latency                1.0, 26 cycles        1.0, 26 cycles
+Synthesized, placed cells          74,633, 83,581        74,633, 84,527
+SLVT cells                         13.81%                13.17%
+Grid, M6 and M7 tracks             20.67%, 24.55%        20.67%, 24.42%
+Static IR drop (E)                 2.13%                 2.22%
+Power at the workload (E)          71.50 mW              71.50 mW
+Starting, final utilization        64.06%, 69.88%        50.98%, 55.77%
+Scan chains                        16, longest 1,148     16, longest 1,148
+Shapes on M8, M9, V7, V8, V9, Pad  none                  none
+DRC violations                     0                     0
+=================================  ====================  ====================
+
+Sign-off times the port paths of every interface against its budget at every
+corner, with the constraints of section 15.2 and each product's own reference
+registers, and the ``slack`` check passed them. The timing views of the hand-off
+take each product's own clock arrivals (integration notes, section 10.3).

@@ -219,3 +219,53 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,527
      - 014_release_1_2.rst
+   * - compact-scaled
+     - 08555d9
+     - derivative placed with section 9's gaps scaled by 0.730 (comparison only)
+     - -61.2 (ideal clocks)
+     - -3,766
+     -
+     - 0.099 (placement)
+     -
+     -
+     - 015_compact_derivative.rst
+   * - compact-derived
+     - 08555d9
+     - derivative placed with the derived bank row
+     - -41.3 (ideal clocks)
+     - -68.8
+     -
+     - 0.099 (placement)
+     -
+     -
+     - 015_compact_derivative.rst
+   * - compact-first
+     - 08555d9
+     - derivative routed, hold ECO (274 buffers), whole sign-off: every check passed but ``record`` (none recorded)
+     - +17.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 12
+     - 0
+     - 84,224
+     - 015_compact_derivative.rst
+   * - compact-pad
+     - cd25c76
+     - derivative with one buffer ahead of each lane gate, routed, ECO with nothing to repair, whole sign-off with ``--record``: SIGNOFF PASS, own checks PASS
+     - +27.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 14
+     - 0
+     - 83,581
+     - 015_compact_derivative.rst
+   * - clock-groups
+     - 194cfa9
+     - ``core_clk`` arrivals by group on release 1.2 and both derivative layouts (skew 51.3, 45.5 and 33.0 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 016_clock_groups.rst
