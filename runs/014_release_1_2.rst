@@ -70,6 +70,15 @@ below.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS zcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The ``rtl`` check, which holds the layout's netlist to the RTL register by
+register, passed with notes that the lines above do not show. It compared with
+``scan_en`` held at 0 and the scan outputs left out, and it was not a full
+proof: 1,827 of its 53,468 compare points rested on 20,000 random cycles
+(``u_blender.chroma_product_high[10]``, ``[11]``, ``[12]`` and 1,824 more), and
+the rest were proved. The ``equiv`` check, which compares the layout with the
+synthesized netlist, proved all of its points. Run 017 takes the 1,827 points up
+with the equivalence checker on the final netlist.
+
 The goals are the three of the limits and the grade's own: ``logic_cells`` 74,526
 (at most 82,000) and ``bench_latency_cycles`` 26 (at least and at most 26). The
 figures equal those of run 013: setup +25.1 ps at SS, hold +28.2 ps at SS,

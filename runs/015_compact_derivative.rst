@@ -167,10 +167,11 @@ layout, as listed below.
    power_sources  PASS    signoff/zcr_compact_power_sources.toml matches the straps of build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def
    SUMMARY PASS
 
-The equivalence check of this run left no compare point to simulation. On the
-first layout it had passed with 1,826 of 53,468 compare points resting on 20,000
-random cycles (``u_blender.chroma_product_high`` and others), as on release 1.2
-(run 017).
+The ``rtl`` check, which holds the layout's netlist to the RTL register by
+register, passed with the note that 1,825 of its 53,468 compare points rest on
+20,000 random cycles (``u_blender.chroma_product_high[10]`` and others), 1,826 on
+the first layout and 1,827 on release 1.2. Run 017 proves the final netlists of
+both products against the RTL with the equivalence checker.
 
 The region densities of the routed layout stayed close to the placed ones: 41.2%
 and 51.9% in lane 0's channels, 40.5% and 48.5% in lane 1's, 60.8% between the
