@@ -1,12 +1,24 @@
 # ----------------------------------------------------------------------
 # equivalence_netlist.tcl
-# laypnr netlist and proof candidate from a database
+# laypnr netlist and proof candidate from a design
 # ----------------------------------------------------------------------
 #
 # Run by tools/equivalence.mk as: laypnr -exit -no_init tools/equivalence_netlist.tcl
 # Inputs come from the environment that the make include exports.
 
-read_db $::env(NETLIST_DB)
+# From the flow's database, or from a written netlist with the views of
+# its cells
+if {[info exists ::env(NETLIST_DB)] && $::env(NETLIST_DB) ne ""} {
+    read_db $::env(NETLIST_DB)
+    set source $::env(NETLIST_DB)
+} else {
+    foreach lef $::env(NETLIST_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST_VERILOG)
+    link_design $::env(NETLIST_TOP)
+    set source $::env(NETLIST_VERILOG)
+}
 set block [ord::get_db_block]
 
 # A deliberate fault, for the run that must fail
@@ -56,5 +68,5 @@ if {$removed == 0} {
 }
 write_verilog $::env(CANDIDATE)
 
-puts "Netlist of [file tail $::env(NETLIST_DB)]: $physical_only cells without logic left out"
+puts "Netlist of [file tail $source]: $physical_only cells without logic left out"
 puts "Candidate: $removed port bits of $::env(REMOVED_PORTS) removed"
