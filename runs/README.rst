@@ -269,3 +269,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      -
      -
      - 016_clock_groups.rst
+   * - final-equivalence
+     - c621e11
+     - final netlists of release 1.2 and both derivative layouts proved equal to the RTL at the ports and SRAM pins (``make equivalence-final``); planted faults end without an answer, not as differences
+     -
+     -
+     -
+     -
+     -
+     -
+     - 017_equivalence.rst
