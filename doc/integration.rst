@@ -195,13 +195,14 @@ Energy of the workload    1,257 nJ
 8.1 Views
 ---------
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff`` from the
-layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
+``make handoff`` writes the main line's views into ``build/handoff`` from the
+layout that sign-off judges, release 1.2's layout in release 1.3, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
 its GDS and netlist. The hold ECO on the routed database (``make eco``) writes
 that layout from ``6_final``, and it is the final layout in this section. The
 ECO is applied because the routed layout at 0.870 ns missed hold at FF by
-5.1 ps in sign-off (plan section 15.6). The views of releases 1.0 and 1.1 are
-made at their own commits (section 9).
+5.1 ps in sign-off (plan section 15.6). The views of releases 1.0, 1.1 and 1.2 are
+made at their own commits (section 9), and the derivative's are described in
+section 10.4.
 
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
 ``HANDOFF_GDS_SOURCE`` and ``HANDOFF_NETLIST_SOURCE``, the sign-off run of that
@@ -516,32 +517,39 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.2 from its sources and hands it off in one run,
-and fails at the first part that fails. Its parts are listed below. The hand-off
-parts run four sessions at a time. Each part's time and verdict are written to
-``build/release/times.txt``. From a clean clone of commit 2a171f6 on 15 cores
-(run 014) the parts took 2,153 s, 694 s, 960 s and 90 s, 64 minutes in all.
+``make release`` builds release 1.3, both products, from its sources and hands
+them off in one run, and fails at the first step that fails. Its steps are listed
+below. Sign-off runs one product at a time, and each hand-off step runs both
+products side by side, four sessions each. Each step's time and verdict are
+written to ``build/release/times.txt``, and its log to ``build/release``. The
+times of the release run from a clean clone are in run 018.
 
-=====================  ==========================================================
-Part                   Runs
-=====================  ==========================================================
-``signoff``            Clean build to the final layout (synthesis, the flow to
-                       GDS and the hold ECO), the whole sign-off run at the
-                       release bars and the own checks
-``handoff``            Every view of 8.1, written afresh from the final layout
-``handoff-check``      Every check of 8.6 on the views
-``handoff-check-bad``  Every planted fault of 8.6, the placed DEF offered as the
-                       hand-off layout among them
-=====================  ==========================================================
+========================================  ==================================================
+Step                                      Runs
+========================================  ==================================================
+``signoff-level``, ``zcr``                Clean build to the main line's layout (synthesis,
+                                          the flow to GDS and the hold ECO), the whole
+                                          sign-off run at the release bars and the own
+                                          checks
+``main-layout``, ``zcr``                  The main line's layout against release 1.2's DEF
+                                          digest (``12da6106``)
+``signoff-level``, ``zcr_compact``        The same for the derivative, on the main line's
+                                          netlist
+``handoff``, both                         Every view of 8.1 and 10.4, written afresh from
+                                          each product's layout
+``handoff-check``, both                   Every check of 8.6 on the views of each product
+``handoff-check-bad``, both               Every planted fault of 8.6, the placed DEF offered
+                                          as the hand-off layout among them
+========================================  ==================================================
 
-Releases 1.0 and 1.1 are rebuilt from their commits.
-``make history-release RELEASE=1.0`` or ``RELEASE=1.1`` checks the release commit
-(e2f4b9d or 980fcde) out as a work tree under ``build/history``, runs the
-commit's own layout target there and fails unless the md5 digest of its final
-DEF starts with the recorded one (``53898e2a`` or ``bff4ddda``). Both ran once
-from the main line and matched, in 324 s and 553 s. The views of either release
-come from the commit's own ``make release`` in that work tree, as in runs 009
-and 012.
+Earlier releases are rebuilt from their commits. ``make history-release
+RELEASE=1.0``, ``1.1`` or ``1.2`` checks the release commit (e2f4b9d, 980fcde or
+2a171f6) out as a work tree under ``build/history``, runs the commit's own layout
+target there and fails unless the md5 digest of its final DEF starts with the
+recorded one (``53898e2a``, ``bff4ddda`` or ``12da6106``). Each ran once from the
+main line and matched, in 324 s, 553 s and 969 s. The views of an earlier release
+come from the commit's own ``make release`` in that work tree, as in runs 009, 012
+and 014.
 
 10. Compact derivative
 ======================
