@@ -279,3 +279,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      -
      -
      - 017_equivalence.rst
+   * - release 1.3
+     - 8858038
+     - make release from a clean clone, both products: SIGNOFF PASS with --release for zcr and zcr_compact (29 passed each), release 1.2's layout digest, own checks, hand-off views and their checks
+     - +25.1 / +27.7 (sign-off)
+     - 0
+     - +9.3 / +7.9 (sign-off)
+     - 0 / 14
+     - 0
+     - 84,527 / 83,581
+     - 018_release_1_3.rst
