@@ -39,7 +39,9 @@ flow_variable = $(shell env -u MAKEFLAGS $(FLOW_MAKE) -s print-$(1) | sed -n 's/
 # A stage is redone when the content of its scripts and settings
 # changes, not their dates. Each stamp holds the digests of one stage's
 # inputs and is written again only when they differ, so a fresh
-# checkout of the same files leaves the built stages alone.
+# checkout of the same files leaves the built stages alone. The new
+# digests go to a file of the run's own, since products built side by
+# side both stamp the main line's synthesis.
 STAMPS        := $(FLOW_OUTPUT)/stamps
 FLOW_SETTINGS := flow/config.mk $(wildcard flow/$(PRODUCT).mk)
 
@@ -54,8 +56,8 @@ stamp_inputs_chains    = flow/scan_trace.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(stamp_inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(stamp_inputs_$*) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ----------------------------------------------------------------------
 # Synthesis
