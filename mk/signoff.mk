@@ -180,8 +180,10 @@ signoff-summary:
 # ======================================================================
 
 # Each check on its bad input in tests/cases must fail with the stated
-# message; the target fails when a check passes one.
-BAD_OUTPUT := build/own_checks/bad
+# message; the target fails when a check passes one. The logs go to the
+# product's own folder, since the release runs the products' failing
+# cases side by side.
+BAD_OUTPUT := $(OWN_CHECKS_ROOT)/bad
 
 # $(1) case name, $(2) expected text of a FAIL line, $(3) command
 define expect_failure
