@@ -73,6 +73,8 @@ include mk/unit_benches.mk
 include mk/mutants.mk
 include tools/mutant_equivalence.mk
 include mk/framing_timing.mk
+include mk/lane_stop.mk
+include mk/bank_access.mk
 
 # ======================================================================
 # Sign-off
@@ -83,6 +85,7 @@ include mk/handoff.mk
 include mk/release.mk
 include mk/history.mk
 include mk/clock_groups.mk
+include mk/power.mk
 
 # ======================================================================
 # Continuous integration
