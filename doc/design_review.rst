@@ -497,3 +497,98 @@ bands, the pin pitch, the budget arithmetic) are not listed.
      - low
      - Plan section 16.3 notes it; the derivative keeps a 4 um gap.
      - ``region_density.py`` on the run-014 and run-015 layouts
+
+4. Findings on the power change
+===============================
+
+Plan section 17 was read against the requirements by a reader who had the
+requirements and the plan alone. The failing cases are listed below, with the
+change to the plan and the run or test that covers each. The power arithmetic
+was recomputed and held except where row 54 says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 48
+     - With the gate behind the lane gate, the branch from the earliest tap of
+       the lane's tree gains the gate and the pin buffer, so the macro's advance
+       falls from 64.8 to 82.2 ps to about 35 to 52 ps at SS and the read
+       cycle loses about 30 ps.
+     - serious
+     - The bank gates take the ungated ``core_clk`` and hang on the free tree,
+       whose upper nets lie ahead of the lane gates (plan sections 17.3 and
+       17.4). The first layout with the gates behind the lane gates reached
+       49.5 to 66.6 ps, which confirmed the case.
+     - Run 019 (advance of every bank); sign-off ``slack``
+   * - 49
+     - With less advance the derivative's macro inputs miss their 55 ps hold
+       at FF by 5 to 10 ps.
+     - moderate
+     - As row 48. The flow's hold repair covers what remains.
+     - Sign-off ``slack`` (hold at FF, SS and TT, both modes, both products)
+   * - 50
+     - ``make history-rtl`` and ``make main-layout`` compare with release 1.1's
+       RTL and release 1.2's layout, which a new netlist cannot match.
+     - moderate
+     - ``main-layout`` retires into ``make history-release RELEASE=1.3``, which
+       rebuilds both products of release 1.3 to their digests, and
+       ``history-rtl`` names the release it compares with and the files that
+       differ.
+     - ``make history-release RELEASE=1.3``; ``make history-rtl``
+   * - 51
+     - Sections 7.2 and 11 say the core reset holds every gate open, and
+       section 17.3 says the bank gates are closed in reset.
+     - moderate
+     - The bank gates stay closed in reset, since reset clears their chip
+       enables. Sections 7.2 and 11 say so, and count 206 gates.
+     - Bank access monitor, which judges reset cycles too
+   * - 52
+     - An idle edge made the macro's output unknown, which showed a read of
+       ``rd_out`` in a cycle that read nothing. With gated banks the output
+       holds its last word, so such a fault and a gate opened too often can
+       pass the bench.
+     - moderate
+     - The bank access monitor asserts in every cycle that a bank's clock
+       rises exactly when its chip enable is set. A read of a held
+       ``rd_out`` is not asserted and is listed as a weakness.
+     - ``make bank-access`` and its failing cases
+   * - 53
+     - Section 17.4 gave the hold margin at FF as larger than at SS, and the
+       setup margin without the uncertainty and derates.
+     - minor
+     - Section 17.4 gives both margins as the layout's timing reports them.
+     - Run 019; sign-off ``slack``
+   * - 54
+     - Lane 0's four gated luma banks draw 0.403 mW, not 0.406, and the
+       derivative's class sum is 41.501 mW.
+     - minor
+     - Corrected in section 17.
+     - ``make power-split``
+   * - 55
+     - The gate's enable must be the flop that drives the macro's chip enable,
+       reads and writes alike, or writes lose their edge.
+     - minor
+     - Section 17.3 states it. The monitor's failing cases include a chroma
+       gate closed on writes.
+     - ``make bank-access-bad``
+   * - 56
+     - The saving rests on a view that charges the same clock-pin energy with
+       the chip enable low, and the headline figure includes the 30 mW
+       allowance.
+     - minor
+     - Section 17.3 gives the modelled power without the allowance as well,
+       and says that a real macro's data sheet would replace the figure.
+     - None (a statement)
+   * - 57
+     - The gate's and the pin buffer's delay was not derived, and the chains
+       are stitched again by location on a rebuild.
+     - minor
+     - Section 17.4 gives the delay the layout measured, and section 17.6 the
+       chains.
+     - Run 019; the scan shift check

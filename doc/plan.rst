@@ -394,7 +394,8 @@ A core reset clears every lane, the shadow bank, the frame sequencer and the
 output FIFO. While it lasts, and for the synchronizer's three cycles after it,
 ``s0_axis_tready``, ``s1_axis_tready`` and ``m_axis_tvalid`` are low, and the APB
 bridge answers every access with ``pslverr``. The synchronized core reset forces
-every clock gate open, so gated registers see edges.
+every register group's clock gate open, so gated registers see edges. The SRAM
+bank gates stay closed, since reset clears their chip enables.
 
 An APB reset clears the ``pclk`` side of the bridge alone. A core access that was
 requested before an APB reset may still take effect once. The core side accepts a
@@ -592,10 +593,11 @@ are walked again after the clock tree, leaf clock by leaf clock, so that most
 shift hops stay within one leaf and need no hold buffer. ``scan_en`` is buffered
 as a tree of five levels.
 
-The design has 196 clock gates, all ``ICGx1`` behind ``clock_gate`` with the test
-enable on ``scan_en``: one per lane, and one per register group with a common
-enable (held words, tile registers, writer FIFO entries, shadow and active banks,
-output FIFO entries). The synchronized core reset holds every gate open.
+The design has 206 clock gates, all ``ICGx1`` behind ``clock_gate`` with the test
+enable on ``scan_en``: one per lane, one per SRAM bank (section 17.3), and one per
+register group with a common enable (held words, tile registers, writer FIFO
+entries, shadow and active banks, output FIFO entries). The synchronized core
+reset holds every gate open except the bank gates, whose enables it clears.
 
 12. Sizing
 ==========
@@ -1337,3 +1339,154 @@ Sign-off times the port paths of every interface against its budget at every
 corner, with the constraints of section 15.2 and each product's own reference
 registers, and the ``slack`` check passed them. The timing views of the hand-off
 take each product's own clock arrivals (integration notes, section 10.3).
+
+17. Power
+=========
+
+Release 1.4 takes the power at the workload down with the ports, the pipeline
+and the clock period of release 1.3 unchanged. The SRAM banks are clocked only
+in the cycles in which they are read or written.
+
+17.1 Where the power goes
+-------------------------
+
+Sign-off's power check gives 71.50 mW at the workload for both products of
+release 1.3, of which 30 mW is the specification's allowance of 3 mW per SRAM
+macro, which sign-off adds to each macro's own figure. The rest splits by cell
+class as below (``make power-split``, which sums sign-off's instance table, on the
+release 1.3 layouts). All figures rest on the SRAM's typical-only view and are
+estimates.
+
+==========================  ===========  ===========  ===========
+Class                       Cells        Main line    Derivative
+==========================  ===========  ===========  ===========
+SRAM clock pins             10           20.126 mW    20.126 mW
+SRAM other pins             10           0.086 mW     0.079 mW
+SRAM leakage                10           1.289 mW     1.289 mW
+Flops                       17,351       9.889 mW     9.917 mW
+Clock gates                 196          0.078 mW     0.078 mW
+Clock buffers               948, 977     4.852 mW     5.010 mW
+Other logic                 66,032,      5.177 mW     5.002 mW
+                            65,057
+Total without allowance                  41.497 mW    41.500 mW
+==========================  ===========  ===========  ===========
+
+The macro's view charges 1.345 pJ on each edge of its clock, rising and falling,
+whatever its chip enable. A bank clocked in every cycle at 0.870 ns therefore
+draws 2 x 1.345 pJ / 0.870 ns = 3.092 mW. Every bank of a running lane is clocked
+in every cycle of its lane's clock, so lane 0's banks draw 2.248 mW each (72.7%
+of the cycles) and lane 1's 1.777 mW (57.4%), whatever they do.
+
+17.2 Bank accesses
+------------------
+
+A luma bank is read only when its tag changes and written in free cycles from
+the writer's FIFO (section 6.1), so most of its cycles are idle. The bank access
+monitor counts each bank's cycles in the sustained workload over the whole run,
+which is the window of sign-off's power check (``make bank-access``, 20,212
+``core_clk`` cycles).
+
+========================  =====  ======  ======  ============
+Bank                      Reads  Writes  Idle    Accessed
+========================  =====  ======  ======  ============
+Lane 0, luma bank 0       489    200     19,523  3.41%
+Lane 0, luma bank 1       451    200     19,561  3.22%
+Lane 0, luma bank 2       449    200     19,563  3.21%
+Lane 0, luma bank 3       448    200     19,564  3.21%
+Lane 0, chroma bank       776    320     19,116  5.42%
+Lane 1, luma bank 0       720    496     18,996  6.02%
+Lane 1, luma bank 1       717    496     18,999  6.00%
+Lane 1, luma bank 2       725    496     18,991  6.04%
+Lane 1, luma bank 3       727    496     18,989  6.05%
+Lane 1, chroma bank       1,330  768     18,114  10.38%
+========================  =====  ======  ======  ============
+
+Every access falls in a cycle in which its lane's clock runs. Lane 0's clock runs
+in 14,690 cycles and lane 1's in 11,610.
+
+17.3 Bank clock gates
+---------------------
+
+Each bank gets a clock gate of its own (``clock_gate``) between its lane's clock
+and the macro's ``clk`` pin. Its enable is the bank's chip-enable register in the
+window reader, the flop that drives the macro's ``ce_in`` for reads and writes
+alike and already leads the macro by one cycle. The gate therefore passes
+exactly the edges at which the macro is enabled, and the macro sees the same
+inputs at the same edges as before. Its test enable is ``scan_en``.
+
+* In scan shift every gate is open, as the lane gates are, and the banks are
+  clocked in every cycle. No flop is added.
+* In capture (``test_mode`` high, ``scan_en`` low) a bank is clocked when its
+  chip-enable flop holds 1, as in functional mode.
+* The chip-enable flops are cleared by the synchronized core reset and when the
+  lane stops, at the first edge after ``lane_run`` falls, while the lane gate is
+  still open. Every bank gate's enable is therefore defined after each reset,
+  and the gate is closed in reset and while the lane is stopped. The model of the
+  macro makes its output unknown at an edge without its enable, so in simulation
+  a gated bank's output now holds its last word where it was unknown before. The
+  reader takes a bank's output only in the cycle after it read the bank
+  (section 6.1).
+
+The bank access monitor asserts in every cycle of the workload that a bank's
+clock rises exactly when its chip enable is set (``make bank-access``).
+
+A gated bank draws 3.092 mW times its accessed share of the cycles (section
+17.2), so the saving follows from the counts:
+
+========================  ===============  ===============
+Banks                     Release 1.3      Gated
+========================  ===============  ===============
+Lane 0, four luma banks   8.993 mW         0.403 mW
+Lane 0, chroma bank       2.248 mW         0.168 mW
+Lane 1, four luma banks   7.107 mW         0.745 mW
+Lane 1, chroma bank       1.777 mW         0.321 mW
+Total                     20.126 mW        1.637 mW
+========================  ===============  ===============
+
+The gates save 18.49 mW of the macros' clock pins. The gates themselves, and the
+branch buffers ahead of each gate, which still switch in every cycle of their
+lane, cost about 0.1 mW. The expected figure at the workload is therefore about
+71.50 - 18.49 + 0.1 = 53.1 mW for each product, of which 30 mW is the macro
+allowance, so the modelled power falls from 41.5 to about 23.1 mW. The saving of
+an idle bank cycle rests on the clock-pin energy of the typical-only view, which
+charges a deselected edge in full. A real macro draws little on such an edge, and
+its data sheet would replace this figure.
+
+17.4 Timing of the gates
+------------------------
+
+Each bank's gate is taken off the tree with its bank before the tree is built,
+swapped to the kit's strongest gate (``ICGx8DC``) and placed beside the bank's
+clock pin, which it drives directly. After the tree the gate's clock input is
+hung on its lane's tree by the branch of section 10, which now ends at the gate,
+and the tap is chosen for an advance of 85 ps at SS at the macro's pin ahead of
+the registers that feed the bank (80 ps before the gates). A branch whose tap is
+early gets small pad buffers beside the tap's driver.
+
+Three other arrangements were laid out first and rejected at the tree stage:
+
+* An ``ICGx1`` with a ``BUFx12f`` behind it to the pin, on the lane's tree: the
+  gate and buffer cost 73 ps, and the earliest tap of the lane's tree gave 49.5
+  to 66.6 ps of advance.
+* The same gate and buffer on the ungated ``core_clk``, hung on the free tree:
+  the free tree's upper nets lie at the die's centre, up to 200 um from a bank,
+  and no tap gave the advance within 40 ps, from 18.5 to 145.1 ps.
+* The same on the free tree's root with pads: 62.3 to 96.6 ps, but the branch
+  then leaves the tree at its root, so nearly all of both clock paths is derated
+  apart (5% each way) and the hold repair put 4,148 buffers in, 724 of them
+  ahead of macro inputs, against 1,805 and 32 in release 1.3.
+
+The gate's enable comes from the chip-enable flop, which is clocked by the same
+lane tree at the registers' mean arrival. The gate's clock input leads that by
+the advance and the gate's own delay. At SS the enable must settle 57 to 65 ps
+(the gate's setup) before the gate's next edge, a full period later less the
+lead, the uncertainty and the derates, and its hold time is negative. Run 019
+gives both slacks as the layout's timing reports them. Neither needs a repair,
+and the latency stays 26 cycles.
+
+17.5 Registers and tree
+-----------------------
+
+The flops draw 9.89 mW and the tree's buffers 4.85 mW, in every cycle of their
+clock or their lane's. Section 17.6 lists what was measured and left.
+
