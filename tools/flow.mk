@@ -10,6 +10,12 @@ SYNTH_EXE    := gatesyn
 PNR_EXE      := /usr/local/bin/laypnr
 FLOW_THREADS := 8
 
+# laypnr's own tree options and the hook that evens the tree, which
+# flow/config.mk and flow/clock_tree_repair.tcl take from the flow's
+# environment
+CLOCK_TREE_SKEW_ARGS := -max_skew 30
+CLOCK_TREE_EVEN_TCL  := tools/clock_tree_even.tcl
+
 FLOW_RESULTS := $(FLOW_OUTPUT)/results/asap7/zcr/base
 FLOW_LOGS    := $(FLOW_OUTPUT)/logs/asap7/zcr/base
 SYNTH_OUTPUT := $(FLOW_OUTPUT)/synth
@@ -27,6 +33,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(SDC_FILE)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
+	CLOCK_TREE_SKEW_ARGS="$(CLOCK_TREE_SKEW_ARGS)" \
+	CLOCK_TREE_EVEN_TCL=$(abspath $(CLOCK_TREE_EVEN_TCL)) \
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
 # A variable as the flow computes it, also under make -n
@@ -141,7 +149,8 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS   := $(FLOW_OUTPUT)/scan_chains.txt
 
-CTS_HOOKS   := $(wildcard flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl flow/timing_modes.tcl)
+CTS_HOOKS   := $(wildcard flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl flow/timing_modes.tcl) \
+	$(CLOCK_TREE_EVEN_TCL)
 ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/timing_modes.tcl)
 FINAL_HOOKS := $(wildcard flow/final_timing.tcl)
 
