@@ -1,18 +1,24 @@
 # ----------------------------------------------------------------------
 # mk/bank_access.mk
-# SRAM bank access counts of the workload run
+# SRAM bank access counts and bank clock gate rules
 # ----------------------------------------------------------------------
 
-.PHONY: bank-access bank-access-gated bank-access-reference bank-access-bad
+.PHONY: bank-access bank-access-bad
 
-BANK_ACCESS_OUTPUT  := build/bank_access
-BANK_ACCESS_CASES   := tests/cases/bank_access
-BANK_ACCESS_THREADS := 4
-BANK_ACCESS_SECONDS := 120
-BANK_ACCESS_RUN     := test=workload
-BANK_ACCESS_MONITOR := tb/bank_access_monitor.sv
-BANK_ACCESS_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BANK_ACCESS_BINARY  := $(BANK_ACCESS_OUTPUT)/obj/zcr_tb
+BANK_ACCESS_OUTPUT    := build/bank_access
+BANK_ACCESS_CASES     := tests/cases/bank_access
+BANK_ACCESS_THREADS   := 4
+BANK_ACCESS_SECONDS   := 120
+BANK_ACCESS_RUN       := test=workload
+BANK_ACCESS_MONITOR   := tb/bank_access_monitor.sv tb/bank_access_stimulus.sv
+BANK_ACCESS_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BANK_ACCESS_BINARY    := $(BANK_ACCESS_OUTPUT)/obj/zcr_tb
+
+# Workload runs with a scan shift window in the first reset, a core reset
+# in a cycle that decides a luma read, and a lane stop in a cycle with a
+# luma access, which the bench's own runs do not give
+BANK_ACCESS_SHIFT_CYCLES := 8
+BANK_ACCESS_DIRECTED     := shift_in_reset=$(BANK_ACCESS_SHIFT_CYCLES) reset_on_read=5000 stop_on_access=5000
 
 # ----------------------------------------------------------------------
 # Build and run
@@ -20,7 +26,7 @@ BANK_ACCESS_BINARY  := $(BANK_ACCESS_OUTPUT)/obj/zcr_tb
 
 # $(1) folder holding rtl/, $(2) output folder. The bench, its file list
 # and the workload's plusargs are those of the sign-off bench, with the
-# monitor added.
+# monitor and the directed stimulus added.
 define bank_access_build
 	rm -rf $(2)/obj
 	mkdir -p $(2)
@@ -41,6 +47,23 @@ define bank_access_run
 		|| echo "run ended with exit code $$?" >> $(2)/run.log
 endef
 
+# $(1) build folder, $(2) output folder. Every run of the bench, then the
+# directed workload runs, one log each named after its plusargs.
+define bank_access_runs
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ cat $(1)/runs.txt; \
+	   for directed in $(BANK_ACCESS_DIRECTED); do echo "$$(cat $(1)/plusargs.txt) +$$directed"; done; \
+	 } > $(2)/runs.txt
+	@start=$$(date +%s); \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed -e 's/ +period_ns=[^ ]*//' -e 's/^+//' -e 's/ +/_/g' -e 's/=/_/g'); \
+		timeout $(BANK_ACCESS_SECONDS) $(1)/obj/zcr_tb $$plusargs > $(2)/$$name.log 2>&1 \
+			|| echo "run ended with exit code $$?" >> $(2)/$$name.log; \
+	done < $(2)/runs.txt; \
+	echo "bank access: $$(grep -c . $(2)/runs.txt) runs in $$(( $$(date +%s) - start )) s"
+endef
+
 # Sign-off's power check takes the whole workload run unless its [power]
 # table names a window or another run, which these counts do not follow
 BANK_ACCESS_POWER_CONFIGS := $(wildcard signoff/*.toml)
@@ -50,11 +73,15 @@ define bank_access_window
 		|| { echo "sign-off's power check sets a window or a run that the bank access counts do not take"; exit 1; }
 endef
 
-# $(1) output folder, $(2) description of the run. Writes counts.txt and
-# fails on a failed bench run, a missing figure or a failed count, or
-# with $(3) set, on none of these.
+# ----------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------
+
+# $(1) log, $(2) counts file, $(3) description of the run. Writes the
+# counts and fails on a failed bench run, a missing figure, a missing
+# count or a broken gate rule, or with $(4) set, on none of these.
 define bank_access_table
-	@log=$(1)/run.log; reasons=""; \
+	@log=$(1); reasons=""; \
 	bench=$$(grep -v -e '^- ' -e '^BANK_ACCESS' -e '^run ended' $$log | tail -n 1); \
 	if [ "$$bench" != "BENCH PASS" ] || grep -q -e '^BENCH FAIL' -e '^run ended' $$log; then \
 		reasons="$$reasons, the bench run failed ($$bench)"; \
@@ -65,111 +92,165 @@ define bank_access_table
 	cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
 	grep -q "^BANK_ACCESS WINDOW .*, $$cycles core_clk cycles," $$log \
 		|| reasons="$$reasons, the monitor's cycles are not the bench's $$cycles"; \
-	grep -q '^BANK_ACCESS MONITOR PASS' $$log \
-		|| reasons="$$reasons, $$(sed -n 's/^BANK_ACCESS MONITOR FAIL: /the monitor found /p' $$log | grep . || echo 'no monitor verdict')"; \
-	{ echo "Bank access counts: $(2)"; \
-	  echo "Reads, writes and idle cycles are split by the lane gate (lane_clk open or closed)."; \
+	grep -q '^BANK_ACCESS COUNTS PASS' $$log \
+		|| reasons="$$reasons, $$(sed -n 's/^BANK_ACCESS COUNTS FAIL: /the monitor found /p' $$log | grep . || echo 'no count verdict')"; \
+	grep -q '^BANK_ACCESS RULES PASS' $$log \
+		|| reasons="$$reasons, $$(sed -n 's/^BANK_ACCESS RULES FAIL: /the gates broke their rules, /p' $$log | grep . || echo 'no rule verdict')"; \
+	{ echo "Bank access counts: $(3)"; \
 	  echo "Accessed is the share of all cycles with a read or a write."; \
 	  echo; \
-	  grep '^BANK_ACCESS' $$log | grep -v -e '^BANK_ACCESS ERROR' -e '^BANK_ACCESS MONITOR' | sed -e 's/^BANK_ACCESS \{0,1\}//'; \
-	  grep -m 10 '^BANK_ACCESS ERROR' $$log | sed -e 's/^BANK_ACCESS //'; \
-	  echo; \
+	  grep -e '^BANK_ACCESS WINDOW' -e '^BANK_ACCESS LANE' -e '^BANK_ACCESS *$$' -e '^BANK_ACCESS Bank' -e '^BANK_ACCESS u_' $$log \
+		| sed -e 's/^BANK_ACCESS \{0,1\}//'; \
+	  grep -m 10 -e '^BANK_ACCESS MISSING' -e '^BANK_ACCESS ERROR' -e '^BANK_ACCESS RULE ' $$log | sed -e 's/^BANK_ACCESS //'; \
 	  if [ -z "$$reasons" ]; then echo "RESULT PASS"; else echo "RESULT FAIL: $${reasons#, }"; fi; \
-	} > $(1)/counts.txt; \
-	cat $(1)/counts.txt; \
-	[ $(if $(3),-n,-z) "$$reasons" ]
+	} > $(2); \
+	cat $(2); \
+	[ $(if $(4),-n,-z) "$$reasons" ]
+endef
+
+# $(1) output folder of bank_access_runs. Every run must keep the gate
+# rules, every bench run must pass, and each directed run must show that
+# its window happened. With $(2) set, at least one run must fail.
+BANK_ACCESS_MARK_shift_in_reset := ^BANK_ACCESS SHIFT scan_en lowered .*, core reset still asserted
+BANK_ACCESS_MARK_reset_on_read  := ^BANK_ACCESS RESET run ended in reset
+BANK_ACCESS_MARK_stop_on_access := ^BANK_ACCESS STOP run ended with lane 0 stopped
+
+define bank_access_check
+	@failed=0; \
+	printf '%-40s %8s %8s %8s  %-10s %s\n' Run Cycles Reset Shift Bench Rules > $(1)/check.txt; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed -e 's/ +period_ns=[^ ]*//' -e 's/^+//' -e 's/ +/_/g' -e 's/=/_/g'); \
+		log=$(1)/$$name.log; \
+		bench=$$(grep -v -e '^- ' -e '^BANK_ACCESS' -e '^run ended' $$log | tail -n 1); \
+		window=$$(sed -n 's/^BANK_ACCESS WINDOW .*, \([0-9]*\) core_clk cycles, \([0-9]*\) in reset, \([0-9]*\) with scan_en high$$/\1 \2 \3/p' $$log); \
+		set -- $${window:-- - -}; \
+		rules=$$(sed -n 's/^BANK_ACCESS RULES //p' $$log); \
+		verdict=""; \
+		case "$$rules" in "PASS in "*) ;; *) verdict="$$verdict, rules $${rules:-missing}" ;; esac; \
+		grep -q '^run ended' $$log && verdict="$$verdict, $$(grep -m 1 '^run ended' $$log)"; \
+		case "$$plusargs" in \
+			*+shift_in_reset=*) \
+				grep -q -e '$(BANK_ACCESS_MARK_shift_in_reset)' $$log || verdict="$$verdict, no shift window in reset"; \
+				[ "$$3" = "$(BANK_ACCESS_SHIFT_CYCLES)" ] || verdict="$$verdict, $$3 cycles with scan_en high"; \
+				[ "$$bench" = "BENCH PASS" ] || verdict="$$verdict, bench $$bench" ;; \
+			*+reset_on_read=*) \
+				grep -q -e '$(BANK_ACCESS_MARK_reset_on_read)' $$log || verdict="$$verdict, no reset on a read"; \
+				bench="none" ;; \
+			*+stop_on_access=*) \
+				grep -q -e '$(BANK_ACCESS_MARK_stop_on_access)' $$log || verdict="$$verdict, no lane stop on an access"; \
+				bench="none" ;; \
+			*) \
+				[ "$$bench" = "BENCH PASS" ] || verdict="$$verdict, bench $$bench" ;; \
+		esac; \
+		printf '%-40s %8s %8s %8s  %-10s %s\n' "$$name" "$$1" "$$2" "$$3" "$$bench" "$${rules:-missing}" >> $(1)/check.txt; \
+		if [ -n "$$verdict" ]; then \
+			echo "bank access: $$name failed: $${verdict#, }" >> $(1)/check.txt; \
+			grep -m 5 '^BANK_ACCESS ERROR' $$log | sed -e 's/^BANK_ACCESS /    /' >> $(1)/check.txt; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(1)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "RESULT PASS" >> $(1)/check.txt; else echo "RESULT FAIL: $$failed runs" >> $(1)/check.txt; fi; \
+	cat $(1)/check.txt; \
+	[ $$failed $(if $(2),-gt,-eq) 0 ]
 endef
 
 $(BANK_ACCESS_BINARY): $(RTL_FILES) $(BANK_ACCESS_BENCH) $(BANK_ACCESS_MONITOR) design.json tb/run_bench.sh
 	$(call bank_access_build,.,$(BANK_ACCESS_OUTPUT))
 
 # ----------------------------------------------------------------------
-# Counts
+# Counts and gate rules
 # ----------------------------------------------------------------------
 
+# The counts are those of the workload run. The gate rules are checked in
+# every run.
 bank-access: $(BANK_ACCESS_BINARY)
 	$(call bank_access_window)
-	$(call bank_access_run,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT),)
-	$(call bank_access_table,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_RUN) on rtl/ over the whole run)
-
-# Each bank's clock must rise in exactly its cycles with the chip enable
-# high. Today's banks are clocked every cycle, so this fails until each
-# bank has its own gate.
-bank-access-gated: $(BANK_ACCESS_BINARY)
-	$(call bank_access_window)
-	$(call bank_access_run,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/gated,+banks_gated)
-	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/gated,$(BANK_ACCESS_RUN) +banks_gated on rtl/ over the whole run)
+	$(call bank_access_runs,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/runs)
+	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/runs/test_workload.log,$(BANK_ACCESS_OUTPUT)/counts.txt,$(BANK_ACCESS_RUN) on rtl/ over the whole run)
+	$(call bank_access_check,$(BANK_ACCESS_OUTPUT)/runs)
 
 # ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
 
-# The reference gates each bank by its chip enable on a copy of rtl/ and
-# must pass the gated check, so that the faults below fail for their own
-# reason and not for the way the monitor samples
-bank-access-reference:
-	rm -rf $(BANK_ACCESS_OUTPUT)/reference
-	mkdir -p $(BANK_ACCESS_OUTPUT)/reference
-	cp -r rtl $(BANK_ACCESS_OUTPUT)/reference/rtl
-	patch --fuzz=0 --batch -s -p1 -d $(BANK_ACCESS_OUTPUT)/reference < $(BANK_ACCESS_CASES)/gated_reference.patch
-	$(call bank_access_build,$(BANK_ACCESS_OUTPUT)/reference,$(BANK_ACCESS_OUTPUT)/reference)
-	$(call bank_access_run,$(BANK_ACCESS_OUTPUT)/reference,$(BANK_ACCESS_OUTPUT)/reference,+banks_gated)
-	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/reference,$(BANK_ACCESS_RUN) +banks_gated on rtl/ with gated_reference.patch over the whole run)
+# Each case is a patch of rtl/ applied to a copy. Its runs together must
+# break every rule named for it, and no other, in at least the number of
+# banks given, each matching the pattern. A fault that breaks the output
+# stops the bench early, before the other lane has used the bank, hence
+# a minimum.
+BANK_ACCESS_FAULTS := luma_bank_ungated luma_enable_late chroma_write_closed luma_gate_open \
+	gate_open_in_reset gate_closed_in_shift chroma_clock_runt enable_in_reset enable_kept_at_stop \
+	lane_gate_short
 
-# Each case must fail the gated check in at least the number of banks
-# given here, and every bank in its summary must be one named here and
-# match the pattern. A fault that breaks the output stops the bench
-# early, before the other lane has used the bank, hence a minimum.
-# ungated is today's RTL; the others add a fault to the reference gates.
-BANK_ACCESS_FAULTS := ungated chroma_write_unclocked luma_gate_forced luma_gate_late
+BANK_ACCESS_ALL_BANKS := u_lane_[01]\.u_(luma_bank_[0-3]|chroma_bank)
 
-BANK_ACCESS_EARLY  := [1-9][0-9]* edges without access, 0 accesses without edge
-BANK_ACCESS_MISSED := 0 edges without access, [1-9][0-9]* accesses without edge
-BANK_ACCESS_BOTH   := [1-9][0-9]* edges without access, [1-9][0-9]* accesses without edge
+BANK_ACCESS_BANKS_luma_bank_ungated    := u_lane_[01]\.u_luma_bank_1
+BANK_ACCESS_COUNT_luma_bank_ungated    := 2
+BANK_ACCESS_RULES_luma_bank_ungated    := edge_without_access edge_in_reset edge_lane_stopped
+BANK_ACCESS_BANKS_luma_enable_late     := u_lane_[01]\.u_luma_bank_3
+BANK_ACCESS_COUNT_luma_enable_late     := 1
+BANK_ACCESS_RULES_luma_enable_late     := edge_without_access access_without_edge
+BANK_ACCESS_BANKS_chroma_write_closed  := u_lane_[01]\.u_chroma_bank
+BANK_ACCESS_COUNT_chroma_write_closed  := 1
+BANK_ACCESS_RULES_chroma_write_closed  := access_without_edge
+BANK_ACCESS_BANKS_luma_gate_open       := u_lane_[01]\.u_luma_bank_2
+BANK_ACCESS_COUNT_luma_gate_open       := 2
+BANK_ACCESS_RULES_luma_gate_open       := edge_without_access
+BANK_ACCESS_ALSO_luma_gate_open        := edge_in_reset
+BANK_ACCESS_BANKS_gate_open_in_reset   := $(BANK_ACCESS_ALL_BANKS)
+BANK_ACCESS_COUNT_gate_open_in_reset   := 10
+BANK_ACCESS_RULES_gate_open_in_reset   := edge_in_reset
+BANK_ACCESS_ALSO_gate_open_in_reset    := edge_without_access
+BANK_ACCESS_BANKS_gate_closed_in_shift := $(BANK_ACCESS_ALL_BANKS)
+BANK_ACCESS_COUNT_gate_closed_in_shift := 10
+BANK_ACCESS_RULES_gate_closed_in_shift := shift_without_edge
+BANK_ACCESS_BANKS_chroma_clock_runt    := u_lane_[01]\.u_chroma_bank
+BANK_ACCESS_COUNT_chroma_clock_runt    := 1
+BANK_ACCESS_RULES_chroma_clock_runt    := several_edges
+BANK_ACCESS_BANKS_enable_in_reset      := u_lane_0\.u_(luma_bank_[0-3]|chroma_bank)
+BANK_ACCESS_COUNT_enable_in_reset      := 1
+BANK_ACCESS_RULES_enable_in_reset      := enable_in_reset
+BANK_ACCESS_ALSO_enable_in_reset       := edge_in_reset
+BANK_ACCESS_BANKS_enable_kept_at_stop  := u_lane_0\.u_(luma_bank_[0-3]|chroma_bank)
+BANK_ACCESS_COUNT_enable_kept_at_stop  := 1
+BANK_ACCESS_RULES_enable_kept_at_stop  := enable_lane_stopped
+BANK_ACCESS_ALSO_enable_kept_at_stop   := edge_lane_stopped
+BANK_ACCESS_BANKS_lane_gate_short      := u_lane_0\.u_(luma_bank_[0-3]|chroma_bank)
+BANK_ACCESS_COUNT_lane_gate_short      := 1
+BANK_ACCESS_RULES_lane_gate_short      := enable_lane_stopped
+BANK_ACCESS_ALSO_lane_gate_short       := edge_lane_stopped
 
-BANK_ACCESS_BANKS_ungated                := u_lane_[01]\.u_(luma_bank_[0-3]|chroma_bank)
-BANK_ACCESS_COUNT_ungated                := 10
-BANK_ACCESS_SAYS_ungated                 := $(BANK_ACCESS_EARLY)
-BANK_ACCESS_BANKS_chroma_write_unclocked := u_lane_[01]\.u_chroma_bank
-BANK_ACCESS_COUNT_chroma_write_unclocked := 1
-BANK_ACCESS_SAYS_chroma_write_unclocked  := $(BANK_ACCESS_MISSED)
-BANK_ACCESS_BANKS_luma_gate_forced       := u_lane_[01]\.u_luma_bank_2
-BANK_ACCESS_COUNT_luma_gate_forced       := 2
-BANK_ACCESS_SAYS_luma_gate_forced        := $(BANK_ACCESS_EARLY)
-BANK_ACCESS_BANKS_luma_gate_late         := u_lane_[01]\.u_luma_bank_[0-3]
-BANK_ACCESS_COUNT_luma_gate_late         := 4
-BANK_ACCESS_SAYS_luma_gate_late          := $(BANK_ACCESS_BOTH)
-
-bank-access-bad: bank-access-reference $(addprefix bank-access-bad-,$(BANK_ACCESS_FAULTS)) \
-	bank-access-bad-short bank-access-bad-figures bank-access-bad-window
+bank-access-bad: bank-access $(addprefix bank-access-bad-,$(BANK_ACCESS_FAULTS)) \
+	bank-access-bad-short bank-access-bad-figures bank-access-bad-directed bank-access-bad-window
 
 # $(1) case
 define bank_access_judge
-	@log=$(BANK_ACCESS_OUTPUT)/bad/$(1)/run.log; \
-	grep -q '^BANK_ACCESS MONITOR FAIL' $$log || { echo "MISSED: the monitor did not fail $(1)"; exit 1; }; \
-	summary=$$(grep -E '^BANK_ACCESS GATED u_' $$log); \
-	wanted=$$(echo "$$summary" | grep -c -E '^BANK_ACCESS GATED $(BANK_ACCESS_BANKS_$(1)) +$(BANK_ACCESS_SAYS_$(1)),'); \
-	found=$$(echo "$$summary" | grep -c .); \
-	echo "$$summary" | sed -e 's/^BANK_ACCESS /    /'; \
-	if [ "$$wanted" -ne "$$found" ] || [ "$$found" -lt $(BANK_ACCESS_COUNT_$(1)) ]; then \
-		echo "MISSED: $(1) fails in $$found banks, $$wanted of them as intended, of at least $(BANK_ACCESS_COUNT_$(1))"; exit 1; \
-	fi; \
-	echo "bank access: the gated check fails on $(1) as intended (banks failing: $$found)"
+	@logs=$$(sed -e 's/ +period_ns=[^ ]*//' -e 's/^+//' -e 's/ +/_/g' -e 's/=/_/g' -e 's|^|$(BANK_ACCESS_OUTPUT)/bad/$(1)/runs/|' -e 's/$$/.log/' \
+		$(BANK_ACCESS_OUTPUT)/bad/$(1)/runs/runs.txt); \
+	summary=$$(cat $$logs | grep -E '^BANK_ACCESS RULE ' | awk '{ print $$3, $$4 }' | sort -u); \
+	failed_runs=$$(grep -l '^BANK_ACCESS RULES FAIL' $$logs | wc -l); \
+	[ -n "$$summary" ] || { echo "MISSED: no run of $(1) broke a gate rule"; exit 1; }; \
+	echo "$$summary" | sed -e 's/^/    /'; \
+	for rule in $(BANK_ACCESS_RULES_$(1)); do \
+		echo "$$summary" | grep -q -E "^$(BANK_ACCESS_BANKS_$(1)) $$rule$$" \
+			|| { echo "MISSED: $(1) does not break $$rule"; exit 1; }; \
+	done; \
+	allowed=$$(echo $(BANK_ACCESS_RULES_$(1)) $(BANK_ACCESS_ALSO_$(1)) | tr ' ' '|'); \
+	wrong=$$(echo "$$summary" | grep -v -E "^$(BANK_ACCESS_BANKS_$(1)) ($$allowed)$$"); \
+	[ -z "$$wrong" ] || { echo "MISSED: $(1) breaks a rule in a bank not named for it: $$wrong"; exit 1; }; \
+	banks=$$(echo "$$summary" | cut -d ' ' -f 1 | sort -u | wc -l); \
+	[ $$banks -ge $(BANK_ACCESS_COUNT_$(1)) ] \
+		|| { echo "MISSED: $(1) breaks the rules in $$banks banks, fewer than $(BANK_ACCESS_COUNT_$(1))"; exit 1; }; \
+	echo "bank access: the gate rules fail on $(1) as intended (banks: $$banks, runs: $$failed_runs)"
 endef
-
-bank-access-bad-ungated: $(BANK_ACCESS_BINARY)
-	rm -rf $(BANK_ACCESS_OUTPUT)/bad/ungated
-	$(call bank_access_run,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/bad/ungated,+banks_gated)
-	$(call bank_access_judge,ungated)
 
 bank-access-bad-%:
 	rm -rf $(BANK_ACCESS_OUTPUT)/bad/$*
 	mkdir -p $(BANK_ACCESS_OUTPUT)/bad/$*
 	cp -r rtl $(BANK_ACCESS_OUTPUT)/bad/$*/rtl
-	patch --fuzz=0 --batch -s -p1 -d $(BANK_ACCESS_OUTPUT)/bad/$* < $(BANK_ACCESS_CASES)/gated_reference.patch
 	patch --fuzz=0 --batch -s -p1 -d $(BANK_ACCESS_OUTPUT)/bad/$* < $(BANK_ACCESS_CASES)/$*.patch
 	$(call bank_access_build,$(BANK_ACCESS_OUTPUT)/bad/$*,$(BANK_ACCESS_OUTPUT)/bad/$*)
-	$(call bank_access_run,$(BANK_ACCESS_OUTPUT)/bad/$*,$(BANK_ACCESS_OUTPUT)/bad/$*,+banks_gated)
+	$(call bank_access_runs,$(BANK_ACCESS_OUTPUT)/bad/$*,$(BANK_ACCESS_OUTPUT)/bad/$*/runs)
 	$(call bank_access_judge,$*)
 
 # ----------------------------------------------------------------------
@@ -188,8 +269,8 @@ endef
 bank-access-bad-short: $(BANK_ACCESS_BINARY)
 	rm -rf $(BANK_ACCESS_OUTPUT)/bad/short
 	$(call bank_access_run,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/bad/short,+max_cycles=1500)
-	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/bad/short,$(BANK_ACCESS_RUN) +max_cycles=1500 on rtl/,fail)
-	$(call bank_access_refused,short,the bench run failed .*no FIGURE pixels_per_cycle.*the monitor found [1-9][0-9]* missing or inconsistent counts.*)
+	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/bad/short/run.log,$(BANK_ACCESS_OUTPUT)/bad/short/counts.txt,$(BANK_ACCESS_RUN) +max_cycles=1500 on rtl/,fail)
+	$(call bank_access_refused,short,the bench run failed .*no FIGURE pixels_per_cycle.*the monitor found [1-9][0-9]* missing counts)
 
 # A run that passes without the workload's figures
 BANK_ACCESS_NO_FIGURES := no FIGURE pixels_per_cycle, no FIGURE latency_cycles
@@ -197,8 +278,27 @@ BANK_ACCESS_NO_FIGURES := no FIGURE pixels_per_cycle, no FIGURE latency_cycles
 bank-access-bad-figures: $(BANK_ACCESS_BINARY)
 	rm -rf $(BANK_ACCESS_OUTPUT)/bad/figures
 	$(call bank_access_run,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/bad/figures,,test=idle_lane)
-	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/bad/figures,test=idle_lane on rtl/,fail)
+	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/bad/figures/run.log,$(BANK_ACCESS_OUTPUT)/bad/figures/counts.txt,test=idle_lane on rtl/,fail)
 	$(call bank_access_refused,figures,$(BANK_ACCESS_NO_FIGURES))
+
+# Directed windows that miss their place: a shift window longer than the
+# first reset, and a reset and a lane stop due after the workload ends
+BANK_ACCESS_MISPLACED := shift_in_reset=100 reset_on_read=30000 stop_on_access=30000
+
+bank-access-bad-directed: BANK_ACCESS_DIRECTED := $(BANK_ACCESS_MISPLACED)
+bank-access-bad-directed: $(BANK_ACCESS_BINARY)
+	$(call bank_access_runs,$(BANK_ACCESS_OUTPUT),$(BANK_ACCESS_OUTPUT)/bad/directed)
+	$(call bank_access_check,$(BANK_ACCESS_OUTPUT)/bad/directed,fail)
+	@check=$(BANK_ACCESS_OUTPUT)/bad/directed/check.txt; \
+	grep -q '^bank access: test_workload_shift_in_reset_100 failed: no shift window in reset, 100 cycles with scan_en high' $$check \
+		|| { echo "MISSED: the long shift window was taken"; exit 1; }; \
+	grep -q '^bank access: test_workload_reset_on_read_30000 failed: no reset on a read$$' $$check \
+		|| { echo "MISSED: the run without its reset was taken"; exit 1; }; \
+	grep -q '^bank access: test_workload_stop_on_access_30000 failed: no lane stop on an access$$' $$check \
+		|| { echo "MISSED: the run without its lane stop was taken"; exit 1; }; \
+	[ $$(grep -c '^bank access: .* failed:' $$check) -eq 3 ] \
+		|| { echo "MISSED: a bench run failed as well"; exit 1; }; \
+	echo "bank access: the check refuses misplaced directed windows as intended"
 
 # A power window in a configuration stops the counts before the run
 bank-access-bad-window: $(BANK_ACCESS_BINARY)

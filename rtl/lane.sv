@@ -243,6 +243,8 @@ module lane
   logic [7:0]                     chroma_bank_address;
   logic [127:0]                   chroma_bank_write_data;
   logic [127:0]                   chroma_bank_read_data;
+  logic [3:0]                     luma_bank_clk;
+  logic                           chroma_bank_clk;
   logic                           window_valid;
   logic [3:0][LUMA_TAPS-1:0][9:0] window_pixels;
   logic [1:0]                     window_row_base;
@@ -307,8 +309,27 @@ module lane
     .chroma_phase_y           (chroma_phase_y)
   );
 
+  // Bank clock gates
+  // A bank is clocked only in the cycles in which its chip enable is
+  // set, since the macro draws its clock-pin energy on every edge.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_luma_bank_gate
+    clock_gate u_gate (
+      .clk         (lane_clk),
+      .enable      (luma_bank_chip_enable[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (luma_bank_clk[bank])
+    );
+  end
+
+  clock_gate u_chroma_bank_gate (
+    .clk         (lane_clk),
+    .enable      (chroma_bank_chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chroma_bank_clk)
+  );
+
   sram_256x128 u_luma_bank_0 (
-    .clk          (lane_clk),
+    .clk          (luma_bank_clk[0]),
     .chip_enable  (luma_bank_chip_enable[0]),
     .write_enable (luma_bank_write_enable[0]),
     .address      (luma_bank_address[0]),
@@ -317,7 +338,7 @@ module lane
   );
 
   sram_256x128 u_luma_bank_1 (
-    .clk          (lane_clk),
+    .clk          (luma_bank_clk[1]),
     .chip_enable  (luma_bank_chip_enable[1]),
     .write_enable (luma_bank_write_enable[1]),
     .address      (luma_bank_address[1]),
@@ -326,7 +347,7 @@ module lane
   );
 
   sram_256x128 u_luma_bank_2 (
-    .clk          (lane_clk),
+    .clk          (luma_bank_clk[2]),
     .chip_enable  (luma_bank_chip_enable[2]),
     .write_enable (luma_bank_write_enable[2]),
     .address      (luma_bank_address[2]),
@@ -335,7 +356,7 @@ module lane
   );
 
   sram_256x128 u_luma_bank_3 (
-    .clk          (lane_clk),
+    .clk          (luma_bank_clk[3]),
     .chip_enable  (luma_bank_chip_enable[3]),
     .write_enable (luma_bank_write_enable[3]),
     .address      (luma_bank_address[3]),
@@ -344,7 +365,7 @@ module lane
   );
 
   sram_256x128 u_chroma_bank (
-    .clk          (lane_clk),
+    .clk          (chroma_bank_clk),
     .chip_enable  (chroma_bank_chip_enable),
     .write_enable (chroma_bank_write_enable),
     .address      (chroma_bank_address),
