@@ -62,15 +62,41 @@ detailed_placement
 # ----------------------------------------------------------------------
 
 # The tree builder would balance the banks on a tree of their own.
-# Their clock pins are taken off here and hung on the register tree
-# after it is built, ahead of the registers that feed them.
+# Each bank's clock gate drives only the bank, so the gate's clock input
+# is taken off here and the gate is hung on its lane's tree after it is
+# built, ahead of the registers that feed the bank. The gate drives the
+# bank's clock pin itself, as the kit's strongest gate, since a buffer
+# behind an ICGx1 cost a stage of the bank's advance.
+set bank_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 set ::sram_clock_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
         continue
     }
+    set sram_name [$inst getName]
     set clock_pin [$inst findITerm clk]
-    lappend ::sram_clock_nets [$inst getName] [[$clock_pin getNet] getName]
-    $clock_pin disconnect
+    set gate_net  [$clock_pin getNet]
+    set gate ""
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || [llength [$gate_net getITerms]] != 2} {
+        utl::error FLW 962 "$sram_name is not clocked by a gate of its own"
+    }
+    $gate swapMaster $bank_gate_master
+    set gate_clock [$gate findITerm CLK]
+    lappend ::sram_clock_nets $sram_name [$gate getName] [[$gate_clock getNet] getName]
+    $gate_clock disconnect
+
+    # Gate beside the pin, outside the bank
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set gate_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? \
+        [$box xMin] - [$bank_gate_master getWidth] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
 }
-puts "SRAM clock pins taken off the tree: [expr {[llength $::sram_clock_nets] / 2}]"
+detailed_placement
+puts "SRAM clock gates taken off the tree: [expr {[llength $::sram_clock_nets] / 3}]"

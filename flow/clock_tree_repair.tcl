@@ -9,8 +9,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The SRAM clock pins are clocked this much ahead of the registers that
 # feed them at SS, so that their 55 ps hold check (50 ps and the 10%
-# derate of a typical-only view) holds at FF without hold buffers.
-set sram_advance  80.0
+# derate of a typical-only view) holds at FF without hold buffers. The
+# bank gates lengthen each branch by a stage, and more of the two clock
+# paths is derated apart, so the target is 85 ps rather than 80.
+set sram_advance  85.0
 set tap_tolerance 8.0
 
 # Timing as sign-off reads it, in both modes: port budgets from the
@@ -28,7 +30,10 @@ source [file join [file dirname [info script]] timing_modes.tcl]
 assign_ndr -ndr clock_spacing -all_clocks
 global_route
 estimate_parasitics -global_routing
-repair_clock_tree -max_skew 30 -judge_by skew
+if {![info exists ::env(CLOCK_TREE_EVEN_TCL)] || ![file readable $::env(CLOCK_TREE_EVEN_TCL)]} {
+    utl::error FLW 974 "CLOCK_TREE_EVEN_TCL names no readable hook to even the tree"
+}
+source $::env(CLOCK_TREE_EVEN_TCL)
 
 # A product whose lane trees come out earlier than its free tree on the
 # routed layout pads each lane gate's clock input with the buffers that
@@ -87,6 +92,15 @@ proc clock_tree_nets {root} {
     return $found
 }
 
+proc feeds_lane_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match u_lane_*.u_lane_gate.u_cell [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -109,21 +123,25 @@ proc late_arrival {pin_name} {
 # Branches from a tap to an SRAM clock pin
 # ----------------------------------------------------------------------
 
-# A branch is a buffer beside the pin, for a tap near the bank, or a
-# buffer beside the tap's driver and one beside the pin. The pin's own
-# buffer keeps the bank's clock edge sharp, and the one beside the
-# driver leaves the tap net and the registers below it a short stub.
+# A branch is a buffer beside the bank's clock gate, for a tap near the
+# bank, or a buffer beside the tap's driver and one beside the gate. The
+# gate's own buffer keeps the bank's clock edge sharp, and the one beside
+# the driver leaves the tap net and the registers below it a short stub.
 # A single buffer that drives the long wire itself was tried and left
-# the pin with edges of 150 to 450 ps.
-proc build_branch {block master shape tap sram_name pin_y last_x} {
+# the pin with edges of 150 to 450 ps. Pads, small buffers beside the
+# driver, delay the branch in steps finer than the tree's levels.
+proc build_branch {block master shape tap sram_name gate_name pin_y last_x {pads 0}} {
     lassign [[[net_driver $tap] getInst] getLocation] start_x start_y
-    set places [expr {$shape eq "near" ? {pin} : {driver pin}}]
+    set places [lrepeat $pads pad]
+    lappend places {*}[expr {$shape eq "near" ? {pin} : {driver pin}}]
+    set pad_master [[ord::get_db] findMaster $::branch_pad_cell]
 
     set cells {}
     set net $tap
     set index 1
     foreach place $places {
-        set buffer [odb::dbInst_create $block $master "${sram_name}_clock_buffer_$index"]
+        set buffer [odb::dbInst_create $block [expr {$place eq "pad" ? $pad_master : $master}] \
+            "${sram_name}_clock_buffer_$index"]
         if {$place eq "pin"} {
             $buffer setLocation $last_x $pin_y
         } else {
@@ -136,12 +154,12 @@ proc build_branch {block master shape tap sram_name pin_y last_x} {
         lappend cells $buffer
         incr index
     }
-    [[$block findInst $sram_name] findITerm clk] connect $net
+    [[$block findInst $gate_name] findITerm CLK] connect $net
     return $cells
 }
 
-proc remove_branch {block sram_name cells} {
-    [[$block findInst $sram_name] findITerm clk] disconnect
+proc remove_branch {block gate_name cells} {
+    [[$block findInst $gate_name] findITerm CLK] disconnect
     foreach buffer $cells {
         set net [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
@@ -168,18 +186,26 @@ proc feeding_arrival {sram_name} {
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------
 
-# Each bank's pin is hung on the net of its lane's tree from which a
+# Each bank's gate is hung on the net of its lane's tree from which a
 # branch puts the pin closest to the target. The taps whose estimate
 # is nearest are tried in turn and the best one is kept. The branches
 # load the upper nets of the tree and move its registers, so every
 # bank is hung a second time once all have branches.
 set branch_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set branch_reach  30.0
-set branch_delay  60.0
-set branch_slew   45.0
+set branch_slew   60.0
+
+# Delay from a tap to the pin, through the branch and the gate, by its
+# length at SS
+set branch_delay_near 40.0
+set branch_delay_far  60.0
+set branch_delay_um   0.6
+set branch_tries      4
+set ::branch_pad_cell  BUFx4f_ASAP7_75t_L
+set ::branch_pad_delay 14.0
 set branches [dict create]
 foreach pass {1 2} {
-    foreach {sram_name net_name} $::sram_clock_nets {
+    foreach {sram_name gate_name net_name} $::sram_clock_nets {
         set sram [$block findInst $sram_name]
         set root [$block findNet $net_name]
         if {$root eq "NULL"} {
@@ -187,49 +213,83 @@ foreach pass {1 2} {
         }
         if {[dict exists $branches $sram_name]} {
             global_route -start_incremental
-            remove_branch $block $sram_name [dict get $branches $sram_name]
+            remove_branch $block $gate_name [dict get $branches $sram_name]
             global_route -end_incremental
             estimate_parasitics -global_routing
         }
         set target [expr {[feeding_arrival $sram_name] - $sram_advance}]
 
-        # Place of the last buffer, beside the pin outside the bank
-        lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+        # Place of the last buffer, beside the bank's gate outside the bank
+        set gate [$block findInst $gate_name]
+        lassign [$gate getLocation] gate_x pin_y
         set sram_box [$sram getBBox]
-        set last_x [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? \
-            [$sram_box xMin] - [$branch_buffer getWidth] - 2 * $dbu : [$sram_box xMax] + 2 * $dbu}]
+        set last_x [expr {$gate_x < [$sram_box xMin] ? \
+            $gate_x - [$branch_buffer getWidth] : $gate_x + [[$gate getMaster] getWidth]}]
 
         # Taps of even inversion driven by buffers of the tree, nearest
-        # the target first by a rough estimate. The gate's own output is
-        # no tap, because its weak drive would slow the whole lane.
-        set ranked {}
+        # the target first by a rough estimate. A tap feeds no lane gate:
+        # a branch there delays the whole lane against the free tree.
+        set candidates {}
         foreach {net inversions} [clock_tree_nets $root] {
             set driver [net_driver $net]
             if {$inversions % 2 != 0 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 continue
             }
-            set estimate [expr {[late_arrival [pin_name $driver]] + $branch_delay}]
-            lappend ranked [list $net [expr {abs($estimate - $target)}]]
+            if {[feeds_lane_gate $net]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {(abs($last_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+            set delay [expr {($distance > $branch_reach ? $branch_delay_far : $branch_delay_near) \
+                + $branch_delay_um * $distance}]
+            lappend candidates [list $net [expr {[late_arrival [pin_name $driver]] + $delay}] $distance]
         }
 
-        # The nearest taps are timed in turn, and the best one is kept
+        # Taps are timed in turn, earliest estimate within reach first. A
+        # branch that comes early gets pads, as many as its lead over the
+        # target asks for at the pad's delay, and is timed again; each
+        # timing corrects the pad's delay. The best branch is kept.
         set best ""
-        foreach entry [lrange [lsort -real -index 1 $ranked] 0 3] {
-            set net [lindex $entry 0]
-            lassign [[[net_driver $net] getInst] getLocation] x y
-            set distance [expr {(abs($last_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+        set pad_delay $::branch_pad_delay
+        set tried 0
+        set early [lmap entry $candidates {expr {[lindex $entry 1] <= $target + $tap_tolerance ? $entry : [continue]}}]
+        set late  [lmap entry $candidates {expr {[lindex $entry 1] >  $target + $tap_tolerance ? $entry : [continue]}}]
+        foreach entry [concat [lsort -real -decreasing -index 1 $early] [lsort -real -increasing -index 1 $late]] {
+            if {$tried >= $branch_tries} {
+                break
+            }
+            incr tried
+            lassign $entry net estimate distance
             set shape [expr {$distance > $branch_reach ? "far" : "near"}]
-            global_route -start_incremental
-            set cells [build_branch $block $branch_buffer $shape $net $sram_name $pin_y $last_x]
-            global_route -end_incremental
-            estimate_parasitics -global_routing
-            set error [expr {abs([late_arrival "$sram_name/clk"] - $target)}]
-            set slew  [get_property [get_pins "$sram_name/clk"] slew_max_rise]
-            global_route -start_incremental
-            remove_branch $block $sram_name $cells
-            global_route -end_incremental
-            if {$slew <= $branch_slew && ($best eq "" || $error < [lindex $best 2])} {
-                set best [list $net $shape $error]
+            set pads 0
+            set timed 0
+            while {$timed < 3} {
+                incr timed
+                global_route -start_incremental
+                set cells [build_branch $block $branch_buffer $shape $net $sram_name $gate_name $pin_y $last_x $pads]
+                global_route -end_incremental
+                estimate_parasitics -global_routing
+                set arrival [late_arrival "$sram_name/clk"]
+                set slew    [get_property [get_pins "$sram_name/clk"] slew_max_rise]
+                global_route -start_incremental
+                remove_branch $block $gate_name $cells
+                global_route -end_incremental
+                set error [expr {abs($arrival - $target)}]
+                puts [format "  %s from %s, %d pads: pin %.1f ps for %.1f, edge %.1f ps" \
+                    $sram_name [$net getName] $pads $arrival $target $slew]
+                if {$slew <= $branch_slew && ($best eq "" || $error < [lindex $best 2])} {
+                    set best [list $net $shape $error $pads]
+                }
+                if {$timed > 1 && $pads > $last_pads} {
+                    set pad_delay [expr {max(5.0, ($arrival - $last_arrival) / ($pads - $last_pads))}]
+                }
+                set more [expr {round(($target - $arrival) / $pad_delay)}]
+                if {$error <= $tap_tolerance || $more <= 0} {
+                    break
+                }
+                set last_pads    $pads
+                set last_arrival $arrival
+                incr pads $more
             }
             if {$best ne "" && [lindex $best 2] <= $tap_tolerance} {
                 break
@@ -238,15 +298,18 @@ foreach pass {1 2} {
         if {$best eq ""} {
             utl::error FLW 973 "No branch reaches $sram_name within the slew limit"
         }
-        lassign $best net shape
+        lassign $best net shape error pads
         global_route -start_incremental
-        dict set branches $sram_name [build_branch $block $branch_buffer $shape $net $sram_name $pin_y $last_x]
+        dict set branches $sram_name [build_branch $block $branch_buffer $shape $net $sram_name $gate_name $pin_y $last_x $pads]
         global_route -end_incremental
         estimate_parasitics -global_routing
     }
 }
 
 puts "SRAM clock pins on the register tree"
+foreach {sram_name gate_name net_name} $::sram_clock_nets {
+    set_dont_touch [get_cells $gate_name]
+}
 dict for {sram_name cells} $branches {
     foreach buffer $cells {
         set_dont_touch [get_cells [$buffer getName]]
@@ -263,6 +326,10 @@ dict for {sram_name cells} $branches {
 # ----------------------------------------------------------------------
 
 # Clock rule on the branches
+foreach {sram_name gate_name net_name} $::sram_clock_nets {
+    set gate_net [[[[ord::get_db_block] findInst $gate_name] findITerm GCLK] getNet]
+    assign_ndr -ndr clock_spacing -net [$gate_net getName]
+}
 foreach cells [dict values $branches] {
     foreach buffer $cells {
         assign_ndr -ndr clock_spacing -net [[[$buffer findITerm Y] getNet] getName]
@@ -281,4 +348,5 @@ global_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-puts [cts::measure -by_clock]
+report_clock_skew -setup
+report_clock_skew -hold

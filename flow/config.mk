@@ -95,9 +95,15 @@ export PLACE_DENSITY          = 0.60
 # Clock tree
 # ----------------------------------------------------------------------
 
+# The tree's skew bound is an option of the router's own, so the tool
+# settings give it (empty for a router without one)
+ifeq ($(origin CLOCK_TREE_SKEW_ARGS),undefined)
+$(error CLOCK_TREE_SKEW_ARGS is not set, the tool settings give the tree's skew bound)
+endif
+
 # Flops and clock buffers take the first Vt of the list
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS    = -apply_ndr none -repair_clock_nets -max_skew 30 \
+export CTS_ARGS    = -apply_ndr none -repair_clock_nets $(CLOCK_TREE_SKEW_ARGS) \
 	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Port budgets follow the built tree, so the constraints of both modes
