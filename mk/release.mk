@@ -13,11 +13,9 @@ RELEASE_MAKE := $(MAKE) --no-print-directory
 
 # Steps in order, each as PART:PRODUCTS, where products joined by '+'
 # run side by side; the first step that fails stops the release. Sign-off
-# runs one product at a time. The main line's layout must be release
-# 1.2's (main-layout) before the derivative is signed off.
+# runs one product at a time.
 RELEASE_STEPS := \
 	signoff-level:zcr \
-	main-layout:zcr \
 	signoff-level:zcr_compact \
 	handoff:zcr+zcr_compact \
 	handoff-check:zcr+zcr_compact \
