@@ -129,3 +129,33 @@ builds of releases 1.0 to 1.2 run by hand. The commits after 8858038 change
 documents, add the failing case and the make target of run 017, and let the
 netlist script of the equivalence proof read a written netlist; none of them is
 read by the release run.
+
+5. Shared folder of the failing cases
+=====================================
+
+Release 1.3's last step ran both products' failing cases side by side, and both
+wrote their logs into one folder (``build/own_checks/bad``), case by case under
+the same names. A case of either product could therefore read the log that the
+other product's run had just truncated or rewritten: it could miss its own FAIL
+line, as a later clean-clone run of 408d624 did (``handoff_altered_early_arc`` of
+the derivative printed no FAIL or RESULT line, and the step failed after 72 s),
+or it could find the other product's FAIL line and pass without its own check
+having failed. Run 018's step passed by the timing of the two runs, so its
+verdict on the failing cases does not stand for either product alone. The
+derivative's 16 cases passed when run alone in the same build.
+
+Commit 86f462a gives each product its own folder (``build/own_checks/bad`` and
+``build/own_checks_zcr_compact/bad``), and commit 89fac02 gives the flow's stage
+stamps, which both products' runs write for the main line's synthesis, a
+temporary file of each run's own. Reading the release's steps found no other
+folder that both products write: the hand-off views, their work and check
+folders, the sign-off folders and the flow folders are each product's own, and
+the platform copy is only read once the first step has made it. The release's
+three side-by-side steps then ran twice on release 1.3's layouts with both
+commits, and passed both times, with 16 logs in each product's folder:
+
+.. code-block:: text
+
+   release: PASS handoff            zcr,zcr_compact      993 s    1423 s
+   release: PASS handoff-check      zcr,zcr_compact     1428 s    1292 s
+   release: PASS handoff-check-bad  zcr,zcr_compact      100 s     107 s
