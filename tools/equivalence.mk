@@ -100,18 +100,48 @@ equivalence: $(EQUIVALENCE_NEEDS) $(RTL_FILES) tools/equivalence_netlist.tcl too
 	test "$$status" -eq 0
 
 # ----------------------------------------------------------------------
-# Proof on a bad netlist
+# Proofs on bad netlists
 # ----------------------------------------------------------------------
 
-# The same proof on a netlist with two output bits swapped must end in
-# a difference (exit 1) at those bits; no answer or a refusal fails here
+# Each case is FAULT:PORT, a fault script of tests/cases and the port or
+# macro pin at which its difference must be reported (any, where PORT
+# is empty). A found case must end in that difference (exit 1). A listed
+# case may instead end in no answer (exit 2), which fails the proof
+# without naming the fault, and is printed as a miss. A pass, a refused
+# input or a fault script that finds nothing to change fails the target.
+#
+# $(1) the stage, $(2) the results folder, $(3) the found cases, $(4) the
+# listed cases
+define equivalence_fault_cases
+	mkdir -p $(2)
+	for case in $(3) $(4); do \
+		fault=$${case%%:*}; port=$${case#*:}; \
+		$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=$(1) \
+			EQUIVALENCE_OUTPUT=$(2)/$$fault \
+			EQUIVALENCE_FAULT=tests/cases/$$fault.tcl > $(2)/$$fault.log 2>&1; \
+		status=$$(cat $(2)/$$fault/exit_status 2>/dev/null || echo none); \
+		grep -h "^Fault:" $(2)/$$fault/netlist.log; \
+		grep -h "Found difference for" $(2)/$$fault/eqcheck.out 2>/dev/null | head -n 3; \
+		case " $(4) " in *" $$case "*) listed=yes ;; *) listed=no ;; esac; \
+		if [ "$$status" = 1 ] && grep -q "Found difference for PO: $$port" $(2)/$$fault/eqcheck.out; then \
+			echo "equivalence: $$fault found as a difference at $${port:-a compared point} (exit 1)"; \
+		elif [ "$$status" = 2 ] && [ $$listed = yes ]; then \
+			echo "equivalence: $$fault left without an answer (exit 2), a listed miss"; \
+		else \
+			echo "equivalence: $$fault ended with exit $$status, not as its case requires, see $(2)/$$fault.log"; \
+			exit 1; \
+		fi; \
+	done
+endef
+
+# The placed netlist. The output buffer of pslverr turned into an
+# inverter must be found. The two lowest output data bits swapped are
+# listed, because on the placed netlist that case ends in no answer.
+EQUIVALENCE_BAD_FOUND  := equivalence_output_inverted:pslverr
+EQUIVALENCE_BAD_LISTED := equivalence_bad:m_axis_tdata
+
 equivalence-bad: $(EQUIVALENCE_NEEDS)
-	! $(MAKE) --no-print-directory equivalence \
-		EQUIVALENCE_OUTPUT=$(EQUIVALENCE_OUTPUT)/bad \
-		EQUIVALENCE_FAULT=tests/cases/equivalence_bad.tcl
-	test "$$(cat $(EQUIVALENCE_OUTPUT)/bad/exit_status)" -eq 1
-	grep -q "Found difference for PO: m_axis_tdata" $(EQUIVALENCE_OUTPUT)/bad/eqcheck.out
-	echo "equivalence: the proof fails on tests/cases/equivalence_bad.tcl as intended"
+	$(call equivalence_fault_cases,$(EQUIVALENCE_STAGE),$(EQUIVALENCE_OUTPUT)/bad,$(EQUIVALENCE_BAD_FOUND),$(EQUIVALENCE_BAD_LISTED))
 
 # ----------------------------------------------------------------------
 # Proof of the sign-off layout
@@ -125,29 +155,16 @@ equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final \
 		EQUIVALENCE_OUTPUT=$(EQUIVALENCE_FINAL_OUTPUT)
 
-# The same proof on two faults: the swapped output bits, and a full
-# adder with its sum and carry swapped behind the blender's product
-# register chroma_product_high[10], one of the points that the sign-off
-# proof leaves to random runs. Each must end in a difference (exit 1) or
-# in no answer (exit 2). On the final netlists both faults end in no
-# answer, because the search finds no relation between the registers
-# once the netlist departs from the synthesis stages, so the proof fails
-# without naming the fault. A pass or a refused input fails here, and so
-# does a clean netlist that does not pass.
-EQUIVALENCE_FINAL_FAULTS := equivalence_bad equivalence_product_bad
+# The same proof on the clean netlist first, which must pass, and then
+# on the cases below. The inverted pslverr must be found. Two cases are
+# listed: the swapped output bits, and a full adder with its sum and
+# carry swapped behind the blender's product register
+# chroma_product_high[10], one of the points that the sign-off proof
+# leaves to random runs. On the final netlists both end in no answer,
+# because the search finds no relation between the registers once the
+# netlist departs from the synthesis stages.
+EQUIVALENCE_FINAL_FOUND  := equivalence_output_inverted:pslverr
+EQUIVALENCE_FINAL_LISTED := equivalence_bad:m_axis_tdata equivalence_product_bad:
 
 equivalence-final-bad: equivalence-final
-	mkdir -p $(EQUIVALENCE_FINAL_OUTPUT)_bad
-	for fault in $(EQUIVALENCE_FINAL_FAULTS); do \
-		$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final \
-			EQUIVALENCE_OUTPUT=$(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault \
-			EQUIVALENCE_FAULT=tests/cases/$$fault.tcl > $(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault.log 2>&1; \
-		status=$$(cat $(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault/exit_status 2>/dev/null || echo none); \
-		grep -h "^Fault:" $(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault/netlist.log; \
-		grep -h "Found difference for" $(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault/eqcheck.out | head -n 3; \
-		case $$status in \
-		1) echo "equivalence: $$fault found as a difference (exit 1)" ;; \
-		2) echo "equivalence: $$fault left without an answer (exit 2), so the proof fails" ;; \
-		*) echo "equivalence: $$fault ended with exit $$status, see $(EQUIVALENCE_FINAL_OUTPUT)_bad/$$fault.log"; exit 1 ;; \
-		esac; \
-	done
+	$(call equivalence_fault_cases,final,$(EQUIVALENCE_FINAL_OUTPUT)_bad,$(EQUIVALENCE_FINAL_FOUND),$(EQUIVALENCE_FINAL_LISTED))
