@@ -208,3 +208,36 @@ holds under these conditions:
 - The hints are the main line's synthesis stages. They must come from the
   synthesis of the netlist that is placed. Stale stages should give no answer
   rather than a pass, since they are not trusted, but this was not tried.
+
+Failing cases that end as a difference
+======================================
+
+The failing cases were run again on release 1.3's netlists, with four threads
+and the RTL of release 1.3. ``make equivalence-bad`` as it stood ended without an
+answer (exit 2) on the swapped output bits after 808 s, so its failing case
+failed. A new fault (``tests/cases/equivalence_output_inverted.tcl``) turns the
+output buffer of ``pslverr`` into an inverter of the same drive, and both failing
+targets now require it to end as a difference at ``pslverr`` (exit 1). The earlier
+faults stay as listed cases, which may end in a difference or in no answer.
+
+==============================  ==========================  =====  ========
+Target, netlist                 Case                        Exit   Time
+==============================  ==========================  =====  ========
+``equivalence-bad``, placed     inverted ``pslverr``        1      168 s
+                                output swap (listed)        2      805 s
+``equivalence-final-bad``,      clean netlist               0      46 s
+``zcr``                         inverted ``pslverr``        1      188 s
+                                swap, full adder (listed)   2, 2   790 s,
+                                                                   773 s
+``equivalence-final-bad``,      clean netlist               0      40 s
+``zcr_compact``                 inverted ``pslverr``        1      151 s
+                                swap, full adder (listed)   2, 2   763 s,
+                                                                   772 s
+==============================  ==========================  =====  ========
+
+The targets passed in 977 s, 1,808 s and 1,735 s. The found fault is shallow: from
+any state the RTL's ``pslverr`` falls within a few ``pclk`` cycles while ``psel``
+is low, so a short trace shows the difference. It shows that the proof can report
+a difference and that the targets require one, not that a fault in the data path
+or a multiplier is found; those still end without an answer after about 13
+minutes.
