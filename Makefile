@@ -86,6 +86,7 @@ include mk/release.mk
 include mk/history.mk
 include mk/clock_groups.mk
 include mk/power.mk
+include mk/feed_trials.mk
 
 # ======================================================================
 # Continuous integration

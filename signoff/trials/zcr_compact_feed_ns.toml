@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# zcr_compact_feed_ns.toml
+# Derivative's IR trial, north and south feed
+# ----------------------------------------------------------------------
+
+# The sign-off configuration of the product with the feed points of the
+# north and south strap ends alone, which make feed-trials writes from
+# the layout. Run with --only power,ir and an --out of its own.
+include = ["signoff/zcr_compact.limits.toml", "build/feed_trials/sources/zcr_compact_feed_ns.toml", "signoff/zcr_design.toml"]
+
+# ----------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/zcr/base/1_2_yosys.v"
+def   = "build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def"
+gds   = "build/flow_zcr_compact/results/asap7/zcr/base/7_eco.gds"

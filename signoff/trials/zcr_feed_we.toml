@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# zcr_feed_we.toml
+# Main line's IR trial, west and east feed
+# ----------------------------------------------------------------------
+
+# The sign-off configuration of the product with the feed points of the
+# west and east strap ends alone, which make feed-trials writes from
+# the layout. Run with --only power,ir and an --out of its own.
+include = ["signoff/zcr.limits.toml", "build/feed_trials/sources/zcr_feed_we.toml", "signoff/zcr_design.toml"]
+
+# ----------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/zcr/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/zcr/base/7_eco.def"
+gds   = "build/flow/results/asap7/zcr/base/7_eco.gds"
