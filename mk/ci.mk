@@ -19,6 +19,7 @@ CI_STEPS := \
 	early_compact:6:place_compact \
 	floorplan_compact:1:place_compact \
 	equivalence:8:place \
+	equivalence_bad:4:equivalence \
 	mutant_proof:3 \
 	chroma_read:4 \
 	unconstrained:3:place \
@@ -29,6 +30,11 @@ CI_STEPS := \
 	framing_register:2 \
 	history_rtl:1 \
 	clock_groups_bad:1 \
+	bank_access:2 \
+	bank_access_bad:4:bank_access \
+	lane_stop:2 \
+	lane_stop_bad:2:lane_stop \
+	power_split_bad:1 \
 	model_test:1 \
 	vectors:1 \
 	vectors_bad:1 \
@@ -70,7 +76,33 @@ ci-coefficients:
 ci-clock_groups_bad:
 	$(MAKE) --no-print-directory clock-groups-bad
 
-# The grade's RTL is release 1.1's; release 1.0's must differ
+# The placed netlist's proof must report the inverted output as a
+# difference. The listed output swap ends without an answer after about
+# 13 minutes and runs by hand only.
+ci-equivalence_bad:
+	$(MAKE) --no-print-directory equivalence-bad EQUIVALENCE_BAD_LISTED= EQUIVALENCE_THREADS=$(CI_THREADS)
+
+# Bank accesses and the bank gates' rules in every bench run, and the
+# gate faults that they must catch
+ci-bank_access:
+	$(MAKE) --no-print-directory bank-access
+
+ci-bank_access_bad:
+	$(MAKE) --no-print-directory bank-access-bad
+
+# The lane stop and same-cycle clear at the ports, with their faults
+ci-lane_stop:
+	$(MAKE) --no-print-directory lane-stop
+
+ci-lane_stop_bad:
+	$(MAKE) --no-print-directory -j2 lane-stop-bad
+
+# The power split's failing inputs (the split itself needs a sign-off run)
+ci-power_split_bad:
+	$(MAKE) --no-print-directory power-split-bad
+
+# The RTL differs from release 1.3's in the lane alone; release 1.0's and
+# altered copies must fail
 ci-history_rtl:
 	$(MAKE) --no-print-directory history-rtl history-rtl-bad
 

@@ -16,3 +16,14 @@ include = ["signoff/zcr.limits.toml", "build/feed_trials/sources/zcr_feed_we.tom
 synth = "build/flow/results/asap7/zcr/base/1_2_yosys.v"
 def   = "build/flow/results/asap7/zcr/base/7_eco.def"
 gds   = "build/flow/results/asap7/zcr/base/7_eco.gds"
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# Power at the workload with the bank clock gates, macro allowance
+# included: plan section 17.3 expects 53.1 mW, an estimate on the SRAM's
+# typical-only view
+[[goal]]
+figure = "power_mw"
+max    = 55.0
