@@ -2,32 +2,32 @@ name,figure,value
 zcr,bench_cycles,20212
 zcr,bench_latency_cycles,26
 zcr,bench_pixels_per_cycle,1
-zcr,cell_area_um2,13696.3
+zcr,cell_area_um2,13682.6
 zcr,core_area_um2,50075.6
 zcr,die_area_um2,52508.9
 zcr,excepted_endpoints,320
 zcr,exceptions,23
-zcr,hold_slack_ns,0.009323
+zcr,hold_slack_ns,0.009367
 zcr,max_delays_ns,0.87
 zcr,period_ns,0.87
-zcr,power_mw,71.4967
-zcr,setup_slack_ns,0.025101
-zcr,synth_cells,74633
-zcr,timed_endpoints,89734
-zcr,wire_length_um,571626
+zcr,power_mw,53.054
+zcr,setup_slack_ns,0.01689
+zcr,synth_cells,74716
+zcr,timed_endpoints,89764
+zcr,wire_length_um,582911
 zcr_compact,bench_cycles,20212
 zcr_compact,bench_latency_cycles,26
 zcr_compact,bench_pixels_per_cycle,1
-zcr_compact,cell_area_um2,13625.9
+zcr_compact,cell_area_um2,13667.7
 zcr_compact,core_area_um2,39849.9
 zcr_compact,die_area_um2,41889
 zcr_compact,excepted_endpoints,320
 zcr_compact,exceptions,23
-zcr_compact,hold_slack_ns,0.007941
+zcr_compact,hold_slack_ns,0.009823
 zcr_compact,max_delays_ns,0.87
 zcr_compact,period_ns,0.87
-zcr_compact,power_mw,71.5004
-zcr_compact,setup_slack_ns,0.027718
-zcr_compact,synth_cells,74633
-zcr_compact,timed_endpoints,89734
-zcr_compact,wire_length_um,522113
+zcr_compact,power_mw,53.0263
+zcr_compact,setup_slack_ns,0.023048
+zcr_compact,synth_cells,74716
+zcr_compact,timed_endpoints,89764
+zcr_compact,wire_length_um,531058
