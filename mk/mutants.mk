@@ -97,9 +97,11 @@ mutant-miter-busy-top-slot-y-free:
 # Chroma read check
 # ----------------------------------------------------------------------
 
-# Every bench run with no chroma word read while its slot holds it
+# Every bench run with no chroma word read while its slot holds it. The
+# check runs on the lane clocks, since the chroma bank's clock is gated
+# by its accesses (tb/run_chroma_read.sh clocks it by the bank's pin).
 chroma-read-check:
-	tb/run_chroma_read.sh $(MUTANT_OUTPUT)/chroma_read
+	tb/run_chroma_read_lane.sh $(MUTANT_OUTPUT)/chroma_read
 
 # The prefetch mutant must fail the check in some run
 chroma-read-check-bad:
@@ -107,7 +109,7 @@ chroma-read-check-bad:
 	mkdir -p $(MUTANT_OUTPUT)/prefetch
 	cp -r rtl $(MUTANT_OUTPUT)/prefetch/rtl
 	patch --fuzz=0 --batch -p1 -d $(MUTANT_OUTPUT)/prefetch < $(MUTANT_CASES)/prefetch.patch
-	! tb/run_chroma_read.sh $(MUTANT_OUTPUT)/prefetch/check $(MUTANT_OUTPUT)/prefetch/rtl
+	! tb/run_chroma_read_lane.sh $(MUTANT_OUTPUT)/prefetch/check $(MUTANT_OUTPUT)/prefetch/rtl
 	grep -q "read again" $(MUTANT_OUTPUT)/prefetch/check/run_*.log
 	@echo "chroma read check: fails on $(MUTANT_CASES)/prefetch.patch as intended"
 
