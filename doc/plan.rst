@@ -835,9 +835,10 @@ and fails unless the md5 digest of the final DEF starts with the recorded
 
 Release 1.2 runs the block of release 1.1 at 1.15 GHz, the ``core_clk`` period
 of section 7.1. Its RTL is release 1.1's without change, so its ports, registers
-and behaviour are release 1.1's in every cycle. ``make history-rtl`` rebuilds
-release 1.1's RTL from commit 980fcde and fails on any difference from the main
-sources. The constraints of both modes and the sign-off design description take
+and behaviour are release 1.1's in every cycle. In release 1.2 ``make
+history-rtl`` rebuilt release 1.1's RTL from commit 980fcde and failed on any
+difference from the main sources. Release 1.4 compares with release 1.3 instead
+(section 17.7). The constraints of both modes and the sign-off design description take
 the new period, and the asynchronous bounds follow it. The floorplan, the
 outline, the pin sides, the grid, the flow's hooks and its settings are those of
 release 1.1.
@@ -1084,8 +1085,9 @@ density and outline bands over the main line's, and every hook serves both by
 querying the design. Its limits are the specification's limits of
 ``zcr_compact``, which differ from the main line's in the die area alone. ``make
 TARGET PRODUCT=zcr_compact`` builds it in folders of its own, and ``make signoff`` and ``make release`` build and sign off both
-products. The main line keeps release 1.2's layout, and ``make main-layout`` fails
-unless its layout after the ECO gives release 1.2's digest.
+products. In release 1.3 the main line kept release 1.2's layout. ``make
+history-release RELEASE=1.3`` rebuilds both products of release 1.3 from its
+commit to their digests.
 
 16.1 Targets
 ------------
@@ -1272,7 +1274,7 @@ groups the other way: the lanes at 376.0 and 371.1 ps and the free tree at 365.7
 ps (mean late arrivals at SS, run 015). The pad is therefore a setting of the
 derivative, taken from the measured offset: one ``BUFx4f`` ahead of each lane
 gate's clock input, placed beside the gate (``CLOCK_LANE_PAD``). The main line
-takes none and keeps release 1.2's layout.
+takes none (section 17.6 gives its groups in release 1.4).
 
 The mean arrivals at SS are listed below, with each group's spread in
 parentheses, in ps. The skew is the spread of all register clock arrivals, as
@@ -1480,13 +1482,46 @@ The gate's enable comes from the chip-enable flop, which is clocked by the same
 lane tree at the registers' mean arrival. The gate's clock input leads that by
 the advance and the gate's own delay. At SS the enable must settle 57 to 65 ps
 (the gate's setup) before the gate's next edge, a full period later less the
-lead, the uncertainty and the derates, and its hold time is negative. Run 019
-gives both slacks as the layout's timing reports them. Neither needs a repair,
-and the latency stays 26 cycles.
+lead, the uncertainty and the derates, and its hold time is negative. On the
+main line's signed-off layout the worst enable has +383.3 ps of setup at SS and
++117.9 ps of hold at FF, in both modes, with the uncertainties and the 5% derates
+(run 019). Neither needed a repair, and the latency stays 26 cycles.
 
 17.5 Registers and tree
 -----------------------
 
-The flops draw 9.89 mW and the tree's buffers 4.85 mW, in every cycle of their
-clock or their lane's. Section 17.6 lists what was measured and left.
+The flops draw 9.90 mW and the tree's buffers 4.85 mW on the gated layout, in
+every cycle of their clock or their lane's. Both were measured by unit and left
+as they are.
+
+* The coordinate generators' 3,430 flops draw 3.46 mW, about 1.0 uW a flop. They
+  are pipeline registers that load in every cycle in which their lane runs, and
+  their lane gate already stops them otherwise, so an enable of their own would
+  save nothing at the workload.
+* The window readers' 5,502 flops draw 1.81 mW, about 0.33 uW a flop, and the
+  tile writers' 3,288 flops 0.41 mW, about 0.12 uW a flop. Their held words,
+  tile registers and FIFO entries are gated by group already (section 11), which
+  is why they draw a third and an eighth of a pipeline flop.
+* The tree's 956 buffers draw 4.85 mW, of which 3.08 mW charges the clock wires.
+  The lane trees run only while their lanes do. A smaller tree would trade skew
+  and hold, which run 016 measured closely, for a figure that the goal does not
+  need.
+
+17.6 Results
+------------
+
+The whole sign-off of the main line's layout gave 53.05 mW at the workload, of
+which 30 mW is the allowance and 1.65 mW the macros' clock pins, against 71.50
+mW in release 1.3 and the 53.1 mW expected in section 17.3. The power goal of
+each product's sign-off configuration is therefore set at 55.0 mW, below the
+60.0 mW target. The drop falls with the current, from 2.22% to 1.74%. Run 019
+lists every figure of both products with release 1.3's beside it.
+
+17.7 Releases
+-------------
+
+The RTL differs from release 1.3's in the lane alone, and ``make history-rtl``
+fails on a difference in any other file. ``make history-release RELEASE=1.3``
+rebuilds both products of release 1.3 from its commit and checks both layouts'
+digests.
 

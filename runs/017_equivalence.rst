@@ -85,12 +85,13 @@ Job by hand, whole design                   release 1.2 ``7_eco.v``     pass    
 The same, certificate kept                  release 1.2                 pass    36 s
 Kept certificate checked, no search         release 1.2                 pass    13 s
 ``make equivalence-final``                  ``b160f9ff``                pass    32 s
-``make equivalence-final                    compact, first ECO layout   pass    31 s
-PRODUCT=zcr_compact``                       (DEF md5 ``c9b9b261``,
+The same, ``PRODUCT=zcr_compact``           compact, first ECO layout   pass    31 s
+                                            (DEF md5 ``c9b9b261``,
                                             ``6f83388d``)
-``make equivalence-final                    compact, clock-padded       pass    35 s
-PRODUCT=zcr_compact``                       layout (DEF md5
-                                            ``417375b2``, ``b8778721``)
+The same, ``PRODUCT=zcr_compact``           compact, clock-padded       pass    35 s
+                                            layout (DEF md5
+                                            ``417375b2``,
+                                            ``b8778721``)
 ==========================================  ==========================  ======  ========
 
 Times are the checker's wall clock. The make targets took 35 to 38 s in all, and
@@ -226,7 +227,7 @@ Target, netlist                 Case                        Exit   Time
 ``equivalence-bad``, placed     inverted ``pslverr``        1      168 s
                                 output swap (listed)        2      805 s
 ``equivalence-final-bad``,      clean netlist               0      46 s
-``zcr``                         inverted ``pslverr``        1      188 s
+main line                       inverted ``pslverr``        1      188 s
                                 swap, full adder (listed)   2, 2   790 s,
                                                                    773 s
 ``equivalence-final-bad``,      clean netlist               0      40 s

@@ -289,3 +289,23 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,527 / 83,581
      - 018_release_1_3.rst
+   * - bank gates, tree stage
+     - 89b20fc
+     - main line's tree stage with a gate per SRAM bank, six arrangements, the last kept: ICGx8DC beside each pin on its lane's tree, advance 70.7 to 95.2 ps, 611 hold endpoints and 1,834 hold buffers
+     - +20.3 (global route)
+     -
+     - +10.0
+     -
+     -
+     -
+     - 019_power.rst
+   * - bank gates, sign-off
+     - 7a71646
+     - both products laid out from the gated netlist and signed off whole with --record: SIGNOFF PASS each, power 53.05 / 53.03 mW (estimates) against 71.50 in release 1.3
+     - +16.9 / +23.0 (sign-off)
+     - 0
+     - +9.4 / +9.8 (sign-off)
+     - 0
+     - 0
+     - 84,034 / 83,686
+     - 019_power.rst
