@@ -406,14 +406,16 @@ bands, the pin pitch, the budget arithmetic) are not listed.
        straps through them, and the die's position is fixed to within 0.036 um by
        the slot. Fed from the west and east edges alone, the drop would be many
        times the limit.
-     - serious, open
+     - serious
      - The feed condition and the strap ends of the derivative are stated in the
-       integration notes (section 10.1), generated from its layout and held to
-       it by the own check ``power_sources``. The second chip's mesh is not the
-       project's to build.
-     - Sign-off ``ir`` with the four-edge feed (run 015: 2.14%, an estimate).
-       No other feed was measured; the condition stands as for the main line,
-       whose single-edge feed dropped about 5.9%
+       integration notes (sections 1.1 and 10.1), generated from its layout and
+       held to it by the own check ``power_sources``. Trial sign-off runs of
+       each product fed at one pair of edges alone give the condition the chip
+       must meet: the M7 strap ends on both long edges. The second chip's mesh
+       is not the project's to build.
+     - ``make feed-trials`` on release 1.4's layouts at 53.05 and 53.03 mW:
+       north and south alone 1.77% and 1.76%, west and east alone 23.53%
+       and 18.27% (estimates); a single long edge was not measured
    * - 38
      - The nominal gaps and the text disagreed: the region between the chroma
        banks is 108.444 um and the centre column 16.444 um, not 104.444 and 12.4.

@@ -16,18 +16,40 @@ mesh across its blocks. The block is fed where that mesh meets it: at the ends o
 its M7 straps on the north and south edges, and at the ends of its M6 straps on the
 west and east edges. The chip mesh must continue the block's straps at their pitch
 and width across every edge. The static-drop figure of the block holds only under
-that condition, because a feed from one long edge alone drops about 5.9% of the
-supply with M7 under its 30% track cap.
+that condition. Sign-off's drop check in trial configurations (``make
+feed-trials``) measured what each pair of edges gives alone, in section 1.1.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. The first whole sign-off of release 1.2 measured 2.22% (15.6 mV) on the
-worse rail of the run-013 layout with the feed above. The figure is an estimate,
-because the SRAM power rests on its typical-only view.
+it. The whole sign-off of release 1.4 measured 1.74% (12.2 mV) on the worse rail
+of the main line's layout at 53.05 mW, with the feed above (release 1.3: 2.22% at
+71.50 mW). The figure is an estimate, because the SRAM power rests on its
+typical-only view.
 
 ``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
 timing views' pg_pin groups. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V
 at FF.
+
+1.1 Feed conditions
+-------------------
+
+Sign-off's power and drop checks were run on each product's signed-off layout of
+release 1.4 with the feed points of one pair of edges alone (``make feed-trials
+PRODUCT=...``, each run with its own output folder). The figures are the worse
+rail's, at the workload's power, and rest on the SRAM's typical-only view.
+
+===========================  ============  ============
+Feed                         ``zcr``       ``zcr_compact``
+===========================  ============  ============
+All four edges               1.74%         1.75%
+North and south strap ends   1.77%         1.76%
+West and east strap ends     23.53%        18.27%
+===========================  ============  ============
+
+The chip mesh must therefore continue the block's M7 straps across both long
+edges, north and south, at their pitch and width. The west and east ends add
+little to that feed, and alone they leave the drop many times over the budget.
+A feed from one long edge alone was not measured.
 
 2. Placement and pins
 =====================
@@ -76,23 +98,27 @@ The run-013 layout, with its sixteen scan chains, has 428 signal pins (268 north
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The mean clock arrivals at the registers of the run-013 layout
-are listed below, in ps for a rising edge at the clock pin. They are sign-off's
-figures, from which every port budget counts, and they include the BUFx2 driver
-that the constraints put on each input, clock pins too. The earliest and latest
-sinks, the SRAM clock pins among them, are the clock tree arcs of the timing
-views (8.5), which start from an ideal edge at the pin.
+are asynchronous. The mean clock arrivals at the registers of release 1.4's main
+line are listed below, in ps for a rising edge at the clock pin. They are
+sign-off's figures, from which every port budget counts, and they include the
+BUFx2 driver that the constraints put on each input, clock pins too. The earliest
+and latest sinks, the SRAM clock pins among them, are the clock tree arcs of the
+timing views (8.5), which start from an ideal edge at the pin.
 
-=========  ======  ===========
-Clock      Corner  Mean
-=========  ======  ===========
-core_clk   SS      310.4
-core_clk   TT      228.1
-core_clk   FF      181.5
-pclk       SS      152.8
-pclk       TT      116.6
-pclk       FF      96.0
-=========  ======  ===========
+=========  ======  ===========  ===========
+Clock      Corner  Release 1.4  Release 1.3
+=========  ======  ===========  ===========
+core_clk   SS      330.9        310.4
+core_clk   TT      243.0        228.1
+core_clk   FF      193.5        181.5
+pclk       SS      192.5        152.8
+pclk       TT      146.3        116.6
+pclk       FF      120.3        96.0
+=========  ======  ===========  ===========
+
+Each SRAM bank is clocked through a gate of its own beside its clock pin, hung on
+its lane's tree ahead of the lane's registers (plan section 17.4). The banks'
+pins lead the lanes' registers by 55.8 to 59.6 ps on average at SS.
 
 The chip tree must balance the block's registers against those at the other end
 of each interface, so it reaches the block's clock pin earlier than the
@@ -174,20 +200,22 @@ shift clock.
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
 17.6 us at the functional clocks of release 1.2) was measured at the typical
-corner by the first whole sign-off of release 1.2 on the run-013 layout. Every
-figure includes the SRAMs through their typical-only view and is an estimate.
+corner by the whole sign-off of release 1.4's main line. Every figure includes
+the SRAMs through their typical-only view and is an estimate. The SRAM macros'
+figure holds the specification's allowance of 3 mW a macro, which the drop check
+also takes. With the bank clock gates of plan section 17.3 a bank's clock pin
+draws only in the cycles that read or write it, 3.2 to 10.4% of the workload's.
 
-========================  =========
-Figure                    Value
-========================  =========
-Total                     71.5 mW
-SRAM macros               51.5 mW
-Clock network             4.9 mW
-Registers                 9.9 mW
-Combinational logic       5.2 mW
-Leakage (in the above)    1.4 mW
-Energy of the workload    1,257 nJ
-========================  =========
+========================  ===========  ===========
+Figure                    Release 1.4  Release 1.3
+========================  ===========  ===========
+Total                     53.05 mW     71.50 mW
+SRAM macros               33.00 mW     51.50 mW
+Clock network             4.94 mW      4.93 mW
+Registers                 9.90 mW      9.89 mW
+Combinational logic       5.21 mW      5.18 mW
+Leakage (in the above)    1.42 mW      1.43 mW
+========================  ===========  ===========
 
 8. Hand-off views
 =================
@@ -196,11 +224,11 @@ Energy of the workload    1,257 nJ
 ---------
 
 ``make handoff`` writes the main line's views into ``build/handoff`` from the
-layout that sign-off judges, release 1.2's layout in release 1.3, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
-its GDS and netlist. The hold ECO on the routed database (``make eco``) writes
+layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
+its GDS and netlist (release 1.4's layout, run 019). The hold ECO on the routed database (``make eco``) writes
 that layout from ``6_final``, and it is the final layout in this section. The
 ECO is applied because the routed layout at 0.870 ns missed hold at FF by
-5.1 ps in sign-off (plan section 15.6). The views of releases 1.0, 1.1 and 1.2 are
+5.1 ps in sign-off (plan section 15.6). The views of releases 1.0 to 1.3 are
 made at their own commits (section 9), and the derivative's are described in
 section 10.4.
 
@@ -517,12 +545,13 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.3, both products, from its sources and hands
+``make release`` builds release 1.4, both products, from its sources and hands
 them off in one run, and fails at the first step that fails. Its steps are listed
 below. Sign-off runs one product at a time, and each hand-off step runs both
-products side by side, four sessions each. Each step's time and verdict are
-written to ``build/release/times.txt``, and its log to ``build/release``. The
-times of the release run from a clean clone are in run 018.
+products side by side, four sessions each, each product writing into folders of
+its own. Each step's time and verdict are written to
+``build/release/times.txt``, and its log to ``build/release``. The times of the
+release run from a clean clone are in run 020.
 
 ========================================  ==================================================
 Step                                      Runs
@@ -531,8 +560,6 @@ Step                                      Runs
                                           the flow to GDS and the hold ECO), the whole
                                           sign-off run at the release bars and the own
                                           checks
-``main-layout``, ``zcr``                  The main line's layout against release 1.2's DEF
-                                          digest (``12da6106``)
 ``signoff-level``, ``zcr_compact``        The same for the derivative, on the main line's
                                           netlist
 ``handoff``, both                         Every view of 8.1 and 10.4, written afresh from
@@ -543,13 +570,15 @@ Step                                      Runs
 ========================================  ==================================================
 
 Earlier releases are rebuilt from their commits. ``make history-release
-RELEASE=1.0``, ``1.1`` or ``1.2`` checks the release commit (e2f4b9d, 980fcde or
-2a171f6) out as a work tree under ``build/history``, runs the commit's own layout
-target there and fails unless the md5 digest of its final DEF starts with the
-recorded one (``53898e2a``, ``bff4ddda`` or ``12da6106``). Each ran once from the
-main line and matched, in 324 s, 553 s and 969 s. The views of an earlier release
-come from the commit's own ``make release`` in that work tree, as in runs 009, 012
-and 014.
+RELEASE=1.0``, ``1.1``, ``1.2`` or ``1.3`` checks the release commit (e2f4b9d,
+980fcde, 2a171f6 or 8858038) out as a work tree under ``build/history``, runs the
+commit's own layout targets there, one product after the other, and fails unless
+the md5 digest of each final DEF starts with the recorded one (``53898e2a``,
+``bff4ddda``, ``12da6106``, and ``12da6106`` and ``417375b2`` for the two products
+of release 1.3). Releases 1.0 to 1.2 ran once from the main line and matched, in
+324 s, 553 s and 969 s, and release 1.3's products in 672 s and 602 s. The views
+of an earlier release come from the commit's own ``make release`` in that work
+tree, as in runs 009, 012, 014 and 018.
 
 10. Compact derivative
 ======================
@@ -572,8 +601,11 @@ ends on each rail along the north and south edges and 26 M6 strap ends on each
 rail along each of the west and east edges (``signoff/zcr_compact_power_sources.toml``,
 written from the layout by ``make power-sources PRODUCT=zcr_compact`` and held to
 it by the own check ``power_sources``). With that feed, sign-off measured a
-static drop of 2.13% (14.9 mV) on the worse rail at 71.50 mW, against the block's
-budget of 3%.
+static drop of 1.75% (12.3 mV) on the worse rail at 53.03 mW in release 1.4
+(2.13% at 71.50 mW in release 1.3), against the block's budget of 3%. Fed at the
+north and south strap ends alone it drops 1.76%, and at the west and east ends
+alone 18.27% (section 1.1), so the neighbours that abut its long edges must carry
+the M7 straps through.
 
 10.2 Pins
 ---------
@@ -606,25 +638,26 @@ Port                                Bits   Edge    Layer  Span, um
 10.3 Clocks
 -----------
 
-The mean clock arrivals at the registers of the derivative's layout are listed
-below, in ps, as in section 3. The chip tree reaches the block's clock pins
-earlier than the neighbours' registers by about these figures.
+The mean clock arrivals at the registers of the derivative's layout in release
+1.4 are listed below, in ps, as in section 3. The chip tree reaches the block's
+clock pins earlier than the neighbours' registers by about these figures.
 
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      316.2       310.4
-core_clk   TT      231.4       228.1
-core_clk   FF      183.7       181.5
-pclk       SS      163.6       152.8
-pclk       TT      125.1       116.6
-pclk       FF      103.2       96.0
+core_clk   SS      349.3       330.9
+core_clk   TT      257.2       243.0
+core_clk   FF      205.6       193.5
+pclk       SS      150.2       192.5
+pclk       TT      116.5       146.3
+pclk       FF      97.0        120.3
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 33.0 ps and the skew at the port
-registers 18.3 ps. Each lane gate's clock input has one more buffer than in the
-main line (plan section 16.6), so the lanes' registers are clocked with the free
-tree's.
+The ``core_clk`` skew at the registers is 61.9 ps and the skew at the port
+registers 37.1 ps. Each lane gate's clock input has one more buffer than in the
+main line (plan section 16.6). That pad was set when the lanes ran 15 to 18 ps
+ahead of the free tree; with the bank gates of release 1.4 the lanes run 28 to 36
+ps behind it at SS, and every slack still passes.
 
 10.4 Views
 ----------
