@@ -309,3 +309,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,034 / 83,686
      - 019_power.rst
+   * - release 1.4
+     - 7a71646
+     - make release from a clean clone, both products: SIGNOFF PASS with --release for zcr and zcr_compact (29 passed each, goals 7 of 7 with power at most 55.0 mW, record 18 of 18), run 019's DEF digests, own checks, hand-off views and their checks, 129 min
+     - +16.9 / +23.0 (sign-off)
+     - 0
+     - +9.4 / +9.8 (sign-off)
+     - 0
+     - 0
+     - 84,034 / 83,686
+     - 020_release_1_4.rst
