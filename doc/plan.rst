@@ -36,6 +36,8 @@ again from that RTL in the fixed outline of section 9.
 Releases 1.0 and 1.1 ran ``core_clk`` at 1.05 GHz. Release 1.2 is a faster
 speed grade of the same block, with release 1.1's RTL and a shorter clock period
 (section 15). Release 1.1 added the framing-error register (section 14).
+Release 1.3 added the compact derivative (section 16), and release 1.4 gates each
+SRAM bank's clock by its accesses, with the ports unchanged (section 17).
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
