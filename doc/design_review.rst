@@ -523,17 +523,26 @@ was recomputed and held except where row 54 says otherwise.
        falls from 64.8 to 82.2 ps to about 35 to 52 ps at SS and the read
        cycle loses about 30 ps.
      - serious
-     - The bank gates take the ungated ``core_clk`` and hang on the free tree,
-       whose upper nets lie ahead of the lane gates (plan sections 17.3 and
-       17.4). The first layout with the gates behind the lane gates reached
-       49.5 to 66.6 ps, which confirmed the case.
-     - Run 019 (advance of every bank); sign-off ``slack``
+     - Each bank gate stays behind its lane gate in the RTL, and the layout
+       swaps it to ``ICGx8DC`` beside the macro's clock pin, which it drives
+       without a buffer, and hangs it on its lane's tree at the tap that comes
+       nearest an advance of 85 ps, with pad buffers where the tap is early
+       (plan section 17.4). The first layout, with an ``ICGx1`` and a pin
+       buffer, reached 49.5 to 66.6 ps, which confirmed the case. The gates on
+       the ungated ``core_clk`` hung on the free tree were laid out and
+       rejected (18.5 to 145.1 ps from its upper nets, 4,148 hold buffers from
+       its root). The layout kept gives 70.7 to 95.2 ps.
+     - Run 019 (advance of every bank, the rejected arrangements); sign-off
+       ``slack``, with the macro inputs' hold at FF
    * - 49
      - With less advance the derivative's macro inputs miss their 55 ps hold
        at FF by 5 to 10 ps.
      - moderate
-     - As row 48. The flow's hold repair covers what remains.
-     - Sign-off ``slack`` (hold at FF, SS and TT, both modes, both products)
+     - The arrangement of row 48 (``ICGx8DC`` beside the pin on the lane's
+       tree) restores the advance, and the flow's hold repair covers what
+       remains. Release 1.4's worst macro input holds by +20.2 ps at FF.
+     - Sign-off ``slack`` (hold at FF, SS and TT, both modes, both products);
+       run 019
    * - 50
      - ``make history-rtl`` and ``make main-layout`` compare with release 1.1's
        RTL and release 1.2's layout, which a new netlist cannot match.
