@@ -37,7 +37,10 @@ Releases 1.0 and 1.1 ran ``core_clk`` at 1.05 GHz. Release 1.2 is a faster
 speed grade of the same block, with release 1.1's RTL and a shorter clock period
 (section 15). Release 1.1 added the framing-error register (section 14).
 Release 1.3 added the compact derivative (section 16), and release 1.4 gates each
-SRAM bank's clock by its accesses, with the ports unchanged (section 17).
+SRAM bank's clock by its accesses, with the ports unchanged (section 17). A third
+product, ``zcr_sram64``, builds the block of release 1.4 from twenty
+``fakeram_256x64`` macros, two to a bank, in the main line's outline and pins
+(section 18).
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
@@ -1304,6 +1307,24 @@ The tree builder moves each lane gate from its lane column, where
 ``flow/clock_tree.tcl`` places it, to near the median of its lane's registers, in
 both products (section 10).
 
+The pad no longer fits the derivative's layout of release 1.4. With the bank
+gates (section 17) the lanes moved late, and the pad of release 1.3 now adds to
+the offset instead of removing it. The measured groups of release 1.4's signed-off
+layout are listed below (``make clock-groups``, means at SS, spread in
+parentheses, in ps).
+
+=======================  ======  ============  ============  ============  ======
+Layout                   Sinks   Free tree     Lane 0        Lane 1        Skew
+=======================  ======  ============  ============  ============  ======
+Derivative, release 1.4  17,223  322.4 (19.1)  357.9 (30.2)  350.0 (36.9)  61.9
+=======================  ======  ============  ============  ============  ======
+
+The lanes arrive 27.6 and 35.5 ps after the free tree, and the skew rose from 33.0
+to 61.9 ps. Every slack of the derivative still passes at its sign-off (setup
++23.0 ps at SS, hold +9.8 ps at FF), so its layout stays release 1.4's in release
+1.5. Taking the pad out or rebalancing the groups is an open point, which needs a
+new layout and sign-off of the derivative.
+
 16.7 Closure
 ------------
 
@@ -1527,3 +1548,242 @@ fails on a difference in any other file. ``make history-release RELEASE=1.3``
 rebuilds both products of release 1.3 from its commit and checks both layouts'
 digests.
 
+
+18. Derivative on 256x64 SRAMs
+==============================
+
+The derivative ``zcr_sram64`` is the block of release 1.4 for a chip whose memory
+list offers the kit's 256x64 macro and no 128-bit word. Each of the ten banks (the
+four luma banks and the chroma bank of each lane) is built from two
+``fakeram_256x64`` macros, twenty in all. The derivative takes the main line's
+slot, so its die, its pins and its ports are the main line's, and its registers
+and behaviour are release 1.4's in every cycle. It parts from the main line at
+the bank wrapper, so it is synthesized from a design description of its
+own (``design_zcr_sram64.json``), and at the floorplan, where each bank becomes a
+stack of two macros. ``make TARGET PRODUCT=zcr_sram64`` builds it in folders of
+its own. The main line and the compact derivative keep release 1.4's layouts
+(DEF digests b31fb2ad and 7b9d832d).
+
+18.1 Targets
+------------
+
+Every target of section 15.1 holds for the derivative at the ``core_clk`` period
+of 0.870 ns, except those listed below. Its limits are the specification's limits
+of ``zcr_sram64``.
+
+=============================  ==================================================
+Target                         Value
+=============================  ==================================================
+SRAM macros                    twenty ``fakeram_256x64``, two to a bank
+Die                            the main line's, 451.224 x 116.370 um, at most
+                               52,510 um2
+Pins                           every pin of the main line at the same position,
+                               on the same edge and layer
+Ports and registers            release 1.4's in every cycle, latency 26 cycles,
+                               throughput 1.0 pixel per cycle
+Outline bands                  the main line's, core aspect ratio 3.6 to 4.4,
+                               starting utilization 45% to 55%
+Static IR drop                 at most 3% per rail, with 3 mW per SRAM macro
+                               (60 mW for the twenty)
+Power at the workload          goal of 88.0 mW (section 18.5)
+=============================  ==================================================
+
+18.2 Banks of two halves
+------------------------
+
+The two macros compare as listed below, from the kit's abstract and its
+typical-only timing view.
+
+=================================  ====================  ====================
+Figure                             ``fakeram_256x128``   ``fakeram_256x64``
+=================================  ====================  ====================
+Size                               16.720 x 84.000 um    16.720 x 42.000 um
+Signal pins, west edge, M4         267                   139
+Clock to output                    218 ps                218 ps
+Setup and hold of the inputs       50 ps                 50 ps
+Largest edge in the view           227 ps                227 ps
+Clock pin capacitance              25 fF                 25 fF
+Clock pin energy, each edge        1.345 pJ              1.345 pJ
+Leakage                            128.9 uW              128.9 uW
+=================================  ====================  ====================
+
+The half macro is half as high and keeps the clock pin, the clock energy and the
+leakage of the whole one. Its supply pins are M4 rows across the macro, as in the
+256x128. Its signal pins run up the west edge from the bottom in the order
+read data, write data, address, ``we_in``, ``ce_in`` and ``clk``, the clock pin
+at 41.664 to 41.688 um and ``ce_in`` at 41.376 um.
+
+One RTL serves all three products. The bank wrapper ``sram_256x128`` keeps its
+ports, and the derivative's description names ``rtl/sram64/sram_256x128.sv`` in
+place of ``rtl/sram_256x128.sv``, with every other file shared. In that wrapper
+``u_macro_low`` holds bits 63:0 of the write and read data and ``u_macro_high``
+bits 127:64. The address, write enable, chip enable and clock go to both halves,
+so both are enabled together and each access reads or writes the whole word, as
+the window reader needs (section 6.1). A luma word uses bits 109:0, eleven pixels
+of 10 bits, and pixel 6 (bits 69:60) lies in both halves. The window reader writes
+0 into bits 127:110 of a luma word and bits 127:120 of a chroma word, and the
+netlist drives those write-data pins from a tie-low cell. Their read data is left
+unconnected. The main line's description is unchanged, so its synthesized netlist
+is unchanged. The project's model of the half macro
+(``tb/models/fakeram_256x64.sv``) behaves as the 256x128 model on a 64-bit word,
+and the testbench and sign-off use it for the derivative.
+
+The derivative's netlist holds 74,450 cells and 17,351 registers, against 74,716
+cells and the same registers in the main line. Synthesis estimated that the
+layout would miss the period by 4 ps. The placed design met it with +4.4 ps at SS
+and starts at 51.0% utilization, against 51.04% in the main line (run 021).
+
+18.3 Floorplan
+--------------
+
+The two halves of a bank are stacked in the main line's bank column (section 9),
+so that the stack has the footprint of one 256x128 macro and the bank positions,
+channels, strips and pins of the main line stay as they are. Twenty halves side
+by side would take 334.4 um of the 446.904 um core and leave 112.5 um for the
+channels and columns, against 279.7 um in the main line. The stack of a bank is
+given below, with the origin at the south-west corner of the die.
+
+================  ===========  =================  ================================
+Part              Orientation  y, um              Pins, bottom to top
+================  ===========  =================  ================================
+``u_macro_low``   R0 or MY     16.224 to 58.224   read data, write data, address,
+                                                  ``we_in``, ``ce_in``, ``clk``
+``u_macro_high``  MX or R180   58.296 to 100.296  ``clk``, ``ce_in``, ``we_in``,
+                                                  address, write data, read data
+================  ===========  =================  ================================
+
+The low half stands in the main line's orientation, with its pins facing the
+channel or the lane column as in section 9. The high half is flipped north to
+south over it, 0.072 um above, the spacing of wide metal that the placement
+already keeps between neighbouring banks. The pins keep their side, and both
+halves' clock, chip-enable, write-enable and address pins meet in the middle of
+the stack. The two clock pins are 0.720 um apart (57.900 and 58.620 um), the chip
+enables 1.296 um and the write enables 1.872 um, and all 22 address and control
+pins of the pair lie between 54.396 and 62.124 um. The read data of the low half
+leaves at the bottom of the stack (16.3 to 34.4 um) and that of the high half at
+its top (82.1 to 100.2 um), and both end on the bank's pin side, in its channel
+or lane column, as before.
+
+The stack is 84.072 um high and stands 14.064 um above the south core edge, as the
+main line's macros do, and 13.914 um below the north core edge. The bank x
+positions are the main line's, with the nominal gaps of section 16.3 scaled by
+1.084. The rows stop 2 um from every macro edge, so no row lies between the
+halves, and the M5 straps over each half reach its M4 supply rows (section 10) in
+all four orientations.
+
+18.4 Bank clock gates and tree
+------------------------------
+
+Each bank keeps the one gate that the RTL gives it behind the lane gate (section
+17.3), and that gate drives both halves' clock pins. As in section 17.4 it is
+swapped to ``ICGx8DC``, and it is placed beside the stack on its pin side, midway
+between the two clock pins. A gate for each half would need a second gate in the
+RTL, which would change the lane and with it the main line's netlist, or a gate
+cloned in the layout, which neither the netlist nor the equivalence proofs hold.
+The derivative therefore keeps one gate a bank.
+
+The gate's load is 50 fF of pins against 25 fF, and its edge at the pins is about
+78 ps at SS on global routes, against 41 ps in the main line. The macro's view
+allows 227 ps. The flow's limit on a branch's edge, 60 ps in the main line, is
+90 ps for this product (``CLOCK_BANK_SLEW`` in ``flow/zcr_sram64.mk``).
+
+The slower gate costs advance. At the tree stage of run 021 a branch from the
+root net of the lane's tree, the earliest tap, left the pins of luma banks 0 and 1
+and of the chroma bank as little as 56 ps ahead of their registers at SS, against
+the target of 85 ps, while luma banks 2 and 3 reached the target. The main line's
+tree stage gave 70.7 to 95.2 ps (run 019), and release 1.3's compact derivative
+closed at 47 to 57 ps with hold buffers (section 16.6). The macro's hold of 55 ps
+at FF (50 ps and the 10% derate of the typical-only view) is then covered by the
+advance and by the flow's hold repair on the macro inputs, as in release 1.3.
+The address, write-enable and chip-enable nets reach two pins each, 1,480 macro
+inputs against 1,380. The read path gains the advance (section 15.2), so its
+budget shrinks with it.
+
+18.5 Power
+----------
+
+The expected power at the workload is release 1.4's main line and what the second
+halves add, as listed below. Every figure rests on the SRAM's typical-only view
+and is an estimate.
+
+==============================================  ===========
+Part                                            Power, mW
+==============================================  ===========
+Main line at the workload (run 019)             53.05
+Allowance of the ten added macros, 3 mW each    30.00
+Second halves' clock pins                       1.64
+Leakage of the ten added macros                 1.29
+Derivative at the workload                      86.0
+==============================================  ===========
+
+Sign-off adds the specification's allowance of 3 mW to each SRAM macro's own
+figure, 60 mW for the twenty, against 30 mW in the main line. Each enabled edge
+of a bank now clocks two pins of the same energy, so the 1.637 mW of the ten
+gated pins (section 17.3) is drawn twice. Each added macro leaks 128.9 uW. The
+data pins split between the halves and draw what one macro's did, and the doubled
+address and control pins add less than 0.1 mW, since all of the macros' other
+pins drew 0.086 mW (section 17.1). The derivative's sign-off configuration sets
+its goal at 88.0 mW, the derivation and 2 mW for the hold buffers and wires that
+the shorter advance brings.
+
+The specification's limits of ``zcr_sram64`` set no limit on the power at the
+workload. The target of 60.0 mW of section 17.6 is the main line's, and the
+derivative cannot meet it, because the allowance of its twenty macros alone is
+60 mW.
+
+18.6 Power grid and drop
+------------------------
+
+Release 1.4's main line drops 1.74% at 53.05 mW (run 019). It is fed at all four
+edges, mostly through the north and south ends of its M7 straps. Fed there alone
+it drops 1.77%, and fed at the west and east ends alone 23.5% (integration notes,
+section 1.1). Its grid takes 20.7% of the M6 tracks and 24.4% of the M7 tracks,
+against 30% each.
+
+The derivative carries about 86 mW, of which about 66 mW flows in the ten bank
+columns. They have the main line's footprint, so each column carries about twice
+the macro current of the main line. The main line's drop scaled by the whole power
+would be 1.74% x 86.0 / 53.05 = 2.82%, close to the limit, and the current moves
+towards the columns, so the drop is measured instead.
+
+The measurement is a trial of sign-off's power and IR checks on release 1.4's
+main line layout, fed at all four edges, with the allowance set to 6 mW for each
+``fakeram_256x128``. The columns then carry the derivative's 60 mW of allowance in
+the same places, 63.0 mW with the macros' own figures. The derivative's columns
+carry 66.0 mW, the second halves' clock pins and leakage included, so the trial's
+drop is multiplied by 66.0 / 63.0 = 1.05. The rest of the current is about the
+same in both layouts, so the factor bounds the difference.
+
+The trial (``make drop-trial``, run 021) gave 83.05 mW at the workload, 63.00 mW
+of it in the macros, and a drop of 2.524% (17.67 mV) on each rail, against 1.74%
+with 3 mW a macro. The drop multiplied by 1.05 is 2.65%.
+
+The derivative keeps the main line's grid if the multiplied drop is at most 2.7%,
+a tenth of the limit being kept for the difference between the trial's layout and
+the derivative's. Otherwise M7 straps are added over the bank columns, within the
+5.6 points of M7 tracks that the 30% share leaves, and M6 stays as it is. In both
+cases the derivative's sign-off measures its drop, and the chip mesh must
+continue the M7 straps across both long edges as for the main line.
+
+The derivative therefore keeps the main line's grid, straps and feed points
+unchanged, and its own sign-off gives its drop (section 18.7).
+
+18.7 Closure and checks
+-----------------------
+
+The own checks judge the derivative as they judge the other products: the
+outline, the grid share, the SLVT share, the GDS layers, the four-state and scan
+shift simulations, the power sources, the bank access monitor, the power split by
+class with twenty macros, and the feed trials at the north and south and at the
+west and east strap ends. A check added for it, ``make check-pins``, compares
+every pin and the die with the main line's at the same stage and fails on any
+difference in position, edge or layer. The floorplan check holds each bank to two
+halves stacked as in section 18.3. Its failing case splits the main line's placed
+banks into halves and breaks them, and it must report a bank without macros, a
+bank with one half, two overlapping halves and a half whose pins face away.
+
+CI runs the derivative's synthesis and placement, its early sign-off, the
+floorplan and scan check and the pin check against the main line's placed design.
+``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
+its RTL outside CI. ``make release`` builds and signs off the three products one
+at a time, and writes and checks the hand-off views of all three.
