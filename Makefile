@@ -20,8 +20,9 @@ PLATFORM_OUTPUT := build/platform/asap7_m7
 PLATFORM_DIGEST := $(PLATFORM_OUTPUT)/source_digest.txt
 FLOW_OUTPUT     := build/flow$(PRODUCT_SUFFIX)
 
-# Sources in the order of design.json, else the packages first
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv) $(filter-out rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv,$(wildcard rtl/*.sv)))
+# Sources in the order of the product's design description, else the
+# packages first
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(wildcard rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv) $(filter-out rtl/zcr_pkg.sv rtl/filter_coefficients_pkg.sv,$(wildcard rtl/*.sv)))
 SDC_FILE  ?= constraints/zcr_func.sdc
 
 include tools/flow.mk

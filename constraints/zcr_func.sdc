@@ -31,7 +31,7 @@ set_timing_derate -late  1.05 -net_delay
 # SRAM macros
 # The macro has a typical view only, so its arcs get twice the derate.
 # The check derates raise its setup and its hold requirement alike.
-set sram_cells [get_lib_cells */fakeram_256x128]
+set sram_cells [get_lib_cells */fakeram_*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells

@@ -3,7 +3,7 @@
 # Sign-off configuration of the zcr block, the main line
 # ----------------------------------------------------------------------
 
-include = ["signoff/zcr.limits.toml", "signoff/zcr_power_sources.toml", "signoff/zcr_design.toml"]
+include = ["signoff/zcr.limits.toml", "signoff/zcr_power_sources.toml", "signoff/zcr_design.toml", "signoff/zcr_banks_256x128.toml"]
 
 # ----------------------------------------------------------------------
 # Implementation files

@@ -3,7 +3,7 @@
 # Sign-off configuration of the compact derivative
 # ----------------------------------------------------------------------
 
-include = ["signoff/zcr_compact.limits.toml", "signoff/zcr_compact_power_sources.toml", "signoff/zcr_design.toml"]
+include = ["signoff/zcr_compact.limits.toml", "signoff/zcr_compact_power_sources.toml", "signoff/zcr_design.toml", "signoff/zcr_banks_256x128.toml"]
 
 # ----------------------------------------------------------------------
 # Implementation files

@@ -3,11 +3,10 @@
 # Sign-off settings that every product of the block shares
 # ----------------------------------------------------------------------
 
-# Included by each product's configuration (zcr.toml, zcr_compact.toml),
-# which adds its own limits, layout files and power feed points. The
-# products share the RTL, the netlist and the constraints.
-
-design = "design.json"
+# Included by each product's configuration (zcr.toml, zcr_compact.toml,
+# zcr_sram64.toml), which adds its own limits, layout files, power feed
+# points and the design description of its SRAM banks. The products
+# share the constraints and all of the RTL but the bank wrapper.
 
 # Technology LEF without M8, M9, V7 and V8, then the cell views
 [platform]
@@ -49,15 +48,6 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.38]
 output_ns = [0.0, 0.38]
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-# The project's model, which the testbench also uses
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------
 # Scan

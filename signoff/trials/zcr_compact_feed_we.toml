@@ -6,7 +6,7 @@
 # The sign-off configuration of the product with the feed points of the
 # west and east strap ends alone, which make feed-trials writes from
 # the layout. Run with --only power,ir and an --out of its own.
-include = ["signoff/zcr_compact.limits.toml", "build/feed_trials/sources/zcr_compact_feed_we.toml", "signoff/zcr_design.toml"]
+include = ["signoff/zcr_compact.limits.toml", "build/feed_trials/sources/zcr_compact_feed_we.toml", "signoff/zcr_design.toml", "signoff/zcr_banks_256x128.toml"]
 
 # ----------------------------------------------------------------------
 # Implementation files
