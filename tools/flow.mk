@@ -74,7 +74,7 @@ $(STAMPS)/%.sha256: FORCE
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 SYNTH_SDC     := $(FLOW_RESULTS)/1_2_yosys.sdc
 
-ifeq ($(PRODUCT),zcr)
+ifneq ($(filter $(PRODUCT),$(OWN_NETLIST_PRODUCTS)),)
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sha256 $(PLATFORM_DIGEST)
 	mkdir -p $(SYNTH_OUTPUT) $(FLOW_RESULTS) $(FLOW_LOGS)
@@ -95,10 +95,10 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.sha256 $(PLATFORM_DIGEST)
 
 else
 
-# A derivative places the main line's netlist and constraints, made in
-# the main line's folder. They are copied only when their content
-# differs, so that an unchanged netlist leaves the derivative's stages
-# alone.
+# The compact derivative places the main line's netlist and
+# constraints, made in the main line's folder. They are copied only
+# when their content differs, so that an unchanged netlist leaves the
+# derivative's stages alone.
 $(MAIN_FLOW_RESULTS)/1_2_yosys.v $(MAIN_FLOW_RESULTS)/1_2_yosys.sdc &: FORCE
 	$(MAKE) --no-print-directory PRODUCT=zcr synth
 
