@@ -30,7 +30,7 @@ create_ndr -name clock_spacing -spacing {M4:M7 *2}
 # the chroma banks and take their nominal share of the gap each (55 of
 # 130 um in the main line).
 foreach inst [$block getInsts] {
-    if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro$} [$inst getName] -> lane]} {
+    if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro(?:_low|_high)?$} [$inst getName] -> lane]} {
         set chroma_box($lane) [$inst getBBox]
     }
 }
@@ -67,32 +67,54 @@ detailed_placement
 # built, ahead of the registers that feed the bank. The gate drives the
 # bank's clock pin itself, as the kit's strongest gate, since a buffer
 # behind an ICGx1 cost a stage of the bank's advance.
+#
+# A bank of two halves has both clock pins on the one gate's net. The
+# halves' pins meet in the middle of the stack, where the gate stands.
 set bank_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
-set ::sram_clock_nets {}
+set gate_macros [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set sram_name [$inst getName]
-    set clock_pin [$inst findITerm clk]
-    set gate_net  [$clock_pin getNet]
+    set gate_net [[$inst findITerm clk] getNet]
     set gate ""
     foreach iterm [$gate_net getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             set gate [$iterm getInst]
         }
     }
-    if {$gate eq "" || [llength [$gate_net getITerms]] != 2} {
-        utl::error FLW 962 "$sram_name is not clocked by a gate of its own"
+    if {$gate eq ""} {
+        utl::error FLW 962 "[$inst getName] is not clocked by a gate of its own"
     }
+    dict lappend gate_macros [$gate getName] $inst
+}
+
+set ::sram_clock_nets {}
+set ::sram_bank_macros [dict create]
+dict for {gate_name macros} $gate_macros {
+    set gate     [$block findInst $gate_name]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    if {[llength [$gate_net getITerms]] != [llength $macros] + 1} {
+        utl::error FLW 962 "[[lindex $macros 0] getName] is not clocked by a gate of its own"
+    }
+    set macro_names [lsort [lmap macro $macros {$macro getName}]]
+    set sram_name [expr {[llength $macro_names] == 1 ? [lindex $macro_names 0] : \
+        [regsub {_(low|high)$} [lindex $macro_names 0] ""]}]
+    dict set ::sram_bank_macros $sram_name $macro_names
+
     $gate swapMaster $bank_gate_master
     set gate_clock [$gate findITerm CLK]
-    lappend ::sram_clock_nets $sram_name [$gate getName] [[$gate_clock getNet] getName]
+    lappend ::sram_clock_nets $sram_name $gate_name [[$gate_clock getNet] getName]
     $gate_clock disconnect
 
-    # Gate beside the pin, outside the bank
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set box [$inst getBBox]
+    # Gate beside the pins, outside the bank
+    set pin_ys {}
+    foreach macro $macros {
+        lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+        lappend pin_ys $pin_y
+    }
+    set pin_y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
+    set box [[lindex $macros 0] getBBox]
     set gate_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? \
         [$box xMin] - [$bank_gate_master getWidth] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
     $gate setLocation $gate_x $pin_y

@@ -119,6 +119,18 @@ proc late_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
+# Latest arrival and slowest edge over a bank's clock pins
+proc bank_clock_arrival {sram_name} {
+    set arrivals [lmap macro [dict get $::sram_bank_macros $sram_name] {late_arrival "$macro/clk"}]
+    return [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc bank_clock_slew {sram_name} {
+    set slews [lmap macro [dict get $::sram_bank_macros $sram_name] \
+        {get_property [get_pins "$macro/clk"] slew_max_rise}]
+    return [tcl::mathfunc::max {*}$slews]
+}
+
 # ----------------------------------------------------------------------
 # Branches from a tap to an SRAM clock pin
 # ----------------------------------------------------------------------
@@ -169,10 +181,11 @@ proc remove_branch {block gate_name cells} {
 
 # Mean late arrival of the registers that feed a bank
 proc feeding_arrival {sram_name} {
-    set inputs [get_pins -of_objects [get_cells $sram_name] -filter "direction == input"]
+    set macros [dict get $::sram_bank_macros $sram_name]
+    set inputs [get_pins -of_objects [get_cells $macros] -filter "direction == input"]
     set feeding {}
     foreach pin [get_fanin -to $inputs -startpoints_only] {
-        if {[get_property $pin is_register_clock] && [get_name [get_property $pin instance]] ne $sram_name} {
+        if {[get_property $pin is_register_clock] && [get_name [get_property $pin instance]] ni $macros} {
             lappend feeding [get_property $pin arrival_max_rise]
         }
     }
@@ -195,6 +208,12 @@ set branch_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set branch_reach  30.0
 set branch_slew   60.0
 
+# A gate that drives both halves of a bank has twice the pin load, and
+# the product's settings give its edge limit (CLOCK_BANK_SLEW)
+if {[info exists ::env(CLOCK_BANK_SLEW)] && $::env(CLOCK_BANK_SLEW) ne ""} {
+    set branch_slew $::env(CLOCK_BANK_SLEW)
+}
+
 # Delay from a tap to the pin, through the branch and the gate, by its
 # length at SS
 set branch_delay_near 40.0
@@ -206,7 +225,7 @@ set ::branch_pad_delay 14.0
 set branches [dict create]
 foreach pass {1 2} {
     foreach {sram_name gate_name net_name} $::sram_clock_nets {
-        set sram [$block findInst $sram_name]
+        set sram [$block findInst [lindex [dict get $::sram_bank_macros $sram_name] 0]]
         set root [$block findNet $net_name]
         if {$root eq "NULL"} {
             utl::error FLW 971 "Clock net $net_name of $sram_name is gone after the tree"
@@ -269,8 +288,8 @@ foreach pass {1 2} {
                 set cells [build_branch $block $branch_buffer $shape $net $sram_name $gate_name $pin_y $last_x $pads]
                 global_route -end_incremental
                 estimate_parasitics -global_routing
-                set arrival [late_arrival "$sram_name/clk"]
-                set slew    [get_property [get_pins "$sram_name/clk"] slew_max_rise]
+                set arrival [bank_clock_arrival $sram_name]
+                set slew    [bank_clock_slew $sram_name]
                 global_route -start_incremental
                 remove_branch $block $gate_name $cells
                 global_route -end_incremental
@@ -316,7 +335,7 @@ dict for {sram_name cells} $branches {
     }
     set tap [[[lindex $cells 0] findITerm A] getNet]
     set mean [feeding_arrival $sram_name]
-    set arrival [late_arrival "$sram_name/clk"]
+    set arrival [bank_clock_arrival $sram_name]
     puts [format "  %-36s registers %6.1f ps, pin %6.1f ps, advance %5.1f ps at SS, %d buffers from %s" \
         $sram_name $mean $arrival [expr {$mean - $arrival}] [llength $cells] [$tap getName]]
 }

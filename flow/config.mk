@@ -22,8 +22,12 @@ export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/zcr_func.sdc
 # The first Vt gives flops, clock buffers, taps, ties and fill
 export ASAP7_USE_VT    = LVT RVT SLVT
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The product's SRAM macro (mk/products.mk)
+ifeq ($(SRAM_MACRO),)
+$(error SRAM_MACRO is not set, the product's settings name its SRAM macro)
+endif
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # The platform assigns its own list after this file is read, and only
 # an override survives that. DFFHQx4 and DFFLQx4 have no scan twin.
@@ -136,4 +140,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 # A derivative's outline and floorplan, over the settings above
 ifeq ($(PRODUCT),zcr_compact)
 include $(FLOW_DIR)/zcr_compact.mk
+endif
+ifeq ($(PRODUCT),zcr_sram64)
+include $(FLOW_DIR)/zcr_sram64.mk
 endif

@@ -16,20 +16,22 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # Banks by lane and slot
 # ----------------------------------------------------------------------
 
-# Slots run from the west core edge to the lane column
+# Slots run from the west core edge to the lane column. A bank is one
+# macro (u_macro) or a low and a high half (u_macro_low, u_macro_high),
+# found among the block masters by instance name.
 set slot_of_bank {luma_bank_0 0 luma_bank_1 1 luma_bank_2 2 luma_bank_3 3 chroma_bank 4}
 
 set banks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] ne "fakeram_256x128"} {
+    if {![$master isBlock]} {
         continue
     }
     set name [$inst getName]
-    if {![regexp {u_lane_([01])[./]u_(luma_bank_[0-3]|chroma_bank)[./]u_macro$} $name -> lane bank]} {
-        utl::error FLW 901 "SRAM $name is not a bank of a lane"
+    if {![regexp {u_lane_([01])[./]u_(luma_bank_[0-3]|chroma_bank)[./]u_macro(_low|_high)?$} $name -> lane bank half]} {
+        utl::error FLW 901 "Macro $name is not a bank of a lane"
     }
-    dict set banks $lane [dict get $slot_of_bank $bank] $name
+    dict set banks $lane [dict get $slot_of_bank $bank] [expr {$half eq "" ? "whole" : [string range $half 1 end]}] $name
     set sram_master $master
 }
 foreach lane {0 1} {
@@ -37,8 +39,23 @@ foreach lane {0 1} {
         utl::error FLW 902 "Lane $lane does not have its five SRAM banks"
     }
 }
+
+# Each bank is one whole macro or both halves, bottom to top
+set stack_parts [lsort [dict keys [dict get $banks 0 0]]]
+if {$stack_parts ni {whole {high low}}} {
+    utl::error FLW 906 "Bank macros [dict values [dict get $banks 0 0]] are neither one whole macro nor two halves"
+}
+set stack_order [expr {$stack_parts eq "whole" ? {whole} : {low high}}]
+foreach lane {0 1} {
+    foreach slot {0 1 2 3 4} {
+        if {[lsort [dict keys [dict get $banks $lane $slot]]] ne $stack_parts} {
+            utl::error FLW 907 "Bank $slot of lane $lane has macros [dict values [dict get $banks $lane $slot]], not $stack_parts"
+        }
+    }
+}
 set macro_width  [expr {[$sram_master getWidth] / double($dbu)}]
 set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
+set stack_height [expr {[llength $stack_order] * $macro_height}]
 
 # ----------------------------------------------------------------------
 # Region widths
@@ -69,7 +86,7 @@ if {$scale < 0.5} {
 }
 
 # Centred between the north and south core edges
-set macro_y [expr {$core_bottom + ($core_top - $core_bottom - $macro_height) / 2.0}]
+set macro_y [expr {$core_bottom + ($core_top - $core_bottom - $stack_height) / 2.0}]
 
 # ----------------------------------------------------------------------
 # Track alignment
@@ -104,7 +121,10 @@ proc snap_up {value pin_offset track_origin track_pitch} {
 
 # Lane 0 luma pins face the channels and the chroma pins face the lane
 # column; MY puts the pins on the east edge. Lane 1 is the mirror image.
+# The high half of a bank is flipped north to south over the low half,
+# so that both halves' clock and control pins meet in the middle.
 set lane_0_orientation {MY R0 MY R0 MY}
+set flipped {R0 MX MY R180}
 
 set nominal {}
 set x $core_left
@@ -117,28 +137,42 @@ foreach slot {0 1 2 3 4} {
     set x [expr {$x + $macro_width}]
 }
 
-set macro_y_dbu [snap_up [expr {round($macro_y * $dbu)}] $pin_y $track_y_origin $track_y_pitch]
+# Rows of the stack, bottom to top: each half's pins on the M4 tracks,
+# the high half at least the spacing of wide metal above the low one
+set wide_spacing_dbu [expr {round(0.072 * $dbu)}]
+set row_y_dbu [dict create]
+set y_dbu [snap_up [expr {round($macro_y * $dbu)}] $pin_y $track_y_origin $track_y_pitch]
+foreach part $stack_order {
+    if {$part eq "high"} {
+        set y_dbu [snap_up [expr {$y_dbu + [$sram_master getHeight] + $wide_spacing_dbu}] \
+            [expr {[$sram_master getHeight] - $pin_y}] $track_y_origin $track_y_pitch]
+    }
+    dict set row_y_dbu $part $y_dbu
+}
 puts [format "Bank row, gaps scaled by %.3f, macros %.3f um above the south core edge" \
-    $scale [expr {$macro_y_dbu / double($dbu) - $core_bottom}]]
+    $scale [expr {[dict get $row_y_dbu [lindex $stack_order 0]] / double($dbu) - $core_bottom}]]
 
-# West to east; a macro that would come nearer its western neighbour
+# West to east; a bank that would come nearer its western neighbour
 # than the spacing of wide metal moves east to the next track position.
 # Each bank obstructs M1 to M4 over its whole outline, and two banks
 # 0.04 um apart left the router four spacing violations on M4.
-set wide_spacing_dbu [expr {round(0.072 * $dbu)}]
 set west_limit_dbu 0
 foreach entry [lsort -real -index 0 $nominal] {
-    lassign $entry x name orientation
+    lassign $entry x parts orientation
     set x_dbu [expr {max(round($x * $dbu), $west_limit_dbu)}]
     set x_dbu [snap_up $x_dbu [dict get $pin_x_of_orientation $orientation] $track_x_origin $track_x_pitch]
-    place_macro -macro_name $name -orientation $orientation -exact \
-        -location [list [expr {$x_dbu / double($dbu)}] [expr {$macro_y_dbu / double($dbu)}]]
+    foreach part $stack_order {
+        set name [dict get $parts $part]
+        set part_orientation [expr {$part eq "high" ? [dict get $flipped $orientation] : $orientation}]
+        place_macro -macro_name $name -orientation $part_orientation -exact \
+            -location [list [expr {$x_dbu / double($dbu)}] [expr {[dict get $row_y_dbu $part] / double($dbu)}]]
 
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    set box [$inst getBBox]
-    set west_limit_dbu [expr {[$box xMax] + $wide_spacing_dbu}]
-    puts [format "  %-36s %-2s x %8.3f .. %8.3f  y %7.3f .. %7.3f" $name [$inst getOrient] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        set inst [$block findInst $name]
+        $inst setPlacementStatus LOCKED
+        set box [$inst getBBox]
+        set west_limit_dbu [expr {[$box xMax] + $wide_spacing_dbu}]
+        puts [format "  %-36s %-2s x %8.3f .. %8.3f  y %7.3f .. %7.3f" $name [$inst getOrient] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
 }

@@ -58,7 +58,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The banks' supply pins are M4 rows across the whole macro. M5 straps
 # over each bank reach every row and meet the core grid's M6 straps,
 # and stay at least 1 um from the pin edge in R0 and in MY.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.88 -spacing 1.32 -offset 1.0

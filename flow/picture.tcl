@@ -8,7 +8,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/$::env(SRAM_MACRO).lef
 read_def $::env(DEF)
 
 # A placed block is shown without the routing layers, a routed one

@@ -28,7 +28,7 @@ set ::sided_ports {core_clk}
 # share of the gap between them (55 and 55 of 130 um in the main line),
 # and the centre column the rest.
 foreach inst [$block getInsts] {
-    if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro$} [$inst getName] -> lane]} {
+    if {[regexp {u_lane_([01])[./]u_chroma_bank[./]u_macro(?:_low|_high)?$} [$inst getName] -> lane]} {
         set chroma_box($lane) [$inst getBBox]
     }
 }

@@ -85,3 +85,24 @@ feed-trials-bad:
 		signoff/zcr_power_sources.toml build/feed_trials/sources/zcr_feed_ns.toml)
 	$(call expect_failure,feed_trials_edges,give each of,\
 		python3 scripts/power_sources.py $(SIGNOFF_DEF) $(BAD_OUTPUT)/edges.toml --edges $(FEED_BAD_EDGES))
+
+# ======================================================================
+# Drop of the 256x64 derivative's bank columns
+# ======================================================================
+
+# The main line's layout with twice the macro allowance in its bank
+# columns, for plan section 18.6. The limits are the main line's with
+# that one value changed, written here and never committed.
+DROP_TRIAL_LIMITS := $(FEED_TRIAL_SOURCES)/zcr_macro_6mw.limits.toml
+DROP_TRIAL_RUN    := $(FEED_TRIAL_OUTPUT)/zcr_sram64_drop
+
+.PHONY: drop-trial
+drop-trial:
+	mkdir -p $(FEED_TRIAL_SOURCES)
+	sed 's/^macro_mw = { fakeram_256x128 = 3.0 }$$/macro_mw = { fakeram_256x128 = 6.0 }/' signoff/zcr.limits.toml > $(DROP_TRIAL_LIMITS)
+	grep -q '^macro_mw = { fakeram_256x128 = 6.0 }$$' $(DROP_TRIAL_LIMITS) \
+		|| { echo "FAIL drop-trial: the main line's limits hold no macro allowance of 3.0 mW"; exit 1; }
+	test $$(diff signoff/zcr.limits.toml $(DROP_TRIAL_LIMITS) | grep -c '^[<>]') -eq 2 \
+		|| { echo "FAIL drop-trial: the trial's limits differ in more than the macro allowance"; exit 1; }
+	rm -f $(DROP_TRIAL_RUN)/report.json
+	signoff run signoff/trials/zcr_sram64_drop.toml --only power,ir --out $(DROP_TRIAL_RUN) -j $(FEED_TRIAL_JOBS)
