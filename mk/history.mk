@@ -19,8 +19,10 @@ HISTORY_1.1 := 980fcde2240365d9c28f55acb3449b78a1d1ebe6  eco-layout             
 HISTORY_1.2 := 2a171f670cb891ea0cec3b1115c5f97dd744ccc4  eco                      12da6106  build/flow/results/asap7/zcr/base/7_eco.def
 HISTORY_1.3 := 88580387a1494dc41450eb8b7168833670477e2e  eco                      12da6106  build/flow/results/asap7/zcr/base/7_eco.def \
                                                          eco,PRODUCT=zcr_compact  417375b2  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def
+HISTORY_1.4 := 7a716461d24776921f11b1b45c89c908d4c6eb41  eco                      b31fb2ad  build/flow/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_compact  7b9d832d  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def
 
-HISTORY_RELEASES := 1.0 1.1 1.2 1.3
+HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4
 
 # Table fields
 history_every_third = $(if $(1),$(firstword $(1)) $(call history_every_third,$(wordlist 4,999,$(1))))
@@ -180,10 +182,11 @@ endif
 # Sources against the last release
 # ======================================================================
 
-# Release 1.4 gates the bank clocks in the lane and keeps every other
-# RTL file of release 1.3, whose RTL is release 1.1's with its patch
-HISTORY_RTL_RELEASE := 1.3
-HISTORY_RTL_CHANGED := lane.sv
+# Release 1.5 keeps release 1.4's RTL and adds the bank wrapper of the
+# derivative on 256x64 macros, which only that product's description
+# names
+HISTORY_RTL_RELEASE := 1.4
+HISTORY_RTL_CHANGED := sram64/sram_256x128.sv
 
 # $(1) release, $(2) folder for its rtl/, $(3) tree held to it, $(4)
 # files that may differ. Every file that differs, is added or is removed
@@ -246,7 +249,7 @@ define history_rtl_expect_failure
 endef
 
 # Release 1.0's RTL lacks the framing-error register. The copies of rtl/
-# change, add and remove a file that release 1.4 keeps.
+# change, add and remove a file that release 1.5 keeps.
 history-rtl-bad:
 	@rm -rf $(HISTORY_RTL_BAD) && mkdir -p $(HISTORY_RTL_BAD)
 	@test -n "$(HISTORY_RTL_KEPT)" || { echo "FAIL no file in rtl/ outside $(HISTORY_RTL_CHANGED)"; exit 1; }
