@@ -35,9 +35,9 @@ endif
 EQUIVALENCE_MISSING := $(if $(EQUIVALENCE_VERILOG),$(filter-out $(wildcard $(EQUIVALENCE_VERILOG)),$(EQUIVALENCE_VERILOG)))
 EQUIVALENCE_VIEWS   := $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)
 
-# Every product places the main line's synthesized netlist, so the
-# synthesis stages of the main line guide the search
-EQUIVALENCE_HINTS := build/flow/synth/stages
+# The synthesis stages of the product's own netlist guide the search;
+# the compact derivative places the main line's
+EQUIVALENCE_HINTS := $(if $(filter $(PRODUCT),$(OWN_NETLIST_PRODUCTS)),$(SYNTH_OUTPUT),build/flow/synth)/stages
 
 # Slow corner libraries, as synthesis read them, resolved when the
 # recipe runs because eqcheck refuses a path through a link
@@ -149,8 +149,8 @@ equivalence-bad: $(EQUIVALENCE_NEEDS)
 
 EQUIVALENCE_FINAL_OUTPUT := build/equivalence_final/$(PRODUCT)
 
-# The layout's netlist of each product (PRODUCT=zcr or zcr_compact),
-# after the ECO, against the RTL
+# The layout's netlist of each product (PRODUCT=zcr, zcr_compact or
+# zcr_sram64), after the ECO, against its RTL
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final \
 		EQUIVALENCE_OUTPUT=$(EQUIVALENCE_FINAL_OUTPUT)
