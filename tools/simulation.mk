@@ -100,3 +100,17 @@ check-scan-bad:
 		cat $(SCAN_BAD)/result.log; echo "MISSED: the check passed a bad input"; exit 1; \
 	fi
 	@grep -E '^(FAIL|RESULT)' $(SCAN_BAD)/result.log
+
+# ======================================================================
+# Directed four-state benches
+# ======================================================================
+
+# One run of a bench, compiled and run at once, as a single shell
+# command: $(1) output folder, $(2) top module, $(3) sources, $(4)
+# plusargs, $(5) threads, $(6) time limit in seconds, $(7) zero to start
+# every register at 0 instead of unknown. Sources without a timescale
+# take 1ns/1ps. The exit code goes to exit_code.txt and the simulator's
+# messages to messages.log.
+four_state_bench = mkdir -p $(1) && timeout $(6) $(SIM_EXE) sim --threads $(5) --build-threads $(5) --seed 1 \
+	--timescale 1ns/1ps $(if $(filter zero,$(7)),--x-initial 0) --top $(2) $(3) $(4) \
+	> $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
