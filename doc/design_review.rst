@@ -566,9 +566,13 @@ was recomputed and held except where row 54 says otherwise.
        pass the bench.
      - moderate
      - The bank access monitor asserts in every cycle that a bank's clock
-       rises exactly when its chip enable is set. A read of a held
-       ``rd_out`` is not asserted and is listed as a weakness.
-     - ``make bank-access`` and its failing cases
+       rises exactly when its chip enable is set. The held read data run of
+       ``make bank-gate-rules`` drives each bank output unknown at the reader
+       outside the cycle after a read. It asserts that the reader takes a
+       bank's output only at the edge after a read of that bank, with the word
+       the model read, and loads every read into a held word there. The reader
+       relies on no held output.
+     - ``make bank-access``, ``make bank-gate-rules`` and their failing cases
    * - 53
      - Section 17.4 gave the hold margin at FF as larger than at SS, and the
        setup margin without the uncertainty and derates.

@@ -1455,6 +1455,35 @@ inputs at the same edges as before. Its test enable is ``scan_en``.
 The bank access monitor asserts in every cycle of the workload that a bank's
 clock rises exactly when its chip enable is set (``make bank-access``).
 
+Four directed runs of a four-state testbench (``make bank-gate-rules``) judge the
+gates where the workload never goes. In every cycle a bank's clock must rise at
+the lane clock's edge exactly when its chip-enable flop or ``scan_en`` was set,
+the macro's ``ce_in`` must equal the chip-enable flop, and no clock, enable,
+reset, ``scan_en`` or ``test_mode`` may be unknown.
+
+* Scan shift: for each bank, with a read and with a write pending, ``scan_en``
+  rises with ``test_mode``, half of the time while the clocks are high. The
+  access takes the first shift edge and completes, and every bank is clocked in
+  each shift cycle.
+* Capture: ``test_mode`` stays high outside reset over a frame that reads and
+  writes both lanes and over 60 pairs of three shift and two capture cycles.
+  Every bank is seen in capture with a read, a write and no access pending.
+* Lane 1 stop: the sequencer stops lane 1 while its next tile is written, once
+  with a luma and once with a chroma write pending. Lane 1's ``lane_run`` is also
+  forced low at the lane's input with a luma and a chroma read pending. The
+  pending access takes the next edge, which clears every chip-enable flop, and no
+  bank of the lane is enabled or clocked while it stays stopped.
+* Held read data: each bank output is made unknown at the reader in every cycle
+  but the one after a read. The reader must take it only then, with the word the
+  model read, and no valid window may be unknown.
+
+A read pending when the sequencer stops a lane cannot be reached from the ports,
+since the sequencer stops a lane only after the frame has drained. These are RTL
+runs, in which a shift clocks every register with its functional input, so the
+chip-enable flops never hold shifted scan data, and the two scan runs start every
+register at 0 for that reason. Seven faults of the RTL and a run cut short by its
+watchdog must fail (``make bank-gate-rules-bad``).
+
 A gated bank draws 3.092 mW times its accessed share of the cycles (section
 17.2), so the saving follows from the counts:
 
