@@ -78,7 +78,7 @@ define scan_run
 	mkdir -p $(1)
 	python3 scripts/scan_shift.py models $(PLATFORM_OUTPUT) $(1)/cells
 	$(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SCAN_SEED) \
-		--top scan_shift_tb -f $(1)/cells/cells.f tb/models/fakeram_256x128.sv $(2) tb/scan/scan_shift_tb.sv \
+		--top scan_shift_tb -f $(1)/cells/cells.f tb/models/$(SRAM_MACRO).sv $(2) tb/scan/scan_shift_tb.sv \
 		+seed=$(SCAN_SEED) > $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
 endef
 
