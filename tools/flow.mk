@@ -55,7 +55,7 @@ FLOW_SETTINGS := flow/config.mk $(wildcard flow/$(PRODUCT).mk)
 
 stamp_inputs_synth     = $(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl
 stamp_inputs_floorplan = $(FLOORPLAN_HOOKS) $(FLOW_SETTINGS)
-stamp_inputs_place     = $(PLACE_HOOKS)
+stamp_inputs_place     = $(PLACE_HOOKS) $(PIN_PLACEMENT)
 stamp_inputs_cts       = $(CTS_HOOKS)
 stamp_inputs_route     = $(ROUTE_HOOKS)
 stamp_inputs_final     = $(FINAL_HOOKS)
@@ -129,6 +129,14 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha256
 $(PLACED_DB): $(FLOORPLAN_DB) $(STAMPS)/place.sha256
 	$(FLOW_MAKE) clean_place
 	$(FLOW_MAKE) place
+
+# A product that takes the main line's pins needs the main line placed
+ifneq ($(PIN_PLACEMENT),)
+$(PIN_PLACEMENT): FORCE
+	$(MAKE) --no-print-directory PRODUCT=zcr place
+
+$(STAMPS)/place.sha256: $(PIN_PLACEMENT)
+endif
 
 # The router's database is read only by itself, so the picture and the
 # early sign-off get the placed design as DEF.
