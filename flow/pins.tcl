@@ -75,6 +75,21 @@ set_io_pin_constraint -region bottom:[join $centre_column -] -pin_names [port_na
 set_io_pin_constraint -region left:* -pin_names [port_names {pclk presetn p* test_mode scan_*}]
 
 # ----------------------------------------------------------------------
+# Pins of another product's slot
+# ----------------------------------------------------------------------
+
+# A product that takes the main line's slot places every pin where the
+# main line's pin placement put it (FLOORPLAN_PIN_PLACEMENT, written by
+# the main line's flow), and the pin placer then has none left to place.
+if {[info exists ::env(FLOORPLAN_PIN_PLACEMENT)] && $::env(FLOORPLAN_PIN_PLACEMENT) ne ""} {
+    if {![file readable $::env(FLOORPLAN_PIN_PLACEMENT)]} {
+        utl::error FLW 922 "Pin placement $::env(FLOORPLAN_PIN_PLACEMENT) cannot be read"
+    }
+    source $::env(FLOORPLAN_PIN_PLACEMENT)
+    puts "Pins placed as in $::env(FLOORPLAN_PIN_PLACEMENT)"
+}
+
+# ----------------------------------------------------------------------
 # Every port has a side
 # ----------------------------------------------------------------------
 

@@ -53,3 +53,10 @@ export SRAM_MACRO
 
 # Products synthesized from their own description
 OWN_NETLIST_PRODUCTS := zcr zcr_sram64
+
+# A product in the main line's slot takes every pin where the main
+# line's pin placement put it
+PIN_PLACEMENT_zcr_sram64 := $(MAIN_FLOW_RESULTS)/3_2_place_iop.tcl
+
+PIN_PLACEMENT := $(PIN_PLACEMENT_$(PRODUCT))
+export FLOORPLAN_PIN_PLACEMENT := $(if $(PIN_PLACEMENT),$(abspath $(PIN_PLACEMENT)))
