@@ -24,11 +24,13 @@ SIM_THREADS := 4
 FOUR_STATE_RUN  := test=workload
 FOUR_STATE_SEED := 1
 
-# $(1) output folder, $(2) sed script on the bench's file list
+# $(1) output folder, $(2) sed script on the bench's file list. The
+# product's design description and SRAM model take the place of the
+# main line's.
 define four_state_run
 	mkdir -p $(1)
-	BENCH_OUT=$(1)/bench tb/run_bench.sh --files
-	sed -e '$(2)' $(1)/bench/files.f > $(1)/files.f
+	DESIGN_JSON=$(DESIGN_JSON) BENCH_OUT=$(1)/bench tb/run_bench.sh --files
+	sed -e 's|^tb/models/fakeram_256x128\.sv$$|tb/models/$(SRAM_MACRO).sv|' -e '$(2)' $(1)/bench/files.f > $(1)/files.f
 	grep -m 1 -e '^+$(FOUR_STATE_RUN) ' $(1)/bench/runs.txt > $(1)/plusargs.txt
 	$(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(FOUR_STATE_SEED) \
 		--top zcr_tb -f $(1)/files.f scripts/known_controls.sv $$(cat $(1)/plusargs.txt) \
