@@ -10,14 +10,21 @@ CI_CORES  := 15
 # order once their needs have passed and their threads fit into
 # CI_CORES beside the running ones, and each passes its count to its
 # tools as CI_THREADS. chroma_read builds its benches at 4 threads, and
-# unconstrained runs three single-thread sessions.
+# unconstrained runs three single-thread sessions. The early sign-off
+# times six scenes and then audits two of them. More than three threads
+# save one round of scenes (about 90 s) but hold the extra cores through
+# the audits, and every product's early run therefore takes three.
 CI_STEPS := \
 	place:8 \
 	function:6 \
-	early:6:place \
+	early:3:place \
 	place_compact:6:place \
-	early_compact:6:place_compact \
+	early_compact:3:place_compact \
 	floorplan_compact:1:place_compact \
+	place_sram64:6:place \
+	early_sram64:3:place_sram64 \
+	floorplan_sram64:1:place_sram64 \
+	pins_sram64:1:place,place_compact,place_sram64 \
 	equivalence:8:place \
 	equivalence_bad:4:equivalence \
 	mutant_proof:3 \
@@ -25,6 +32,7 @@ CI_STEPS := \
 	unconstrained:3:place \
 	floorplan:1:place \
 	floorplan_bad:1:place \
+	floorplan_banks_bad:1:place \
 	framing_timing:4 \
 	framing_timing_bad:4 \
 	framing_register:2 \
@@ -151,6 +159,17 @@ ci-place:
 ci-place_compact:
 	$(MAKE) --no-print-directory place PRODUCT=zcr_compact FLOW_THREADS=$(CI_THREADS)
 
+# The derivative on 256x64 SRAMs synthesizes its own description. It
+# waits for the main line's step, which writes the derived platform that
+# both would otherwise write at once.
+ci-place_sram64:
+	$(MAKE) --no-print-directory place PRODUCT=zcr_sram64 FLOW_THREADS=$(CI_THREADS)
+
+# Its pins against the main line's placed design, and the pin check's
+# failing cases on the placed designs
+ci-pins_sram64:
+	$(MAKE) --no-print-directory -k check-pins check-pins-bad PRODUCT=zcr_sram64 CHECK_STAGE=placed
+
 # ----------------------------------------------------------------------
 # Unconstrained endpoints and unmatched names, both modes
 # ----------------------------------------------------------------------
@@ -165,13 +184,13 @@ ci-unconstrained:
 	test $$status -eq 0
 
 ci-unconstrained-func ci-unconstrained-shift: ci-unconstrained-%:
-	DESIGN_FILE=$(PLACED_DEF) SDC_FILE=constraints/zcr_$*.sdc \
+	DESIGN_FILE=$(PLACED_DEF) SDC_FILE=constraints/zcr_$*.sdc SRAM_MACRO=$(SRAM_MACRO) \
 	openroad -no_init -exit scripts/check_unconstrained.tcl > $(CI_OUTPUT)/unconstrained_$*.log 2>&1
 
 # The deliberate faults of the bad SDC must both be found, and the run
 # must end in the check's own verdict, not a crash
 ci-unconstrained-bad:
-	! DESIGN_FILE=$(PLACED_DEF) SDC_FILE=tests/cases/unconstrained_bad.sdc \
+	! DESIGN_FILE=$(PLACED_DEF) SDC_FILE=tests/cases/unconstrained_bad.sdc SRAM_MACRO=$(SRAM_MACRO) \
 	openroad -no_init -exit scripts/check_unconstrained.tcl > $(CI_OUTPUT)/unconstrained_bad.log 2>&1
 	grep -q "^CHECK FAIL unconstrained: [0-9]* findings" $(CI_OUTPUT)/unconstrained_bad.log
 	grep -q "request_levle" $(CI_OUTPUT)/unconstrained_bad.log
@@ -198,7 +217,7 @@ $(CI_SETTINGS_FILE): flow/config.mk FORCE
 ci-floorplan: $(CI_SETTINGS_FILE)
 	DEF_FILE=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	SETTINGS_FILE=$(CI_SETTINGS_FILE) \
-	PLATFORM_DIR=$(PLATFORM_OUTPUT) \
+	PLATFORM_DIR=$(PLATFORM_OUTPUT) SRAM_MACRO=$(SRAM_MACRO) \
 	CHAIN_LIST=$(FLOW_RESULTS)/scan_chains_stitched.txt \
 	PENDING_FILE=signoff/pending \
 	openroad -no_init -exit scripts/check_floorplan.tcl
@@ -222,12 +241,12 @@ CI_FLOORPLAN_BAD_FINDINGS := \
 	'FAIL scan_clocks'
 
 ci-floorplan_bad:
-	IN_DEF=$(PLACED_DEF) OUT_DEF=$(CI_OUTPUT)/floorplan_bad.def PLATFORM_DIR=$(PLATFORM_OUTPUT) \
+	IN_DEF=$(PLACED_DEF) OUT_DEF=$(CI_OUTPUT)/floorplan_bad.def PLATFORM_DIR=$(PLATFORM_OUTPUT) SRAM_MACRO=$(SRAM_MACRO) \
 	openroad -no_init -exit tests/cases/floorplan_bad.tcl > $(CI_OUTPUT)/floorplan_bad_edit.log 2>&1
 	! DEF_FILE=$(CI_OUTPUT)/floorplan_bad.def \
 	SYNTH_NETLIST=tests/cases/floorplan_bad_netlist.v \
 	SETTINGS_FILE=tests/cases/floorplan_bad_settings.txt \
-	PLATFORM_DIR=$(PLATFORM_OUTPUT) \
+	PLATFORM_DIR=$(PLATFORM_OUTPUT) SRAM_MACRO=$(SRAM_MACRO) \
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	CHECK_LIST_ALL=1 \
 	openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUTPUT)/floorplan_bad_check.log 2>&1
@@ -245,6 +264,51 @@ ci-floorplan_bad:
 	test -n "$$cell" && test $$missing -eq 0
 	echo "floorplan check fails on tests/cases/floorplan_bad* as intended"
 
+# The product's banks, one macro each, are split into the halves of the
+# 256x64 product's macro. Every macro item must pass on the split
+# design, and each fault of tests/cases/floorplan_banks_bad.tcl must show
+# as its own finding. Only the halos are read from the settings file.
+CI_FLOORPLAN_BANKS_FINDINGS := \
+	'FAIL macro_count' \
+	'9 of 10 lane banks of 2 macros, 0 other macros' \
+	'lane 1 luma_bank_0: no macro' \
+	'lane 1 luma_bank_2 holds u_macro_low, the other banks u_macro_high, u_macro_low' \
+	'lane 0 luma_bank_3: u_macro_high overlaps u_macro_low' \
+	'lane 0 chroma_bank: u_macro_high pins' \
+	'lane 1 luma_bank_1 u_macro_high: '
+
+CI_FLOORPLAN_BANKS_CHECK = SYNTH_NETLIST=$(CI_OUTPUT)/floorplan_banks_split.v \
+	SETTINGS_FILE=tests/cases/floorplan_bad_settings.txt \
+	PLATFORM_DIR=$(PLATFORM_OUTPUT) SRAM_MACRO=$(SRAM_MACRO_zcr_sram64) CHECK_LIST_ALL=1 \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-floorplan_banks_bad:
+	mkdir -p $(CI_OUTPUT)
+	IN_DEF=$(PLACED_DEF) SRAM_MACRO=$(SRAM_MACRO) HALF_MACRO=$(SRAM_MACRO_zcr_sram64) \
+	SPLIT_DEF=$(CI_OUTPUT)/floorplan_banks_split.def SPLIT_NETLIST=$(CI_OUTPUT)/floorplan_banks_split.v \
+	BAD_DEF=$(CI_OUTPUT)/floorplan_banks_bad.def PLATFORM_DIR=$(PLATFORM_OUTPUT) \
+	openroad -no_init -exit tests/cases/floorplan_banks_bad.tcl > $(CI_OUTPUT)/floorplan_banks_edit.log 2>&1
+	DEF_FILE=$(CI_OUTPUT)/floorplan_banks_split.def $(CI_FLOORPLAN_BANKS_CHECK) \
+		> $(CI_OUTPUT)/floorplan_banks_split.log 2>&1 || true
+	grep '^[A-Z]* *macro_' $(CI_OUTPUT)/floorplan_banks_split.log
+	grep -Eq '^PASS macro_count +10 of 10 lane banks of 2 macros, 0 other macros' \
+		$(CI_OUTPUT)/floorplan_banks_split.log
+	test $$(grep -c '^PASS macro_' $(CI_OUTPUT)/floorplan_banks_split.log) -eq 8
+	! DEF_FILE=$(CI_OUTPUT)/floorplan_banks_bad.def $(CI_FLOORPLAN_BANKS_CHECK) \
+		> $(CI_OUTPUT)/floorplan_banks_bad.log 2>&1
+	grep -q '^CHECK FAIL floorplan: [0-9]* of [0-9]* items failed' $(CI_OUTPUT)/floorplan_banks_bad.log
+	missing=0; \
+	for finding in $(CI_FLOORPLAN_BANKS_FINDINGS); do \
+		if grep -qF -- "$$finding" $(CI_OUTPUT)/floorplan_banks_bad.log; then \
+			echo "found:   $$finding"; \
+		else \
+			echo "missing: $$finding"; \
+			missing=1; \
+		fi; \
+	done; \
+	test $$missing -eq 0
+	echo "floorplan check fails on tests/cases/floorplan_banks_bad.tcl as intended"
+
 # ======================================================================
 # Equivalence and early sign-off
 # ======================================================================
@@ -260,3 +324,6 @@ ci-early:
 
 ci-early_compact ci-floorplan_compact: ci-%_compact:
 	$(MAKE) --no-print-directory ci-$* PRODUCT=zcr_compact
+
+ci-early_sram64 ci-floorplan_sram64: ci-%_sram64:
+	$(MAKE) --no-print-directory ci-$* PRODUCT=zcr_sram64

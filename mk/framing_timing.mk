@@ -9,7 +9,7 @@ FRAMING_TIMING_OUTPUT  := build/framing_timing
 FRAMING_TIMING_CASES   := tests/cases/framing_timing
 FRAMING_TIMING_THREADS := 4
 FRAMING_TIMING_SECONDS := 120
-FRAMING_TIMING_MODELS  := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+FRAMING_TIMING_MODELS  := tb/models/$(SRAM_MACRO).sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 FRAMING_TIMING_BENCH   := tb/apb_master.sv tb/framing_timing_tb.sv
 

@@ -137,10 +137,11 @@ $(HANDOFF_EARLY): $(HANDOFF_OUTPUT)/zcr_%_early.lib: $(HANDOFF_OUTPUT)/zcr_%.lib
 	python3 scripts/finish_timing_view.py --early $(HANDOFF_WORK)/zcr_$*_written.lib \
 		$(HANDOFF_WORK)/zcr_$*_outputs.txt $@
 
-# Size and digest of each view, with the layout it was made from
+# Digest of each view, with the layout it was made from and its SRAM macro
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 	{ echo "# Hand-off views of zcr ($(PRODUCT)), written by make handoff (mk/handoff.mk)"; \
 	  echo "# Layout: $(HANDOFF_DEF_SOURCE) $$(sha256sum < $(HANDOFF_DEF_SOURCE) | cut -c1-64)"; \
+	  echo "# SRAM macro: $(SRAM_MACRO), $$(grep -c '^ *- [^ ]* $(SRAM_MACRO) ' $(HANDOFF_DEF_SOURCE)) instances"; \
 	  cd $(HANDOFF_OUTPUT) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@
 
 # ======================================================================

@@ -9,7 +9,7 @@ LANE_STOP_OUTPUT  := build/lane_stop
 LANE_STOP_CASES   := tests/cases/lane_stop
 LANE_STOP_THREADS := 4
 LANE_STOP_SECONDS := 180
-LANE_STOP_MODELS  := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+LANE_STOP_MODELS  := tb/models/$(SRAM_MACRO).sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 LANE_STOP_BENCH   := tb/apb_master.sv tb/port_checker.sv tb/lane_stop_tb.sv
 LANE_STOP_CFLAGS  := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"

@@ -28,7 +28,7 @@ power-split:
 
 power-split-level:
 	mkdir -p $(POWER_SPLIT_OUTPUT)
-	$(POWER_BY_CLASS) $(POWER_TABLE) --limits $(POWER_LIMITS) --netlist $(SIGNOFF_DEF:.def=.v) \
+	$(POWER_BY_CLASS) $(POWER_TABLE) --macro $(SRAM_MACRO) --limits $(POWER_LIMITS) --netlist $(SIGNOFF_DEF:.def=.v) \
 		| tee $(POWER_SPLIT_OUTPUT)/$(PRODUCT).txt; test $${PIPESTATUS[0]} -eq 0
 
 # ======================================================================
@@ -37,31 +37,37 @@ power-split-level:
 
 # A small table with a cell of every class and the netlist of its tree.
 # It must pass, so that each case differs from a passing input by its
-# one fault.
-POWER_CASES := tests/cases/power_by_class
+# one fault. The tables hold the main line's SRAM macro, whatever the
+# product.
+POWER_CASES       := tests/cases/power_by_class
+POWER_CASES_SPLIT := $(POWER_BY_CLASS) --macro $(SRAM_MACRO_zcr)
 
 power-split-bad:
 	mkdir -p $(BAD_OUTPUT)
-	$(POWER_BY_CLASS) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/good.v --clocks core_clk \
+	$(POWER_CASES_SPLIT) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/good.v --clocks core_clk \
 		> $(BAD_OUTPUT)/power_split_good.log 2>&1 \
 		|| { grep -E '^(FAIL|RESULT)' $(BAD_OUTPUT)/power_split_good.log; echo "MISSED: the small table does not pass"; exit 1; }
 	$(call expect_failure,power_split_absent,cannot read,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/absent.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/absent.tsv)
 	$(call expect_failure,power_split_truncated,ends inside a line,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/truncated.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/truncated.tsv)
 	$(call expect_failure,power_split_short_line,line 4 has 5 fields,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/short_line.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/short_line.tsv)
 	$(call expect_failure,power_split_non_numeric,switching_w of _000001_ is not a number,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/non_numeric.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/non_numeric.tsv)
 	$(call expect_failure,power_split_nan,leakage_w of .* is not a number,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/nan_value.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/nan_value.tsv)
 	$(call expect_failure,power_split_total,is not the sum of its parts,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/total_mismatch.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/total_mismatch.tsv)
 	$(call expect_failure,power_split_repeated,repeats instance clkbuf_0_core_clk,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/repeated.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/repeated.tsv)
 	$(call expect_failure,power_split_missing_column,has no column leakage_w,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/missing_column.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/missing_column.tsv)
 	$(call expect_failure,power_split_empty,has no instance,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/empty.tsv)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/empty.tsv)
 	$(call expect_failure,power_split_other_layout,name different cells,\
-		$(POWER_BY_CLASS) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/other_layout.v --clocks core_clk)
+		$(POWER_CASES_SPLIT) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/other_layout.v --clocks core_clk)
+	$(call expect_failure,power_split_no_macro,no SRAM macro,\
+		env -u SRAM_MACRO $(POWER_BY_CLASS) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/good.v --clocks core_clk)
+	$(call expect_failure,power_split_other_macro,neither a kit cell nor $(SRAM_MACRO_zcr_sram64),\
+		$(POWER_BY_CLASS) --macro $(SRAM_MACRO_zcr_sram64) $(POWER_CASES)/good.tsv --netlist $(POWER_CASES)/good.v --clocks core_clk)

@@ -13,13 +13,15 @@ RELEASE_MAKE := $(MAKE) --no-print-directory
 
 # Steps in order, each as PART:PRODUCTS, where products joined by '+'
 # run side by side; the first step that fails stops the release. Sign-off
-# runs one product at a time.
+# runs one product at a time, the main line first, since the derivative
+# on 256x64 SRAMs holds its pins to the main line's signed-off layout.
 RELEASE_STEPS := \
 	signoff-level:zcr \
 	signoff-level:zcr_compact \
-	handoff:zcr+zcr_compact \
-	handoff-check:zcr+zcr_compact \
-	handoff-check-bad:zcr+zcr_compact
+	signoff-level:zcr_sram64 \
+	handoff:zcr+zcr_compact+zcr_sram64 \
+	handoff-check:zcr+zcr_compact+zcr_sram64 \
+	handoff-check-bad:zcr+zcr_compact+zcr_sram64
 
 # The sign-off part builds the product's layout from the sources, runs
 # the whole sign-off command at the release bars (nothing may be open)
@@ -31,6 +33,7 @@ release:
 	@mkdir -p $(RELEASE_OUTPUT); \
 	: > $(RELEASE_TIMES); \
 	start=$$(date +%s); \
+	folders=""; \
 	for step in $(RELEASE_STEPS); do \
 		part=$${step%%:*}; \
 		products=$${step#*:}; \
@@ -44,7 +47,9 @@ release:
 		pids=""; \
 		for product in $${products//+/ }; do \
 			if [ $$part = handoff ]; then \
-				rm -rf $$($(RELEASE_MAKE) -s PRODUCT=$$product release-handoff-folder); \
+				folder=$$($(RELEASE_MAKE) -s PRODUCT=$$product release-handoff-folder); \
+				rm -rf $$folder; \
+				folders="$$folders$${folders:+, }$$folder"; \
 			fi; \
 			log=$(RELEASE_OUTPUT)/$${part}_$$product.log; \
 			$(RELEASE_MAKE) -j$$jobs PRODUCT=$$product $$part $$flags > $$log 2>&1 & \
@@ -57,14 +62,14 @@ release:
 				tail -n 30 $(RELEASE_OUTPUT)/$${part}_$${entry#*:}.log; \
 			fi; \
 		done; \
-		printf 'release: %s %-18s %-18s %5d s\n' $$verdict $$part $${products//+/,} $$(( $$(date +%s) - begin )) \
+		printf 'release: %s %-18s %-27s %5d s\n' $$verdict $$part $${products//+/,} $$(( $$(date +%s) - begin )) \
 			| tee -a $(RELEASE_TIMES); \
 		if [ $$verdict = FAIL ]; then \
 			echo "release: FAIL at $$part ($$products)" | tee -a $(RELEASE_TIMES); \
 			exit 1; \
 		fi; \
 	done; \
-	echo "release: PASS in $$(( ($$(date +%s) - start) / 60 )) min, views in build/handoff and build/handoff_zcr_compact" \
+	echo "release: PASS in $$(( ($$(date +%s) - start) / 60 )) min, views in $$folders" \
 		| tee -a $(RELEASE_TIMES)
 
 # The product's hand-off folder, which the release empties first

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------
 
 .PHONY: signoff signoff-level own-checks own-checks-bad signoff-summary \
-	check-slvt check-grid check-gds check-outline \
-	check-slvt-bad check-grid-bad check-gds-bad check-outline-bad check-summary-bad \
+	check-slvt check-grid check-gds check-outline check-pins \
+	check-slvt-bad check-grid-bad check-gds-bad check-outline-bad check-pins-bad check-summary-bad \
 	check-power-sources check-power-sources-bad power-sources check-unit-sizes-bad
 
 # ======================================================================
@@ -36,7 +36,7 @@ SIGNOFF_BUILD ?= $(wordlist 1,3,$(SIGNOFF_FILES)) $(SIGNOFF_DEF:.def=.v) $(SIGNO
 
 TECH_LEF_FILE   := $(word 4,$(SIGNOFF_FILES))
 CELL_LEF_FILES  := $(wordlist 5,$(words $(SIGNOFF_FILES)),$(SIGNOFF_FILES))
-MACRO_LEF_FILES := $(PLATFORM_OUTPUT)/lef/fakeram_256x128.lef
+MACRO_LEF_FILES := $(PLATFORM_OUTPUT)/lef/$(SRAM_MACRO).lef
 CELL_GDS_FILES  := $(patsubst %,$(PLATFORM_OUTPUT)/gds/asap7sc7p5t_28_%_220121a.gds,R L SL)
 
 # The derived platform's layer map omits the removed layers, and the
@@ -56,16 +56,20 @@ CHECK_SYNTH := $(word 1,$(SIGNOFF_FILES))
 
 # The chain file gives each chain's length and polarity: traced from
 # the ports on the routed database, as stitched on the placed one.
+# stage_def gives any product's DEF at the same stage, for the checks
+# that hold one product to another.
 ifeq ($(CHECK_STAGE),final)
 CHECK_DEF        ?= $(SIGNOFF_DEF)
 CHECK_NETLIST    ?= $(CHECK_DEF:.def=.v)
 CHECK_GDS        ?= $(word 3,$(SIGNOFF_FILES))
 CHECK_CHAIN_FILE ?= $(SIGNOFF_CHAINS)
+stage_def         = $(word 2,$(shell python3 scripts/signoff_files.py signoff/$(1).toml))
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_DEF        ?= $(PLACED_DEF)
 CHECK_NETLIST    := $(OWN_CHECKS)/zcr_placed.v
 CHECK_GDS        := $(OWN_CHECKS)/zcr_placed.gds
 CHECK_CHAIN_FILE ?= $(FLOW_RESULTS)/scan_chains_stitched.txt
+stage_def         = build/flow$(if $(filter zcr,$(1)),,_$(1))/zcr_placed.def
 else
 $(error CHECK_STAGE must be final or placed)
 endif
@@ -96,8 +100,23 @@ endif
 # ======================================================================
 
 # Each check prints its figures and ends with a RESULT line, which the
-# summary reads from NAME.log.
-OWN_CHECK_NAMES := slvt_share grid_share gds_layers outline four_state scan_shift power_sources
+# summary reads from NAME.log. The derivative on 256x64 SRAMs takes the
+# main line's slot in the chip, so it must also keep the main line's pins.
+OWN_CHECK_NAMES_zcr         := slvt_share grid_share gds_layers outline four_state scan_shift power_sources
+OWN_CHECK_NAMES_zcr_compact := $(OWN_CHECK_NAMES_zcr)
+OWN_CHECK_NAMES_zcr_sram64  := $(OWN_CHECK_NAMES_zcr) pins
+OWN_CHECK_NAMES             := $(OWN_CHECK_NAMES_$(PRODUCT))
+
+# Target that writes each check's log
+check_target_slvt_share    := check-slvt
+check_target_grid_share    := check-grid
+check_target_gds_layers    := check-gds
+check_target_outline       := check-outline
+check_target_four_state    := check-four-state
+check_target_scan_shift    := check-scan
+check_target_power_sources := check-power-sources
+check_target_pins          := check-pins
+OWN_CHECK_TARGETS          := $(foreach name,$(OWN_CHECK_NAMES),$(check_target_$(name)))
 
 check-slvt:
 	mkdir -p $(OWN_CHECKS)
@@ -134,11 +153,22 @@ check-outline:
 		--utilization-band $(call flow_variable,OUTLINE_UTILIZATION_BAND) \
 		| tee $(OWN_CHECKS)/outline.log; test $${PIPESTATUS[0]} -eq 0
 
+# Every pin of the product against the main line's at the same stage:
+# its signed-off layout, or its placed design where the flow stops at
+# placement (CI). A check does not start the flow, so a reference that
+# is not built fails the check.
+PINS_REFERENCE ?= $(call stage_def,zcr)
+
+check-pins:
+	mkdir -p $(OWN_CHECKS)
+	python3 scripts/check_pins_match.py --def $(CHECK_DEF) --reference $(PINS_REFERENCE) \
+		| tee $(OWN_CHECKS)/pins.log; test $${PIPESTATUS[0]} -eq 0
+
 # Every own check, each run whatever the others give, then the summary
 # without the sign-off command
 own-checks:
 	rm -f $(foreach name,$(OWN_CHECK_NAMES),$(OWN_CHECKS)/$(name).log)
-	-$(MAKE) --no-print-directory -k check-slvt check-grid check-gds check-outline check-four-state check-scan check-power-sources
+	-$(MAKE) --no-print-directory -k $(OWN_CHECK_TARGETS)
 	python3 scripts/signoff_summary.py --pending signoff/pending --out $(OWN_CHECKS)/summary.txt \
 		--checks $(foreach name,$(OWN_CHECK_NAMES),$(name)=$(OWN_CHECKS)/$(name).log)
 
@@ -166,7 +196,7 @@ signoff-level:
 		$(foreach name,$(OWN_CHECK_NAMES),$(SIGNOFF_CHECKS)/$(name).log)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUTPUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_CHECKS)/signoff_run.log; \
 		echo $${PIPESTATUS[0]} > $(SIGNOFF_CHECKS)/signoff_exit_code.txt
-	-$(MAKE) --no-print-directory -k CHECK_STAGE=final check-slvt check-grid check-gds check-outline check-four-state check-scan check-power-sources
+	-$(MAKE) --no-print-directory -k CHECK_STAGE=final $(OWN_CHECK_TARGETS)
 	$(MAKE) --no-print-directory signoff-summary
 
 # The summary of the last sign-off run, written again
@@ -235,6 +265,32 @@ check-outline-bad:
 		python3 scripts/check_outline.py --def tests/cases/outline/square_core_wide_die.def \
 		--synth tests/cases/outline/square_core.v --lef $(CELL_LEF_FILES) $(SQUARE_OUTLINE))
 
+# Three faults in a small excerpt of the main line's pins, each the only
+# difference, and the compact derivative, whose outline moves its pins by
+# design. The excerpt must first pass against itself.
+PINS_CASES   := tests/cases/check_pins
+PINS_CHECK   := python3 scripts/check_pins_match.py
+PINS_COMPACT  = --def $(call stage_def,zcr_compact) --reference $(PINS_REFERENCE)
+
+# $(1) case name, $(2) expected text of its one FAIL line
+define expect_pin_fault
+	$(call expect_failure,$(1),$(2),$(PINS_CHECK) --def $(PINS_CASES)/$(1).def --reference $(PINS_CASES)/reference.def)
+	@test $$(grep -c '^FAIL' $(BAD_OUTPUT)/$(1).log) -eq 1 || { echo "MISSED: more than the one fault found"; exit 1; }
+endef
+
+check-pins-bad:
+	@mkdir -p $(BAD_OUTPUT)
+	@echo "== pins_reference"
+	$(PINS_CHECK) --def $(PINS_CASES)/reference.def --reference $(PINS_CASES)/reference.def \
+		> $(BAD_OUTPUT)/pins_reference.log || { cat $(BAD_OUTPUT)/pins_reference.log; exit 1; }
+	$(call expect_pin_fault,moved_pin,frame_start moved)
+	$(call expect_pin_fault,other_layer,pready on M6$(comma) the reference)
+	$(call expect_pin_fault,missing_pin,m_axis_tvalid missing)
+	$(call expect_failure,pins_compact,die 0.000 0.000 359.964 116.370 um,$(PINS_CHECK) $(PINS_COMPACT))
+	@for text in 'VDD shapes differ' 's1_axis_tvalid moved'; do \
+		grep -q "^FAIL $$text" $(BAD_OUTPUT)/pins_compact.log || { echo "MISSED: no FAIL line with '$$text'"; exit 1; }; \
+	done
+
 check-summary-bad:
 	$(call expect_failure,summary,scan_shift,\
 		python3 scripts/signoff_summary.py --pending tests/cases/signoff_summary/pending \
@@ -253,4 +309,5 @@ check-unit-sizes-bad:
 # Every failure case; the scan case needs the netlist of CHECK_STAGE
 own-checks-bad:
 	$(MAKE) --no-print-directory -k check-slvt-bad check-grid-bad check-gds-bad check-outline-bad \
-		check-summary-bad check-four-state-bad check-scan-bad check-power-sources-bad check-unit-sizes-bad
+		check-summary-bad check-four-state-bad check-scan-bad check-power-sources-bad check-unit-sizes-bad \
+		check-pins-bad

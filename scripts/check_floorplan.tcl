@@ -7,6 +7,7 @@
 #   DEF_FILE       placed DEF
 #   SYNTH_NETLIST  synthesized netlist, for the starting utilization
 #   SETTINGS_FILE  the flow's settings, one 'NAME VALUE' a line
+#   SRAM_MACRO     the product's SRAM macro, whose LEF is read
 #   PLATFORM_DIR   derived platform (default build/platform/asap7_m7)
 #   TECH_LEF       technology LEF (default the derived platform's)
 #   CHAIN_LIST     optional chain list of the flow, compared when present
@@ -27,7 +28,7 @@ proc setting {name default} {
     return $default
 }
 
-foreach name {DEF_FILE SYNTH_NETLIST SETTINGS_FILE} {
+foreach name {DEF_FILE SYNTH_NETLIST SETTINGS_FILE SRAM_MACRO} {
     if {[setting $name ""] eq ""} {
         fail "$name is not set"
     }
@@ -35,6 +36,7 @@ foreach name {DEF_FILE SYNTH_NETLIST SETTINGS_FILE} {
 set def_file      $::env(DEF_FILE)
 set synth_netlist $::env(SYNTH_NETLIST)
 set settings_file $::env(SETTINGS_FILE)
+set sram_macro    $::env(SRAM_MACRO)
 set platform_dir  [setting PLATFORM_DIR build/platform/asap7_m7]
 set tech_lef      [setting TECH_LEF [file join $platform_dir lef asap7_tech_1x_201209.lef]]
 set chain_list    [setting CHAIN_LIST ""]
@@ -154,7 +156,7 @@ set lef_files [list $tech_lef]
 foreach flavor {R L SL} {
     lappend lef_files [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
 }
-lappend lef_files [file join $platform_dir lef fakeram_256x128.lef]
+lappend lef_files [file join $platform_dir lef $sram_macro.lef]
 foreach path [concat $lef_files [list $def_file $synth_netlist]] {
     if {![file readable $path]} {
         fail "cannot read $path"
@@ -277,6 +279,9 @@ verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}]
 # Lane 0 from west to east; lane 1 is its mirror image
 set lane_0_order {luma_bank_0 luma_bank_1 luma_bank_2 luma_bank_3 chroma_bank}
 
+# Every block is a macro of a lane bank, u_lane_L.u_BANK.u_macro*. The
+# product sets how many macros a bank holds, so every bank must hold the
+# same macros as the others.
 set macros {}
 set stray_macros {}
 foreach inst [$block getInsts] {
@@ -284,17 +289,12 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [plain [$inst getName]]
-    if {[regexp {^u_lane_([01])\.u_(luma_bank_[0-3]|chroma_bank)\.u_macro$} $name -> lane bank]} {
-        dict set macros "$lane $bank" $inst
+    if {[regexp {^u_lane_([01])\.u_(luma_bank_[0-3]|chroma_bank)\.(u_macro[a-z_]*)$} $name -> lane bank leaf]
+            && [[$inst getMaster] getName] eq $sram_macro} {
+        dict set macros "$lane $bank" $leaf $inst
     } else {
-        lappend stray_macros $name
+        lappend stray_macros "$name ([[$inst getMaster] getName])"
     }
-}
-set expected_count [expr {2 * [llength $lane_0_order]}]
-verdict macro_count [expr {[dict size $macros] == $expected_count && [llength $stray_macros] == 0}] \
-    "[dict size $macros] of $expected_count lane banks, [llength $stray_macros] other macros" $stray_macros
-if {[dict size $macros] == 0} {
-    fail "no lane bank in $def_file, so the macro items cannot run"
 }
 
 proc label {key} {
@@ -302,24 +302,82 @@ proc label {key} {
     return "lane $lane $bank"
 }
 
+# The leaf names that most banks hold set the bank's macros
+set layouts [dict create]
+dict for {key leaves} $macros {
+    dict incr layouts [lsort [dict keys $leaves]]
+}
+set bank_leaves [lindex [lsort -stride 2 -index 1 -integer -decreasing $layouts] 0]
+set per_bank [llength $bank_leaves]
+set expected_count [expr {2 * [llength $lane_0_order]}]
+set uneven {}
+foreach lane {0 1} {
+    foreach bank $lane_0_order {
+        set key [list $lane $bank]
+        if {![dict exists $macros $key]} {
+            lappend uneven "[label $key]: no macro"
+            continue
+        }
+        set leaves [lsort [dict keys [dict get $macros $key]]]
+        if {$leaves ne $bank_leaves} {
+            lappend uneven "[label $key] holds [join $leaves {, }], the other banks [join $bank_leaves {, }]"
+        }
+    }
+}
+set shape [expr {$per_bank > 1 ? " of $per_bank macros" : ""}]
+verdict macro_count [expr {[dict size $macros] == $expected_count && [llength $uneven] == 0 && [llength $stray_macros] == 0}] \
+    "[dict size $macros] of $expected_count lane banks$shape, [llength $stray_macros] other macros" \
+    [concat $uneven $stray_macros]
+if {[dict size $macros] == 0} {
+    fail "no lane bank in $def_file, so the macro items cannot run"
+}
+
+# A macro goes by its bank's name where the bank holds only that one
+proc macro_label {key leaf} {
+    if {[dict size [dict get $::macros $key]] == 1} {
+        return [label $key]
+    }
+    return "[label $key] $leaf"
+}
+
+# Each bank's outline, over all its macros, in database units
+set banks [dict create]
+dict for {key leaves} $macros {
+    set boxes [lmap inst [dict values $leaves] {$inst getBBox}]
+    dict set banks $key [list \
+        [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
 # ----------------------------------------------------------------------
 # Orientation, row, core and edge margins
 # ----------------------------------------------------------------------
 
+# The high half of a two-macro bank is flipped north to south over the
+# low half (MX or R180), so that both halves' clock pins meet; every
+# other macro stands in R0 or MY. No macro is turned.
 set turned {}
-dict for {key inst} $macros {
-    if {[$inst getOrient] ni {R0 MY}} {
-        lappend turned "[label $key]: [$inst getOrient]"
+set stacked 0
+dict for {key leaves} $macros {
+    dict for {leaf inst} $leaves {
+        set allowed [expr {[string match *_high $leaf] ? {MX R180} : {R0 MY}}]
+        if {[string match *_high $leaf]} {
+            set stacked 1
+        }
+        if {[$inst getOrient] ni $allowed} {
+            lappend turned "[macro_label $key $leaf]: [$inst getOrient]"
+        }
     }
 }
-verdict macro_orientation [expr {[llength $turned] == 0}] "every bank R0 or MY, never turned" $turned
+verdict macro_orientation [expr {[llength $turned] == 0}] \
+    [expr {$stacked ? "every low half R0 or MY, every high half MX or R180, never turned" : "every bank R0 or MY, never turned"}] $turned
 
 set bottoms {}
 set tops {}
-dict for {key inst} $macros {
-    set box [$inst getBBox]
-    dict lappend bottoms [$box yMin] [label $key]
-    dict lappend tops [$box yMax] [label $key]
+dict for {key box} $banks {
+    lassign $box x_low y_low x_high y_high
+    dict lappend bottoms $y_low [label $key]
+    dict lappend tops $y_high [label $key]
 }
 set offenders {}
 if {[dict size $bottoms] > 1 || [dict size $tops] > 1} {
@@ -329,15 +387,29 @@ if {[dict size $bottoms] > 1 || [dict size $tops] > 1} {
 }
 verdict macro_row [expr {[llength $offenders] == 0}] "every bank at one height, in one row" $offenders
 
-set west_to_east [lsort -integer -index 1 [lmap {key inst} $macros {list $key [[$inst getBBox] xMin]}]]
+# Banks may not overlap, and neither may the macros of one bank
+set west_to_east [lsort -integer -index 1 [lmap {key box} $banks {list $key [lindex $box 0]}]]
 set order [lmap entry $west_to_east {label [lindex $entry 0]}]
 set expected_order [concat \
     [lmap bank $lane_0_order {label [list 0 $bank]}] \
     [lmap bank [lreverse $lane_0_order] {label [list 1 $bank]}]]
 set overlaps {}
 foreach west [lrange $west_to_east 0 end-1] east [lrange $west_to_east 1 end] {
-    if {[[[dict get $macros [lindex $west 0]] getBBox] xMax] > [[[dict get $macros [lindex $east 0]] getBBox] xMin]} {
+    if {[lindex [dict get $banks [lindex $west 0]] 2] > [lindex [dict get $banks [lindex $east 0]] 0]} {
         lappend overlaps "[label [lindex $west 0]] overlaps [label [lindex $east 0]]"
+    }
+}
+dict for {key leaves} $macros {
+    set pairs [lsort -stride 2 -index 0 $leaves]
+    foreach {leaf inst} $pairs {
+        set box [$inst getBBox]
+        foreach {other other_inst} [lrange $pairs [expr {[lsearch -exact $pairs $leaf] + 2}] end] {
+            set other_box [$other_inst getBBox]
+            if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax]
+                    && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+                lappend overlaps "[label $key]: $leaf overlaps $other"
+            }
+        }
     }
 }
 verdict macro_order [expr {$order eq $expected_order && [llength $overlaps] == 0}] \
@@ -346,13 +418,13 @@ verdict macro_order [expr {$order eq $expected_order && [llength $overlaps] == 0
 set outside {}
 set north_margin 1e9
 set south_margin 1e9
-dict for {key inst} $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+dict for {key box} $banks {
+    lassign $box x_low y_low x_high y_high
+    if {$x_low < [$core xMin] || $x_high > [$core xMax] || $y_low < [$core yMin] || $y_high > [$core yMax]} {
         lappend outside [label $key]
     }
-    set north_margin [expr {min($north_margin, [microns [expr {[$core yMax] - [$box yMax]}]])}]
-    set south_margin [expr {min($south_margin, [microns [expr {[$box yMin] - [$core yMin]}]])}]
+    set north_margin [expr {min($north_margin, [microns [expr {[$core yMax] - $y_high}]])}]
+    set south_margin [expr {min($south_margin, [microns [expr {$y_low - [$core yMin]}]])}]
 }
 verdict macro_in_core [expr {[llength $outside] == 0}] "every bank inside the core" $outside
 
@@ -367,7 +439,7 @@ verdict macro_edge_margin [expr {$north_margin >= $edge_margin && $south_margin 
 # Pin faces
 # ----------------------------------------------------------------------
 
-# The side of a bank's signal pins, from their placed shapes
+# The side of a macro's signal pins, from their placed shapes
 proc pin_side {inst} {
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -387,19 +459,34 @@ proc pin_side {inst} {
     return [expr {$sum / $count < $centre ? "west" : "east"}]
 }
 
+# A bank's side is that of all its macros
+set bank_sides [dict create]
+set split_faces {}
+dict for {key leaves} $macros {
+    set sides [dict map {leaf inst} $leaves {pin_side $inst}]
+    set side [lsort -unique [dict values $sides]]
+    if {[llength $side] > 1} {
+        lappend split_faces "[label $key]: [join [lmap {leaf face} [lsort -stride 2 -index 0 $sides] {list $leaf pins $face}] {, }]"
+        set side split
+    }
+    dict set bank_sides $key $side
+}
+
 # Luma banks 0 and 1, and 2 and 3, face each other across a channel
 # that no other bank cuts; each chroma bank faces its lane column, which
 # lies between it and the centre line.
 set centre_line [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set positions [lmap entry $west_to_east {lindex $entry 0}]
-set misfaced {}
-dict for {key inst} $macros {
+set misfaced $split_faces
+dict for {key box} $banks {
     lassign $key lane bank
-    set side [pin_side $inst]
+    set side [dict get $bank_sides $key]
+    if {$side eq "split"} {
+        continue
+    }
     set at [lsearch -exact $positions $key]
-    set box [$inst getBBox]
     if {$bank eq "chroma_bank"} {
-        set towards_centre [expr {[$box xMax] <= $centre_line ? "east" : "west"}]
+        set towards_centre [expr {[lindex $box 2] <= $centre_line ? "east" : "west"}]
         if {$side ne $towards_centre} {
             lappend misfaced "[label $key]: pins $side, lane column $towards_centre"
         }
@@ -412,7 +499,7 @@ dict for {key inst} $macros {
         lappend misfaced "[label $key]: pins $side, facing [expr {$neighbour eq "" ? "the core edge" : [label $neighbour]}]"
         continue
     }
-    set partner_side [pin_side [dict get $macros $partner]]
+    set partner_side [dict get $bank_sides $partner]
     if {$partner_side eq $side} {
         lappend misfaced "[label $key]: pins $side, and [label $partner] turns its pins $partner_side too"
     }
@@ -425,33 +512,35 @@ verdict macro_pin_faces [expr {[llength $misfaced] == 0}] \
 # ----------------------------------------------------------------------
 
 # The flow keeps rows, and so every cell, out of a halo around each
-# bank. A halo set on the instance counts where it is larger.
+# macro. A halo set on the instance counts where it is larger.
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set halos {}
-dict for {key inst} $macros {
-    set box [$inst getBBox]
-    set grow_left [expr {round($halo_x * $dbu)}]
-    set grow_right $grow_left
-    set grow_bottom [expr {round($halo_y * $dbu)}]
-    set grow_top $grow_bottom
-    set instance_halo [$inst getHalo]
-    if {$instance_halo ne "NULL"} {
-        set grow_left   [expr {max($grow_left, [$instance_halo xMin])}]
-        set grow_bottom [expr {max($grow_bottom, [$instance_halo yMin])}]
-        set grow_right  [expr {max($grow_right, [$instance_halo xMax])}]
-        set grow_top    [expr {max($grow_top, [$instance_halo yMax])}]
+dict for {key leaves} $macros {
+    dict for {leaf inst} $leaves {
+        set box [$inst getBBox]
+        set grow_left [expr {round($halo_x * $dbu)}]
+        set grow_right $grow_left
+        set grow_bottom [expr {round($halo_y * $dbu)}]
+        set grow_top $grow_bottom
+        set instance_halo [$inst getHalo]
+        if {$instance_halo ne "NULL"} {
+            set grow_left   [expr {max($grow_left, [$instance_halo xMin])}]
+            set grow_bottom [expr {max($grow_bottom, [$instance_halo yMin])}]
+            set grow_right  [expr {max($grow_right, [$instance_halo xMax])}]
+            set grow_top    [expr {max($grow_top, [$instance_halo yMax])}]
+        }
+        lappend halos [list [macro_label $key $leaf] \
+            [expr {[$box xMin] - $grow_left}] [expr {[$box yMin] - $grow_bottom}] \
+            [expr {[$box xMax] + $grow_right}] [expr {[$box yMax] + $grow_top}]]
     }
-    lappend halos [list $key \
-        [expr {[$box xMin] - $grow_left}] [expr {[$box yMin] - $grow_bottom}] \
-        [expr {[$box xMax] + $grow_right}] [expr {[$box yMax] + $grow_top}]]
 }
 
 proc in_halo {box} {
     foreach halo $::halos {
-        lassign $halo key x_low y_low x_high y_high
+        lassign $halo name x_low y_low x_high y_high
         if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-            return $key
+            return $name
         }
     }
     return ""
@@ -459,9 +548,9 @@ proc in_halo {box} {
 
 set rows_inside {}
 foreach row [$block getRows] {
-    set key [in_halo [$row getBBox]]
-    if {$key ne ""} {
-        lappend rows_inside "[$row getName] in the halo of [label $key]"
+    set name [in_halo [$row getBBox]]
+    if {$name ne ""} {
+        lappend rows_inside "[$row getName] in the halo of $name"
     }
 }
 set cells_inside {}
@@ -471,9 +560,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cell_count
-    set key [in_halo [$inst getBBox]]
-    if {$key ne ""} {
-        lappend cells_inside "[plain [$inst getName]] in the halo of [label $key]"
+    set name [in_halo [$inst getBBox]]
+    if {$name ne ""} {
+        lappend cells_inside "[plain [$inst getName]] in the halo of $name"
     }
 }
 verdict macro_halo [expr {$halo_x > 0 && $halo_y > 0 && [llength $rows_inside] == 0 && [llength $cells_inside] == 0}] \
@@ -488,15 +577,15 @@ verdict macro_halo [expr {$halo_x > 0 && $halo_y > 0 && [llength $rows_inside] =
 # Sides by interface; source streams over their own lane column, the
 # strobes, clock and output stream between the chroma banks
 foreach lane {0 1} {
-    if {![dict exists $macros "$lane chroma_bank"]} {
+    if {![dict exists $banks "$lane chroma_bank"]} {
         fail "lane $lane has no chroma bank, so the lane columns are unknown"
     }
 }
-set chroma_0 [[dict get $macros {0 chroma_bank}] getBBox]
-set chroma_1 [[dict get $macros {1 chroma_bank}] getBBox]
-set lane_0_span [list [$chroma_0 xMax] $centre_line]
-set lane_1_span [list $centre_line [$chroma_1 xMin]]
-set centre_span [list [$chroma_0 xMax] [$chroma_1 xMin]]
+set chroma_0_east [lindex [dict get $banks {0 chroma_bank}] 2]
+set chroma_1_west [lindex [dict get $banks {1 chroma_bank}] 0]
+set lane_0_span [list $chroma_0_east $centre_line]
+set lane_1_span [list $centre_line $chroma_1_west]
+set centre_span [list $chroma_0_east $chroma_1_west]
 set port_rules [list \
     {s0_axis_*}                                                north $lane_0_span \
     {s1_axis_*}                                                north $lane_1_span \

@@ -6,6 +6,7 @@
 # openroad -no_init -exit scripts/check_unconstrained.tcl, with
 #   DESIGN_FILE   placed DEF, or a mapped Verilog netlist
 #   SDC_FILE      the mode's constraints
+#   SRAM_MACRO    the product's SRAM macro, whose LEF and Liberty are read
 #   PLATFORM_DIR  derived platform (default build/platform/asap7_m7)
 #   CORNER        Liberty corner (default SS)
 #   CHECK_LIST_ALL  set to list every item of a kind, not the first 20
@@ -16,13 +17,14 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {DESIGN_FILE SDC_FILE} {
+foreach name {DESIGN_FILE SDC_FILE SRAM_MACRO} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
 set design_file $::env(DESIGN_FILE)
 set sdc_file    $::env(SDC_FILE)
+set sram_macro  $::env(SRAM_MACRO)
 set platform_dir build/platform/asap7_m7
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform_dir $::env(PLATFORM_DIR)
@@ -50,8 +52,8 @@ foreach flavor {RVT LVT SLVT} {
         lappend lib_files {*}$found
     }
 }
-lappend lef_files [file join $platform_dir lef fakeram_256x128.lef]
-lappend lib_files [file join $platform_dir lib NLDM fakeram_256x128.lib]
+lappend lef_files [file join $platform_dir lef $sram_macro.lef]
+lappend lib_files [file join $platform_dir lib NLDM $sram_macro.lib]
 
 foreach path [concat $lef_files $lib_files [list $design_file $sdc_file]] {
     if {![file readable $path]} {

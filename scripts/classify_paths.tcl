@@ -5,8 +5,8 @@
 #
 # openroad -no_init -threads 4 -exit scripts/classify_paths.tcl, or
 # sta -no_init -threads 4 -exit with a netlist, with DESIGN_FILE,
-# SPEF_FILE, SDC_FILE and PATHS_TSV set. The other settings below have
-# defaults.
+# SPEF_FILE, SDC_FILE, PATHS_TSV and SRAM_MACRO (the product's SRAM
+# macro) set. The other settings below have defaults.
 
 proc fail {message} {
     puts "CHECK FAIL classify_paths: $message"
@@ -27,6 +27,7 @@ set design_file  [setting DESIGN_FILE ""]
 set spef_file    [setting SPEF_FILE ""]
 set sdc_file     [setting SDC_FILE ""]
 set paths_tsv    [setting PATHS_TSV ""]
+set sram_macro   [setting SRAM_MACRO ""]
 set platform_dir [setting PLATFORM_DIR build/platform/asap7_m7]
 set corner       [setting CORNER SS]
 set clock_name   [setting PATHS_CLOCK core_clk]
@@ -55,8 +56,8 @@ foreach flavor {RVT LVT SLVT} {
         lappend lib_files {*}$found
     }
 }
-lappend lef_files [file join $platform_dir lef fakeram_256x128.lef]
-lappend lib_files [file join $platform_dir lib NLDM fakeram_256x128.lib]
+lappend lef_files [file join $platform_dir lef $sram_macro.lef]
+lappend lib_files [file join $platform_dir lib NLDM $sram_macro.lib]
 
 foreach path [concat $lef_files $lib_files [list $design_file $spef_file $sdc_file]] {
     if {![file readable $path]} {

@@ -3,13 +3,13 @@
 # core_clk arrivals and skew by clock tree group
 # ----------------------------------------------------------------------
 
-# Run in sta with LIBERTY_FILES (one corner), NETLIST, SPEF, SDC, CORNER
-# and OUT in the environment. The report goes to OUT and stdout, the
-# arrival of every sink to OUT with the extension .sinks.tsv.
+# Run in sta with LIBERTY_FILES (one corner), NETLIST, SPEF, SDC, CORNER,
+# OUT and SRAM_MACRO (the product's SRAM macro) in the environment. The
+# report goes to OUT and stdout, the arrival of every sink to OUT with
+# the extension .sinks.tsv.
 
 set clock_name        core_clk
 set lane_gate_pattern {^u_lane_([0-9]+)[./]u_lane_gate[./]u_cell$}
-set sram_cell         fakeram_256x128
 set sram_clock_pin    clk
 
 proc emit {text} {
@@ -35,12 +35,13 @@ if {[catch {
     # Inputs
     # ------------------------------------------------------------------
 
-    foreach name {LIBERTY_FILES NETLIST SPEF SDC CORNER OUT} {
+    foreach name {LIBERTY_FILES NETLIST SPEF SDC CORNER OUT SRAM_MACRO} {
         if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
             fail "$name is not set"
         }
     }
     set corner $::env(CORNER)
+    set sram_cell [string trim $::env(SRAM_MACRO)]
     foreach path [concat $::env(LIBERTY_FILES) [list $::env(NETLIST) $::env(SPEF) $::env(SDC)]] {
         if {![file isfile $path] || ![file readable $path]} {
             fail "cannot read $path"

@@ -6,6 +6,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 import tomllib
@@ -17,7 +18,6 @@ import unit_sizes
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PARTS = ("internal_w", "switching_w", "leakage_w")
 
-SRAM = "fakeram_256x128"
 KIT_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -182,10 +182,10 @@ def class_of(name, cell, clock_buffers):
     return LOGIC
 
 
-def split(rows, clock_buffers):
+def split(rows, clock_buffers, sram):
     classes = {label: {"cells": 0, **{column: 0.0 for column in PARTS}} for label in CLASSES}
     units = defaultdict(lambda: defaultdict(float))
-    banks = {}
+    banks = defaultdict(lambda: defaultdict(float))
     for name, (cell, values) in rows.items():
         unit = unit_of(name)
         units[unit]["cells"] += 1
@@ -193,15 +193,17 @@ def split(rows, clock_buffers):
         # The view charges the other inputs too, at about 1% of the clock
         # pin's energy a transition, and the table gives a macro's internal
         # power whole, so the clock pin class holds both.
-        if cell == SRAM:
+        if cell == sram:
             for label, column in ((SRAM_CLOCK, "internal_w"), (SRAM_OTHER, "switching_w"), (SRAM_LEAKAGE, "leakage_w")):
                 classes[label]["cells"] += 1
                 classes[label][column] += values[column]
             units[unit]["SRAM"] += values["total_w"]
-            banks[unit] = values
+            # A bank may be built from several macros
+            for column in PARTS + ("total_w",):
+                banks[unit][column] += values[column]
             continue
         if not KIT_CELL.search(cell):
-            raise PowerError(f"cell {cell} of {name} is neither a kit cell nor {SRAM}")
+            raise PowerError(f"cell {cell} of {name} is neither a kit cell nor {sram}")
         label = class_of(name, cell, clock_buffers)
         classes[label]["cells"] += 1
         for column in PARTS:
@@ -245,9 +247,13 @@ def main():
     parser.add_argument("--limits", help="limits file whose power.macro_mw sign-off adds to each macro")
     parser.add_argument("--netlist", help="netlist of the layout, to find the clock buffers on the traced tree")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "pclk"], help="clock ports the tree starts at")
+    parser.add_argument("--macro", default=os.environ.get("SRAM_MACRO"),
+                        help="the product's SRAM macro (default: SRAM_MACRO of the environment)")
     arguments = parser.parse_args()
 
     try:
+        if not arguments.macro:
+            raise PowerError("no SRAM macro: give --macro or set SRAM_MACRO")
         rows = read_table(arguments.table)
         allowance = read_allowance(arguments.limits) if arguments.limits else {}
         named = {name for name, (cell, _) in rows.items() if CLOCK_BUFFER_NAME.search(name) and not PHYSICAL.match(cell)}
@@ -258,7 +264,7 @@ def main():
                 raise PowerError(f"{len(gates - traced_gates)} clock gates are not on the tree from {' '.join(arguments.clocks)}")
         else:
             clock_buffers = named
-        classes, units, banks = split(rows, clock_buffers)
+        classes, units, banks = split(rows, clock_buffers, arguments.macro)
         macros = {}
         for master, milliwatts in allowance.items():
             copies = sum(1 for cell, _ in rows.values() if cell == master)

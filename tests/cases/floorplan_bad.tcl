@@ -7,6 +7,7 @@
 #   IN_DEF        placed DEF
 #   OUT_DEF       the same design with the faults below
 #   PLATFORM_DIR  derived platform (default build/platform/asap7_m7)
+#   SRAM_MACRO    the main line's SRAM macro, one a bank
 # Deliberate test faults: every one must make the check fail.
 
 set platform_dir build/platform/asap7_m7
@@ -17,7 +18,7 @@ read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 foreach flavor {R L SL} {
     read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
 }
-read_lef [file join $platform_dir lef fakeram_256x128.lef]
+read_lef [file join $platform_dir lef $::env(SRAM_MACRO).lef]
 read_def $::env(IN_DEF)
 
 set block [ord::get_db_block]
