@@ -89,6 +89,7 @@ include mk/history.mk
 include mk/clock_groups.mk
 include mk/power.mk
 include mk/feed_trials.mk
+include mk/sram64_wrapper.mk
 
 # ======================================================================
 # Continuous integration

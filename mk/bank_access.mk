@@ -5,13 +5,27 @@
 
 .PHONY: bank-access bank-access-bad
 
-BANK_ACCESS_OUTPUT    := build/bank_access
 BANK_ACCESS_CASES     := tests/cases/bank_access
 BANK_ACCESS_THREADS   := 4
 BANK_ACCESS_SECONDS   := 120
 BANK_ACCESS_RUN       := test=workload
+BANK_ACCESS_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+# Products on the 256x128 wrapper share the main line's counts. A product
+# whose banks are two 256x64 halves has counts of its own, with the
+# monitor bound to the twenty halves instead of the ten macros.
+ifeq ($(SRAM_MACRO),fakeram_256x64)
+BANK_ACCESS_OUTPUT    := build/bank_access_$(PRODUCT)
+BANK_ACCESS_HALVES    := $(BANK_ACCESS_OUTPUT)/bank_access_monitor_module.sv
+BANK_ACCESS_MONITOR   := $(BANK_ACCESS_HALVES) tb/bank_access_stimulus.sv tb/bank_access_sram64.sv
+BANK_ACCESS_SOURCES   := tb/models/$(SRAM_MACRO).sv scripts/bank_access_halves.py
+BANK_ACCESS_RENAME    := python3 scripts/bank_access_halves.py rename
+BANK_ACCESS_COMPARE    = reasons="$$reasons$$(python3 scripts/bank_access_halves.py compare $$log || echo ', the halves could not be compared')";
+else
+BANK_ACCESS_OUTPUT    := build/bank_access
 BANK_ACCESS_MONITOR   := tb/bank_access_monitor.sv tb/bank_access_stimulus.sv
-BANK_ACCESS_BENCH     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+endif
+
 BANK_ACCESS_BINARY    := $(BANK_ACCESS_OUTPUT)/obj/zcr_tb
 
 # Workload runs with a scan shift window in the first reset, a core reset
@@ -30,8 +44,8 @@ BANK_ACCESS_DIRECTED     := shift_in_reset=$(BANK_ACCESS_SHIFT_CYCLES) reset_on_
 define bank_access_build
 	rm -rf $(2)/obj
 	mkdir -p $(2)
-	BENCH_OUT=$(2) tb/run_bench.sh --files
-	sed -e 's|^rtl/|$(1)/rtl/|' $(2)/files.f > $(2)/bank_access.f
+	$(if $(BANK_ACCESS_HALVES),DESIGN_JSON=$(DESIGN_JSON) )BENCH_OUT=$(2) tb/run_bench.sh --files
+	sed -e 's|^rtl/|$(1)/rtl/|'$(if $(BANK_ACCESS_HALVES), -e 's|^tb/models/fakeram_256x128\.sv$$|tb/models/$(SRAM_MACRO).sv|') $(2)/files.f > $(2)/bank_access.f
 	grep -m 1 -e '^+$(BANK_ACCESS_RUN) ' $(2)/runs.txt > $(2)/plusargs.txt
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BANK_ACCESS_THREADS) \
 		--Mdir $(2)/obj -o zcr_tb --top-module zcr_tb -f $(2)/bank_access.f $(BANK_ACCESS_MONITOR) \
@@ -45,6 +59,7 @@ define bank_access_run
 	timeout $(BANK_ACCESS_SECONDS) $(1)/obj/zcr_tb \
 		$$($(if $(4),grep -m 1 -e '^+$(4) ' $(1)/runs.txt,cat $(1)/plusargs.txt)) $(3) > $(2)/run.log 2>&1 \
 		|| echo "run ended with exit code $$?" >> $(2)/run.log
+	$(if $(BANK_ACCESS_HALVES),$(BANK_ACCESS_RENAME) $(2)/run.log)
 endef
 
 # $(1) build folder, $(2) output folder. Every run of the bench, then the
@@ -60,7 +75,8 @@ define bank_access_runs
 		name=$$(echo "$$plusargs" | sed -e 's/ +period_ns=[^ ]*//' -e 's/^+//' -e 's/ +/_/g' -e 's/=/_/g'); \
 		timeout $(BANK_ACCESS_SECONDS) $(1)/obj/zcr_tb $$plusargs > $(2)/$$name.log 2>&1 \
 			|| echo "run ended with exit code $$?" >> $(2)/$$name.log; \
-	done < $(2)/runs.txt; \
+	$(if $(BANK_ACCESS_HALVES),	$(BANK_ACCESS_RENAME) $(2)/$$name.log || exit 1; \
+	)done < $(2)/runs.txt; \
 	echo "bank access: $$(grep -c . $(2)/runs.txt) runs in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -96,7 +112,8 @@ define bank_access_table
 		|| reasons="$$reasons, $$(sed -n 's/^BANK_ACCESS COUNTS FAIL: /the monitor found /p' $$log | grep . || echo 'no count verdict')"; \
 	grep -q '^BANK_ACCESS RULES PASS' $$log \
 		|| reasons="$$reasons, $$(sed -n 's/^BANK_ACCESS RULES FAIL: /the gates broke their rules, /p' $$log | grep . || echo 'no rule verdict')"; \
-	{ echo "Bank access counts: $(3)"; \
+	$(if $(BANK_ACCESS_HALVES),$(BANK_ACCESS_COMPARE) \
+	){ echo "Bank access counts: $(3)"; \
 	  echo "Accessed is the share of all cycles with a read or a write."; \
 	  echo; \
 	  grep -e '^BANK_ACCESS WINDOW' -e '^BANK_ACCESS LANE' -e '^BANK_ACCESS *$$' -e '^BANK_ACCESS Bank' -e '^BANK_ACCESS u_' $$log \
@@ -154,8 +171,18 @@ define bank_access_check
 	[ $$failed $(if $(2),-gt,-eq) 0 ]
 endef
 
-$(BANK_ACCESS_BINARY): $(RTL_FILES) $(BANK_ACCESS_BENCH) $(BANK_ACCESS_MONITOR) design.json tb/run_bench.sh
+$(BANK_ACCESS_BINARY): $(RTL_FILES) $(BANK_ACCESS_BENCH) $(BANK_ACCESS_MONITOR) $(DESIGN_JSON) tb/run_bench.sh $(BANK_ACCESS_SOURCES)
 	$(call bank_access_build,.,$(BANK_ACCESS_OUTPUT))
+
+# The monitor's own file binds it to the 256x128 macros, so the halves
+# take its module alone
+ifneq ($(BANK_ACCESS_HALVES),)
+$(BANK_ACCESS_HALVES): tb/bank_access_monitor.sv
+	mkdir -p $(dir $@)
+	sed -n -e '1,/^endmodule/p' $< > $@
+	@[ $$(grep -c -e '^module bank_access_monitor ' -e '^endmodule' $@) -eq 2 ] && ! grep -q -e '^bind ' $@ \
+		|| { echo "bank access: no single monitor module in $<"; rm -f $@; exit 1; }
+endif
 
 # ----------------------------------------------------------------------
 # Counts and gate rules
@@ -220,6 +247,17 @@ BANK_ACCESS_COUNT_lane_gate_short      := 1
 BANK_ACCESS_RULES_lane_gate_short      := enable_lane_stopped
 BANK_ACCESS_ALSO_lane_gate_short       := edge_lane_stopped
 
+# On banks of two halves every fault above must break the same rules in
+# both halves, and the high half on the lane clock those of its own half
+ifneq ($(BANK_ACCESS_HALVES),)
+BANK_ACCESS_FAULTS += high_half_lane_clock
+endif
+
+BANK_ACCESS_BANKS_high_half_lane_clock := $(BANK_ACCESS_ALL_BANKS)
+BANK_ACCESS_COUNT_high_half_lane_clock := 10
+BANK_ACCESS_RULES_high_half_lane_clock := edge_without_access edge_in_reset
+BANK_ACCESS_HALF_high_half_lane_clock  := high
+
 bank-access-bad: bank-access $(addprefix bank-access-bad-,$(BANK_ACCESS_FAULTS)) \
 	bank-access-bad-short bank-access-bad-figures bank-access-bad-directed bank-access-bad-window
 
@@ -244,14 +282,40 @@ define bank_access_judge
 	echo "bank access: the gate rules fail on $(1) as intended (banks: $$banks, runs: $$failed_runs)"
 endef
 
-bank-access-bad-%:
+# $(1) case, on banks of two halves. The banks are counted once for both
+# halves.
+define bank_access_judge_halves
+	@logs=$$(sed -e 's/ +period_ns=[^ ]*//' -e 's/^+//' -e 's/ +/_/g' -e 's/=/_/g' -e 's|^|$(BANK_ACCESS_OUTPUT)/bad/$(1)/runs/|' -e 's/$$/.log/' \
+		$(BANK_ACCESS_OUTPUT)/bad/$(1)/runs/runs.txt); \
+	summary=$$(cat $$logs | grep -E '^BANK_ACCESS RULE ' | awk '{ print $$3, $$4 }' | sort -u); \
+	failed_runs=$$(grep -l '^BANK_ACCESS RULES FAIL' $$logs | wc -l); \
+	halves='\.u_macro_($(or $(BANK_ACCESS_HALF_$(1)),low|high))'; \
+	[ -n "$$summary" ] || { echo "MISSED: no run of $(1) broke a gate rule"; exit 1; }; \
+	echo "$$summary" | sed -e 's/^/    /'; \
+	for rule in $(BANK_ACCESS_RULES_$(1)); do \
+		echo "$$summary" | grep -q -E "^$(BANK_ACCESS_BANKS_$(1))$$halves $$rule$$" \
+			|| { echo "MISSED: $(1) does not break $$rule"; exit 1; }; \
+	done; \
+	allowed=$$(echo $(BANK_ACCESS_RULES_$(1)) $(BANK_ACCESS_ALSO_$(1)) | tr ' ' '|'); \
+	wrong=$$(echo "$$summary" | grep -v -E "^$(BANK_ACCESS_BANKS_$(1))$$halves ($$allowed)$$"); \
+	[ -z "$$wrong" ] || { echo "MISSED: $(1) breaks a rule in a bank or half not named for it: $$wrong"; exit 1; }; \
+	$(if $(BANK_ACCESS_HALF_$(1)),,uneven=$$(python3 scripts/bank_access_halves.py rules $$logs) \
+		|| { echo "MISSED: the halves of $(1) could not be compared"; exit 1; }; \
+	[ -z "$$uneven" ] || { echo "MISSED: $(1) breaks the rules unevenly in the two halves"; echo "$$uneven" | sed -e 's/^/    /'; exit 1; }; \
+	)banks=$$(echo "$$summary" | cut -d ' ' -f 1 | sed -e 's/\.u_macro_[a-z]*$$//' | sort -u | wc -l); \
+	[ $$banks -ge $(BANK_ACCESS_COUNT_$(1)) ] \
+		|| { echo "MISSED: $(1) breaks the rules in $$banks banks, fewer than $(BANK_ACCESS_COUNT_$(1))"; exit 1; }; \
+	echo "bank access: the gate rules fail on $(1) as intended (banks: $$banks, halves: $(or $(BANK_ACCESS_HALF_$(1)),both), runs: $$failed_runs)"
+endef
+
+bank-access-bad-%: $(BANK_ACCESS_HALVES)
 	rm -rf $(BANK_ACCESS_OUTPUT)/bad/$*
 	mkdir -p $(BANK_ACCESS_OUTPUT)/bad/$*
 	cp -r rtl $(BANK_ACCESS_OUTPUT)/bad/$*/rtl
 	patch --fuzz=0 --batch -s -p1 -d $(BANK_ACCESS_OUTPUT)/bad/$* < $(BANK_ACCESS_CASES)/$*.patch
 	$(call bank_access_build,$(BANK_ACCESS_OUTPUT)/bad/$*,$(BANK_ACCESS_OUTPUT)/bad/$*)
 	$(call bank_access_runs,$(BANK_ACCESS_OUTPUT)/bad/$*,$(BANK_ACCESS_OUTPUT)/bad/$*/runs)
-	$(call bank_access_judge,$*)
+	$(call bank_access_judge$(if $(BANK_ACCESS_HALVES),_halves),$*)
 
 # ----------------------------------------------------------------------
 # Refused counts
@@ -310,3 +374,37 @@ bank-access-bad-window: $(BANK_ACCESS_BINARY)
 	@grep -q "sign-off's power check sets a window" $(BANK_ACCESS_OUTPUT)/bad/window.log \
 		|| { echo "MISSED: the counts failed on the power window for another reason"; exit 1; }
 	@echo "bank access: the counts refuse a power window as intended"
+
+# ----------------------------------------------------------------------
+# Banks of two halves
+# ----------------------------------------------------------------------
+
+ifneq ($(BANK_ACCESS_HALVES),)
+bank-access-bad: bank-access-bad-halves bank-access-bad-uneven
+
+# The workload's log with one high half's row dropped and another's write
+# count raised: the table must find the halves apart
+BANK_ACCESS_HALVES_EDIT := -e '/^BANK_ACCESS u_lane_0\.u_luma_bank_0\.u_macro_high /d' \
+	-e '/^BANK_ACCESS u_lane_1\.u_chroma_bank\.u_macro_high /s/^\(BANK_ACCESS [^ ]* *[0-9]* *[0-9]* *\)\([0-9]*\)/\11\2/'
+
+BANK_ACCESS_HALVES_REASONS := 19 halves of 10 banks in the table, not 20 of 10, the halves. counts differ in u_lane_0\.u_luma_bank_0 u_lane_1\.u_chroma_bank
+
+bank-access-bad-halves: bank-access
+	rm -rf $(BANK_ACCESS_OUTPUT)/bad/halves
+	mkdir -p $(BANK_ACCESS_OUTPUT)/bad/halves
+	sed $(BANK_ACCESS_HALVES_EDIT) $(BANK_ACCESS_OUTPUT)/runs/test_workload.log > $(BANK_ACCESS_OUTPUT)/bad/halves/run.log
+	$(call bank_access_table,$(BANK_ACCESS_OUTPUT)/bad/halves/run.log,$(BANK_ACCESS_OUTPUT)/bad/halves/counts.txt,$(BANK_ACCESS_RUN) on rtl/ with two rows edited,fail)
+	$(call bank_access_refused,halves,$(BANK_ACCESS_HALVES_REASONS))
+
+# The high halves on the lane clock break the rules in one half only,
+# which a fault ahead of the wrapper must not do
+bank-access-bad-uneven: bank-access-bad-high_half_lane_clock
+	@uneven=$$(python3 scripts/bank_access_halves.py rules $(BANK_ACCESS_OUTPUT)/bad/high_half_lane_clock/runs/*.log) \
+		|| { echo "MISSED: the halves of high_half_lane_clock could not be compared"; exit 1; }; \
+	runs=$$(echo "$$uneven" | grep -c 'in the high half only'); \
+	[ $$runs -eq $$(ls $(BANK_ACCESS_OUTPUT)/bad/high_half_lane_clock/runs/*.log | wc -l) ] \
+		|| { echo "MISSED: $$runs runs of high_half_lane_clock found uneven"; exit 1; }; \
+	! echo "$$uneven" | grep -q 'in the low half only' \
+		|| { echo "MISSED: a low half broke a rule"; exit 1; }; \
+	echo "bank access: the halves' rules are found apart in all $$runs runs of high_half_lane_clock as intended"
+endif
