@@ -25,6 +25,8 @@ CI_STEPS := \
 	early_sram64:3:place_sram64 \
 	floorplan_sram64:1:place_sram64 \
 	pins_sram64:1:place,place_compact,place_sram64 \
+	function_sram64:4:place_sram64 \
+	sram64_wrapper_bad:4 \
 	equivalence:8:place \
 	equivalence_bad:4:equivalence \
 	mutant_proof:3 \
@@ -136,6 +138,18 @@ ci-function:
 		--out build/signoff/ci_function 2>&1 | tee $(CI_OUTPUT)/function_verdict.txt; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(call signoff_verdict,$(CI_OUTPUT)/function_verdict.txt)
+
+# The locked bench on the derivative's own RTL and SRAM model
+ci-function_sram64:
+	signoff run signoff/zcr_sram64.toml --only lock,design,bench -j $(CI_THREADS) \
+		--out build/signoff/ci_function_zcr_sram64 2>&1 | tee $(CI_OUTPUT)/function_sram64_verdict.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	$(call signoff_verdict,$(CI_OUTPUT)/function_sram64_verdict.txt)
+
+# The same bench must fail on the derivative's wrapper with its halves'
+# write data swapped
+ci-sram64_wrapper_bad:
+	$(MAKE) --no-print-directory sram64-wrapper-bad
 
 # Unit bench of the framing register
 ci-framing_register:
