@@ -144,10 +144,6 @@ proc bank_clock_slew {sram_name} {
 # driver, delay the branch in steps finer than the tree's levels.
 proc build_branch {block master shape tap sram_name gate_name pin_y last_x {pads 0}} {
     lassign [[[net_driver $tap] getInst] getLocation] start_x start_y
-    if {$::branch_spread > 0} {
-        set start_x [expr {round($start_x + $::branch_spread * ($last_x - $start_x))}]
-        set start_y [expr {round($start_y + $::branch_spread * ($pin_y - $start_y))}]
-    }
     set places [lrepeat $pads pad]
     lappend places {*}[expr {$shape eq "near" ? {pin} : {driver pin}}]
     set pad_master [[ord::get_db] findMaster $::branch_pad_cell]
@@ -226,16 +222,6 @@ set branch_delay_um   0.6
 set branch_tries      4
 set ::branch_pad_cell  BUFx4f_ASAP7_75t_L
 set ::branch_pad_delay 14.0
-
-# Far branches from one tap put their first buffers side by side at the
-# tap's driver, beside the tree's root buffer and the lane gate, and on a
-# layout whose banks have two macros a cluster of them drew the block's
-# worst drop. A product's settings can move the first buffer and the
-# pads this share of the way from the driver to the pin (CLOCK_BRANCH_SPREAD).
-set ::branch_spread 0.0
-if {[info exists ::env(CLOCK_BRANCH_SPREAD)] && $::env(CLOCK_BRANCH_SPREAD) ne ""} {
-    set ::branch_spread $::env(CLOCK_BRANCH_SPREAD)
-}
 set branches [dict create]
 foreach pass {1 2} {
     foreach {sram_name gate_name net_name} $::sram_clock_nets {

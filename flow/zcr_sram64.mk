@@ -17,9 +17,16 @@
 # 227 ps.
 export CLOCK_BANK_SLEW = 90
 
-# The far branches of a lane's banks start at the lane tree's first
-# buffer, where their first buffers stood side by side with the root
-# buffer and the lane gate and drew the block's worst drop (VSS 2.96%
-# against 2.4% elsewhere). Each first buffer moves a quarter of the way
-# towards its bank.
-export CLOCK_BRANCH_SPREAD = 0.25
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# With twenty macros at 3 mW the main line's grid dropped 2.87 to 3.11%,
+# most of it along the M7 straps from their north and south ends to the
+# middle of the bank columns. The M7 straps take the next width of the
+# kit's table at a slightly wider pitch (17% more metal), and the M6
+# straps, which share the columns' current with the channels beside
+# them, the next width too, each within 30% of its layer's tracks.
+export PDN_M6_WIDTH = 0.416
+export PDN_M7_WIDTH = 0.672
+export PDN_M7_PITCH = 6.08
