@@ -607,3 +607,109 @@ was recomputed and held except where row 54 says otherwise.
      - Section 17.4 gives the delay the layout measured, and section 17.6 the
        chains.
      - Run 019; the scan shift check
+
+5. Findings on the derivative on 256x64 SRAMs
+=============================================
+
+Plan section 18 was read against the requirements by a reader who had the
+requirements, the plan and the kit's views of both macros alone. No case was
+found in which the derivative gives wrong output or hangs: the wrapper gives both
+halves one enable, one address and one clock. The failing cases are listed below,
+with the change to the plan and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 58
+     - Each bank gate drives two clock pins and its edge is about 78 ps at SS.
+       A clock slew limit of 60 ps in the constraints would fail all twenty
+       macro clock pins.
+     - moderate
+     - Section 18.4 states that the constraints set no clock slew limit, so
+       the Liberty limits hold (227 ps at the macro's clock pin), and only the
+       flow's branch search is bounded at 90 ps.
+     - Sign-off ``electrical`` on the derivative (run 021)
+   * - 59
+     - The factor of 1.05 on the drop trial leaves out the logic current that
+       section 18.5 adds, which counts for more per mW than the macros'. The
+       margin against the 2.7% rule is then 0.01 to 0.03 points, not a tenth
+       of the limit.
+     - moderate
+     - Section 18.6 takes the derivative's own sign-off as the figure. It
+       confirmed the case: the first layouts dropped 2.96% and 3.11%, and the
+       derivative's grid now takes the kit's next M7 and M6 widths, which gave
+       2.40%.
+     - Sign-off ``ir`` on the derivative (run 021, release run)
+   * - 60
+     - Nothing shows that the 3 mW allowance reaches the twenty
+       ``fakeram_256x64``. Without it the power and drop pass with 30 mW too
+       little.
+     - moderate
+     - Section 18.5 gives sign-off's macro power of the derivative, 65.95 mW,
+       which holds the 60 mW of allowance, and the power split counts twenty
+       macros.
+     - Sign-off ``power`` (macro power, run 021), ``make power-split``
+   * - 61
+     - CI runs no bench on the derivative's wrapper, so a wrapper that swaps
+       the halves' write data lands.
+     - moderate
+     - The locked bench runs on the derivative's RTL in every sign-off of it,
+       and ``make sram64-wrapper-bad`` shows that the bench fails on that swap.
+       CI runs the derivative's design and bench checks (section 18.7).
+     - ``make sram64-wrapper-bad``; CI
+   * - 62
+     - ``make history-rtl`` holds the RTL to release 1.3's with only the lane
+       changed, so the added wrapper fails it or the check has been loosened
+       without a word.
+     - minor
+     - ``history-rtl`` compares with release 1.4's RTL and allows the added
+       file ``sram64/sram_256x128.sv`` alone. Each product's description names
+       one of the two wrappers, and no step reads ``rtl/`` by a pattern.
+     - ``make history-rtl``, ``make history-rtl-bad``
+   * - 63
+     - "The root net of the lane's tree" is not named. If it were the lane
+       gate's own output, three long branches would load an ``ICGx1``.
+     - moderate
+     - Section 18.4 names it as the net of the tree's first buffer behind the
+       lane gate.
+     - Run 021 (branch report of the tree stage)
+   * - 64
+     - The flow could hang one half on another clock, and a monitor that reads
+       the wrapper's clock would not see it.
+     - minor
+     - The bank access monitor judges each of the twenty macro clock pins
+       against its own chip enable, and the flow stops when a bank gate drives
+       anything but its bank's macros.
+     - ``make bank-access PRODUCT=zcr_sram64`` and its failing case
+       ``high_half_lane_clock``
+   * - 65
+     - The read path's budget with the shorter advance and the read data of a
+       tap gathered from both ends of the stack is not given.
+     - minor
+     - Section 18.7 gives the layout's worst slack at SS.
+     - Sign-off ``slack`` (run 021)
+   * - 66
+     - No advance at FF and no count of hold buffers stands behind the 2 mW
+       margin of the power goal.
+     - minor
+     - Section 18.4 gives both from the layout.
+     - Run 021
+   * - 67
+     - The derivative's netlist has 266 fewer cells than the main line's, with
+       no reason given.
+     - minor
+     - Section 18.2 says where synthesis maps differently.
+     - Run 021
+   * - 68
+     - The 0.072 um gap between the halves is justified as wide-metal spacing,
+       which does not govern it: M1 to M4 are blocked in both halves.
+     - minor
+     - Section 18.3 gives the reason as the spacing of the two halves' M4
+       supply rows and obstructions, which the router must not see abut.
+     - Sign-off ``drc`` (run 021)

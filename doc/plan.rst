@@ -1572,10 +1572,11 @@ lists every figure of both products with release 1.3's beside it.
 17.7 Releases
 -------------
 
-The RTL differs from release 1.3's in the lane alone, and ``make history-rtl``
-fails on a difference in any other file. ``make history-release RELEASE=1.3``
-rebuilds both products of release 1.3 from its commit and checks both layouts'
-digests.
+The RTL of release 1.4 differs from release 1.3's in the lane alone. ``make
+history-release RELEASE=1.3`` rebuilds both products of release 1.3 from its
+commit and checks both layouts' digests, and ``RELEASE=1.4`` those of release 1.4.
+Release 1.5 keeps release 1.4's RTL and adds the derivative's bank wrapper (section
+18), and ``make history-rtl`` fails on a difference in any other file.
 
 
 18. Derivative on 256x64 SRAMs
@@ -1658,7 +1659,9 @@ is unchanged. The project's model of the half macro
 and the testbench and sign-off use it for the derivative.
 
 The derivative's netlist holds 74,450 cells and 17,351 registers, against 74,716
-cells and the same registers in the main line. Synthesis estimated that the
+cells and the same registers in the main line. Synthesis maps the arithmetic a
+little differently for the other netlist, with fewer majority, XOR and OA222
+cells (151, 267 and 117 fewer), and the registers are the same. Synthesis estimated that the
 layout would miss the period by 4 ps. The placed design met it with +4.4 ps at SS
 and starts at 51.0% utilization, against 51.04% in the main line (run 021).
 
@@ -1683,8 +1686,10 @@ Part              Orientation  y, um              Pins, bottom to top
 
 The low half stands in the main line's orientation, with its pins facing the
 channel or the lane column as in section 9. The high half is flipped north to
-south over it, 0.072 um above, the spacing of wide metal that the placement
-already keeps between neighbouring banks. The pins keep their side, and both
+south over it, 0.072 um above. Both halves block M1 to M4 over their outlines, so
+no wire passes between them, and the gap keeps the two halves' M4 supply rows and
+obstructions from abutting, as the placement already does between neighbouring
+banks. The pins keep their side, and both
 halves' clock, chip-enable, write-enable and address pins meet in the middle of
 the stack. The two clock pins are 0.720 um apart (57.900 and 58.620 um), the chip
 enables 1.296 um and the write enables 1.872 um, and all 22 address and control
@@ -1692,6 +1697,10 @@ pins of the pair lie between 54.396 and 62.124 um. The read data of the low half
 leaves at the bottom of the stack (16.3 to 34.4 um) and that of the high half at
 its top (82.1 to 100.2 um), and both end on the bank's pin side, in its channel
 or lane column, as before.
+
+Every pin stands where the main line's pin placement put it: the pin hook places
+them all from that placement (``FLOORPLAN_PIN_PLACEMENT``), since the pin placer
+would otherwise place them by the derivative's own cells (run 021).
 
 The stack is 84.072 um high and stands 14.064 um above the south core edge, as the
 main line's macros do, and 13.914 um below the north core edge. The bank x
@@ -1713,11 +1722,14 @@ The derivative therefore keeps one gate a bank.
 
 The gate's load is 50 fF of pins against 25 fF, and its edge at the pins is about
 78 ps at SS on global routes, against 41 ps in the main line. The macro's view
-allows 227 ps. The flow's limit on a branch's edge, 60 ps in the main line, is
-90 ps for this product (``CLOCK_BANK_SLEW`` in ``flow/zcr_sram64.mk``).
+allows 227 ps, and the constraints set no clock slew limit of their own, so
+sign-off judges the pins against that. The flow's limit on a branch's edge, 60 ps
+in the main line, is 90 ps for this product (``CLOCK_BANK_SLEW`` in
+``flow/zcr_sram64.mk``).
 
 The slower gate costs advance. At the tree stage of run 021 a branch from the
-root net of the lane's tree, the earliest tap, left the pins of luma banks 0 and 1
+root net of the lane's tree, the net that the tree's first buffer behind the lane
+gate drives and the earliest tap, left the pins of luma banks 0 and 1
 and of the chroma bank as little as 56 ps ahead of their registers at SS, against
 the target of 85 ps, while luma banks 2 and 3 reached the target. The main line's
 tree stage gave 70.7 to 95.2 ps (run 019), and release 1.3's compact derivative
@@ -1727,6 +1739,15 @@ advance and by the flow's hold repair on the macro inputs, as in release 1.3.
 The address, write-enable and chip-enable nets reach two pins each, 1,480 macro
 inputs against 1,380. The read path gains the advance (section 15.2), so its
 budget shrinks with it.
+
+On the layout of record (run 021, layout 3) the tree stage gave advances of 51.5
+to 64.3 ps for the banks with far branches (luma banks 0 and 1 and the chroma bank
+of each lane) and 81.0 to 90.3 ps for luma banks 2 and 3, and its hold repair put
+in 1,895 buffers, against 1,834 in the main line of release 1.4. The far branches
+start at the lane tree's first buffer, where their first buffers stand beside it
+and the lane gate, and that spot is the block's worst for the drop (section
+18.6). Moving them towards their banks put them inside a bank, and legalisation
+returned them.
 
 18.5 Power
 ----------
@@ -1753,7 +1774,9 @@ data pins split between the halves and draw what one macro's did, and the double
 address and control pins add less than 0.1 mW, since all of the macros' other
 pins drew 0.086 mW (section 17.1). The derivative's sign-off configuration sets
 its goal at 88.0 mW, the derivation and 2 mW for the hold buffers and wires that
-the shorter advance brings.
+the shorter advance brings. Sign-off's macro power on the derivative's layouts is
+65.95 mW, the 60 mW of allowance for twenty macros and their own 5.95 mW (run
+021).
 
 The specification's limits of ``zcr_sram64`` set no limit on the power at the
 workload. The target of 60.0 mW of section 17.6 is the main line's, and the
@@ -1787,15 +1810,25 @@ The trial (``make drop-trial``, run 021) gave 83.05 mW at the workload, 63.00 mW
 of it in the macros, and a drop of 2.524% (17.67 mV) on each rail, against 1.74%
 with 3 mW a macro. The drop multiplied by 1.05 is 2.65%.
 
-The derivative keeps the main line's grid if the multiplied drop is at most 2.7%,
-a tenth of the limit being kept for the difference between the trial's layout and
-the derivative's. Otherwise M7 straps are added over the bank columns, within the
-5.6 points of M7 tracks that the 30% share leaves, and M6 stays as it is. In both
-cases the derivative's sign-off measures its drop, and the chip mesh must
-continue the M7 straps across both long edges as for the main line.
+The rule set before the layout kept the main line's grid if the multiplied drop
+was at most 2.7%, and added M7 metal otherwise, within the 30% share. The trial
+kept the grid. The factor does not bound the difference, though, since the logic
+current counts for more per mW than the macros' (design review row 59), and the
+derivative's own layouts dropped more than the trial: 2.96% on VSS with its first
+pins and 3.11% on VDD with the main line's pins (run 021), both at about 86 mW.
+Both worst spots lie beside lane 0's root, where the far branches' first buffers
+stand with the lane tree's first buffer (section 18.4), on top of about 17 mV along
+the M7 straps of the bank columns.
 
-The derivative therefore keeps the main line's grid, straps and feed points
-unchanged, and its own sign-off gives its drop (section 18.7).
+The derivative's grid therefore takes the kit's next strap widths as settings of
+its own (``PDN_M6_WIDTH``, ``PDN_M7_WIDTH`` and ``PDN_M7_PITCH``): M7 straps of
+0.672 um at a pitch of 6.08 um, 17% more M7 metal, and M6 straps of 0.416 um,
+which share the bank columns' current with the channels beside them. They take
+27.37% of the M7 tracks and 26.56% of the M6 tracks. The drop fell to 2.40% on VDD
+and 2.37% on VSS at 86.1 mW (run 021, sign-off's power and IR checks). The feed
+points are the strap ends of this grid, 398 of them, and the chip mesh must
+continue the M7 straps across both long edges as for the main line, at the
+derivative's pitch.
 
 18.7 Closure and checks
 -----------------------
@@ -1809,10 +1842,13 @@ every pin and the die with the main line's at the same stage and fails on any
 difference in position, edge or layer. The floorplan check holds each bank to two
 halves stacked as in section 18.3. Its failing case splits the main line's placed
 banks into halves and breaks them, and it must report a bank without macros, a
-bank with one half, two overlapping halves and a half whose pins face away.
+bank with one half, two overlapping halves, a half whose pins face away and a high
+half left unflipped.
 
 CI runs the derivative's synthesis and placement, its early sign-off, the
-floorplan and scan check and the pin check against the main line's placed design.
+floorplan and scan check, the pin check against the main line's placed design,
+and the locked bench on its RTL, with the wrapper fault that the bench must fail
+(``make sram64-wrapper-bad``).
 ``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
 its RTL outside CI. ``make release`` builds and signs off the three products one
 at a time, and writes and checks the hand-off views of all three.
