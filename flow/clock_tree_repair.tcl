@@ -144,6 +144,13 @@ proc bank_clock_slew {sram_name} {
 # driver, delay the branch in steps finer than the tree's levels.
 proc build_branch {block master shape tap sram_name gate_name pin_y last_x {pads 0}} {
     lassign [[[net_driver $tap] getInst] getLocation] start_x start_y
+    if {$::branch_stagger > 0 && [regexp {u_(luma_bank_([0-3])|chroma_bank)[./]} $sram_name -> bank luma]} {
+        set slot [expr {$luma eq "" ? 4 : $luma}]
+        set core [$block getCoreArea]
+        set micron [$block getDbUnitsPerMicron]
+        set start_y [expr {$start_y + round(($slot - 2) * $::branch_stagger * $micron)}]
+        set start_y [expr {min(max($start_y, [$core yMin] + $micron), [$core yMax] - $micron)}]
+    }
     set places [lrepeat $pads pad]
     lappend places {*}[expr {$shape eq "near" ? {pin} : {driver pin}}]
     set pad_master [[ord::get_db] findMaster $::branch_pad_cell]
@@ -222,6 +229,17 @@ set branch_delay_um   0.6
 set branch_tries      4
 set ::branch_pad_cell  BUFx4f_ASAP7_75t_L
 set ::branch_pad_delay 14.0
+
+# Far branches from one tap put their first buffers and pads beside the
+# tap's driver, next to the tree's root buffer and the lane gate. On a
+# layout with two macros a bank that cluster drew the block's worst drop,
+# so a product's settings can stagger them north and south along the
+# channel, this many um a bank slot from the middle one
+# (CLOCK_BRANCH_STAGGER).
+set ::branch_stagger 0.0
+if {[info exists ::env(CLOCK_BRANCH_STAGGER)] && $::env(CLOCK_BRANCH_STAGGER) ne ""} {
+    set ::branch_stagger $::env(CLOCK_BRANCH_STAGGER)
+}
 set branches [dict create]
 foreach pass {1 2} {
     foreach {sram_name gate_name net_name} $::sram_clock_nets {

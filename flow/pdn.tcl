@@ -22,24 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   M7     0.544       12           5.76          90.0        26.7%
 #
 # Both stay under the 30% of tracks that the specification allows, and
-# the two nets of a pair are spread evenly over the pitch. A product
-# whose current needs more can take the next widths of the kit's table
-# (PDN_M6_WIDTH, PDN_M7_WIDTH, PDN_M7_PITCH): M6 at 0.416 um takes 10
-# tracks a strap (29.6%), M7 at 0.672 um 14 tracks, at a pitch of 6.08
-# um 95 tracks (29.5%).
+# the two nets of a pair are spread evenly over the pitch.
 set m6_width 0.288
 set m6_pitch 4.32
 set m7_width 0.544
 set m7_pitch 5.76
-if {[info exists ::env(PDN_M6_WIDTH)] && $::env(PDN_M6_WIDTH) ne ""} {
-    set m6_width $::env(PDN_M6_WIDTH)
-}
-if {[info exists ::env(PDN_M7_WIDTH)] && $::env(PDN_M7_WIDTH) ne ""} {
-    set m7_width $::env(PDN_M7_WIDTH)
-}
-if {[info exists ::env(PDN_M7_PITCH)] && $::env(PDN_M7_PITCH) ne ""} {
-    set m7_pitch $::env(PDN_M7_PITCH)
-}
 
 # ----------------------------------------------------------------------
 # Core grid

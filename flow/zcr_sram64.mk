@@ -18,15 +18,11 @@
 export CLOCK_BANK_SLEW = 90
 
 # ----------------------------------------------------------------------
-# Power grid
+# Clock branches
 # ----------------------------------------------------------------------
 
-# With twenty macros at 3 mW the main line's grid dropped 2.87 to 3.11%,
-# most of it along the M7 straps from their north and south ends to the
-# middle of the bank columns. The M7 straps take the next width of the
-# kit's table at a slightly wider pitch (17% more metal), and the M6
-# straps, which share the columns' current with the channels beside
-# them, the next width too, each within 30% of its layer's tracks.
-export PDN_M6_WIDTH = 0.416
-export PDN_M7_WIDTH = 0.672
-export PDN_M7_PITCH = 6.08
+# The far branches of each lane start at the lane tree's first buffer,
+# where their first buffers stood side by side with it and the lane gate
+# and drew the block's worst drop (2.96 and 3.11% against about 2.4%
+# elsewhere). They are staggered 8 um a bank slot along the channel.
+export CLOCK_BRANCH_STAGGER = 8
