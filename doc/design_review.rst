@@ -642,9 +642,10 @@ with the change to the plan and the run or test that covers each.
        of the limit.
      - moderate
      - Section 18.6 takes the derivative's own sign-off as the figure. It
-       confirmed the case: the first layouts dropped 2.96% and 3.11%, and the
-       derivative's grid now takes the kit's next M7 and M6 widths, which gave
-       2.40%.
+       confirmed the case: the first layouts dropped 2.96% and 3.11%. Wider
+       straps gave 2.40% but moved the supply pins, so the main line's grid
+       stays and the far clock branches' first buffers are staggered, which
+       gave 2.62%.
      - Sign-off ``ir`` on the derivative (run 021, release run)
    * - 60
      - Nothing shows that the 3 mW allowance reaches the twenty

@@ -671,3 +671,67 @@ modes at SS, TT and FF, and the technology script. The cell is named ``zcr`` in
 both products, so a chip that holds both must rename one. ``make handoff-check``
 and ``make handoff-check-bad`` with ``PRODUCT=zcr_compact`` run the checks and
 failing cases of section 8.6 on them. Section 8.8 applies to them too.
+
+11. Derivative on 256x64 SRAMs
+==============================
+
+The derivative ``zcr_sram64`` is the block of release 1.4 with each SRAM bank
+built from two ``fakeram_256x64`` (plan section 18), for a chip whose memory list
+has no 128-bit word. It takes the main line's slot: its die, pins, ports,
+registers, constraints, resets, scan chains, test ports and timing budgets are the
+main line's, and sections 2 to 6 hold for it unchanged. Its own netlist differs
+from the main line's in the banks and in how synthesis mapped the arithmetic.
+Figures that involve the SRAMs rest on their typical-only view and are estimates.
+
+11.1 Power feed
+---------------
+
+The feed condition of section 1 holds unchanged: the derivative has the main
+line's grid, straps and strap ends (``signoff/zcr_sram64_power_sources.toml``, the
+main line's 414 feed points, written from its layout by ``make power-sources
+PRODUCT=zcr_sram64`` and held to it by the own check ``power_sources``), and its
+supply pins are the main line's. With that feed sign-off measured a static drop of 2.62% (18.32 mV) on the
+worse rail at 86.07 mW, against the block's budget of 3%, with twenty macros at 3 mW each.
+The drop at the feed of two edges alone was not measured for the derivative.
+
+11.2 Pins
+---------
+
+Every pin stands at the main line's position, on the same edge and layer, with the
+same shape: the derivative's flow places them from the main line's pin placement,
+and the own check ``pins`` (``make check-pins PRODUCT=zcr_sram64``) compares all
+430 pins of its layout with the main line's and fails on any difference. Section
+2's spans therefore hold for it.
+
+11.3 Clocks
+-----------
+
+The mean clock arrivals at the registers of the derivative's layout are listed
+below, in ps, as in section 3.
+
+=========  ======  ==========  =========
+Clock      Corner  Derivative  Main line
+=========  ======  ==========  =========
+core_clk   SS      369.9       330.9
+core_clk   TT      275.5       243.0
+core_clk   FF      221.8       193.5
+pclk       SS      187.6       192.5
+pclk       TT      140.7       146.3
+pclk       FF      114.8       120.3
+=========  ======  ==========  =========
+
+The ``core_clk`` skew at the registers is 30.8 ps and the skew at the port
+registers 17.5 ps (run 021). The derivative's registers are clocked about 39 ps
+later than the main line's at SS, so a chip that takes it in the main line's slot
+must allow for that at the block's ports, whose budgets section 5 gives.
+
+11.4 Views
+----------
+
+``make handoff PRODUCT=zcr_sram64`` writes the derivative's views into
+``build/handoff_zcr_sram64`` from its layout after the ECO, with the same files
+and names as the main line's (section 8.1). The abstract blocks M1 to M7 over the
+twenty macros as it does over the ten, and the cell is named ``zcr`` in all three
+products, so a chip that holds more than one must rename them. ``make
+handoff-check`` and ``make handoff-check-bad`` with ``PRODUCT=zcr_sram64`` run the
+checks and failing cases of section 8.6 on them. Section 8.8 applies to them too.

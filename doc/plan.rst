@@ -1740,14 +1740,15 @@ The address, write-enable and chip-enable nets reach two pins each, 1,480 macro
 inputs against 1,380. The read path gains the advance (section 15.2), so its
 budget shrinks with it.
 
-On the layout of record (run 021, layout 3) the tree stage gave advances of 51.5
-to 64.3 ps for the banks with far branches (luma banks 0 and 1 and the chroma bank
-of each lane) and 81.0 to 90.3 ps for luma banks 2 and 3, and its hold repair put
-in 1,895 buffers, against 1,834 in the main line of release 1.4. The far branches
-start at the lane tree's first buffer, where their first buffers stand beside it
-and the lane gate, and that spot is the block's worst for the drop (section
-18.6). Moving them towards their banks put them inside a bank, and legalisation
-returned them.
+The far branches start at the lane tree's first buffer, where their first
+buffers stood beside it and the lane gate, and that spot was the block's worst for
+the drop (section 18.6). Moving them towards their banks put them inside a bank,
+and legalisation returned them; on the layout of record they are staggered along
+the channel instead. Its tree stage gave advances of 34.9 to 49.5 ps at SS for the
+banks with far branches (luma banks 0 and 1 and the chroma bank of each lane) and
+73.5 to 79.3 ps for luma banks 2 and 3, and its hold repair put in 2,372 buffers,
+against 1,834 in the main line of release 1.4. The worst macro input and the
+block's hold then close at +9.3 ps at FF (run 021).
 
 18.5 Power
 ----------
@@ -1820,15 +1821,19 @@ Both worst spots lie beside lane 0's root, where the far branches' first buffers
 stand with the lane tree's first buffer (section 18.4), on top of about 17 mV along
 the M7 straps of the bank columns.
 
-The derivative's grid therefore takes the kit's next strap widths as settings of
-its own (``PDN_M6_WIDTH``, ``PDN_M7_WIDTH`` and ``PDN_M7_PITCH``): M7 straps of
-0.672 um at a pitch of 6.08 um, 17% more M7 metal, and M6 straps of 0.416 um,
-which share the bank columns' current with the channels beside them. They take
-27.37% of the M7 tracks and 26.56% of the M6 tracks. The drop fell to 2.40% on VDD
-and 2.37% on VSS at 86.1 mW (run 021, sign-off's power and IR checks). The feed
-points are the strap ends of this grid, 398 of them, and the chip mesh must
-continue the M7 straps across both long edges as for the main line, at the
-derivative's pitch.
+Wider straps were tried first: M7 straps of 0.672 um at a pitch of 6.08 um and M6
+straps of 0.416 um, within 30% of each layer's tracks, held the drop at 2.40% and
+2.37% (run 021, layout 3). The strap ends are the block's supply pins, though,
+through which the chip mesh feeds it, and at another pitch and width they no
+longer meet the main line's mesh, which the slot fixes as it fixes the signal
+pins. The derivative therefore keeps the main line's grid, straps and 414 feed
+points, and its supply pins are the main line's. Instead the cluster is taken
+apart: the far branches' first buffers stand 8 um a bank slot north and south of
+the lane tree's first buffer along the channel (``CLOCK_BRANCH_STAGGER`` in
+``flow/zcr_sram64.mk``). The whole sign-off of that layout, the layout of record
+(run 021, layout 4), measured 2.62% (18.32 mV) on VDD and 2.53% on VSS at 86.07
+mW, the worst spot still beside lane 0's root buffer. The chip mesh must continue
+the M7 straps across both long edges as for the main line.
 
 18.7 Closure and checks
 -----------------------
@@ -1844,6 +1849,11 @@ halves stacked as in section 18.3. Its failing case splits the main line's place
 banks into halves and breaks them, and it must report a bank without macros, a
 bank with one half, two overlapping halves, a half whose pins face away and a high
 half left unflipped.
+
+The whole sign-off of the layout of record gave SIGNOFF PASS with 28 checks
+passed (run 021): setup +23.6 ps at SS, hold +9.3 ps at FF, 86.07 mW at the
+workload and a drop of 2.62% (estimates on the typical-only view), 84,010 placed
+cells, and every own check passing, the pins among them.
 
 CI runs the derivative's synthesis and placement, its early sign-off, the
 floorplan and scan check, the pin check against the main line's placed design,

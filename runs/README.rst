@@ -319,3 +319,53 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,034 / 83,686
      - 020_release_1_4.rst
+   * - derivative on 256x64 SRAMs, layout 1
+     - c4b6d60
+     - zcr_sram64 routed, ECO and whole sign-off with --record: SIGNOFF PASS, drop 2.87% / 2.96% at 85.78 mW (estimates); the own pin check failed (350 of 430 pins away from the main line's)
+     - +23.6 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 84,178
+     - 021_sram64.rst
+   * - derivative on 256x64 SRAMs, layout 2
+     - b2779b5
+     - the main line's pins, branch buffers moved a quarter of the way (returned by legalisation); whole sign-off: SIGNOFF FAIL on ir alone, 3.11% on VDD at 86.07 mW (estimate)
+     - +32.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 84,198
+     - 021_sram64.rst
+   * - derivative on 256x64 SRAMs, layout 3
+     - 8d2e0f0
+     - M7 straps 0.672 um at 6.08 um, M6 straps 0.416 um; routed, ECO nothing to repair; sign-off's power and IR checks: 2.40% / 2.37% at 86.1 mW (estimates); the pin check failed in CI on VDD and VSS (strap ends moved)
+     - +16.0 (flow)
+     - 0
+     - +7.0 (flow)
+     - 0
+     - 0
+     - not counted
+     - 021_sram64.rst
+   * - derivative on 256x64 SRAMs, layout 4
+     - 122a643
+     - the main line's grid, far branches staggered 8 um a bank slot; routed, ECO; whole sign-off with --record: SIGNOFF PASS (28 passed), drop 2.62% / 2.53% at 86.07 mW (estimates), every own check passing, pins 430 of 430
+     - +23.6 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 84,010
+     - 021_sram64.rst
+   * - release run of 8d2e0f0
+     - 8d2e0f0
+     - make release from a clean clone, three products: zcr SIGNOFF PASS with --release (29 passed, record 18 of 18, digest b31fb2ad, own checks), zcr_compact SIGNOFF PASS with --release (29 passed, record, digest 7b9d832d, own checks), 55 and 54 min; stopped before zcr_sram64, whose layout at that commit had moved its supply pins
+     - +16.9 (zcr)
+     - 0
+     - +9.4 (zcr)
+     - 0
+     - 0
+     - 84,034 (zcr)
+     - 022_release_1_5_run.rst

@@ -31,3 +31,19 @@ zcr_compact,setup_slack_ns,0.023048
 zcr_compact,synth_cells,74716
 zcr_compact,timed_endpoints,89764
 zcr_compact,wire_length_um,531058
+zcr_sram64,bench_cycles,20212
+zcr_sram64,bench_latency_cycles,26
+zcr_sram64,bench_pixels_per_cycle,1
+zcr_sram64,cell_area_um2,13673.5
+zcr_sram64,core_area_um2,50075.6
+zcr_sram64,die_area_um2,52508.9
+zcr_sram64,excepted_endpoints,320
+zcr_sram64,exceptions,23
+zcr_sram64,hold_slack_ns,0.009349
+zcr_sram64,max_delays_ns,0.87
+zcr_sram64,period_ns,0.87
+zcr_sram64,power_mw,86.0675
+zcr_sram64,setup_slack_ns,0.023561
+zcr_sram64,synth_cells,74430
+zcr_sram64,timed_endpoints,89964
+zcr_sram64,wire_length_um,593457

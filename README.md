@@ -3,138 +3,163 @@
 Yerington-ZCR is the lens-shading-aware zoom crop resampler of a phone ISP. During a
 zoom handoff between the wide and tele cameras it keeps one camera's field of view on
 the output and warps the other camera's crop onto it: each camera has a lane that
-stores source tiles in five single-port SRAMs, maps every output position through an
-affine and radial model, filters a luma and a chroma window, applies a residual
+stores source tiles in five single-port SRAM banks, maps every output position through
+an affine and radial model, filters a luma and a chroma window, applies a residual
 shading gain, and a blender cross-fades the two lanes. It is one flat block, `zcr`,
-on ASAP7 with the metal stack cut to M7, with ten 256x128 SRAMs, at 1.15 GHz.
+on ASAP7 with the metal stack cut to M7, at 1.15 GHz.
 
-It comes as two products from one RTL, one synthesized netlist and one constraint
-set, which part at the floorplan: the main line `zcr`, in a die of 451.224 x
-116.370 um, and the compact derivative `zcr_compact`, in a die of 359.964 x 116.370
-um for a slot of at most 360 um (plan section 16).
+It comes as three products from one RTL and one constraint set:
+
+| Product | Die | SRAM banks | Plan |
+|---|---|---|---|
+| `zcr`, the main line | 451.224 x 116.370 um | ten `fakeram_256x128` | sections 1 to 15, 17 |
+| `zcr_compact` | 359.964 x 116.370 um, for a slot of at most 360 um | ten `fakeram_256x128`, the main line's netlist | section 16 |
+| `zcr_sram64` | the main line's die, pins and ports | ten banks of two `fakeram_256x64`, its own netlist | section 18 |
 
 <img src="doc/images/zcr_routed.png" alt="Routed main line, zcr" width="720">
 
 <img src="doc/images/zcr_compact_routed.png" alt="Routed compact derivative, zcr_compact" width="574">
 
+<img src="doc/images/zcr_sram64_routed.png" alt="Routed derivative on 256x64 SRAMs, zcr_sram64" width="720">
+
 ## Status
 
-**Release 1.4 is commit 7a71646.** `make release` from a clean clone of that
-commit gave **SIGNOFF PASS** with `--release`, nothing open, for both `zcr` and
-`zcr_compact`, in both modes (`func`, `shift`) at SS, TT and FF on the derived M7
-stack at 0.870 ns, with power at the workload of 53.05 and 53.03 mW against the
-goal of 55.0 mW (the target is 60.0 mW), passed every project check of both, and
-wrote the hand-off views of both products from the layouts that sign-off judged,
-whose checks and failing cases all passed, in 129 minutes (run 020). CI
-passed on a fresh clone of 54a673e in 16 min 42 s, beside the release run's
-hand-off steps. The commits after 7a71646 move CI's chroma read check to the lane
-clocks (its bench clocked the check by the chroma bank's pin, which the bank gate
-now stops between accesses) and change documents; the release run reads none of
-them.
+**Release 1.5 was not made.** `make release` from a clean clone of commit
+8d2e0f0 signed off the main line and the compact derivative, SIGNOFF PASS with
+`--release` for each (29 passed, record 18 of 18, DEF digests b31fb2ad and
+7b9d832d, every own check passing, 55 and 54 min), and was stopped before the
+third product, because the derivative's layout at that commit had moved its
+supply pins off the main line's (run 022). The derivative's layout of record is
+commit 122a643's, on the main line's grid with its clock branches staggered,
+signed off whole in the working build: SIGNOFF PASS, 28 checks passed (`record` had no earlier figures to compare), every own check passing, its 430 pins equal to the main line's (run 021). No release
+run of 122a643 was made, and no hand-off views of that layout were written.
+Release 1.4, commit 7a71646, stays the release of `zcr` and `zcr_compact`. CI
+(`.ci/run`) passed on a fresh clone of 122a643 in 20 min 34 s (34 steps) beside a
+sign-off run.
 
-Release 1.4 clocks each of the ten SRAM banks through a gate of its own, enabled
-by the bank's chip-enable flop, so that a bank's clock pin draws only in the 3.2
-to 10.4% of the workload's cycles that read or write it (plan section 17, run
-019). Its ports, registers, latency and scan chains are release 1.3's, cycle for
-cycle, and the locked bench passes unchanged. Both products were laid out again
-from the new netlist. Figures that involve the SRAMs rest on their typical-only
-view and are estimates (E); the saving of an idle bank cycle rests on that view's
-clock-pin energy, which a real macro's data sheet would replace. The table gives
-the figures of the sign-off runs of record (run 019), which the release run
-compared within 2% (record).
+`zcr_sram64` is the derivative for a chip whose memory list offers the kit's
+256x64 macro and no 128-bit word. Each bank's wrapper builds the 128-bit word from
+a low and a high half, stacked and flipped in the main line's bank column so that
+both clock pins meet beside the bank's clock gate, which drives both. Only that
+product's design description names the wrapper, so the main line's netlist and
+both earlier layouts stay release 1.4's. The derivative takes every pin, supply
+pins included, from the main line's placement and grid and is held to them pin by
+pin. With twenty macros at the specification's 3 mW each it carries about 86 mW;
+on the main line's grid its drop came to 2.96 to 3.11% while the first buffers
+of its far clock branches stood in one cluster at each lane root, and to
+2.62% at 86.07 mW once they were staggered along the channel (run 021). Figures that
+involve the SRAMs rest on their typical-only view and are estimates (E).
 
-| Target | Limit | `zcr` | `zcr_compact` | Source |
-|---|---|---|---|---|
-| Power at the workload | at most 60.0 mW, goal 55.0 mW | 53.05 mW (E), release 1.3: 71.50 | 53.03 mW (E), release 1.3: 71.50 | sign-off, run 019 |
-| Core clock at SS, 0.63 V, 100 C | 0.870 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +16.9 ps (E) | setup WNS +23.0 ps (E) | sign-off, run 019 |
-| Hold at FF (and SS, TT) | uncertainty 10 ps | +9.4 ps (SS +27.9, TT +15.9) (E) | +9.8 ps (SS +28.0, TT +16.0) (E) | sign-off, run 019 |
-| APB clock | 5 ns, asynchronous | met | met | sign-off, run 019 |
-| Scan shift mode | 10 ns, 2 ns port budgets | setup +628.9 ps, hold +9.4 ps | setup +607.4 ps, hold +9.8 ps | sign-off, run 019 |
-| Port budgets | 380 / 430 / 2,500 ps | met, port skew 33.4 ps | met, port skew 37.1 ps | sign-off, run 019 |
-| `core_clk` skew | none (builder's target 30 ps) | 50.2 ps | 61.9 ps | sign-off, run 019 |
-| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | 1.0 | bench `workload`, run 019 |
-| Latency | at most 32 cycles, 26 as release 1.3 | 26 cycles | 26 cycles | bench `workload`, run 019 |
-| Size | about 50,000 cells (estimate), planned 82,000, ceiling 100,000 | 74,716 synthesized, 84,034 placed | 74,716 synthesized, 83,686 placed | sign-off, run 019 |
-| Die area | 52,510 um2 / 41,894 um2 | 52,508.9 um2 (451.224 x 116.370 um) | 41,889.0 um2 (359.964 x 116.370 um) | sign-off, run 019 |
-| SLVT share | at most 35% | 12.4% | 11.4% | own check, run 019 |
-| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | 20.7% / 24.6% | own check, run 019 |
-| Static IR drop (3 mW per SRAM) | at most 3% per rail | 1.74% at 53.05 mW (E) | 1.75% at 53.03 mW (E) | sign-off, run 019 |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none | none | own check, run 019 |
-| Outline | the product's fixed core and bands | 3.99:1, 51.0% start, 55.7% final | 3.17:1, 64.1% start, 70.0% final | own check, run 019 |
-| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | 16 chains, longest 1,148 | own check, run 019 |
-| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | 0 violations, clean | sign-off, run 019 |
-| Coverage | 90% lines and branches | 99.3% / 98.4% | 99.3% / 98.4% | sign-off, run 019 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off, run 019 |
+| Target | Limit | `zcr` | `zcr_compact` | `zcr_sram64` | Source |
+|---|---|---|---|---|---|
+| Power at the workload | at most 60.0 mW (main line), goals 55.0 / 55.0 / 88.0 mW | 53.05 mW (E) | 53.03 mW (E) | 86.07 mW (E) | sign-off, runs 019, 021 |
+| SRAM macros and allowance | 3 mW a macro | 10, 30 mW | 10, 30 mW | 20, 60 mW (macro power 65.95 mW) | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.870 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +16.9 ps (E) | +23.0 ps (E) | +23.6 ps (E) | sign-off |
+| Hold at FF (and SS, TT) | uncertainty 10 ps | +9.4 ps (SS +27.9, TT +15.9) (E) | +9.8 ps (SS +28.0, TT +16.0) (E) | +9.3 ps (SS +24.7, TT +15.7) (E) | sign-off |
+| APB clock | 5 ns, asynchronous | met | met | met | sign-off |
+| Scan shift mode | 10 ns, 2 ns port budgets | setup +628.9 ps | setup +607.4 ps | setup +618.9 ps, hold +9.3 ps | sign-off |
+| Port budgets | 380 / 430 / 2,500 ps | met, port skew 33.4 ps | met, port skew 37.1 ps | met, port skew 17.5 ps | sign-off |
+| `core_clk` skew | none (builder's target 30 ps) | 50.2 ps | 61.9 ps | 30.8 ps | sign-off |
+| Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | 1.0 | 1.0 | bench `workload` |
+| Latency | at most 32 cycles, 26 as release 1.4 | 26 cycles | 26 cycles | 26 cycles | bench `workload` |
+| Size | about 50,000 cells (estimate), planned 82,000, ceiling 100,000 | 74,716 synthesized, 84,034 placed | 74,716, 83,686 | 74,430, 84,010 placed | sign-off |
+| Die area | 52,510 um2 / 41,894 um2 / 52,510 um2 | 52,508.9 um2 | 41,889.0 um2 | 52,508.9 um2 | sign-off |
+| Pins | the main line's (zcr_sram64) | | | 430 of 430 equal | own check |
+| SLVT share | at most 35% | 12.4% | 11.4% | 13.8% | own check |
+| Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | 20.7% / 24.6% | 20.7% / 24.4% | own check |
+| Static IR drop (3 mW per SRAM) | at most 3% per rail | 1.74% at 53.05 mW (E) | 1.75% at 53.03 mW (E) | 2.62% at 86.07 mW (E), VSS 2.53% | sign-off |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none | none | none | own check |
+| Outline | the product's fixed core and bands | 3.99:1, 51.0% start, 55.7% final | 3.17:1, 64.1% start, 70.0% final | 3.99:1, 51.0% start, 55.7% final | own check |
+| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | 16 chains, longest 1,148 | 16 chains, 17,344 flops | own check |
+| DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | 0 violations, clean | 0 violations, clean | sign-off |
+| Coverage | 90% lines and branches | 99.3% / 98.4% | 99.3% / 98.4% | 99.3% / 98.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
+
+The figures of `zcr` and `zcr_compact` are those of release 1.4's sign-off runs
+of record (run 019), which the release run of 8d2e0f0 repeated for `zcr` (record
+18 of 18); those of `zcr_sram64` come from its whole sign-off of commit 122a643
+in the working build (run 021).
 
 The drop holds with the straps fed at their ends on all four edges. Fed at the
-north and south strap ends alone the main line drops 1.77% and the
-derivative 1.76%; fed at the west and east ends alone they drop
-23.5% and 18.3%, so the chip mesh must continue the M7 straps
-across both long edges (integration notes, section 1.1).
+north and south strap ends alone the main line drops 1.77% and the compact
+derivative 1.76%; fed at the west and east ends alone they drop 23.5% and 18.3%,
+so the chip mesh must continue the M7 straps across both long edges (integration
+notes, section 1.1). The drop of `zcr_sram64` was measured with the four-edge feed only.
 
-Equivalence: sign-off's `equiv` check proves each layout's netlist equal to the
-synthesized netlist at every compare point. Its `rtl` check, which holds the
-layout's netlist to the RTL register by register, passes with the note that 1,811
-of 53,478 compare points rest on 20,000 random cycles and the rest are proved: the
-multiplier products, squares and sums of the coordinate generators, shading gains,
-filters and blender. `make equivalence-final` proves the final netlist of each
-product equal to the RTL at every output and SRAM pin with the equivalence
-checker, in functional mode and without pairing registers, so those registers are
-covered through what they drive, not one by one (run 017).
+Equivalence: sign-off's `equiv` check proves each layout's netlist equal to its
+synthesized netlist at every compare point, and its `rtl` check holds the layout's
+netlist to the RTL register by register, with the multiplier products, squares and
+sums proved and the rest resting on 20,000 random cycles where it says so. `make
+equivalence-final` proves each product's final netlist equal to its RTL at every
+output and SRAM pin, in functional mode and without pairing registers (run 017;
+`zcr_sram64` in run 021, with its twenty macros compared at their pins).
 
-**Release 1.3 is commit 8858038** (run 018): both products on release 1.2's RTL,
-the derivative added. Its last step, the two products' failing cases run side by
-side, wrote both products' logs into one folder, so a case could read the other
-product's log; run 018's record says what that step could do, and commits 86f462a
-and 89fac02 give each product its own folders.
+**Release 1.4 is commit 7a71646** (run 020): each SRAM bank's clock gated by its
+accesses, both products laid out again, power 53.05 and 53.03 mW (E).
+**Release 1.3 is commit 8858038** (run 018): the compact derivative added.
 **Release 1.2 is commit 2a171f6** (run 014): release 1.1's RTL at 1.15 GHz, with
 the hold ECO on the routed database (plan section 15). **Release 1.1 is commit
 980fcde** (run 012): release 1.0 with the FRAMING_ERROR register, made as an ECO,
 at 1.05 GHz. **Release 1.0 is commit e2f4b9d** (run 009), at 1.05 GHz.
 
 Each earlier release is built from its commit: `make history-release RELEASE=1.0`,
-`1.1`, `1.2` or `1.3` checks the commit out as a work tree in build/history, runs
-its own layout targets and fails unless the md5 digest of each final DEF starts
-with the recorded one (`53898e2a`, `bff4ddda`, `12da6106`, and `12da6106` and
-`417375b2` for the two products of release 1.3). Releases 1.0 and 1.1 matched in
-324 s and 553 s, release 1.2 in 969 s, and release 1.3's products, built one after
-the other, in 672 s and 602 s.
+`1.1`, `1.2`, `1.3` or `1.4` checks the commit out as a work tree in build/history,
+runs its own layout targets and fails unless the md5 digest of each final DEF
+starts with the recorded one (`53898e2a`, `bff4ddda`, `12da6106`, `12da6106` and
+`417375b2` for release 1.3's two products, `b31fb2ad` and `7b9d832d` for release
+1.4's). Releases 1.0 and 1.1 matched in 324 s and 553 s and release 1.2 in 969 s.
+Release 1.3 was built again from an empty history folder and matched both digests
+(434 s and 441 s, 14 min 38 s in all). Release 1.4's history build has not been
+run; the current sources rebuild both of its layouts to the same digests
+(b31fb2ad and 7b9d832d in the release run of 8d2e0f0, and again from commit
+122a643's scripts in a separate work tree).
 
 Open and weak points:
 
 - Power and drop rest on the SRAM's typical-only view, which charges 1.345 pJ on
-  every clock edge whatever the chip enable; the saving of the bank gates is that
-  view's, and a real macro, which draws little on a deselected edge, would save
-  less. The 53.05 mW holds the specification's 30 mW macro allowance; the
-  modelled power fell from 41.50 to 23.05 mW.
-- The bank gates' rules are asserted in every bench run and in three directed
-  runs, but shift with an access pending, capture outside reset and a lane stop
-  of lane 1 are not simulated; the reader's use of a held `rd_out` after a gated
-  edge is not asserted (design review row 52).
-- The derivative's lane pad was set from release 1.3's clock groups and kept;
-  with the bank gates its `core_clk` skew rose from 33.0 to 61.9 ps, though every
-  slack passed. The main line's lanes run 17 to 18 ps later than its free tree,
-  and no pad was made (run 019). Hold at FF closes at the flow's 10 ps margin on
-  both.
+  every clock edge whatever the chip enable, and on the specification's 3 mW a
+  macro; a real macro's data sheet would replace both.
+- Release 1.5 was not made: the release run of 8d2e0f0 signed off the main line
+  and was stopped during the compact derivative's step (run 022), and no release
+  run of 122a643 was made. The hand-off views of `zcr_sram64` were written and
+  checked only from the layout of 8d2e0f0 in the working build, where the check
+  of the constraints against sign-off's port slacks failed because the sign-off
+  run then in that folder was of another layout; no views of its layout of
+  record were written.
+- `zcr_sram64`: one bank gate drives both halves' clock pins, with an edge of
+  about 78 ps at SS (the macro allows 227 ps), and the banks whose branches start
+  at the lane root get 35 to 50 ps of advance at SS on the layout of record,
+  against the 85 ps target; the flow's hold repair covers the macro inputs. Its
+  drop rests on the main line's grid with 0.4 points of margin; widening the
+  straps gave 2.40% but moved the supply pins off the main line's (run 021).
+  Its feed trials (strap ends of two edges alone) and `make history-release
+  RELEASE=1.4` were not run. `zcr_sram64` has no earlier record of figures, so
+  sign-off's `record` check had nothing to compare in its run of record.
+- The compact derivative keeps release 1.3's lane pad (`CLOCK_LANE_PAD`), which no
+  longer fits: with the bank gates its lanes run 27.6 and 35.5 ps after its free
+  tree and its `core_clk` skew is 61.9 ps, though every slack passes (plan section
+  16.6). Its layout stays release 1.4's; taking the pad out needs a new layout and
+  sign-off.
+- The bank gates' rules are asserted in every bench run and in four directed runs
+  (`make bank-gate-rules`); a read pending when the sequencer stops a lane cannot
+  be reached from the ports, and the runs are RTL runs, where a shift never puts
+  scan data on the chip-enable flops.
 - The drop needs the chip mesh to feed the M7 strap ends on both long edges; a
   feed from the west and east ends alone fails by far (integration notes, section
   1.1). A feed from one long edge alone was not measured.
-- The history build of release 1.3 ran once and matched both digests; its digest
-  check was mended after that run and checked again on the same DEFs, not on a
-  second build.
 - The final-netlist proof pairs no registers and judges functional mode only. Of
   its planted faults, only the inverted `pslverr` output, close to its pin, is
   reported as a difference; the swapped output bits and the faulted full adder
-  behind the blender end without an answer and stay listed as misses, so a fault
-  deep in the pipeline has not been seen to be found (run 017). CI runs the found
-  case only.
+  behind the blender end without an answer and stay listed as misses (run 017,
+  and on `zcr_sram64` in run 021). CI runs the found case only.
 - A clear that wins over a same-cycle framing error in both lanes looks at the
   ports like a correct clear one cycle later, so the lane stop bench cannot catch
   it (listed miss, `make lane-stop-miss`); the register file's unit bench does.
   Three cases of a beat waiting at a lane stop cannot be reached from the ports
   (tests/cases/README.rst).
-- The design is 74,716 synthesized cells against the requirements' estimate of about
-  50,000; plan sections 12 and 15.5 give the cells of each unit.
+- The design is 74,716 synthesized cells (74,430 in `zcr_sram64`) against the
+  requirements' estimate of about 50,000; plan sections 12 and 15.5 give the cells
+  of each unit.
 - Three control mutants survive the sign-off draw. The busy-count survivor is proved
   equal under the transform limits taken as assumptions, which the bench checks in
   every run but no proof derives (run 010); the `credit_return` survivor is proved
@@ -142,16 +167,16 @@ Open and weak points:
 - The early timing views are compared with flat timing from the same timer.
 - The scan ports are numbered with the `pclk` chain at 14 and the added `core_clk`
   chain at 15.
-- The cell is named `zcr` in both products' views, so a chip that holds both must
-  rename one.
+- The cell is named `zcr` in all three products' views, so a chip that holds more
+  than one must rename them.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/plan.rst | Specification: function, arithmetic, pipeline, memories, clocks, resets, floorplan, grid, clock tree, scan, sizing, the speed grade (15), the compact derivative (16) and power (17) |
+| doc/plan.rst | Specification: function, arithmetic, pipeline, memories, clocks, resets, floorplan, grid, clock tree, scan, sizing, the speed grade (15), the compact derivative (16), power (17) and the derivative on 256x64 SRAMs (18) |
 | doc/interface.rst | Ports, stream formats, registers and the outcome of concurrent events |
-| doc/integration.rst | Conditions for placing the block, led by the power feed; the derivative in section 10 |
+| doc/integration.rst | Conditions for placing the block, led by the power feed; the compact derivative in section 10, the derivative on 256x64 SRAMs in section 11 |
 | doc/design_review.rst | Failing cases found against the plan, their fixes and the tests that cover them |
 | runs/README.rst | Table of layout and sign-off runs, with a record of each run that decided something |
 | tools/README.rst | Tool versions and the tool that runs each step |
@@ -165,35 +190,41 @@ OpenROAD, Yosys, Verilator, KLayout and the synthesis, layout, simulation and
 equivalence tools named in tools/README.rst.
 
 Every flow, sign-off and hand-off target builds the main line; with
-`PRODUCT=zcr_compact` it builds the derivative, in folders of its own
-(build/flow_zcr_compact, build/signoff/zcr_compact, build/own_checks_zcr_compact,
-build/handoff_zcr_compact). A stage is redone when the content of its scripts and
-settings changes, not their dates.
+`PRODUCT=zcr_compact` or `PRODUCT=zcr_sram64` it builds that derivative, in
+folders of its own (build/flow_PRODUCT, build/signoff/PRODUCT,
+build/own_checks_PRODUCT, build/handoff_PRODUCT). `zcr_sram64` places after the
+main line, whose pin placement it takes. A stage is redone when the content of
+its scripts and settings changes, not their dates.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 17 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the unit bench of the framing register, the framing timing bench and its failing cases, the bank access monitor and its failing cases, the lane stop bench and its failing cases, the power split's failing inputs, the RTL held to release 1.3's outside the lane, the mutant proofs, the clock group measurement's failing cases, the flow through placement of both products, the constraint, floorplan and scan checks of both, the equivalence proof with its failing case that must end as a difference, and the early sign-off of both |
+| `make ci` | The test command (about 20 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the locked bench on `zcr_sram64`'s RTL and its wrapper fault, the unit bench of the framing register, the framing timing bench, the bank access monitor, the lane stop bench, each with its failing cases, the power split's failing inputs, the RTL held to release 1.4's, the mutant proofs, the clock group measurement's failing cases, the flow through placement of all three products, the constraint, floorplan and scan checks, the floorplan check's split-bank faults, the pin check of `zcr_sram64` with its failing cases, the equivalence proof with its failing case that must end as a difference, and the early sign-off of all three |
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
 | `make eco` | The scripted hold and setup ECO on the routed database, the layout that sign-off judges |
-| `make signoff` | Both products: a clean build to the ECO layout, its whole sign-off run and the own checks, one product after the other; `make signoff-level PRODUCT=...` runs one |
-| `make power-split` | Sign-off's power table of each product summed by cell class, SRAM bank and unit; `make power-split-bad` shows it refusing ten bad tables |
-| `make bank-access` | Each SRAM bank's reads, writes and clock edges in the workload, and the bank gates' rules in every bench run; `make bank-access-bad` shows it failing on ten gate faults |
+| `make signoff` | All three products: a clean build to the ECO layout, its whole sign-off run and the own checks, one product after the other; `make signoff-level PRODUCT=...` runs one |
+| `make check-pins PRODUCT=zcr_sram64` | Every pin of the derivative against the main line's; `make check-pins-bad` shows it failing on a moved pin, a pin on another layer, a missing pin and the compact derivative |
+| `make power-split` | Sign-off's power table of each product summed by cell class, SRAM bank and unit; `make power-split-bad` shows it refusing bad tables |
+| `make bank-access` | Each SRAM bank's reads, writes and clock edges in the workload, and the bank gates' rules in every bench run (with `PRODUCT=zcr_sram64`, at all twenty macros); `make bank-access-bad` shows it failing on the gate faults |
+| `make bank-gate-rules` | Four directed four-state runs of the bank gates: shift with an access pending, capture outside reset, lane 1 stopping, the reader's use of read data; `make bank-gate-rules-bad` shows them failing on seven RTL faults |
+| `make sram64-wrapper-bad` | The locked bench must fail on `zcr_sram64`'s wrapper with its halves' write data swapped |
 | `make lane-stop` | The lane stop and the same-cycle clear at the ports; `make lane-stop-bad` shows it failing on five RTL faults |
 | `make feed-trials PRODUCT=...` | The static drop with the straps fed at the north and south ends alone and at the west and east ends alone, from sign-off's power and IR checks in trial configurations |
+| `make drop-trial` | The main line's layout with 6 mW a macro, the trial behind plan section 18.6 |
 | `make clock-groups` | `core_clk` arrivals and skew by group (free tree, each lane, SRAM pins) at SS, TT and FF on the layout that sign-off judged; `make clock-groups-bad` shows it failing |
+| `make equivalence-final` | The final netlist of the product proved equal to its RTL; `make equivalence-final-bad` with its planted faults |
 | `make framing-register` | The unit bench of the framing register |
 | `make framing-timing` | The framing timing bench; `make framing-timing-bad` shows it failing on seven RTL faults |
-| `make history-release RELEASE=1.0`, `1.1`, `1.2` or `1.3` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
-| `make history-rtl` | Lists each file of rtl/ that differs from release 1.3's, and fails if any file but the lane's differs; `make history-rtl-bad` shows it failing on release 1.0's RTL and on copies with a file changed, added or removed |
-| `make handoff` | The hand-off views in build/handoff (build/handoff_zcr_compact for the derivative): GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
+| `make history-release RELEASE=1.0` to `1.4` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
+| `make history-rtl` | Lists each file of rtl/ that differs from release 1.4's, and fails if any file but the derivative's bank wrapper differs; `make history-rtl-bad` shows it failing on release 1.0's RTL and on copies with a file changed, added or removed |
+| `make handoff` | The hand-off views in the product's hand-off folder: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
 | `make handoff-check` | The checks of the hand-off views, against the layout, sign-off's port slacks and flat timing; `make handoff-check-bad` shows each failing on a planted fault |
-| `make release` | Both products: sign-off with `--release`, then the hand-off views written afresh from the layouts that sign-off judged and all their checks; fails at the first step that fails |
+| `make release` | All three products: sign-off with `--release`, one at a time, then the hand-off views written afresh from the layouts that sign-off judged and all their checks, the three products side by side; fails at the first step that fails |
 | `make picture` | Pictures of the placed and routed layouts in doc/images |
 | `tb/run_bench.sh` | The twelve testbench runs in Verilator |
 | `python3 model/generate_cases.py` | Writes the vectors of both releases into tests/cases (the main line's in tests/cases/release_1_1) from the reference model |
 
 `make release` leaves the hand-off views of each product in its folder, listed
-below. The cell is named `zcr` in both.
+below. The cell is named `zcr` in all three.
 
 | View | Files |
 |---|---|
@@ -207,6 +238,6 @@ below. The cell is named `zcr` in both.
 | Technology script | `make_platform.tcl`, which derives the M7 platform from the kit |
 | Digests | `manifest.txt` |
 
-Their conditions and checks are in the integration notes, sections 8 and 10.
+Their conditions and checks are in the integration notes, sections 8, 10 and 11.
 
 build/ is best made a link to a cache folder, so that results survive a fresh checkout.
