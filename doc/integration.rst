@@ -721,7 +721,8 @@ pclk       FF      114.8       120.3
 =========  ======  ==========  =========
 
 The ``core_clk`` skew at the registers is 30.8 ps and the skew at the port
-registers 17.5 ps (run 021). The derivative's registers are clocked about 39 ps
+registers 17.5 ps (run 021). The free tree and the two lanes arrive within 8.8 ps
+of each other at SS (``make clock-groups PRODUCT=zcr_sram64``). The derivative's registers are clocked about 39 ps
 later than the main line's at SS, so a chip that takes it in the main line's slot
 must allow for that at the block's ports, whose budgets section 5 gives.
 

@@ -140,6 +140,13 @@ model and 60 mW of allowance. The twenty macros' clock pins draw 3.293 mW and
 their leakage 2.578 mW, twice the main line's 1.647 and 1.289 mW, as plan section
 18.5 derived (86.0 mW expected).
 
+``make clock-groups PRODUCT=zcr_sram64`` measured the ``core_clk`` groups of the
+layout of record at SS (means, spread in parentheses): free tree 364.2 ps (18.6),
+lane 0 368.7 ps (19.1), lane 1 373.0 ps (19.4), lane 0's ten macro
+clock pins 324.6 ps (33.9) and lane 1's 334.0 ps (41.9). The three register
+groups lie within 8.8 ps of each other, and the banks' pins lead their lanes by
+44.1 and 39.0 ps on average.
+
 Every own check passed: SLVT, grid share, GDS layers, outline, four-state, scan
 shift through 16 chains of 17,344 flops, power sources, and the pins (430 of 430
 equal to the main line's). ``make equivalence-final PRODUCT=zcr_sram64`` proved its
