@@ -692,7 +692,9 @@ main line's 414 feed points, written from its layout by ``make power-sources
 PRODUCT=zcr_sram64`` and held to it by the own check ``power_sources``), and its
 supply pins are the main line's. With that feed sign-off measured a static drop of 2.62% (18.32 mV) on the
 worse rail at 86.07 mW, against the block's budget of 3%, with twenty macros at 3 mW each.
-The drop at the feed of two edges alone was not measured for the derivative.
+Fed at the north and south strap ends alone it drops 2.67%, and at the west and
+east ends alone 36.19% (``make feed-trials PRODUCT=zcr_sram64``, estimates), so
+the neighbours that abut its long edges must carry the M7 straps through.
 
 11.2 Pins
 ---------

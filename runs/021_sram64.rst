@@ -158,7 +158,16 @@ on the other products (34 min in all).
 5. What was not checked
 =======================
 
+``make handoff``, ``handoff-check`` and ``handoff-check-bad`` with
+``PRODUCT=zcr_sram64`` then wrote the views of layout 4 from its signed-off layout
+and checked them in the working build (14, 20 and 2 min): every check passed
+(abstract with 428 signal pins, constraints against sign-off's port slacks with
+no difference, the chip-level read of the late and early views, the GDS layers),
+and all 16 planted faults failed. ``make feed-trials PRODUCT=zcr_sram64`` measured
+2.67% and 2.57% fed at the north and south strap ends alone, and 36.19% and 35.64%
+at the west and east ends alone (estimates), so the derivative, like the main
+line, needs the chip mesh to carry the M7 straps across both long edges.
+
 The drop figures rest on the SRAM's typical-only view and on the specification's
 3 mW a macro. Layout 3 was judged by sign-off's power and IR checks alone in the
-working build. Layout 4 was not built in a release run, its hand-off views were
-not written, and its feed trials at two edges alone were not run.
+working build. Layout 4 was not built in a release run.

@@ -31,8 +31,9 @@ It comes as three products from one RTL and one constraint set:
 third product, because the derivative's layout at that commit had moved its
 supply pins off the main line's (run 022). The derivative's layout of record is
 commit 122a643's, on the main line's grid with its clock branches staggered,
-signed off whole in the working build: SIGNOFF PASS, 28 checks passed (`record` had no earlier figures to compare), every own check passing, its 430 pins equal to the main line's (run 021). No release
-run of 122a643 was made, and no hand-off views of that layout were written.
+signed off whole in the working build: SIGNOFF PASS, 28 checks passed (`record` had no earlier figures to compare), every own check passing, its 430 pins equal to the main line's (run 021). Its hand-off views were
+written from that layout and checked in the working build, every check and all 16
+failing cases passing. No release run of 122a643 was made.
 Release 1.4, commit 7a71646, stays the release of `zcr` and `zcr_compact`. CI
 (`.ci/run`) passed on a fresh clone of 122a643 in 20 min 34 s (34 steps) beside a
 sign-off run.
@@ -84,7 +85,8 @@ The drop holds with the straps fed at their ends on all four edges. Fed at the
 north and south strap ends alone the main line drops 1.77% and the compact
 derivative 1.76%; fed at the west and east ends alone they drop 23.5% and 18.3%,
 so the chip mesh must continue the M7 straps across both long edges (integration
-notes, section 1.1). The drop of `zcr_sram64` was measured with the four-edge feed only.
+notes, section 1.1). `zcr_sram64` drops 2.67% fed at the north and south strap ends alone and 36.19%
+at the west and east ends alone.
 
 Equivalence: sign-off's `equiv` check proves each layout's netlist equal to its
 synthesized netlist at every compare point, and its `rtl` check holds the layout's
@@ -120,20 +122,18 @@ Open and weak points:
   every clock edge whatever the chip enable, and on the specification's 3 mW a
   macro; a real macro's data sheet would replace both.
 - Release 1.5 was not made: the release run of 8d2e0f0 signed off the main line
-  and was stopped during the compact derivative's step (run 022), and no release
-  run of 122a643 was made. The hand-off views of `zcr_sram64` were written and
-  checked only from the layout of 8d2e0f0 in the working build, where the check
-  of the constraints against sign-off's port slacks failed because the sign-off
-  run then in that folder was of another layout; no views of its layout of
-  record were written.
+  and the compact derivative and was stopped before `zcr_sram64` (run 022), and
+  no release run of 122a643 was made. `zcr_sram64`'s sign-off, own checks and
+  hand-off views of its layout of record ran in the working build, not from a
+  clean clone.
 - `zcr_sram64`: one bank gate drives both halves' clock pins, with an edge of
   about 78 ps at SS (the macro allows 227 ps), and the banks whose branches start
   at the lane root get 35 to 50 ps of advance at SS on the layout of record,
   against the 85 ps target; the flow's hold repair covers the macro inputs. Its
   drop rests on the main line's grid with 0.4 points of margin; widening the
   straps gave 2.40% but moved the supply pins off the main line's (run 021).
-  Its feed trials (strap ends of two edges alone) and `make history-release
-  RELEASE=1.4` were not run. `zcr_sram64` has no earlier record of figures, so
+  `make history-release RELEASE=1.4` was not run. `zcr_sram64` had no earlier
+  record of figures, so
   sign-off's `record` check had nothing to compare in its run of record.
 - The compact derivative keeps release 1.3's lane pad (`CLOCK_LANE_PAD`), which no
   longer fits: with the bank gates its lanes run 27.6 and 35.5 ps after its free
