@@ -21,8 +21,11 @@ HISTORY_1.3 := 88580387a1494dc41450eb8b7168833670477e2e  eco                    
                                                          eco,PRODUCT=zcr_compact  417375b2  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def
 HISTORY_1.4 := 7a716461d24776921f11b1b45c89c908d4c6eb41  eco                      b31fb2ad  build/flow/results/asap7/zcr/base/7_eco.def \
                                                          eco,PRODUCT=zcr_compact  7b9d832d  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def
+HISTORY_1.5 := 7490e77e60c3cf3c1da71d2a122090f8b687e16b  eco                      b31fb2ad  build/flow/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_compact  7b9d832d  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_sram64   b3a70145  build/flow_zcr_sram64/results/asap7/zcr/base/7_eco.def
 
-HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4
+HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 
 # Table fields
 history_every_third = $(if $(1),$(firstword $(1)) $(call history_every_third,$(wordlist 4,999,$(1))))
