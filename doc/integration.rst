@@ -545,13 +545,14 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.4, both products, from its sources and hands
-them off in one run, and fails at the first step that fails. Its steps are listed
-below. Sign-off runs one product at a time, and each hand-off step runs both
-products side by side, four sessions each, each product writing into folders of
-its own. Each step's time and verdict are written to
-``build/release/times.txt``, and its log to ``build/release``. The times of the
-release run from a clean clone are in run 020.
+``make release`` builds release 1.5, the three products, from its sources and
+hands them off in one run, and fails at the first step that fails. Its steps are
+listed below. Sign-off runs one product at a time, the main line first, since the
+derivative on 256x64 SRAMs takes its pins from the main line's placement, and each
+hand-off step runs the three products side by side, four sessions each, each
+product writing into folders of its own. Each step's time and verdict are written
+to ``build/release/times.txt``, and its log to ``build/release``. The times of the
+release run from a clean clone are in run 023 (158 min in all).
 
 ========================================  ==================================================
 Step                                      Runs
@@ -560,25 +561,33 @@ Step                                      Runs
                                           the flow to GDS and the hold ECO), the whole
                                           sign-off run at the release bars and the own
                                           checks
-``signoff-level``, ``zcr_compact``        The same for the derivative, on the main line's
-                                          netlist
-``handoff``, both                         Every view of 8.1 and 10.4, written afresh from
-                                          each product's layout
-``handoff-check``, both                   Every check of 8.6 on the views of each product
-``handoff-check-bad``, both               Every planted fault of 8.6, the placed DEF offered
+``signoff-level``, ``zcr_compact``        The same for the compact derivative, on the main
+                                          line's netlist
+``signoff-level``, ``zcr_sram64``         The same for the derivative on 256x64 SRAMs, on
+                                          its own netlist, with the pin check against the
+                                          main line's layout
+``handoff``, the three                    Every view of 8.1, 10.4 and 11.4, written afresh
+                                          from each product's layout
+``handoff-check``, the three              Every check of 8.6 on the views of each product
+``handoff-check-bad``, the three          Every planted fault of 8.6, the placed DEF offered
                                           as the hand-off layout among them
 ========================================  ==================================================
 
 Earlier releases are rebuilt from their commits. ``make history-release
-RELEASE=1.0``, ``1.1``, ``1.2`` or ``1.3`` checks the release commit (e2f4b9d,
-980fcde, 2a171f6 or 8858038) out as a work tree under ``build/history``, runs the
-commit's own layout targets there, one product after the other, and fails unless
-the md5 digest of each final DEF starts with the recorded one (``53898e2a``,
-``bff4ddda``, ``12da6106``, and ``12da6106`` and ``417375b2`` for the two products
-of release 1.3). Releases 1.0 to 1.2 ran once from the main line and matched, in
-324 s, 553 s and 969 s, and release 1.3's products in 672 s and 602 s. The views
-of an earlier release come from the commit's own ``make release`` in that work
-tree, as in runs 009, 012, 014 and 018.
+RELEASE=1.0``, ``1.1``, ``1.2``, ``1.3``, ``1.4`` or ``1.5`` checks the release
+commit (e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646 or 7490e77) out as a work
+tree under ``build/history``, runs the commit's own layout targets there, one
+product after the other, and fails unless the md5 digest of each final DEF starts
+with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``, ``12da6106`` and
+``417375b2`` for the two products of release 1.3, ``b31fb2ad`` and ``7b9d832d``
+for those of release 1.4, and these two and ``b3a70145`` for the three of release
+1.5). Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s
+and 969 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s
+and 455 s, each from an empty history folder. Release 1.5's three
+products matched in 408 s, 391 s and 420 s from an empty history folder. The views of
+an earlier release come from the commit's own ``make release`` in that work tree,
+as in runs 009, 012, 014, 018, 020 and 023.
+
 
 10. Compact derivative
 ======================

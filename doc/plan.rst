@@ -1574,7 +1574,8 @@ lists every figure of both products with release 1.3's beside it.
 
 The RTL of release 1.4 differs from release 1.3's in the lane alone. ``make
 history-release RELEASE=1.3`` rebuilds both products of release 1.3 from its
-commit and checks both layouts' digests, and ``RELEASE=1.4`` those of release 1.4.
+commit and checks both layouts' digests, ``RELEASE=1.4`` those of release 1.4,
+and ``RELEASE=1.5`` the layouts of release 1.5's three products.
 Release 1.5 keeps release 1.4's RTL and adds the derivative's bank wrapper (section
 18), and ``make history-rtl`` fails on a difference in any other file.
 
@@ -1861,4 +1862,8 @@ and the locked bench on its RTL, with the wrapper fault that the bench must fail
 (``make sram64-wrapper-bad``).
 ``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
 its RTL outside CI. ``make release`` builds and signs off the three products one
-at a time, and writes and checks the hand-off views of all three.
+at a time, and writes and checks the hand-off views of all three. Its run from a
+clean clone of release 1.5's commit (run 023) rebuilt the layout of record to the
+same DEF digest (b3a70145) and signed it off with ``--release``: 29 checks passed,
+``record`` 18 of 18 against run 021's figures, every own check and every hand-off
+check passing.

@@ -369,3 +369,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,034 (zcr)
      - 022_release_1_5_run.rst
+   * - release 1.5
+     - 7490e77
+     - make release from a clean clone, three products, 158 min: SIGNOFF PASS with --release for zcr (digest b31fb2ad), zcr_compact (7b9d832d) and zcr_sram64 (b3a70145), 29 passed and record 18 of 18 each, every own check passing, the hand-off views of the three written and checked with all 16 failing cases each
+     - +16.9 / +23.0 / +23.6 (sign-off)
+     - 0
+     - +9.4 / +9.8 / +9.3 (sign-off)
+     - 0
+     - 0
+     - 84,034 / 83,686 / 84,010
+     - 023_release_1_5.rst

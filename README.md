@@ -24,19 +24,18 @@ It comes as three products from one RTL and one constraint set:
 
 ## Status
 
-**Release 1.5 was not made.** `make release` from a clean clone of commit
-8d2e0f0 signed off the main line and the compact derivative, SIGNOFF PASS with
-`--release` for each (29 passed, record 18 of 18, DEF digests b31fb2ad and
-7b9d832d, every own check passing, 55 and 54 min), and was stopped before the
-third product, because the derivative's layout at that commit had moved its
-supply pins off the main line's (run 022). The derivative's layout of record is
-commit 122a643's, on the main line's grid with its clock branches staggered,
-signed off whole in the working build: SIGNOFF PASS, 28 checks passed (`record` had no earlier figures to compare), every own check passing, its 430 pins equal to the main line's (run 021). Its hand-off views were
-written from that layout and checked in the working build, every check and all 16
-failing cases passing. No release run of 122a643 was made.
-Release 1.4, commit 7a71646, stays the release of `zcr` and `zcr_compact`. CI
-(`.ci/run`) passed on a fresh clone of 122a643 in 20 min 34 s (34 steps) beside a
-sign-off run.
+**Release 1.5 is commit 7490e77** (run 023): `make release` from a clean clone
+of that commit, with the locked limits beside it, built and signed off the three
+products one at a time and wrote and checked their hand-off views, `release: PASS
+in 158 min`. Each product gave SIGNOFF PASS with `--release`, 29 checks passed,
+nothing open, `record` 18 of 18, and every own check passing: `zcr` at release
+1.4's DEF digest b31fb2ad (2416 s), `zcr_compact` at 7b9d832d (2335 s) and
+`zcr_sram64` at b3a70145 (2647 s), the digest of its layout of record (run 021),
+its 430 pins equal to the main line's. The views of the three were written afresh
+from those layouts and every hand-off check and all 16 failing cases of each
+passed (876 s, 1127 s and 112 s, the three products side by side). CI (`.ci/run`)
+passed on a clean checkout of 7490e77 in 15 min 11 s; the later commits change
+documents and add release 1.5 to the table of history builds.
 
 `zcr_sram64` is the derivative for a chip whose memory list offers the kit's
 256x64 macro and no 128-bit word. Each bank's wrapper builds the 128-bit word from
@@ -53,7 +52,7 @@ involve the SRAMs rest on their typical-only view and are estimates (E).
 
 | Target | Limit | `zcr` | `zcr_compact` | `zcr_sram64` | Source |
 |---|---|---|---|---|---|
-| Power at the workload | at most 60.0 mW (main line), goals 55.0 / 55.0 / 88.0 mW | 53.05 mW (E) | 53.03 mW (E) | 86.07 mW (E) | sign-off, runs 019, 021 |
+| Power at the workload | at most 60.0 mW (main line), goals 55.0 / 55.0 / 88.0 mW | 53.05 mW (E) | 53.03 mW (E) | 86.07 mW (E) | sign-off, run 023 |
 | SRAM macros and allowance | 3 mW a macro | 10, 30 mW | 10, 30 mW | 20, 60 mW (macro power 65.95 mW) | sign-off |
 | Core clock at SS, 0.63 V, 100 C | 0.870 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +16.9 ps (E) | +23.0 ps (E) | +23.6 ps (E) | sign-off |
 | Hold at FF (and SS, TT) | uncertainty 10 ps | +9.4 ps (SS +27.9, TT +15.9) (E) | +9.8 ps (SS +28.0, TT +16.0) (E) | +9.3 ps (SS +24.7, TT +15.7) (E) | sign-off |
@@ -76,10 +75,9 @@ involve the SRAMs rest on their typical-only view and are estimates (E).
 | Coverage | 90% lines and branches | 99.3% / 98.4% | 99.3% / 98.4% | 99.3% / 98.4% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
 
-The figures of `zcr` and `zcr_compact` are those of release 1.4's sign-off runs
-of record (run 019), which the release run of 8d2e0f0 repeated for `zcr` (record
-18 of 18); those of `zcr_sram64` come from its whole sign-off of commit 122a643
-in the working build (run 021).
+Every figure of the table is from the sign-off runs of release 1.5 (run 023,
+commit 7490e77), which repeated the runs of record (run 019 for `zcr` and
+`zcr_compact`, run 021 for `zcr_sram64`) with `record` 18 of 18 for each.
 
 The drop holds with the straps fed at their ends on all four edges. Fed at the
 north and south strap ends alone the main line drops 1.77% and the compact
@@ -96,6 +94,7 @@ equivalence-final` proves each product's final netlist equal to its RTL at every
 output and SRAM pin, in functional mode and without pairing registers (run 017;
 `zcr_sram64` in run 021, with its twenty macros compared at their pins).
 
+**Release 1.5 is commit 7490e77** (run 023): the derivative on 256x64 SRAMs added.
 **Release 1.4 is commit 7a71646** (run 020): each SRAM bank's clock gated by its
 accesses, both products laid out again, power 53.05 and 53.03 mW (E).
 **Release 1.3 is commit 8858038** (run 018): the compact derivative added.
@@ -104,37 +103,32 @@ the hold ECO on the routed database (plan section 15). **Release 1.1 is commit
 980fcde** (run 012): release 1.0 with the FRAMING_ERROR register, made as an ECO,
 at 1.05 GHz. **Release 1.0 is commit e2f4b9d** (run 009), at 1.05 GHz.
 
-Each earlier release is built from its commit: `make history-release RELEASE=1.0`,
-`1.1`, `1.2`, `1.3` or `1.4` checks the commit out as a work tree in build/history,
-runs its own layout targets and fails unless the md5 digest of each final DEF
-starts with the recorded one (`53898e2a`, `bff4ddda`, `12da6106`, `12da6106` and
-`417375b2` for release 1.3's two products, `b31fb2ad` and `7b9d832d` for release
-1.4's). Releases 1.0 and 1.1 matched in 324 s and 553 s and release 1.2 in 969 s.
-Release 1.3 was built again from an empty history folder and matched both digests
-(434 s and 441 s, 14 min 38 s in all). Release 1.4's history build has not been
-run; the current sources rebuild both of its layouts to the same digests
-(b31fb2ad and 7b9d832d in the release run of 8d2e0f0, and again from commit
-122a643's scripts in a separate work tree).
+Each release is built from its commit: `make history-release RELEASE=1.0`, `1.1`,
+`1.2`, `1.3`, `1.4` or `1.5` checks the commit out as a work tree in
+build/history, runs its own layout targets and fails unless the md5 digest of each
+final DEF starts with the recorded one (`53898e2a`, `bff4ddda`, `12da6106`,
+`12da6106` and `417375b2` for release 1.3's two products, `b31fb2ad` and
+`7b9d832d` for release 1.4's, and these two and `b3a70145` for release 1.5's
+three). Releases 1.0 and 1.1 matched in 324 s and 553 s and release 1.2 in 969 s.
+Releases 1.3 and 1.4 were built again from empty history folders and matched both
+digests: release 1.3 in 434 s and 441 s (14 min 38 s in all), release 1.4 in 412 s
+and 455 s (14 min 29 s, beside the release run). Release 1.5's three
+products matched from an empty history folder in 408 s, 391 s and 420 s (20 min
+20 s), and `make history-release-bad` then failed on each of its planted cases.
 
 Open and weak points:
 
 - Power and drop rest on the SRAM's typical-only view, which charges 1.345 pJ on
   every clock edge whatever the chip enable, and on the specification's 3 mW a
   macro; a real macro's data sheet would replace both.
-- Release 1.5 was not made: the release run of 8d2e0f0 signed off the main line
-  and the compact derivative and was stopped before `zcr_sram64` (run 022), and
-  no release run of 122a643 was made. `zcr_sram64`'s sign-off, own checks and
-  hand-off views of its layout of record ran in the working build, not from a
-  clean clone.
 - `zcr_sram64`: one bank gate drives both halves' clock pins, with an edge of
   about 78 ps at SS (the macro allows 227 ps), and the banks whose branches start
   at the lane root get 35 to 50 ps of advance at SS on the layout of record,
   against the 85 ps target; the flow's hold repair covers the macro inputs. Its
   drop rests on the main line's grid with 0.4 points of margin; widening the
   straps gave 2.40% but moved the supply pins off the main line's (run 021).
-  `make history-release RELEASE=1.4` was not run. `zcr_sram64` had no earlier
-  record of figures, so
-  sign-off's `record` check had nothing to compare in its run of record.
+  Its feed trials, clock groups, power split and final-netlist proof ran on the
+  working build's layout of the same digest (b3a70145), not in the release run.
 - The compact derivative keeps release 1.3's lane pad (`CLOCK_LANE_PAD`), which no
   longer fits: with the bank gates its lanes run 27.6 and 35.5 ps after its free
   tree and its `core_clk` skew is 61.9 ps, though every slack passes (plan section
@@ -214,7 +208,7 @@ its scripts and settings changes, not their dates.
 | `make equivalence-final` | The final netlist of the product proved equal to its RTL; `make equivalence-final-bad` with its planted faults |
 | `make framing-register` | The unit bench of the framing register |
 | `make framing-timing` | The framing timing bench; `make framing-timing-bad` shows it failing on seven RTL faults |
-| `make history-release RELEASE=1.0` to `1.4` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
+| `make history-release RELEASE=1.0` to `1.5` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
 | `make history-rtl` | Lists each file of rtl/ that differs from release 1.4's, and fails if any file but the derivative's bank wrapper differs; `make history-rtl-bad` shows it failing on release 1.0's RTL and on copies with a file changed, added or removed |
 | `make handoff` | The hand-off views in the product's hand-off folder: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
 | `make handoff-check` | The checks of the hand-off views, against the layout, sign-off's port slacks and flat timing; `make handoff-check-bad` shows each failing on a planted fault |
