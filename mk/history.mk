@@ -185,11 +185,12 @@ endif
 # Sources against the last release
 # ======================================================================
 
-# Release 1.5 keeps release 1.4's RTL and adds the bank wrapper of the
+# Release 1.5 kept release 1.4's RTL and added the bank wrapper of the
 # derivative on 256x64 macros, which only that product's description
-# names
+# names. The frame sequencer differs by the gating of the outgoing lane
+# at rule 1 (plan section 8.3).
 HISTORY_RTL_RELEASE := 1.4
-HISTORY_RTL_CHANGED := sram64/sram_256x128.sv
+HISTORY_RTL_CHANGED := sram64/sram_256x128.sv frame_sequencer.sv
 
 # $(1) release, $(2) folder for its rtl/, $(3) tree held to it, $(4)
 # files that may differ. Every file that differs, is added or is removed

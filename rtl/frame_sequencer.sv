@@ -219,12 +219,27 @@ module frame_sequencer
     end
   end
 
+  // Rule 1 without H gates the outgoing lane (1 - S after the flip) for a
+  // cycle even when a handoff that counts after this frame start ungates
+  // it again at once, so that its buffers empty and its writer realigns
+  logic gate_outgoing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_outgoing <= 1'b0;
+    end else begin
+      gate_outgoing <= apply_rules && flip && !armed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_run <= 2'b01;
     end else begin
-      lane_run[0] <= !steady || fading || ((armed || armed_late) && steady);
-      lane_run[1] <= steady || fading || ((armed || armed_late) && !steady);
+      lane_run[0] <= (!steady || fading || ((armed || armed_late) && steady))
+                     && !(gate_outgoing && steady);
+      lane_run[1] <= (steady || fading || ((armed || armed_late) && !steady))
+                     && !(gate_outgoing && !steady);
     end
   end
 
