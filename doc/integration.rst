@@ -141,17 +141,21 @@ The fetch engine sends one source tile per output tile to each running lane, wit
 FIRST set on the first tile of each frame, and ends a lane's stream with the last
 tile of the lane's last cross-fade frame. The compositor aligns the output stream
 through a fixed delay: each beat leaves 26 cycles after its position is issued
-unless the compositor holds ``m_axis_tready`` low.
+unless the compositor holds ``m_axis_tready`` low. In all three products the luma
+of the output is filtered with two taps per axis and the linear weights (block
+specification, sections 4.5 and 12).
 
 From release 1.1 the fetch engine must drive ``s0_axis_tlast`` and
 ``s1_axis_tlast`` on the last beat of each tile, because the block compares them
 with its beat count. A beat that is dropped or added, or a tile cut short by a
 header, sets the lane's bit in the FRAMING_ERROR register at 0x014 (interface
 specification section 4.4). The bit stays set until software writes 1 to it or
-the core is reset, so software can read the register once per frame, clear it,
-and repeat or drop the frame. The block still frames tiles by its own count, as
-release 1.0 did, so the tile with the error is stored short or long, and the
-writer starts the next tile at its header.
+the core is reset, so software can read the register once per frame and clear it.
+The block frames tiles by its own count. A tile with a beat too many keeps its
+counted beats, and the beat after them is discarded. A tile with a beat too few is
+abandoned at the next header, so every later tile of the lane serves the output
+tile before its own. Only a core reset, or a gating and ungating of the lane,
+restores the match.
 Release 1.0 leaves ``tlast`` unread and answers 0x014 with ``pslverr``.
 
 6. Scan

@@ -97,12 +97,15 @@ read ``tlast``.
 2.2 Flow control
 ----------------
 
-``s0_axis_tready`` and ``s1_axis_tready`` are low while the lane is gated, while
-the core is in reset and for three cycles after it, and while the writer's input
-FIFO is full. Section 4.4 gives the outcome for the beats that a lane accepts
-in the two cycles before its ``tready`` falls at a gating. While the lane aligns
-its stream after a reset or an ungating (plan section 8.4) it accepts and
-discards beats until a header with FIRST set.
+``s0_axis_tready`` and ``s1_axis_tready`` are low while the lane is gated, from
+the third ``core_clk`` edge after ``core_rst_n`` falls until three cycles after the
+core reset ends, and while the writer's input FIFO is full. They can still be high
+at the first two edges after ``core_rst_n`` falls, so a beat can be accepted
+there. Such a beat is the beat in flight of the core reset row of section 5.
+Section 4.4 gives the outcome for the beats that a lane accepts in the two cycles
+before its ``tready`` falls at a gating. While the lane aligns its stream after a
+reset or an ungating (plan section 8.4) it accepts and discards beats until a
+header with FIRST set.
 A lane holds at most two tiles, one per buffer, and takes the next tile only
 when a buffer is empty.
 
@@ -126,10 +129,15 @@ with stable data until the beat is accepted.
 
 Without back-pressure each beat leaves exactly 26 cycles after its position was
 issued, and the positions of a frame are issued on consecutive cycles when the
-source tiles are ahead of the output. The first position of a frame is issued as
-plan section 8.2 states. When ``m_axis_tready`` is low, beats stand in the
-36-entry FIFO, later beats of the frame leave later by the number of beats
-standing, and the issue stops when the credits run out.
+source tiles are ahead of the output. The first position of an output tile is
+issued at most 8 cycles after the last beat of each active lane's source tile for
+it is accepted, provided a credit is free and the previous positions have been
+issued. A source tile accepted 8 or more cycles before its output tile's first
+position is due therefore causes no gap. Tiles 48 pixels wide take all 8 cycles,
+because each of their chroma rows ends in an extra word of two samples. The first
+position of a frame is issued as plan section 8.2 states. When ``m_axis_tready``
+is low, beats stand in the 36-entry FIFO, later beats of the frame leave later by
+the number of beats standing, and the issue stops when the credits run out.
 
 4. Registers
 ============
@@ -209,8 +217,10 @@ changes nothing in the cases below. A read with an error returns 0.
 - A write to ID or STATUS.
 - A write to a shadow register while COMMIT_PENDING is set.
 
-``pready`` is low while ``presetn`` is asserted. An access whose setup phase
-starts in the first ``pclk`` cycle after ``presetn`` rises is served normally.
+``pready`` is low from the third ``pclk`` edge after ``presetn`` falls until
+``presetn`` rises. It can still be high at the first two edges, so an access can
+complete there. An access whose setup phase starts in the first ``pclk`` cycle
+after ``presetn`` rises is served normally.
 
 FRAMING_ERROR is not a shadow register. Reads and writes of it are served while
 COMMIT_PENDING is set. During a core reset an access to it is answered with
@@ -301,14 +311,22 @@ COMMIT write and the frame-start copy decision  A commit is copied at the first
                                                 no further effect
 ``frame_start`` and ``handoff`` in one cycle    The handoff counts before the frame
                                                 start (plan section 8.3)
+``handoff`` after a sampled ``frame_start``     The handoff counts after the frame
+                                                start, also while its copy and rules
+                                                are pending (plan section 8.3)
 ``handoff`` during a cross-fade                 Remembered, and reverses the fade at
                                                 the flip
-``frame_start`` during a frame                  Ignored
+``frame_start`` during a frame                  Ignored if sampled two or more
+                                                cycles before the frame's last
+                                                issue, taken from the cycle before
+                                                it on (plan section 8.2)
 Core reset during an APB access                 Answered with ``pslverr``; the
                                                 access never takes effect after the
                                                 reset
 APB reset during an APB access                  The access may take effect once in
                                                 the core; the master sees no answer
+                                                after the second ``pclk`` edge after
+                                                ``presetn`` falls
 Core reset during a source or output transfer   The beat in flight is lost; the lane
                                                 realigns on the next FIRST header
 Lane gating and a source beat accepted in       The beat is discarded and not

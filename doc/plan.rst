@@ -393,14 +393,19 @@ reset synchronizer, which releases it after two clock edges. A third flop withou
 an asynchronous pin follows the synchronizer, so that the internal reset asserts
 and releases on a clock edge and is timed like data. The registers behind it are
 reset synchronously, because ASAP7's scan flops have no reset pin. The clocks
-must run while a reset is asserted.
+must run while a reset is asserted. Outside a reset either clock can stop at any
+time, also inside a transfer, and the other side waits.
 
 A core reset clears every lane, the shadow bank, the frame sequencer and the
 output FIFO. While it lasts, and for the synchronizer's three cycles after it,
-``s0_axis_tready``, ``s1_axis_tready`` and ``m_axis_tvalid`` are low, and the APB
-bridge answers every access with ``pslverr``. The synchronized core reset forces
-every register group's clock gate open, so gated registers see edges. The SRAM
-bank gates stay closed, since reset clears their chip enables.
+``frame_start`` and ``handoff`` are ignored and the APB bridge answers every
+access with ``pslverr``. ``s0_axis_tready``, ``s1_axis_tready`` and
+``m_axis_tvalid`` are low over the same time, except at the first two ``core_clk``
+edges after ``core_rst_n`` falls. The internal reset asserts at the first of these
+edges and clears the registers at the second, so the three outputs can still be
+high there and a transfer can complete. The synchronized core reset forces every
+register group's clock gate open, so gated registers see edges. The SRAM bank
+gates stay closed, since reset clears their chip enables.
 
 An APB reset clears the ``pclk`` side of the bridge alone. A core access that was
 requested before an APB reset may still take effect once. The core side accepts a
@@ -445,13 +450,15 @@ until the copy, shadow writes are answered with ``pslverr`` and change nothing.
 ----------------------
 
 ``frame_start`` is sampled in the ``core_clk`` cycle in which it is high. It is
-ignored while a frame is being issued or a frame start is pending. If it is
-sampled after every beat of the previous frame has left the port (or before the
-first frame after a core reset), and the first source tile of each
-active lane has had its last beat accepted at least 8 cycles before, the frame's
-first position is issued exactly 40 cycles after the cycle in which
-``frame_start`` was sampled. Otherwise the first issue follows as soon as the
-pipeline is empty and the tiles are complete.
+ignored while a frame start is pending, and during a frame if it is sampled two
+or more cycles before the frame's last issue. From the cycle before the last
+issue on, it is taken. If it is sampled after every beat of the previous frame
+has left the port (or before the first frame after a core reset), and the first
+source tile of each active lane has had its last beat accepted at least 8 cycles
+before, the frame's first position is issued exactly 40 cycles after the cycle in
+which ``frame_start`` was sampled. Otherwise the first issue follows as soon as
+the pipeline is empty and the tiles are complete, and never earlier than 40
+cycles after the cycle in which ``frame_start`` was sampled.
 
 8.3 Lane modes and alpha
 ------------------------
@@ -461,24 +468,31 @@ H. After a core reset S = 0, F = 0, A = 0 and H = 0, so lane 0 runs alone.
 
 When ``handoff`` is sampled high, H is set. If F is 0, the incoming lane (1 - S)
 is ungated at once, so that its first tile can be written before the first
-cross-fade frame.
+cross-fade frame. Its ``tready`` is first high in the fourth cycle after the one
+in which ``handoff`` is sampled.
 
 At each frame start, after the copy, exactly one of these rules applies, in this
 order of precedence:
 
 1. F = 1 and A = 256: S flips. If H = 1, the reverse fade starts: A = min(step,
    256) and H = 0, and both lanes keep running with their buffers intact.
-   Otherwise A = 0, F = 0, and the outgoing lane (the new 1 - S) is gated.
+   Otherwise A = 0, F = 0, and the outgoing lane (the new 1 - S) is gated. Even
+   when a handoff that counts after this frame start ungates the lane again at
+   once, it is gated for one cycle, and it then realigns as in section 8.4.
 2. F = 1: A = min(A + step, 256).
 3. H = 1: F = 1, A = min(step, 256), H = 0.
 4. Otherwise nothing changes.
 
 A ``handoff`` sampled in the same cycle as ``frame_start`` counts as sampled
-before that frame start. A handoff during a fade is remembered in H, and takes
-effect at the flip (rule 1), so that the reverse fade starts at once.
+before that frame start. One sampled in any later cycle counts after it, also
+while that frame start's copy and rules are still pending. H, shown as ARMED in
+STATUS, is then set when the rules are applied. A handoff during a fade is
+remembered in H, and takes effect at the flip (rule 1), so that the reverse fade
+starts at once.
 
-Lane L runs when L = S, or F = 1, or H = 1 and L = 1 - S. When a lane is gated its
-buffers are marked empty and its ``tready`` is held low.
+Lane L runs when L = S, or F = 1, or L = 1 - S and either H = 1 or a handoff
+waits for the pending rules. When a lane is gated its buffers are marked empty
+and its ``tready`` is held low.
 
 8.4 Stream alignment
 --------------------

@@ -63,6 +63,7 @@ involve the SRAMs rest on their typical-only view and are estimates (E).
 | Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | 1.0 | 1.0 | bench `workload` |
 | Latency | at most 32 cycles, 26 as release 1.4 | 26 cycles | 26 cycles | 26 cycles | bench `workload` |
 | Size | about 50,000 cells (estimate), planned 82,000, ceiling 100,000 | 74,716 synthesized, 84,034 placed | 74,716, 83,686 | 74,430, 84,010 placed | sign-off |
+| Luma taps per axis | planned 4, accepted 2 to 6 | 2, the linear table | 2, the linear table | 2, the linear table | RTL, plan section 12 |
 | Die area | 52,510 um2 / 41,894 um2 / 52,510 um2 | 52,508.9 um2 | 41,889.0 um2 | 52,508.9 um2 | sign-off |
 | Pins | the main line's (zcr_sram64) | | | 430 of 430 equal | own check |
 | SLVT share | at most 35% | 12.4% | 11.4% | 13.8% | own check |
