@@ -75,6 +75,7 @@ include mk/mutants.mk
 include tools/mutant_equivalence.mk
 include mk/framing_timing.mk
 include mk/lane_stop.mk
+include mk/flip_gate.mk
 include mk/bank_access.mk
 include mk/bank_gate_rules.mk
 

@@ -44,6 +44,8 @@ CI_STEPS := \
 	bank_access_bad:4:bank_access \
 	lane_stop:2 \
 	lane_stop_bad:2:lane_stop \
+	flip_gate:2 \
+	flip_gate_bad:2:flip_gate \
 	power_split_bad:1 \
 	model_test:1 \
 	vectors:1 \
@@ -106,6 +108,13 @@ ci-lane_stop:
 
 ci-lane_stop_bad:
 	$(MAKE) --no-print-directory -j2 lane-stop-bad
+
+# Rule 1 gating with a held handoff at the ports, with its faults
+ci-flip_gate:
+	$(MAKE) --no-print-directory flip-gate
+
+ci-flip_gate_bad:
+	$(MAKE) --no-print-directory -j2 flip-gate-bad
 
 # The power split's failing inputs (the split itself needs a sign-off run)
 ci-power_split_bad:
