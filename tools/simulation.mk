@@ -116,3 +116,81 @@ check-scan-bad:
 four_state_bench = mkdir -p $(1) && timeout $(6) $(SIM_EXE) sim --threads $(5) --build-threads $(5) --seed 1 \
 	--timescale 1ns/1ps $(if $(filter zero,$(7)),--x-initial 0) --top $(2) $(3) $(4) \
 	> $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
+
+# ======================================================================
+# Flip gating bench on a product's netlist
+# ======================================================================
+
+# The flip gating bench of mk/flip_gate.mk on the product's netlist after
+# the timing ECO, from unknown flop states with the kit's cell models,
+# without timing. The bench ties test_mode and scan_en to 0. The netlist
+# is not a prerequisite, so that no layout step ever runs from here.
+FLIP_GATE_NETLIST_OUTPUT  := build/flip_gate/netlist_$(PRODUCT)
+FLIP_GATE_NETLIST_SECONDS := 300
+FLIP_GATE_NETLIST_BENCH   := tb/apb_master.sv tb/port_checker.sv tb/flip_gate_tb.sv
+
+.PHONY: flip-gate-netlist flip-gate-netlist-bad check-flip-gate
+
+# $(1) netlist. Neither input is built here.
+define flip_gate_netlist_inputs
+	@test -s $(1) || { echo "flip gate netlist: no netlist $(1) of $(PRODUCT); make eco PRODUCT=$(PRODUCT) builds it"; exit 1; }
+	@test -d $(PLATFORM_OUTPUT) || { echo "flip gate netlist: no platform copy $(PLATFORM_OUTPUT); make platform writes it"; exit 1; }
+endef
+
+# $(1) output folder, $(2) netlist. The verdict is the last line of
+# run.log other than the bench's notes, and the exit code goes to
+# exit_code.txt.
+define flip_gate_netlist_run
+	mkdir -p $(1)
+	python3 scripts/scan_shift.py models $(PLATFORM_OUTPUT) $(1)/cells
+	timeout $(FLIP_GATE_NETLIST_SECONDS) $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		--seed 1 --timescale 1ns/1ps --top flip_gate_tb -f $(1)/cells/cells.f tb/models/$(SRAM_MACRO).sv $(2) \
+		$(FLIP_GATE_NETLIST_BENCH) > $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
+	grep -v '^- ' $(1)/run.log | grep -E '^(FAIL|SUMMARY|BENCH|ERROR)' | tail -n 12
+endef
+
+flip-gate-netlist:
+	$(call flip_gate_netlist_inputs,$(ECO_NETLIST))
+	rm -rf $(FLIP_GATE_NETLIST_OUTPUT)
+	$(call flip_gate_netlist_run,$(FLIP_GATE_NETLIST_OUTPUT),$(ECO_NETLIST))
+	@test "$$(cat $(FLIP_GATE_NETLIST_OUTPUT)/exit_code.txt)" = 0 \
+		|| { echo "flip gate netlist: the simulator exited with $$(cat $(FLIP_GATE_NETLIST_OUTPUT)/exit_code.txt)"; exit 1; }
+	@test "$$(grep -v '^- ' $(FLIP_GATE_NETLIST_OUTPUT)/run.log | tail -n 1)" = "BENCH PASS" \
+		|| { echo "flip gate netlist: no BENCH PASS on $(ECO_NETLIST)"; exit 1; }
+	@echo "flip gate netlist: $(PRODUCT) passes on $(ECO_NETLIST)"
+
+# A copy of the netlist whose outgoing lane gate register never sets
+# (tests/cases/flip_gate/outgoing_gate_stuck.sed) must fail in the
+# realignment of both cases and in the STATUS sweep
+FLIP_GATE_NETLIST_BAD := $(FLIP_GATE_NETLIST_OUTPUT)_outgoing_gate_stuck
+
+flip-gate-netlist-bad:
+	$(call flip_gate_netlist_inputs,$(ECO_NETLIST))
+	rm -rf $(FLIP_GATE_NETLIST_BAD)
+	mkdir -p $(FLIP_GATE_NETLIST_BAD)
+	sed -f tests/cases/flip_gate/outgoing_gate_stuck.sed $(ECO_NETLIST) > $(FLIP_GATE_NETLIST_BAD)/zcr_gate_stuck.v
+	@test "$$(diff $(ECO_NETLIST) $(FLIP_GATE_NETLIST_BAD)/zcr_gate_stuck.v | grep -c '^>')" = 1 \
+		|| { echo "flip gate netlist: the fault did not change exactly one line of $(ECO_NETLIST)"; exit 1; }
+	$(call flip_gate_netlist_run,$(FLIP_GATE_NETLIST_BAD),$(FLIP_GATE_NETLIST_BAD)/zcr_gate_stuck.v)
+	@if [ "$$(grep -v '^- ' $(FLIP_GATE_NETLIST_BAD)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "MISSED: the bench passed the stuck gate register"; exit 1; \
+	fi
+	@for pair in realign_output:a_d1 realign_output:b_d1 lane_status:sweep; do \
+		grep -q "^FAIL $${pair%%:*}: $${pair#*:}:" $(FLIP_GATE_NETLIST_BAD)/run.log \
+			|| { echo "MISSED: no FAIL line of $${pair%%:*} in run $${pair#*:}"; exit 1; }; \
+	done
+	@echo "flip gate netlist: fails on the stuck gate register of $(PRODUCT) as intended"
+
+# The same bench as an own check of the layout that sign-off judges
+check-flip-gate:
+	$(call flip_gate_netlist_inputs,$(CHECK_NETLIST))
+	rm -rf $(OWN_CHECKS)/flip_gate
+	$(call flip_gate_netlist_run,$(OWN_CHECKS)/flip_gate,$(CHECK_NETLIST))
+	@code=$$(cat $(OWN_CHECKS)/flip_gate/exit_code.txt); \
+	last=$$(grep -v '^- ' $(OWN_CHECKS)/flip_gate/run.log | tail -n 1); \
+	summary=$$(grep -m 1 '^SUMMARY' $(OWN_CHECKS)/flip_gate/run.log); \
+	verdict=FAIL; \
+	if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; fi; \
+	echo "RESULT flip_gate $$verdict on $(CHECK_NETLIST): $${summary:-no SUMMARY line}, simulator exit $$code" \
+		| tee $(OWN_CHECKS)/flip_gate.log; \
+	test $$verdict = PASS
