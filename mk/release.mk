@@ -8,10 +8,6 @@
 RELEASE_OUTPUT := build/release
 RELEASE_TIMES  := $(RELEASE_OUTPUT)/times.txt
 
-# Flags of the sign-off runs. With "--release --record" a release after a
-# change that moves the figures also writes them to runs/signoff.csv.
-RELEASE_SIGNOFF_FLAGS := --release
-
 # Simple expansion keeps make -n from running the parts
 RELEASE_MAKE := $(MAKE) --no-print-directory
 
@@ -46,7 +42,7 @@ release:
 		flags=""; \
 		if [ $$part = signoff-level ]; then \
 			jobs=1; \
-			flags="$(RELEASE_SIGNOFF_FLAGS)"; \
+			flags="SIGNOFF_FLAGS=--release"; \
 		fi; \
 		pids=""; \
 		for product in $${products//+/ }; do \
@@ -56,7 +52,7 @@ release:
 				folders="$$folders$${folders:+, }$$folder"; \
 			fi; \
 			log=$(RELEASE_OUTPUT)/$${part}_$$product.log; \
-			$(RELEASE_MAKE) -j$$jobs PRODUCT=$$product $$part SIGNOFF_FLAGS="$$flags" > $$log 2>&1 & \
+			$(RELEASE_MAKE) -j$$jobs PRODUCT=$$product $$part $$flags > $$log 2>&1 & \
 			pids="$$pids $$!:$$product"; \
 		done; \
 		verdict=PASS; \
