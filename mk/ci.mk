@@ -109,9 +109,11 @@ ci-lane_stop:
 ci-lane_stop_bad:
 	$(MAKE) --no-print-directory -j2 lane-stop-bad
 
-# Rule 1 gating with a held handoff at the ports, with its faults
+# Rule 1 gating with a held handoff at the ports, on the main line's RTL
+# and on the derivative's with its bank wrapper, with its faults
 ci-flip_gate:
 	$(MAKE) --no-print-directory flip-gate
+	$(MAKE) --no-print-directory flip-gate PRODUCT=zcr_sram64
 
 ci-flip_gate_bad:
 	$(MAKE) --no-print-directory -j2 flip-gate-bad

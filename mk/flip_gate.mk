@@ -5,7 +5,7 @@
 
 .PHONY: flip-gate flip-gate-bad
 
-FLIP_GATE_OUTPUT  := build/flip_gate
+FLIP_GATE_OUTPUT  := build/flip_gate$(PRODUCT_SUFFIX)
 FLIP_GATE_CASES   := tests/cases/flip_gate
 FLIP_GATE_THREADS := 4
 FLIP_GATE_SECONDS := 180
