@@ -35,29 +35,6 @@ if {![info exists ::env(CLOCK_TREE_EVEN_TCL)] || ![file readable $::env(CLOCK_TR
 }
 source $::env(CLOCK_TREE_EVEN_TCL)
 
-# A product whose lane trees come out earlier than its free tree on the
-# routed layout pads each lane gate's clock input with the buffers that
-# CLOCK_LANE_PAD names, placed beside the gate. The flow's estimate at
-# this stage does not rank the groups as the extracted layout does, so
-# the pad is a setting taken from the measured groups, not sized here.
-if {[info exists ::env(CLOCK_LANE_PAD)] && $::env(CLOCK_LANE_PAD) ne ""} {
-    foreach lane {0 1} {
-        set gate [$block findInst u_lane_$lane.u_lane_gate.u_cell]
-        lassign [$gate getLocation] gate_x gate_y
-        set index 0
-        foreach cell $::env(CLOCK_LANE_PAD) {
-            insert_buffer -buffer_cell $cell -load_pins [list u_lane_$lane.u_lane_gate.u_cell/CLK] \
-                -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
-                -buffer_name lane_${lane}_clock_pad_$index -net_name lane_${lane}_clock_pad_$index
-            incr index
-        }
-        puts "Lane $lane gate clock input padded with $::env(CLOCK_LANE_PAD)"
-    }
-    detailed_placement
-    global_route
-    estimate_parasitics -global_routing
-}
-
 # Scan hops between leaf clocks cost hold buffers, so the chains are
 # ordered again now that the leaves are known
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -41,16 +41,6 @@ export FLOORPLAN_HALF_CENTRE = 8.222
 export PLACE_DENSITY = 0.70
 
 # ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-
-# On the first routed layout the lanes' registers were clocked 15 to 18
-# ps ahead of the free tree's at SS, and every hold miss at FF ran from
-# a lane into the free tree. One buffer ahead of each lane gate delays
-# its whole lane by about that much.
-export CLOCK_LANE_PAD = BUFx4f_ASAP7_75t_L
-
-# ----------------------------------------------------------------------
 # Outline bands of the own checks
 # ----------------------------------------------------------------------
 
