@@ -714,3 +714,15 @@ with the change to the plan and the run or test that covers each.
      - Section 18.3 gives the reason as the spacing of the two halves' M4
        supply rows and obstructions, which the router must not see abut.
      - Sign-off ``drc`` (run 021)
+   * - 69
+     - A ``handoff`` sampled 1 to 3 cycles after the flip's ``frame_start``
+       (1 to 31 while a commit is copied) counts after that frame start, and
+       its held H kept the outgoing lane running through rule 1. The lane was
+       never gated, so a stale tile stayed in its buffers and its writer did
+       not realign: a tile without FIRST was taken as the next frame's first.
+     - serious
+     - Section 8.3, rule 1: the outgoing lane is gated for one cycle even when
+       such a handoff ungates it again at once, and then realigns as in
+       section 8.4.
+     - ``make flip-gate`` with its failing cases, on the RTL of every product;
+       own check ``flip_gate`` on each final netlist

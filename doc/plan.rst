@@ -40,7 +40,8 @@ Release 1.3 added the compact derivative (section 16), and release 1.4 gates eac
 SRAM bank's clock by its accesses, with the ports unchanged (section 17). A third
 product, ``zcr_sram64``, builds the block of release 1.4 from twenty
 ``fakeram_256x64`` macros, two to a bank, in the main line's outline and pins
-(section 18).
+(section 18). Release 1.6 gates the outgoing lane at rule 1 also when a handoff
+waits for the rules (section 8.3), and lays out all three products again.
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
@@ -1321,23 +1322,27 @@ The tree builder moves each lane gate from its lane column, where
 ``flow/clock_tree.tcl`` places it, to near the median of its lane's registers, in
 both products (section 10).
 
-The pad no longer fits the derivative's layout of release 1.4. With the bank
-gates (section 17) the lanes moved late, and the pad of release 1.3 now adds to
-the offset instead of removing it. The measured groups of release 1.4's signed-off
-layout are listed below (``make clock-groups``, means at SS, spread in
-parentheses, in ps).
+The pad fitted release 1.3 alone. With the bank gates (section 17) the lanes
+moved late, and on release 1.4's layout the pad put them 27.6 and 35.5 ps after
+the free tree, with a skew of 61.9 ps. On the layout of release 1.6's RTL the pad
+still put them 16.7 and 31.1 ps late, so the derivative takes no pad from release
+1.6 on. The groups of both trial layouts are listed below (``make clock-groups``,
+means at SS, spread in parentheses, in ps, run 024).
 
 =======================  ======  ============  ============  ============  ======
-Layout                   Sinks   Free tree     Lane 0        Lane 1        Skew
+Layout                   Sinks   Free tree     Lane 0        Lane 1        Spread
 =======================  ======  ============  ============  ============  ======
-Derivative, release 1.4  17,223  322.4 (19.1)  357.9 (30.2)  350.0 (36.9)  61.9
+Derivative, with the     17,224  304.8 (43.8)  321.5 (36.3)  335.9 (34.8)  64.1
+pad
+Derivative, without      17,224  305.1 (45.1)  304.3 (35.1)  319.7 (35.6)  48.4
+the pad
 =======================  ======  ============  ============  ============  ======
 
-The lanes arrive 27.6 and 35.5 ps after the free tree, and the skew rose from 33.0
-to 61.9 ps. Every slack of the derivative still passes at its sign-off (setup
-+23.0 ps at SS, hold +9.8 ps at FF), so its layout stays release 1.4's in release
-1.5. Taking the pad out or rebalancing the groups is an open point, which needs a
-new layout and sign-off of the derivative.
+Without the pad lane 0 meets the free tree within 1 ps and lane 1 stands 14.6 ps
+later. The skew falls to 48.4 ps at SS, 37.5 ps at TT and 34.5 ps at FF, and hold
+stays met at every corner (+9.4 ps at FF). Setup at SS is +6.7 ps against +12.9
+ps with the pad, because the late lane 1 had lent time to paths from the free
+tree. The layout without the pad is the derivative's layout of record (run 024).
 
 16.7 Closure
 ------------
@@ -1597,17 +1602,16 @@ Release 1.5 keeps release 1.4's RTL and adds the derivative's bank wrapper (sect
 18. Derivative on 256x64 SRAMs
 ==============================
 
-The derivative ``zcr_sram64`` is the block of release 1.4 for a chip whose memory
+The derivative ``zcr_sram64`` is the main line's block for a chip whose memory
 list offers the kit's 256x64 macro and no 128-bit word. Each of the ten banks (the
 four luma banks and the chroma bank of each lane) is built from two
 ``fakeram_256x64`` macros, twenty in all. The derivative takes the main line's
 slot, so its die, its pins and its ports are the main line's, and its registers
-and behaviour are release 1.4's in every cycle. It parts from the main line at
+and behaviour are the main line's in every cycle. It parts from the main line at
 the bank wrapper, so it is synthesized from a design description of its
 own (``design_zcr_sram64.json``), and at the floorplan, where each bank becomes a
 stack of two macros. ``make TARGET PRODUCT=zcr_sram64`` builds it in folders of
-its own. The main line and the compact derivative keep release 1.4's layouts
-(DEF digests b31fb2ad and 7b9d832d).
+its own.
 
 18.1 Targets
 ------------

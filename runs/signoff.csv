@@ -2,48 +2,48 @@ name,figure,value
 zcr,bench_cycles,20212
 zcr,bench_latency_cycles,26
 zcr,bench_pixels_per_cycle,1
-zcr,cell_area_um2,13682.6
+zcr,cell_area_um2,13696
 zcr,core_area_um2,50075.6
 zcr,die_area_um2,52508.9
 zcr,excepted_endpoints,320
 zcr,exceptions,23
-zcr,hold_slack_ns,0.009367
+zcr,hold_slack_ns,0.008994
 zcr,max_delays_ns,0.87
 zcr,period_ns,0.87
-zcr,power_mw,53.054
-zcr,setup_slack_ns,0.01689
-zcr,synth_cells,74716
-zcr,timed_endpoints,89764
-zcr,wire_length_um,582911
+zcr,power_mw,52.9442
+zcr,setup_slack_ns,0.020374
+zcr,synth_cells,74536
+zcr,timed_endpoints,89769
+zcr,wire_length_um,578491
 zcr_compact,bench_cycles,20212
 zcr_compact,bench_latency_cycles,26
 zcr_compact,bench_pixels_per_cycle,1
-zcr_compact,cell_area_um2,13667.7
+zcr_compact,cell_area_um2,13823.8
 zcr_compact,core_area_um2,39849.9
 zcr_compact,die_area_um2,41889
 zcr_compact,excepted_endpoints,320
 zcr_compact,exceptions,23
-zcr_compact,hold_slack_ns,0.009823
+zcr_compact,hold_slack_ns,0.009449
 zcr_compact,max_delays_ns,0.87
 zcr_compact,period_ns,0.87
-zcr_compact,power_mw,53.0263
-zcr_compact,setup_slack_ns,0.023048
-zcr_compact,synth_cells,74716
-zcr_compact,timed_endpoints,89764
-zcr_compact,wire_length_um,531058
+zcr_compact,power_mw,52.9536
+zcr_compact,setup_slack_ns,0.006709
+zcr_compact,synth_cells,74536
+zcr_compact,timed_endpoints,89769
+zcr_compact,wire_length_um,535041
 zcr_sram64,bench_cycles,20212
 zcr_sram64,bench_latency_cycles,26
 zcr_sram64,bench_pixels_per_cycle,1
-zcr_sram64,cell_area_um2,13673.5
+zcr_sram64,cell_area_um2,13738.4
 zcr_sram64,core_area_um2,50075.6
 zcr_sram64,die_area_um2,52508.9
 zcr_sram64,excepted_endpoints,320
 zcr_sram64,exceptions,23
-zcr_sram64,hold_slack_ns,0.009349
+zcr_sram64,hold_slack_ns,0.006082
 zcr_sram64,max_delays_ns,0.87
 zcr_sram64,period_ns,0.87
-zcr_sram64,power_mw,86.0675
-zcr_sram64,setup_slack_ns,0.023561
-zcr_sram64,synth_cells,74430
-zcr_sram64,timed_endpoints,89964
-zcr_sram64,wire_length_um,593457
+zcr_sram64,power_mw,85.9526
+zcr_sram64,setup_slack_ns,0.032966
+zcr_sram64,synth_cells,74790
+zcr_sram64,timed_endpoints,89969
+zcr_sram64,wire_length_um,586156

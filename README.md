@@ -193,7 +193,7 @@ its scripts and settings changes, not their dates.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 20 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the locked bench on `zcr_sram64`'s RTL and its wrapper fault, the unit bench of the framing register, the framing timing bench, the bank access monitor, the lane stop bench, each with its failing cases, the power split's failing inputs, the RTL held to release 1.4's, the mutant proofs, the clock group measurement's failing cases, the flow through placement of all three products, the constraint, floorplan and scan checks, the floorplan check's split-bank faults, the pin check of `zcr_sram64` with its failing cases, the equivalence proof with its failing case that must end as a difference, and the early sign-off of all three |
+| `make ci` | The test command (about 20 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the locked bench on `zcr_sram64`'s RTL and its wrapper fault, the unit bench of the framing register, the framing timing bench, the bank access monitor, the lane stop bench, the flip gating bench on the RTL of the main line and of `zcr_sram64`, each with its failing cases, the power split's failing inputs, the RTL held to release 1.6's, the mutant proofs, the clock group measurement's failing cases, the flow through placement of all three products, the constraint, floorplan and scan checks, the floorplan check's split-bank faults, the pin check of `zcr_sram64` with its failing cases, the equivalence proof with its failing case that must end as a difference, and the early sign-off of all three |
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
 | `make eco` | The scripted hold and setup ECO on the routed database, the layout that sign-off judges |
 | `make signoff` | All three products: a clean build to the ECO layout, its whole sign-off run and the own checks, one product after the other; `make signoff-level PRODUCT=...` runs one |
@@ -203,14 +203,16 @@ its scripts and settings changes, not their dates.
 | `make bank-gate-rules` | Four directed four-state runs of the bank gates: shift with an access pending, capture outside reset, lane 1 stopping, the reader's use of read data; `make bank-gate-rules-bad` shows them failing on seven RTL faults |
 | `make sram64-wrapper-bad` | The locked bench must fail on `zcr_sram64`'s wrapper with its halves' write data swapped |
 | `make lane-stop` | The lane stop and the same-cycle clear at the ports; `make lane-stop-bad` shows it failing on five RTL faults |
+| `make flip-gate` | Rule 1 with a handoff sampled 1 to 31 cycles after the flip's `frame_start`, with a tile without FIRST and with a stale tile in the outgoing lane (with `PRODUCT=zcr_sram64`, on that product's RTL); `make flip-gate-bad` shows it failing on the RTL before the rule 1 gating and on two more faults |
+| `make flip-gate-netlist PRODUCT=...` | The same bench on the product's final netlist with the kit's cell models, also an own check of sign-off (`flip_gate`); `make flip-gate-netlist-bad` shows it failing on a netlist whose gating register never sets |
 | `make feed-trials PRODUCT=...` | The static drop with the straps fed at the north and south ends alone and at the west and east ends alone, from sign-off's power and IR checks in trial configurations |
 | `make drop-trial` | The main line's layout with 6 mW a macro, the trial behind plan section 18.6 |
 | `make clock-groups` | `core_clk` arrivals and skew by group (free tree, each lane, SRAM pins) at SS, TT and FF on the layout that sign-off judged; `make clock-groups-bad` shows it failing |
 | `make equivalence-final` | The final netlist of the product proved equal to its RTL; `make equivalence-final-bad` with its planted faults |
 | `make framing-register` | The unit bench of the framing register |
 | `make framing-timing` | The framing timing bench; `make framing-timing-bad` shows it failing on seven RTL faults |
-| `make history-release RELEASE=1.0` to `1.5` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
-| `make history-rtl` | Lists each file of rtl/ that differs from release 1.4's, and fails if any file but the derivative's bank wrapper differs; `make history-rtl-bad` shows it failing on release 1.0's RTL and on copies with a file changed, added or removed |
+| `make history-release RELEASE=1.0` to `1.6` | An earlier release built from its commit in build/history, each of its products checked against its DEF digest; `make history-release-bad` shows the check failing |
+| `make history-rtl` | Lists each file of rtl/ that differs from release 1.6's, and fails if any file differs; `make history-rtl-bad` shows it failing on release 1.0's RTL and on copies with a file changed, added or removed |
 | `make handoff` | The hand-off views in the product's hand-off folder: GDS, abstract LEF, netlist, SPEF, constraints and timing views of both modes at SS, TT and FF, and the technology script |
 | `make handoff-check` | The checks of the hand-off views, against the layout, sign-off's port slacks and flat timing; `make handoff-check-bad` shows each failing on a planted fault |
 | `make release` | All three products: sign-off with `--release`, one at a time, then the hand-off views written afresh from the layouts that sign-off judged and all their checks, the three products side by side; fails at the first step that fails |
