@@ -21,10 +21,9 @@ feed-trials``) measured what each pair of edges gives alone, in section 1.1.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. The whole sign-off of release 1.4 measured 1.74% (12.2 mV) on the worse rail
-of the main line's layout at 53.05 mW, with the feed above (release 1.3: 2.22% at
-71.50 mW). The figure is an estimate, because the SRAM power rests on its
-typical-only view.
+it. The whole sign-off of release 1.6 measured 1.66% (11.6 mV) on the worse rail
+of the main line's layout at 52.94 mW, with the feed above (run 024). The figure
+is an estimate, because the SRAM power rests on its typical-only view.
 
 ``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
 timing views' pg_pin groups. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V
@@ -34,17 +33,17 @@ at FF.
 -------------------
 
 Sign-off's power and drop checks were run on each product's signed-off layout of
-release 1.4 with the feed points of one pair of edges alone (``make feed-trials
-PRODUCT=...``, each run with its own output folder). The figures are the worse
-rail's, at the workload's power, and rest on the SRAM's typical-only view.
+release 1.6 with the feed points of one pair of edges alone (``make feed-trials
+PRODUCT=...``, each run with its own output folder, run 024). The figures are the
+worse rail's, at the workload's power, and rest on the SRAM's typical-only view.
 
-===========================  ============  ============
+===========================  ============  ===============
 Feed                         ``zcr``       ``zcr_compact``
-===========================  ============  ============
-All four edges               1.74%         1.75%
-North and south strap ends   1.77%         1.76%
-West and east strap ends     23.53%        18.27%
-===========================  ============  ============
+===========================  ============  ===============
+All four edges               1.66%         1.77%
+North and south strap ends   1.68%         1.86%
+West and east strap ends     23.48%        18.27%
+===========================  ============  ===============
 
 The chip mesh must therefore continue the block's M7 straps across both long
 edges, north and south, at their pitch and width. The west and east ends add
@@ -57,8 +56,8 @@ A feed from one long edge alone was not measured.
 The block sits between the tile fetch engine and the output compositor, with its
 long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
 abuts the north edge, which the 380 ps port budget of the source streams
-assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of the
-run-013 layout are summarized below by port, with their span along the edge
+assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of
+release 1.6's layout are summarized below by port, with their span along the edge
 measured from the west end (north and south edges) or from the south end (west
 edge). Pin positions come from the pin placement script and can move in a later
 layout, while their edges and layers stay.
@@ -67,58 +66,58 @@ layout, while their edges and layers stay.
 Port                Bits   Edge    Layer  Span, um
 ==================  =====  ======  =====  ==================
 ``s0_axis_*``       132    north   M5     155.3 to 214.8
-``core_rst_n``      1      north   M5     214.9
-``frame_start``,    3      north   M5     220.7 to 225.7
+``core_rst_n``      1      north   M5     236.5
+``frame_start``,    3      north   M5     225.7 to 230.0
 ``handoff``,
 ``core_clk``
 ``s1_axis_*``       132    north   M5     236.6 to 296.1
-``m_axis_*``        36     south   M5     223.3 to 236.5
-``pwdata``          32     west    M4     1.6 to 115.0
+``m_axis_*``        36     south   M5     214.9 to 227.0
+``pwdata``          32     west    M4     1.3 to 115.0
 ``paddr``,          19     west    M4     1.5 to 115.5
 ``pprot``,
 ``pstrb``
-``psel``,           5      west    M4     2.5 to 8.8
+``psel``,           5      west    M4     1.7 to 9.0
 ``penable``,
 ``pwrite``,
 ``pclk``,
 ``presetn``
-``prdata``,         34     west    M4     1.1 to 8.7
+``prdata``,         34     west    M4     1.6 to 6.5
 ``pready``,
 ``pslverr``
-``scan_in``,        32     west    M4     0.8 to 114.6
+``scan_in``,        32     west    M4     0.8 to 114.5
 ``scan_out``
-``scan_en``         1      west    M4     54.3
-``test_mode``       1      west    M4     51.8
+``scan_en``         1      west    M4     39.1
+``test_mode``       1      west    M4     8.9
 ==================  =====  ======  =====  ==================
 
-The run-013 layout, with its sixteen scan chains, has 428 signal pins (268 north,
-36 south, 124 west).
+Release 1.6's layout, with its sixteen scan chains, has 428 signal pins (268
+north, 36 south, 124 west).
 
 3. Clocks
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The mean clock arrivals at the registers of release 1.4's main
-line are listed below, in ps for a rising edge at the clock pin. They are
-sign-off's figures, from which every port budget counts, and they include the
+are asynchronous. The mean clock arrivals at the registers of release 1.6's main
+line are listed below, in ps for a rising edge at the clock pin (run 024). They
+are sign-off's figures, from which every port budget counts, and they include the
 BUFx2 driver that the constraints put on each input, clock pins too. The earliest
 and latest sinks, the SRAM clock pins among them, are the clock tree arcs of the
 timing views (8.5), which start from an ideal edge at the pin.
 
-=========  ======  ===========  ===========
-Clock      Corner  Release 1.4  Release 1.3
-=========  ======  ===========  ===========
-core_clk   SS      330.9        310.4
-core_clk   TT      243.0        228.1
-core_clk   FF      193.5        181.5
-pclk       SS      192.5        152.8
-pclk       TT      146.3        116.6
-pclk       FF      120.3        96.0
-=========  ======  ===========  ===========
+=========  ======  ===========
+Clock      Corner  Arrival, ps
+=========  ======  ===========
+core_clk   SS      330.1
+core_clk   TT      242.6
+core_clk   FF      193.7
+pclk       SS      167.8
+pclk       TT      130.5
+pclk       FF      109.1
+=========  ======  ===========
 
 Each SRAM bank is clocked through a gate of its own beside its clock pin, hung on
 its lane's tree ahead of the lane's registers (plan section 17.4). The banks'
-pins lead the lanes' registers by 55.8 to 59.6 ps on average at SS.
+pins lead the lanes' registers by 57.5 to 60.5 ps on average at SS.
 
 The chip tree must balance the block's registers against those at the other end
 of each interface, so it reaches the block's clock pin earlier than the
@@ -170,7 +169,7 @@ values are complemented along a chain, and ``scan_out`` carries the complement o
 the last flop's state. ``build/flow/scan_chains_eco.txt`` gives every chain's
 flops in order with the inversion at each position, traced on the layout that
 sign-off judges (8.1). Chain 14 runs on ``pclk`` and every other chain on
-``core_clk``. The chains of the run-013 layout are listed below.
+``core_clk``. The chains of release 1.6's layout are listed below.
 
 ======  ============  ==========  ================================
 Chain   Clock         Flops       Ports
@@ -178,10 +177,10 @@ Chain   Clock         Flops       Ports
 0 to    ``core_clk``  1,148       ``scan_in[n]``, ``scan_out[n]``
 13
 14      ``pclk``      124         ``scan_in[14]``, ``scan_out[14]``
-15      ``core_clk``  1,148       ``scan_in[15]``, ``scan_out[15]``
+15      ``core_clk``  1,149       ``scan_in[15]``, ``scan_out[15]``
 ======  ============  ==========  ================================
 
-The sixteen chains hold 17,344 flops.
+The sixteen chains hold 17,345 flops.
 
 6.2 Test ports
 --------------
@@ -204,22 +203,23 @@ shift clock.
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
 17.6 us at the functional clocks of release 1.2) was measured at the typical
-corner by the whole sign-off of release 1.4's main line. Every figure includes
-the SRAMs through their typical-only view and is an estimate. The SRAM macros'
-figure holds the specification's allowance of 3 mW a macro, which the drop check
-also takes. With the bank clock gates of plan section 17.3 a bank's clock pin
-draws only in the cycles that read or write it, 3.2 to 10.4% of the workload's.
+corner by the whole sign-off of release 1.6's main line (run 024). Every figure
+includes the SRAMs through their typical-only view and is an estimate. The SRAM
+macros' figure holds the specification's allowance of 3 mW a macro, which the drop
+check also takes. With the bank clock gates of plan section 17.3 a bank's clock
+pin draws only in the cycles that read or write it, 3.2 to 10.4% of the
+workload's.
 
-========================  ===========  ===========
-Figure                    Release 1.4  Release 1.3
-========================  ===========  ===========
-Total                     53.05 mW     71.50 mW
-SRAM macros               33.00 mW     51.50 mW
-Clock network             4.94 mW      4.93 mW
-Registers                 9.90 mW      9.89 mW
-Combinational logic       5.21 mW      5.18 mW
-Leakage (in the above)    1.42 mW      1.43 mW
-========================  ===========  ===========
+========================  ===========
+Figure                    Power
+========================  ===========
+Total                     52.94 mW
+SRAM macros               33.00 mW
+Clock network             4.98 mW
+Registers                 9.88 mW
+Combinational logic       5.08 mW
+Leakage (in the above)    1.43 mW
+========================  ===========
 
 8. Hand-off views
 =================
@@ -229,12 +229,12 @@ Leakage (in the above)    1.42 mW      1.43 mW
 
 ``make handoff`` writes the main line's views into ``build/handoff`` from the
 layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
-its GDS and netlist (release 1.4's layout, run 019). The hold ECO on the routed database (``make eco``) writes
-that layout from ``6_final``, and it is the final layout in this section. The
-ECO is applied because the routed layout at 0.870 ns missed hold at FF by
-5.1 ps in sign-off (plan section 15.6). The views of releases 1.0 to 1.3 are
-made at their own commits (section 9), and the derivative's are described in
-section 10.4.
+its GDS and netlist (release 1.6's layout, run 024). The hold ECO on the routed
+database (``make eco``) writes that layout from ``6_final``, and it is the final
+layout in this section. The ECO is applied because the routed layout at 0.870 ns
+missed hold at FF by 5.1 ps in sign-off (plan section 15.6). The views of releases
+1.0 to 1.5 are made at their own commits (section 9), and the derivatives' are
+described in sections 10.4 and 11.4.
 
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
 ``HANDOFF_GDS_SOURCE`` and ``HANDOFF_NETLIST_SOURCE``, the sign-off run of that
@@ -549,14 +549,14 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.5, the three products, from its sources and
+``make release`` builds release 1.6, the three products, from its sources and
 hands them off in one run, and fails at the first step that fails. Its steps are
 listed below. Sign-off runs one product at a time, the main line first, since the
 derivative on 256x64 SRAMs takes its pins from the main line's placement, and each
 hand-off step runs the three products side by side, four sessions each, each
 product writing into folders of its own. Each step's time and verdict are written
 to ``build/release/times.txt``, and its log to ``build/release``. The times of the
-release run from a clean clone are in run 023 (158 min in all).
+release run from a clean clone are in run 025.
 
 ========================================  ==================================================
 Step                                      Runs
@@ -577,20 +577,21 @@ Step                                      Runs
                                           as the hand-off layout among them
 ========================================  ==================================================
 
-Earlier releases are rebuilt from their commits. ``make history-release
-RELEASE=1.0``, ``1.1``, ``1.2``, ``1.3``, ``1.4`` or ``1.5`` checks the release
-commit (e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646 or 7490e77) out as a work
+Each release is rebuilt from its commit. ``make history-release RELEASE=1.0``,
+``1.1``, ``1.2``, ``1.3``, ``1.4``, ``1.5`` or ``1.6`` checks the release commit
+(e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646, 7490e77 or 4d79fe8) out as a work
 tree under ``build/history``, runs the commit's own layout targets there, one
 product after the other, and fails unless the md5 digest of each final DEF starts
 with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``, ``12da6106`` and
 ``417375b2`` for the two products of release 1.3, ``b31fb2ad`` and ``7b9d832d``
-for those of release 1.4, and these two and ``b3a70145`` for the three of release
-1.5). Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s
-and 969 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s
-and 455 s, each from an empty history folder. Release 1.5's three
-products matched in 408 s, 391 s and 420 s from an empty history folder. The views of
-an earlier release come from the commit's own ``make release`` in that work tree,
-as in runs 009, 012, 014, 018, 020 and 023.
+for those of release 1.4, these two and ``b3a70145`` for the three of release 1.5,
+and ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of release 1.6).
+Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and
+969 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and
+455 s, each from an empty history folder. Release 1.5's three products matched in
+408 s, 391 s and 420 s from an empty history folder. The views of an earlier
+release come from the commit's own ``make release`` in that work tree, as in runs
+009, 012, 014, 018, 020, 023 and 025.
 
 
 10. Compact derivative
@@ -601,8 +602,8 @@ The compact derivative, ``zcr_compact``, is the same block in a die of 359.964 b
 and a compositor. Its netlist, ports, registers, constraints, resets, scan
 chains, test ports and timing budgets are the main line's, and sections 3 to 6
 hold for it with the figures below. Every figure is from the sign-off run of the
-derivative's layout after its ECO (run 015), and those that involve the SRAMs
-rest on their typical-only view and are estimates.
+derivative's layout of release 1.6 after its ECO (run 024), and those that involve
+the SRAMs rest on their typical-only view and are estimates.
 
 10.1 Power feed
 ---------------
@@ -614,11 +615,10 @@ ends on each rail along the north and south edges and 26 M6 strap ends on each
 rail along each of the west and east edges (``signoff/zcr_compact_power_sources.toml``,
 written from the layout by ``make power-sources PRODUCT=zcr_compact`` and held to
 it by the own check ``power_sources``). With that feed, sign-off measured a
-static drop of 1.75% (12.3 mV) on the worse rail at 53.03 mW in release 1.4
-(2.13% at 71.50 mW in release 1.3), against the block's budget of 3%. Fed at the
-north and south strap ends alone it drops 1.76%, and at the west and east ends
-alone 18.27% (section 1.1), so the neighbours that abut its long edges must carry
-the M7 straps through.
+static drop of 1.77% (12.4 mV) on the worse rail at 52.95 mW, against the block's
+budget of 3%. Fed at the north and south strap ends alone it drops 1.86%, and at
+the west and east ends alone 18.27% (section 1.1), so the neighbours that abut its
+long edges must carry the M7 straps through.
 
 10.2 Pins
 ---------
@@ -632,45 +632,56 @@ north, 36 south and 124 west.
 Port                                Bits   Edge    Layer  Span, um
 ==================================  =====  ======  =====  ==============
 ``s0_axis_*``                       132    north   M5     126.0 to 171.8
-``core_rst_n``                      1      north   M5     171.9
-``frame_start``, ``handoff``,       3      north   M5     179.2 to 183.7
+``core_rst_n``                      1      north   M5     179.5
+``frame_start``, ``handoff``,       3      north   M5     173.3 to 180.1
 ``core_clk``
 ``s1_axis_*``                       132    north   M5     188.4 to 234.2
 ``m_axis_*``                        36     south   M5     171.9 to 188.3
-``pwdata``                          32     west    M4     0.8 to 114.2
-``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.4 to 113.2
-``psel``, ``penable``, ``pwrite``,  5      west    M4     108.2 to 114.1
+``pwdata``                          32     west    M4     1.7 to 115.0
+``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.5 to 115.5
+``psel``, ``penable``, ``pwrite``,  5      west    M4     1.0 to 8.8
 ``pclk``, ``presetn``
-``prdata``, ``pready``,             34     west    M4     107.1 to 114.3
+``prdata``, ``pready``,             34     west    M4     0.8 to 8.7
 ``pslverr``
-``scan_in``, ``scan_out``           32     west    M4     2.1 to 115.5
-``scan_en``                         1      west    M4     58.5
-``test_mode``                       1      west    M4     110.8
+``scan_in``, ``scan_out``           32     west    M4     1.1 to 114.6
+``scan_en``                         1      west    M4     56.3
+``test_mode``                       1      west    M4     3.0
 ==================================  =====  ======  =====  ==============
 
 10.3 Clocks
 -----------
 
-The mean clock arrivals at the registers of the derivative's layout in release
-1.4 are listed below, in ps, as in section 3. The chip tree reaches the block's
-clock pins earlier than the neighbours' registers by about these figures.
+The mean clock arrivals at the registers of the derivative's layout are listed
+below, in ps, as in section 3. The chip tree reaches the block's clock pins
+earlier than the neighbours' registers by about these figures.
 
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      349.3       330.9
-core_clk   TT      257.2       243.0
-core_clk   FF      205.6       193.5
-pclk       SS      150.2       192.5
-pclk       TT      116.5       146.3
-pclk       FF      97.0        120.3
+core_clk   SS      311.0       330.1
+core_clk   TT      228.9       242.6
+core_clk   FF      182.7       193.7
+pclk       SS      145.7       167.8
+pclk       TT      109.9       130.5
+pclk       FF      89.8        109.1
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 61.9 ps and the skew at the port
-registers 37.1 ps. Each lane gate's clock input has one more buffer than in the
-main line (plan section 16.6). That pad was set when the lanes ran 15 to 18 ps
-ahead of the free tree; with the bank gates of release 1.4 the lanes run 28 to 36
-ps behind it at SS, and every slack still passes.
+The ``core_clk`` skew at the registers is 48.4 ps and the skew at the port
+registers 25.2 ps. The derivative takes no lane pad, so its lane gates hang on
+the tree as the main line's do (plan section 16.6). The mean arrivals of its
+``core_clk`` groups are listed below, in ps, with the spread of all registers
+(``make clock-groups PRODUCT=zcr_compact``).
+
+======  =========  ======  ======  ======
+Corner  Free tree  Lane 0  Lane 1  Spread
+======  =========  ======  ======  ======
+SS      305.1      304.3   319.7   48.4
+TT      228.7      222.3   235.5   37.5
+FF      185.4      176.4   188.1   34.5
+======  =========  ======  ======  ======
+
+At SS lane 0 meets the free tree within 1 ps and lane 1 arrives 14.6 ps later.
+Every slack passes, with +6.7 ps of setup at SS and +9.4 ps of hold at FF.
 
 10.4 Views
 ----------
@@ -688,7 +699,7 @@ failing cases of section 8.6 on them. Section 8.8 applies to them too.
 11. Derivative on 256x64 SRAMs
 ==============================
 
-The derivative ``zcr_sram64`` is the block of release 1.4 with each SRAM bank
+The derivative ``zcr_sram64`` is the main line's block with each SRAM bank
 built from two ``fakeram_256x64`` (plan section 18), for a chip whose memory list
 has no 128-bit word. It takes the main line's slot: its die, pins, ports,
 registers, constraints, resets, scan chains, test ports and timing budgets are the
@@ -703,11 +714,12 @@ The feed condition of section 1 holds unchanged: the derivative has the main
 line's grid, straps and strap ends (``signoff/zcr_sram64_power_sources.toml``, the
 main line's 414 feed points, written from its layout by ``make power-sources
 PRODUCT=zcr_sram64`` and held to it by the own check ``power_sources``), and its
-supply pins are the main line's. With that feed sign-off measured a static drop of 2.62% (18.32 mV) on the
-worse rail at 86.07 mW, against the block's budget of 3%, with twenty macros at 3 mW each.
-Fed at the north and south strap ends alone it drops 2.67%, and at the west and
-east ends alone 36.19% (``make feed-trials PRODUCT=zcr_sram64``, estimates), so
-the neighbours that abut its long edges must carry the M7 straps through.
+supply pins are the main line's. With that feed sign-off measured a static drop
+of 2.66% (18.6 mV) on the worse rail at 85.95 mW (run 024), against the block's
+budget of 3%, with twenty macros at 3 mW each. Fed at the north and south strap
+ends alone it drops 2.69%, and at the west and east ends alone 36.09% (``make
+feed-trials PRODUCT=zcr_sram64``, run 024, estimates), so the neighbours that abut
+its long edges must carry the M7 straps through.
 
 11.2 Pins
 ---------
@@ -727,19 +739,20 @@ below, in ps, as in section 3.
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      369.9       330.9
-core_clk   TT      275.5       243.0
-core_clk   FF      221.8       193.5
-pclk       SS      187.6       192.5
-pclk       TT      140.7       146.3
-pclk       FF      114.8       120.3
+core_clk   SS      337.2       330.1
+core_clk   TT      247.4       242.6
+core_clk   FF      197.3       193.7
+pclk       SS      174.5       167.8
+pclk       TT      130.2       130.5
+pclk       FF      105.1       109.1
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 30.8 ps and the skew at the port
-registers 17.5 ps (run 021). The free tree and the two lanes arrive within 8.8 ps
-of each other at SS (``make clock-groups PRODUCT=zcr_sram64``). The derivative's registers are clocked about 39 ps
-later than the main line's at SS, so a chip that takes it in the main line's slot
-must allow for that at the block's ports, whose budgets section 5 gives.
+The ``core_clk`` skew at the registers is 48.3 ps and the skew at the port
+registers 29.3 ps (run 024). The two lanes arrive 21.5 and 16.0 ps after the free
+tree at SS (``make clock-groups PRODUCT=zcr_sram64``). The derivative's registers
+are clocked about 7 ps later than the main line's at SS, so a chip that takes it
+in the main line's slot must allow for that at the block's ports, whose budgets
+section 5 gives.
 
 11.4 Views
 ----------

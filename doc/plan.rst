@@ -600,8 +600,8 @@ domain each, as listed below. No chain ends on a synchronizer's first stage.
 =========  ============  ==============  ===============================================
 Chains     Clock         Scan flops      Ports
 =========  ============  ==============  ===============================================
-0 to 13,   ``core_clk``  1,148           ``scan_in[13:0]``, ``scan_in[15]``,
-15                                       ``scan_out[13:0]``, ``scan_out[15]``
+0 to 13,   ``core_clk``  1,148, chain    ``scan_in[13:0]``, ``scan_in[15]``,
+15                       15 1,149        ``scan_out[13:0]``, ``scan_out[15]``
 14         ``pclk``      124             ``scan_in[14]``, ``scan_out[14]``
 =========  ============  ==============  ===============================================
 
@@ -1291,10 +1291,9 @@ pessimism removal gives back about 5 ps at FF, against about 26 ps on one leaf
 (run 013). The flow cannot size a pad for that offset at the tree stage, because
 its estimate there, on global routes after the builder's own repair, ranks the
 groups the other way: the lanes at 376.0 and 371.1 ps and the free tree at 365.7
-ps (mean late arrivals at SS, run 015). The pad is therefore a setting of the
-derivative, taken from the measured offset: one ``BUFx4f`` ahead of each lane
-gate's clock input, placed beside the gate (``CLOCK_LANE_PAD``). The main line
-takes none (section 17.6 gives its groups in release 1.4).
+ps (mean late arrivals at SS, run 015). Release 1.3 therefore set a pad in the
+derivative's settings, taken from the measured offset: one ``BUFx4f`` ahead of
+each lane gate's clock input, placed beside the gate. The main line took none.
 
 The mean arrivals at SS are listed below, with each group's spread in
 parentheses, in ps. The skew is the spread of all register clock arrivals, as
@@ -1581,22 +1580,26 @@ as they are.
 17.6 Results
 ------------
 
-The whole sign-off of the main line's layout gave 53.05 mW at the workload, of
-which 30 mW is the allowance and 1.65 mW the macros' clock pins, against 71.50
-mW in release 1.3 and the 53.1 mW expected in section 17.3. The power goal of
-each product's sign-off configuration is therefore set at 55.0 mW, below the
-60.0 mW target. The drop falls with the current, from 2.22% to 1.74%. Run 019
-lists every figure of both products with release 1.3's beside it.
+The whole sign-off of release 1.4's main line layout gave 53.05 mW at the
+workload, of which 30 mW is the allowance and 1.65 mW the macros' clock pins,
+against 71.50 mW in release 1.3 and the 53.1 mW expected in section 17.3. The
+power goal of each product's sign-off configuration is therefore set at 55.0 mW,
+below the 60.0 mW target. The drop falls with the current, from 2.22% to 1.74%.
+Run 019 lists every figure of both products with release 1.3's beside it. On
+release 1.6's layout the main line draws 52.94 mW at the workload (run 024).
 
 17.7 Releases
 -------------
 
-The RTL of release 1.4 differs from release 1.3's in the lane alone. ``make
-history-release RELEASE=1.3`` rebuilds both products of release 1.3 from its
-commit and checks both layouts' digests, ``RELEASE=1.4`` those of release 1.4,
-and ``RELEASE=1.5`` the layouts of release 1.5's three products.
-Release 1.5 keeps release 1.4's RTL and adds the derivative's bank wrapper (section
-18), and ``make history-rtl`` fails on a difference in any other file.
+The RTL of release 1.4 differs from release 1.3's in the lane alone. Release 1.5
+keeps release 1.4's RTL and adds the derivative's bank wrapper (section 18).
+Release 1.6 differs from release 1.5 in the frame sequencer (section 8.3) and in
+the compact derivative's settings, which no longer pad its lanes (section 16.6).
+``make history-release RELEASE=1.3`` rebuilds both products of release 1.3 from
+its commit and checks both layouts' digests, ``RELEASE=1.4`` those of release
+1.4, ``RELEASE=1.5`` the layouts of release 1.5's three products and
+``RELEASE=1.6`` those of release 1.6's three. ``make history-rtl`` holds rtl/ to
+release 1.6's and fails on any file that differs, is added or is removed.
 
 
 18. Derivative on 256x64 SRAMs
@@ -1628,7 +1631,7 @@ Die                            the main line's, 451.224 x 116.370 um, at most
                                52,510 um2
 Pins                           every pin of the main line at the same position,
                                on the same edge and layer
-Ports and registers            release 1.4's in every cycle, latency 26 cycles,
+Ports and registers            the main line's in every cycle, latency 26 cycles,
                                throughput 1.0 pixel per cycle
 Outline bands                  the main line's, core aspect ratio 3.6 to 4.4,
                                starting utilization 45% to 55%
@@ -1677,10 +1680,10 @@ is unchanged. The project's model of the half macro
 (``tb/models/fakeram_256x64.sv``) behaves as the 256x128 model on a 64-bit word,
 and the testbench and sign-off use it for the derivative.
 
-The derivative's netlist holds 74,450 cells and 17,351 registers, against 74,716
-cells and the same registers in the main line. Synthesis maps the arithmetic a
-little differently for the other netlist, with fewer majority, XOR and OA222
-cells (151, 267 and 117 fewer), and the registers are the same. Synthesis estimated that the
+The derivative's netlist holds 74,790 cells and 17,352 registers, against 74,536
+cells and the same registers in the main line (run 024). Synthesis maps the
+arithmetic a little differently for the other netlist, and the registers are the
+same. On run 021's netlist synthesis estimated that the
 layout would miss the period by 4 ps. The placed design met it with +4.4 ps at SS
 and starts at 51.0% utilization, against 51.04% in the main line (run 021).
 
@@ -1763,11 +1766,12 @@ The far branches start at the lane tree's first buffer, where their first
 buffers stood beside it and the lane gate, and that spot was the block's worst for
 the drop (section 18.6). Moving them towards their banks put them inside a bank,
 and legalisation returned them; on the layout of record they are staggered along
-the channel instead. Its tree stage gave advances of 34.9 to 49.5 ps at SS for the
+the channel instead. Its tree stage gave advances of 42.2 to 60.1 ps at SS for the
 banks with far branches (luma banks 0 and 1 and the chroma bank of each lane) and
-73.5 to 79.3 ps for luma banks 2 and 3, and its hold repair put in 2,372 buffers,
-against 1,834 in the main line of release 1.4. The worst macro input and the
-block's hold then close at +9.3 ps at FF (run 021).
+82.0 to 92.5 ps for luma banks 2 and 3, and its hold repair put in 2,129 buffers,
+against 2,002 in the main line. In sign-off the worst macro input has +16.6 ps of
+hold at FF, and the block's worst hold, +6.1 ps at FF, lies on an APB input
+(estimates on the typical-only view, run 024).
 
 18.5 Power
 ----------
@@ -1794,9 +1798,9 @@ data pins split between the halves and draw what one macro's did, and the double
 address and control pins add less than 0.1 mW, since all of the macros' other
 pins drew 0.086 mW (section 17.1). The derivative's sign-off configuration sets
 its goal at 88.0 mW, the derivation and 2 mW for the hold buffers and wires that
-the shorter advance brings. Sign-off's macro power on the derivative's layouts is
-65.95 mW, the 60 mW of allowance for twenty macros and their own 5.95 mW (run
-021).
+the shorter advance brings. Sign-off measured 85.95 mW at the workload on the
+derivative's layout of release 1.6, of which 65.95 mW is macro power, the 60 mW
+of allowance for twenty macros and their own 5.95 mW (run 024).
 
 The specification's limits of ``zcr_sram64`` set no limit on the power at the
 workload. The target of 60.0 mW of section 17.6 is the main line's, and the
@@ -1849,10 +1853,10 @@ pins. The derivative therefore keeps the main line's grid, straps and 414 feed
 points, and its supply pins are the main line's. Instead the cluster is taken
 apart: the far branches' first buffers stand 8 um a bank slot north and south of
 the lane tree's first buffer along the channel (``CLOCK_BRANCH_STAGGER`` in
-``flow/zcr_sram64.mk``). The whole sign-off of that layout, the layout of record
-(run 021, layout 4), measured 2.62% (18.32 mV) on VDD and 2.53% on VSS at 86.07
-mW, the worst spot still beside lane 0's root buffer. The chip mesh must continue
-the M7 straps across both long edges as for the main line.
+``flow/zcr_sram64.mk``). The layout of record of release 1.6 measures 2.66%
+(18.59 mV) on VDD and 2.56% on VSS at 85.95 mW in its whole sign-off (run 024),
+the worst spot beside lane 0's root buffer. The chip mesh must continue the M7
+straps across both long edges as for the main line.
 
 18.7 Closure and checks
 -----------------------
@@ -1869,10 +1873,10 @@ banks into halves and breaks them, and it must report a bank without macros, a
 bank with one half, two overlapping halves, a half whose pins face away and a high
 half left unflipped.
 
-The whole sign-off of the layout of record gave SIGNOFF PASS with 28 checks
-passed (run 021): setup +23.6 ps at SS, hold +9.3 ps at FF, 86.07 mW at the
-workload and a drop of 2.62% (estimates on the typical-only view), 84,010 placed
-cells, and every own check passing, the pins among them.
+The whole sign-off of release 1.6's layout of record gave SIGNOFF PASS with 28
+checks passed (run 024): setup +33.0 ps at SS, hold +6.1 ps at FF, 85.95 mW at
+the workload and a drop of 2.66% (estimates on the typical-only view), 84,926
+placed cells, and every own check passing, the pins among them.
 
 CI runs the derivative's synthesis and placement, its early sign-off, the
 floorplan and scan check, the pin check against the main line's placed design,
@@ -1881,7 +1885,4 @@ and the locked bench on its RTL, with the wrapper fault that the bench must fail
 ``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
 its RTL outside CI. ``make release`` builds and signs off the three products one
 at a time, and writes and checks the hand-off views of all three. Its run from a
-clean clone of release 1.5's commit (run 023) rebuilt the layout of record to the
-same DEF digest (b3a70145) and signed it off with ``--release``: 29 checks passed,
-``record`` 18 of 18 against run 021's figures, every own check and every hand-off
-check passing.
+clean clone of release 1.6's commit is run 025.

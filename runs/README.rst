@@ -379,3 +379,23 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,034 / 83,686 / 84,010
      - 023_release_1_5.rst
+   * - compact derivative with the lane pad on release 1.6's RTL
+     - b95f312
+     - routed, ECO; sign-off's slack check alone: lanes 16.7 and 31.1 ps after the free tree at SS, register spread 64.1 ps; the pad was then taken out
+     - +12.9 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - 024_rule1_gating.rst
+   * - release 1.6 layouts, sign-off of record
+     - 01a7835 (zcr), cb12a5a
+     - rule 1 gating with a pending handoff; make signoff-level with --record from a clean clone, three products: SIGNOFF PASS (28 passed) each, every own check passing with flip_gate, digests 680a1f72, 64163d2a (no lane pad) and dc676718
+     - +20.4 / +6.7 / +33.0 (sign-off)
+     - 0
+     - +9.0 / +9.4 / +6.1 (sign-off)
+     - 0
+     - 0
+     - 84,245 / 85,811 / 84,926
+     - 024_rule1_gating.rst
