@@ -56,7 +56,7 @@ commit runs up to d = 31 and for every stale-tile run, and ``lane_status`` in th
 sweep. With the fix the outgoing lane's ``tready`` is low for exactly one cycle,
 s + 7 (s + 35 with a commit), for d up to 4 (32 with a commit), and a later
 handoff holds it low until the fourth cycle after the handoff. The window with a
-commit is d = 1 to 31, not about 33 as first estimated.
+commit is d = 1 to 31.
 
 ``make equivalence-final`` proved each product's final netlist equal to its RTL
 in 27 to 28 s (exit 0, registers not paired, functional mode).

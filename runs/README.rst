@@ -399,3 +399,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,245 / 85,811 / 84,926
      - 024_rule1_gating.rst
+   * - release 1.6
+     - 4d79fe8
+     - make release from a clean clone, three products, 149 min: SIGNOFF PASS with --release for zcr (digest 680a1f72), zcr_compact (64163d2a) and zcr_sram64 (dc676718), 29 passed and record 18 of 18 each, every own check passing with flip_gate, the hand-off views of the three written and checked with all 16 failing cases each
+     - +20.4 / +6.7 / +33.0 (sign-off)
+     - 0
+     - +9.0 / +9.4 / +6.1 (sign-off)
+     - 0
+     - 0
+     - 84,245 / 85,811 / 84,926
+     - 025_release_1_6.rst

@@ -24,77 +24,89 @@ It comes as three products from one RTL and one constraint set:
 
 ## Status
 
-**Release 1.5 is commit 7490e77** (run 023): `make release` from a clean clone
-of that commit, with the locked limits beside it, built and signed off the three
+**Release 1.6 is commit 4d79fe8** (run 025): `make release` from a clean clone of
+that commit, with the locked limits beside it, built and signed off the three
 products one at a time and wrote and checked their hand-off views, `release: PASS
-in 158 min`. Each product gave SIGNOFF PASS with `--release`, 29 checks passed,
-nothing open, `record` 18 of 18, and every own check passing: `zcr` at release
-1.4's DEF digest b31fb2ad (2416 s), `zcr_compact` at 7b9d832d (2335 s) and
-`zcr_sram64` at b3a70145 (2647 s), the digest of its layout of record (run 021),
-its 430 pins equal to the main line's. The views of the three were written afresh
-from those layouts and every hand-off check and all 16 failing cases of each
-passed (876 s, 1127 s and 112 s, the three products side by side). CI (`.ci/run`)
-passed on a clean checkout of 7490e77 in 15 min 11 s; the later commits change
-documents and add release 1.5 to the table of history builds.
+in 149 min`. Each product gave SIGNOFF PASS with `--release`, 29 checks
+passed, nothing open, `record` 18 of 18 against the runs of record (run 024), and
+every own check passing: `zcr` at DEF digest 680a1f72 (2591 s), `zcr_compact`
+at 64163d2a (2221 s) and `zcr_sram64` at dc676718 (2116 s), its 430 pins
+equal to the main line's. The views of the three were written afresh from those
+layouts, and every hand-off check and all 16 failing cases of each passed
+(923 s, 986 s and 105 s, the three products side by side). CI (`.ci/run`)
+passed on a clean checkout beside the release run, in 15 min 50 s. The commits
+after 4d79fe8 change documents and pictures and add release 1.6 to the table of
+history builds, which the release does not read.
+
+Release 1.6 gates the outgoing lane at rule 1 for one cycle also when a handoff
+that counts after the flip's frame start is pending, so that the lane empties its
+buffers and realigns on the next FIRST tile (plan section 8.3, run 024). The flip
+gating bench (`make flip-gate`) fails on release 1.5's frame sequencer and passes
+on the RTL of every product and, as the own check `flip_gate`, on each product's
+final netlist. All three products were laid out
+again from that RTL, and the compact derivative no longer takes a lane pad (plan
+section 16.6).
 
 `zcr_sram64` is the derivative for a chip whose memory list offers the kit's
 256x64 macro and no 128-bit word. Each bank's wrapper builds the 128-bit word from
 a low and a high half, stacked and flipped in the main line's bank column so that
 both clock pins meet beside the bank's clock gate, which drives both. Only that
-product's design description names the wrapper, so the main line's netlist and
-both earlier layouts stay release 1.4's. The derivative takes every pin, supply
-pins included, from the main line's placement and grid and is held to them pin by
-pin. With twenty macros at the specification's 3 mW each it carries about 86 mW;
-on the main line's grid its drop came to 2.96 to 3.11% while the first buffers
-of its far clock branches stood in one cluster at each lane root, and to
-2.62% at 86.07 mW once they were staggered along the channel (run 021). Figures that
-involve the SRAMs rest on their typical-only view and are estimates (E).
+product's design description names the wrapper. The derivative takes every pin,
+supply pins included, from the main line's placement and grid and is held to them
+pin by pin. With twenty macros at the specification's 3 mW each it carries about
+86 mW, and its far clock branches start staggered along the channel, which keeps
+its drop at 2.66% (plan section 18.6). Figures that involve the SRAMs rest on
+their typical-only view and are estimates (E).
 
 | Target | Limit | `zcr` | `zcr_compact` | `zcr_sram64` | Source |
 |---|---|---|---|---|---|
-| Power at the workload | at most 60.0 mW (main line), goals 55.0 / 55.0 / 88.0 mW | 53.05 mW (E) | 53.03 mW (E) | 86.07 mW (E) | sign-off, run 023 |
+| Power at the workload | at most 60.0 mW (main line), goals 55.0 / 55.0 / 88.0 mW | 52.94 mW (E) | 52.95 mW (E) | 85.95 mW (E) | sign-off |
 | SRAM macros and allowance | 3 mW a macro | 10, 30 mW | 10, 30 mW | 20, 60 mW (macro power 65.95 mW) | sign-off |
-| Core clock at SS, 0.63 V, 100 C | 0.870 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +16.9 ps (E) | +23.0 ps (E) | +23.6 ps (E) | sign-off |
-| Hold at FF (and SS, TT) | uncertainty 10 ps | +9.4 ps (SS +27.9, TT +15.9) (E) | +9.8 ps (SS +28.0, TT +16.0) (E) | +9.3 ps (SS +24.7, TT +15.7) (E) | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.870 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +20.4 ps (E) | +6.7 ps (E) | +33.0 ps (E) | sign-off |
+| Hold at FF (and SS, TT) | uncertainty 10 ps | +9.0 ps (SS +27.9, TT +15.7) (E) | +9.4 ps (SS +28.0, TT +15.7) (E) | +6.1 ps (SS +27.1, TT +13.6) (E) | sign-off |
 | APB clock | 5 ns, asynchronous | met | met | met | sign-off |
-| Scan shift mode | 10 ns, 2 ns port budgets | setup +628.9 ps | setup +607.4 ps | setup +618.9 ps, hold +9.3 ps | sign-off |
-| Port budgets | 380 / 430 / 2,500 ps | met, port skew 33.4 ps | met, port skew 37.1 ps | met, port skew 17.5 ps | sign-off |
-| `core_clk` skew | none (builder's target 30 ps) | 50.2 ps | 61.9 ps | 30.8 ps | sign-off |
+| Scan shift mode | 10 ns, 2 ns port budgets | setup +569.7 ps | setup +620.0 ps | setup +613.9 ps, hold +6.1 ps | sign-off |
+| Port budgets | 380 / 430 / 2,500 ps | met, port skew 21.8 ps | met, port skew 25.2 ps | met, port skew 29.3 ps | sign-off |
+| `core_clk` skew | none (builder's target 30 ps) | 34.7 ps | 48.4 ps | 48.3 ps | sign-off |
 | Throughput | 1.0 pixel per cycle through a full handoff | 1.0 | 1.0 | 1.0 | bench `workload` |
 | Latency | at most 32 cycles, 26 as release 1.4 | 26 cycles | 26 cycles | 26 cycles | bench `workload` |
-| Size | about 50,000 cells (estimate), planned 82,000, ceiling 100,000 | 74,716 synthesized, 84,034 placed | 74,716, 83,686 | 74,430, 84,010 placed | sign-off |
+| Size | about 50,000 cells (estimate), planned 82,000, ceiling 100,000 | 74,536 synthesized, 84,245 placed | 74,536, 85,811 | 74,790, 84,926 placed | sign-off |
 | Luma taps per axis | planned 4, accepted 2 to 6 | 2, the linear table | 2, the linear table | 2, the linear table | RTL, plan section 12 |
 | Die area | 52,510 um2 / 41,894 um2 / 52,510 um2 | 52,508.9 um2 | 41,889.0 um2 | 52,508.9 um2 | sign-off |
 | Pins | the main line's (zcr_sram64) | | | 430 of 430 equal | own check |
-| SLVT share | at most 35% | 12.4% | 11.4% | 13.8% | own check |
+| SLVT share | at most 35% | 13.4% | 14.4% | 14.0% | own check |
 | Grid share of M6 / M7 tracks | at most 30% each | 20.7% / 24.4% | 20.7% / 24.6% | 20.7% / 24.4% | own check |
-| Static IR drop (3 mW per SRAM) | at most 3% per rail | 1.74% at 53.05 mW (E) | 1.75% at 53.03 mW (E) | 2.62% at 86.07 mW (E), VSS 2.53% | sign-off |
+| Static IR drop (3 mW per SRAM) | at most 3% per rail | 1.66% at 52.94 mW (E) | 1.78% at 52.95 mW (E) | 2.66% at 85.95 mW (E) | sign-off |
 | Shapes on M8, M9, V7, V8, V9, Pad | none | none | none | none | own check |
-| Outline | the product's fixed core and bands | 3.99:1, 51.0% start, 55.7% final | 3.17:1, 64.1% start, 70.0% final | 3.99:1, 51.0% start, 55.7% final | own check |
-| Scan | chains of at most 1,200 flops | 16 chains, longest 1,148 | 16 chains, longest 1,148 | 16 chains, 17,344 flops | own check |
+| Outline | the product's fixed core and bands | 3.99:1, 51.0% start, 55.8% final | 3.17:1, 64.1% start, 70.4% final | 3.99:1, 51.0% start, 55.9% final | own check |
+| Scan | chains of at most 1,200 flops | 16 chains, longest 1,149 | 16 chains, longest 1,149 | 16 chains, 17,345 flops | own check |
+| Rule 1 gating with a pending handoff | the outgoing lane realigns (plan section 8.3) | bench passes on the final netlist | passes | passes | own check `flip_gate` |
 | DRC, LVS | kit deck, no class beyond a stock block's | 0 violations, clean | 0 violations, clean | 0 violations, clean | sign-off |
 | Coverage | 90% lines and branches | 99.3% / 98.4% | 99.3% / 98.4% | 99.3% / 98.4% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off |
 
-Every figure of the table is from the sign-off runs of release 1.5 (run 023,
-commit 7490e77), which repeated the runs of record (run 019 for `zcr` and
-`zcr_compact`, run 021 for `zcr_sram64`) with `record` 18 of 18 for each.
+Every figure of the table is from the sign-off runs of record of release 1.6's
+three layouts (run 024, with `--record`, from a clean clone), which the release
+run repeated with `record` 18 of 18 for each (run 025, commit 4d79fe8).
 
 The drop holds with the straps fed at their ends on all four edges. Fed at the
-north and south strap ends alone the main line drops 1.77% and the compact
-derivative 1.76%; fed at the west and east ends alone they drop 23.5% and 18.3%,
+north and south strap ends alone the main line drops 1.68% and the compact
+derivative 1.86%; fed at the west and east ends alone they drop 23.5% and 18.3%,
 so the chip mesh must continue the M7 straps across both long edges (integration
-notes, section 1.1). `zcr_sram64` drops 2.67% fed at the north and south strap ends alone and 36.19%
-at the west and east ends alone.
+notes, section 1.1). `zcr_sram64` drops 2.69% fed at the north and south
+strap ends alone and 36.09% at the west and east ends alone (run 024).
 
 Equivalence: sign-off's `equiv` check proves each layout's netlist equal to its
 synthesized netlist at every compare point, and its `rtl` check holds the layout's
 netlist to the RTL register by register, with the multiplier products, squares and
 sums proved and the rest resting on 20,000 random cycles where it says so. `make
 equivalence-final` proves each product's final netlist equal to its RTL at every
-output and SRAM pin, in functional mode and without pairing registers (run 017;
-`zcr_sram64` in run 021, with its twenty macros compared at their pins).
+output and SRAM pin, in functional mode and without pairing registers (run 024,
+27 to 28 s each).
 
+**Release 1.6 is commit 4d79fe8** (run 025): rule 1 gates the outgoing lane with a
+pending handoff, the three products laid out again, the compact derivative
+without the lane pad.
 **Release 1.5 is commit 7490e77** (run 023): the derivative on 256x64 SRAMs added.
 **Release 1.4 is commit 7a71646** (run 020): each SRAM bank's clock gated by its
 accesses, both products laid out again, power 53.05 and 53.03 mW (E).
@@ -104,18 +116,25 @@ the hold ECO on the routed database (plan section 15). **Release 1.1 is commit
 980fcde** (run 012): release 1.0 with the FRAMING_ERROR register, made as an ECO,
 at 1.05 GHz. **Release 1.0 is commit e2f4b9d** (run 009), at 1.05 GHz.
 
-Each release is built from its commit: `make history-release RELEASE=1.0`, `1.1`,
-`1.2`, `1.3`, `1.4` or `1.5` checks the commit out as a work tree in
-build/history, runs its own layout targets and fails unless the md5 digest of each
-final DEF starts with the recorded one (`53898e2a`, `bff4ddda`, `12da6106`,
-`12da6106` and `417375b2` for release 1.3's two products, `b31fb2ad` and
-`7b9d832d` for release 1.4's, and these two and `b3a70145` for release 1.5's
-three). Releases 1.0 and 1.1 matched in 324 s and 553 s and release 1.2 in 969 s.
-Releases 1.3 and 1.4 were built again from empty history folders and matched both
-digests: release 1.3 in 434 s and 441 s (14 min 38 s in all), release 1.4 in 412 s
-and 455 s (14 min 29 s, beside the release run). Release 1.5's three
+Each release is built from its commit: `make history-release RELEASE=1.0` to
+`1.6` checks the commit out as a work tree in build/history, runs its own layout
+targets and fails unless the md5 digest of each final DEF starts with the
+recorded one (`53898e2a`, `bff4ddda`, `12da6106`, `12da6106` and `417375b2` for
+release 1.3's two products, `b31fb2ad` and `7b9d832d` for release 1.4's, these
+two and `b3a70145` for release 1.5's three, and `680a1f72`, `64163d2a` and
+`dc676718` for release 1.6's three). Releases 1.0 and 1.1 matched in 324 s and
+553 s and release 1.2 in 969 s. Releases 1.3 and 1.4 were built again from empty
+history folders and matched both digests: release 1.3 in 434 s and 441 s (14 min
+38 s in all), release 1.4 in 412 s and 455 s (14 min 29 s). Release 1.5's three
 products matched from an empty history folder in 408 s, 391 s and 420 s (20 min
 20 s), and `make history-release-bad` then failed on each of its planted cases.
+Release 1.6's three products matched from an empty history folder in 496 s, 429 s
+and 365 s (21 min 31 s, beside the release run), and `make history-release-bad`
+then failed on each of its planted cases.
+The layouts of release 1.6 need no ECO script or patch beyond the flow's own
+timing ECO stage (`make eco`), which runs on each routed database; the framing
+ECO of release 1.1 runs at its own commit, 980fcde, through `make
+history-release RELEASE=1.1`.
 
 Open and weak points:
 
@@ -123,18 +142,33 @@ Open and weak points:
   every clock edge whatever the chip enable, and on the specification's 3 mW a
   macro; a real macro's data sheet would replace both.
 - `zcr_sram64`: one bank gate drives both halves' clock pins, with an edge of
-  about 78 ps at SS (the macro allows 227 ps), and the banks whose branches start
-  at the lane root get 35 to 50 ps of advance at SS on the layout of record,
-  against the 85 ps target; the flow's hold repair covers the macro inputs. Its
-  drop rests on the main line's grid with 0.4 points of margin; widening the
-  straps gave 2.40% but moved the supply pins off the main line's (run 021).
-  Its feed trials, clock groups, power split and final-netlist proof ran on the
-  working build's layout of the same digest (b3a70145), not in the release run.
-- The compact derivative keeps release 1.3's lane pad (`CLOCK_LANE_PAD`), which no
-  longer fits: with the bank gates its lanes run 27.6 and 35.5 ps after its free
-  tree and its `core_clk` skew is 61.9 ps, though every slack passes (plan section
-  16.6). Its layout stays release 1.4's; taking the pad out needs a new layout and
-  sign-off.
+  about 78 ps at SS (the macro allows 227 ps), and its macros' clock pins stand
+  only 25 to 77 ps ahead of their lane's mean arrival at SS on the layout of
+  record, bank 0's, whose branches start at the lane root, 25 and 41 ps, against
+  the 85 ps target. Its lanes arrive 16.0 and 21.5 ps after its free tree and its
+  skew is 48.3 ps, against 30.8 ps on release 1.5's layout. The flow's hold repair
+  covers the macro inputs, and
+  its hold at FF, +6.1 ps, is the lowest of the three products. Its drop rests on
+  the main line's grid with 0.34 points of margin; widening the straps gave 2.40%
+  but moved the supply pins off the main line's (run 021).
+- The feed trials, clock groups and power split of the three products ran on the
+  layouts of record in the clean clone of run 024, with the same DEF digests as
+  the release run, and not inside the release run; so did the final-netlist proof.
+- The compact derivative closes setup with +6.7 ps at SS, the least margin of the
+  three; taking out the lane pad cost 6.2 ps of setup and took 15.7 ps off its
+  skew (plan section 16.6).
+- A source beat or an APB access can still complete at the first two clock edges
+  after `core_rst_n` or `presetn` falls, because the reset reaches the port
+  registers through the synchronizer's first flop; one accepted at the second edge
+  meets logic that is already in reset and is lost (interface sections 2.2, 4.3
+  and 5). Read literally, the requirement that no port accepts a transfer while
+  the logic behind it is in reset would need the port handshakes gated by the
+  reset pin itself.
+- The flip gating bench reads LANE0_ON over APB in its sweep of one case only,
+  and does not judge `tready` where it sends the tile without FIRST right after
+  the handoff. Its stale-tile fault is caught only where the tile sits in the
+  buffer that the read pointer names next, and its netlist fault needs the
+  `gate_outgoing` register's name to survive synthesis (run 024).
 - The bank gates' rules are asserted in every bench run and in four directed runs
   (`make bank-gate-rules`); a read pending when the sequencer stops a lane cannot
   be reached from the ports, and the runs are RTL runs, where a shift never puts
@@ -146,13 +180,14 @@ Open and weak points:
   its planted faults, only the inverted `pslverr` output, close to its pin, is
   reported as a difference; the swapped output bits and the faulted full adder
   behind the blender end without an answer and stay listed as misses (run 017,
-  and on `zcr_sram64` in run 021). CI runs the found case only.
+  and on `zcr_sram64` in run 021); the clean netlists of release 1.6 were proved
+  in run 024. CI runs the found case only.
 - A clear that wins over a same-cycle framing error in both lanes looks at the
   ports like a correct clear one cycle later, so the lane stop bench cannot catch
   it (listed miss, `make lane-stop-miss`); the register file's unit bench does.
   Three cases of a beat waiting at a lane stop cannot be reached from the ports
   (tests/cases/README.rst).
-- The design is 74,716 synthesized cells (74,430 in `zcr_sram64`) against the
+- The design is 74,536 synthesized cells (74,790 in `zcr_sram64`) against the
   requirements' estimate of about 50,000; plan sections 12 and 15.5 give the cells
   of each unit.
 - Three control mutants survive the sign-off draw. The busy-count survivor is proved
@@ -164,6 +199,9 @@ Open and weak points:
   chain at 15.
 - The cell is named `zcr` in all three products' views, so a chip that holds more
   than one must rename them.
+- The pins keep their edges and layers, but their places along each edge follow
+  the placed netlist, so release 1.6's pins stand elsewhere than release 1.5's
+  (integration notes, section 2); a chip must take each release's abstract.
 
 ## Documents
 
