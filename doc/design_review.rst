@@ -726,3 +726,14 @@ with the change to the plan and the run or test that covers each.
        section 8.4.
      - ``make flip-gate`` with its failing cases, on the RTL of every product;
        own check ``flip_gate`` on each final netlist
+   * - 70
+     - ``core_rst_n`` falls while a lane's ``tready`` is high and its source
+       offers a beat at every edge. The ready flop was cleared by the internal
+       reset and fell one edge after it, so a second beat completed at the
+       second edge, where the port registers were already in reset, and was
+       lost. The same held from the power-up state.
+     - serious
+     - Section 7.2: the ready flops take the synchronizer's pending reset as
+       data and fall at the edge at which the internal reset asserts.
+     - ``make reset-entry`` with its failing cases, on the RTL of every
+       product; own check ``reset_entry`` on each final netlist

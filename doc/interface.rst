@@ -98,10 +98,10 @@ read ``tlast``.
 ----------------
 
 ``s0_axis_tready`` and ``s1_axis_tready`` are low while the lane is gated, from
-the third ``core_clk`` edge after ``core_rst_n`` falls until three cycles after the
+the second ``core_clk`` edge after ``core_rst_n`` falls until three cycles after the
 core reset ends, and while the writer's input FIFO is full. They can still be high
-at the first two edges after ``core_rst_n`` falls, so a beat can be accepted
-there. Such a beat is the beat in flight of the core reset row of section 5.
+at the first edge after ``core_rst_n`` falls, so one beat can be accepted there.
+Such a beat is the beat in flight of the core reset row of section 5.
 Section 4.4 gives the outcome for the beats that a lane accepts in the two cycles
 before its ``tready`` falls at a gating. While the lane aligns its stream after a
 reset or an ungating (plan section 8.4) it accepts and discards beats until a
@@ -219,7 +219,7 @@ changes nothing in the cases below. A read with an error returns 0.
 
 ``pready`` is low from the third ``pclk`` edge after ``presetn`` falls until
 ``presetn`` rises. It can still be high at the first two edges, so an access can
-complete there. An access whose setup phase starts in the first ``pclk`` cycle
+complete there with the answer that the bridge formed before the reset reached it. An access whose setup phase starts in the first ``pclk`` cycle
 after ``presetn`` rises is served normally.
 
 FRAMING_ERROR is not a shadow register. Reads and writes of it are served while

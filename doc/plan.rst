@@ -397,16 +397,22 @@ reset synchronously, because ASAP7's scan flops have no reset pin. The clocks
 must run while a reset is asserted. Outside a reset either clock can stop at any
 time, also inside a transfer, and the other side waits.
 
-A core reset clears every lane, the shadow bank, the frame sequencer and the
-output FIFO. While it lasts, and for the synchronizer's three cycles after it,
-``frame_start`` and ``handoff`` are ignored and the APB bridge answers every
-access with ``pslverr``. ``s0_axis_tready``, ``s1_axis_tready`` and
-``m_axis_tvalid`` are low over the same time, except at the first two ``core_clk``
-edges after ``core_rst_n`` falls. The internal reset asserts at the first of these
-edges and clears the registers at the second, so the three outputs can still be
-high there and a transfer can complete. The synchronized core reset forces every
-register group's clock gate open, so gated registers see edges. The SRAM bank
-gates stay closed, since reset clears their chip enables.
+A core reset clears every lane, the shadow bank, the frame sequencer and the output
+FIFO. While it lasts, and for the synchronizer's three cycles after it,
+``frame_start`` and ``handoff`` are ignored and the APB bridge answers every access
+with ``pslverr``. ``s0_axis_tready`` and ``s1_axis_tready`` are low over the same
+time from the second ``core_clk`` edge after ``core_rst_n`` falls, and
+``m_axis_tvalid`` from the third. The internal reset asserts at the first edge after
+the fall and clears the registers at the second. The ready flops take the
+synchronizer's pending reset, the timed flop's input, as data, so they fall at the
+first edge and a source beat can complete there only. ``m_axis_tvalid`` can still be
+high at the second edge with a beat formed before the reset, which is delivered
+whole. If ``core_rst_n`` falls inside the setup window of the first edge, the timed
+flop and a ready flop can resolve differently, and where the timed flop alone takes
+the fall, one beat can still complete at the second edge and be lost. The
+synchronized core reset forces every register group's clock gate open, so gated
+registers see edges. The SRAM bank gates stay closed, since reset clears their chip
+enables.
 
 An APB reset clears the ``pclk`` side of the bridge alone. A core access that was
 requested before an APB reset may still take effect once. The core side accepts a

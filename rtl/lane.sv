@@ -10,6 +10,7 @@ module lane
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_pending,
   input  logic         scan_en,
   input  logic         lane_run,
 
@@ -70,13 +71,15 @@ module lane
   // ----------------------------------------------------------------------
   // Source ready, on the ungated clock
   // ----------------------------------------------------------------------
+  // Low from the edge at which the internal reset asserts, so that no beat
+  // completes at an edge where the port registers are held in reset
   logic writer_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       source_ready <= 1'b0;
     end else begin
-      source_ready <= lane_run && writer_ready;
+      source_ready <= lane_run && writer_ready && !rst_pending;
     end
   end
 

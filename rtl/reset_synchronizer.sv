@@ -7,7 +7,8 @@ module reset_synchronizer (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_pending
 );
 
   logic stage_1;
@@ -29,6 +30,11 @@ module reset_synchronizer (
   always_ff @(posedge clk) begin
     reset_timed <= ~stage_2;
   end
+
+  // The timed flop's input: high from the pin's fall until the second edge
+  // after its rise. Port flops that take it as data turn low at the same
+  // edge at which the internal reset asserts.
+  assign reset_pending = ~stage_2;
 
   // Scan modes drive the reset from the pin. The bypass is built from kit
   // cells because synthesis of a plain mux adds a consensus term that

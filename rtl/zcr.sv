@@ -66,20 +66,23 @@ module zcr
   // Resets
   // ----------------------------------------------------------------------
   logic rst;
+  logic rst_pending;
   logic apb_rst;
 
   reset_synchronizer u_core_reset_sync (
-    .clk        (core_clk),
-    .reset_n_in (core_rst_n),
-    .test_mode  (test_mode),
-    .reset      (rst)
+    .clk           (core_clk),
+    .reset_n_in    (core_rst_n),
+    .test_mode     (test_mode),
+    .reset         (rst),
+    .reset_pending (rst_pending)
   );
 
   reset_synchronizer u_apb_reset_sync (
-    .clk        (pclk),
-    .reset_n_in (presetn),
-    .test_mode  (test_mode),
-    .reset      (apb_rst)
+    .clk           (pclk),
+    .reset_n_in    (presetn),
+    .test_mode     (test_mode),
+    .reset         (apb_rst),
+    .reset_pending ()
   );
 
   // ----------------------------------------------------------------------
@@ -259,6 +262,7 @@ module zcr
   ) u_lane_0 (
     .clk              (core_clk),
     .rst              (rst),
+    .rst_pending      (rst_pending),
     .scan_en          (scan_en),
     .lane_run         (lane_run[0]),
     .source_data      (source_0_data),
@@ -286,6 +290,7 @@ module zcr
   ) u_lane_1 (
     .clk              (core_clk),
     .rst              (rst),
+    .rst_pending      (rst_pending),
     .scan_en          (scan_en),
     .lane_run         (lane_run[1]),
     .source_data      (source_1_data),

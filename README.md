@@ -157,13 +157,13 @@ Open and weak points:
 - The compact derivative closes setup with +6.7 ps at SS, the least margin of the
   three; taking out the lane pad cost 6.2 ps of setup and took 15.7 ps off its
   skew (plan section 16.6).
-- A source beat or an APB access can still complete at the first two clock edges
-  after `core_rst_n` or `presetn` falls, because the reset reaches the port
-  registers through the synchronizer's first flop; one accepted at the second edge
-  meets logic that is already in reset and is lost (interface sections 2.2, 4.3
-  and 5). Read literally, the requirement that no port accepts a transfer while
-  the logic behind it is in reset would need the port handshakes gated by the
-  reset pin itself.
+- If `core_rst_n` falls inside the setup window of the first clock edge after
+  it, the synchronizer's timed flop and a lane's ready flop sample it at that
+  edge independently and can resolve differently, so one source beat can still
+  complete at the second edge and be lost (plan section 7.2). An output beat and
+  an APB access can complete at the first two edges after `core_rst_n` or
+  `presetn` falls; each carries what was formed before the reset reached its
+  logic (interface sections 2.2 and 4.3).
 - The flip gating bench reads LANE0_ON over APB in its sweep of one case only,
   and does not judge `tready` where it sends the tile without FIRST right after
   the handoff. Its stale-tile fault is caught only where the tile sits in the
