@@ -194,3 +194,84 @@ check-flip-gate:
 	echo "RESULT flip_gate $$verdict on $(CHECK_NETLIST): $${summary:-no SUMMARY line}, simulator exit $$code" \
 		| tee $(OWN_CHECKS)/flip_gate.log; \
 	test $$verdict = PASS
+
+# ======================================================================
+# Reset entry bench on a product's netlist
+# ======================================================================
+
+# The reset entry bench of mk/reset_entry.mk on the product's netlist
+# after the timing ECO, with the kit's cell models and without timing.
+# Every flop starts unknown, so the power-up run begins from X. The
+# netlist is not a prerequisite, so that no layout step ever runs from
+# here.
+RESET_ENTRY_NETLIST_OUTPUT  := build/reset_entry/netlist_$(PRODUCT)
+RESET_ENTRY_NETLIST_SECONDS := 300
+RESET_ENTRY_NETLIST_BENCH   := tb/apb_master.sv tb/reset_entry_tb.sv
+
+.PHONY: reset-entry-netlist reset-entry-netlist-bad check-reset-entry
+
+# $(1) netlist. Neither input is built here.
+define reset_entry_netlist_inputs
+	@test -s $(1) || { echo "reset entry netlist: no netlist $(1) of $(PRODUCT); make eco PRODUCT=$(PRODUCT) builds it"; exit 1; }
+	@test -d $(PLATFORM_OUTPUT) || { echo "reset entry netlist: no platform copy $(PLATFORM_OUTPUT); make platform writes it"; exit 1; }
+endef
+
+# $(1) output folder, $(2) netlist. The verdict is the last line of
+# run.log other than the bench's notes, and the exit code goes to
+# exit_code.txt.
+define reset_entry_netlist_run
+	mkdir -p $(1)
+	python3 scripts/scan_shift.py models $(PLATFORM_OUTPUT) $(1)/cells
+	timeout $(RESET_ENTRY_NETLIST_SECONDS) $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		--seed 1 --timescale 1ns/1ps --top reset_entry_tb -f $(1)/cells/cells.f tb/models/$(SRAM_MACRO).sv $(2) \
+		$(RESET_ENTRY_NETLIST_BENCH) > $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
+	grep -v '^- ' $(1)/run.log | grep -E '^(FAIL|SUMMARY|BENCH|ERROR)' | tail -n 12
+endef
+
+reset-entry-netlist:
+	$(call reset_entry_netlist_inputs,$(ECO_NETLIST))
+	rm -rf $(RESET_ENTRY_NETLIST_OUTPUT)
+	$(call reset_entry_netlist_run,$(RESET_ENTRY_NETLIST_OUTPUT),$(ECO_NETLIST))
+	@test "$$(cat $(RESET_ENTRY_NETLIST_OUTPUT)/exit_code.txt)" = 0 \
+		|| { echo "reset entry netlist: the simulator exited with $$(cat $(RESET_ENTRY_NETLIST_OUTPUT)/exit_code.txt)"; exit 1; }
+	@test "$$(grep -v '^- ' $(RESET_ENTRY_NETLIST_OUTPUT)/run.log | tail -n 1)" = "BENCH PASS" \
+		|| { echo "reset entry netlist: no BENCH PASS on $(ECO_NETLIST)"; exit 1; }
+	@echo "reset entry netlist: $(PRODUCT) passes on $(ECO_NETLIST)"
+
+# A copy of the netlist whose second core reset stage clears on a clock
+# edge only (tests/cases/reset_entry/stage_2_synchronous.sed) must fail,
+# because the pending reset then reaches the ready flops one edge late
+RESET_ENTRY_NETLIST_BAD    := $(RESET_ENTRY_NETLIST_OUTPUT)_stage_2_synchronous
+RESET_ENTRY_NETLIST_EXPECT := ready_low:lane0_align_p10 ready_low:lane0_tile_p90 ready_low:lane1_align_p50 \
+	ready_low:both_tile_p30 one_beat:both_align_p70
+
+reset-entry-netlist-bad:
+	$(call reset_entry_netlist_inputs,$(ECO_NETLIST))
+	rm -rf $(RESET_ENTRY_NETLIST_BAD)
+	mkdir -p $(RESET_ENTRY_NETLIST_BAD)
+	sed -f tests/cases/reset_entry/stage_2_synchronous.sed $(ECO_NETLIST) > $(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v
+	@test "$$(diff $(ECO_NETLIST) $(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v | grep -c '^>')" = 1 \
+		|| { echo "reset entry netlist: the fault did not change exactly one line of $(ECO_NETLIST)"; exit 1; }
+	$(call reset_entry_netlist_run,$(RESET_ENTRY_NETLIST_BAD),$(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v)
+	@if [ "$$(grep -v '^- ' $(RESET_ENTRY_NETLIST_BAD)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "MISSED: the bench passed the synchronous second stage"; exit 1; \
+	fi
+	@for pair in $(RESET_ENTRY_NETLIST_EXPECT); do \
+		grep -q "^FAIL $${pair%%:*}: $${pair#*:}:" $(RESET_ENTRY_NETLIST_BAD)/run.log \
+			|| { echo "MISSED: no FAIL line of $${pair%%:*} in run $${pair#*:}"; exit 1; }; \
+	done
+	@echo "reset entry netlist: fails on the synchronous second stage of $(PRODUCT) as intended"
+
+# The same bench as an own check of the layout that sign-off judges
+check-reset-entry:
+	$(call reset_entry_netlist_inputs,$(CHECK_NETLIST))
+	rm -rf $(OWN_CHECKS)/reset_entry
+	$(call reset_entry_netlist_run,$(OWN_CHECKS)/reset_entry,$(CHECK_NETLIST))
+	@code=$$(cat $(OWN_CHECKS)/reset_entry/exit_code.txt); \
+	last=$$(grep -v '^- ' $(OWN_CHECKS)/reset_entry/run.log | tail -n 1); \
+	summary=$$(grep -m 1 '^SUMMARY' $(OWN_CHECKS)/reset_entry/run.log); \
+	verdict=FAIL; \
+	if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; fi; \
+	echo "RESULT reset_entry $$verdict on $(CHECK_NETLIST): $${summary:-no SUMMARY line}, simulator exit $$code" \
+		| tee $(OWN_CHECKS)/reset_entry.log; \
+	test $$verdict = PASS
