@@ -46,6 +46,8 @@ CI_STEPS := \
 	lane_stop_bad:2:lane_stop \
 	flip_gate:2 \
 	flip_gate_bad:2:flip_gate \
+	reset_entry:2 \
+	reset_entry_bad:2:reset_entry \
 	power_split_bad:1 \
 	model_test:1 \
 	vectors:1 \
@@ -117,6 +119,14 @@ ci-flip_gate:
 
 ci-flip_gate_bad:
 	$(MAKE) --no-print-directory -j2 flip-gate-bad
+
+# Source ready at core reset entry on both products' RTL, with its faults
+ci-reset_entry:
+	$(MAKE) --no-print-directory reset-entry
+	$(MAKE) --no-print-directory reset-entry PRODUCT=zcr_sram64
+
+ci-reset_entry_bad:
+	$(MAKE) --no-print-directory -j2 reset-entry-bad
 
 # The power split's failing inputs (the split itself needs a sign-off run)
 ci-power_split_bad:

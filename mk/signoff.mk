@@ -102,7 +102,7 @@ endif
 # Each check prints its figures and ends with a RESULT line, which the
 # summary reads from NAME.log. The derivative on 256x64 SRAMs takes the
 # main line's slot in the chip, so it must also keep the main line's pins.
-OWN_CHECK_NAMES_zcr         := slvt_share grid_share gds_layers outline four_state scan_shift power_sources flip_gate
+OWN_CHECK_NAMES_zcr         := slvt_share grid_share gds_layers outline four_state scan_shift power_sources flip_gate reset_entry
 OWN_CHECK_NAMES_zcr_compact := $(OWN_CHECK_NAMES_zcr)
 OWN_CHECK_NAMES_zcr_sram64  := $(OWN_CHECK_NAMES_zcr) pins
 OWN_CHECK_NAMES             := $(OWN_CHECK_NAMES_$(PRODUCT))
@@ -117,6 +117,7 @@ check_target_scan_shift    := check-scan
 check_target_power_sources := check-power-sources
 check_target_pins          := check-pins
 check_target_flip_gate     := check-flip-gate
+check_target_reset_entry   := check-reset-entry
 OWN_CHECK_TARGETS          := $(foreach name,$(OWN_CHECK_NAMES),$(check_target_$(name)))
 
 check-slvt:
