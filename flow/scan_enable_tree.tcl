@@ -20,7 +20,7 @@ set port [$block findBTerm scan_en]
 set root_net [$port getNet]
 
 # ----------------------------------------------------------------------
-# Loads, behind the buffers that timing-driven placement put in
+# Loads, behind the buffers and inverters that placement put in
 # ----------------------------------------------------------------------
 
 set loads       {}
@@ -34,10 +34,10 @@ while {[llength $pending] > 0} {
         }
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master_name]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
             lappend old_buffers $inst
             lappend pending [[$inst findITerm Y] getNet] \
-                [expr {$inversions + [string match INV* $master_name]}]
+                [expr {$inversions + [regexp {^(INV|CKINV)} $master_name]}]
             continue
         }
         if {$inversions % 2 != 0} {
