@@ -27,8 +27,11 @@ HISTORY_1.5 := 7490e77e60c3cf3c1da71d2a122090f8b687e16b  eco                    
 HISTORY_1.6 := 4d79fe83c31be670d38e493164f3d58748f4cd17  eco                      680a1f72  build/flow/results/asap7/zcr/base/7_eco.def \
                                                          eco,PRODUCT=zcr_compact  64163d2a  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def \
                                                          eco,PRODUCT=zcr_sram64   dc676718  build/flow_zcr_sram64/results/asap7/zcr/base/7_eco.def
+HISTORY_1.7 := c1ce64fca2fc852d156117c3e7d7bafcde41497a  eco                      1e14a10e  build/flow/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_compact  fc7c7928  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_sram64   2a70072b  build/flow_zcr_sram64/results/asap7/zcr/base/7_eco.def
 
-HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 
 # Table fields
 history_every_third = $(if $(1),$(firstword $(1)) $(call history_every_third,$(wordlist 4,999,$(1))))
@@ -188,8 +191,8 @@ endif
 # Sources against the last release
 # ======================================================================
 
-HISTORY_RTL_RELEASE := 1.6
-HISTORY_RTL_CHANGED := lane.sv reset_synchronizer.sv zcr.sv
+HISTORY_RTL_RELEASE := 1.7
+HISTORY_RTL_CHANGED :=
 
 # $(1) release, $(2) folder for its rtl/, $(3) tree held to it, $(4)
 # files that may differ. Every file that differs, is added or is removed
@@ -252,7 +255,7 @@ define history_rtl_expect_failure
 endef
 
 # Release 1.0's RTL lacks the framing-error register. The copies of rtl/
-# change, add and remove a file that release 1.6 keeps.
+# change, add and remove a file that release 1.7 keeps.
 history-rtl-bad:
 	@rm -rf $(HISTORY_RTL_BAD) && mkdir -p $(HISTORY_RTL_BAD)
 	@test -n "$(HISTORY_RTL_KEPT)" || { echo "FAIL no file in rtl/ outside $(HISTORY_RTL_CHANGED)"; exit 1; }
