@@ -76,6 +76,7 @@ include tools/mutant_equivalence.mk
 include mk/framing_timing.mk
 include mk/lane_stop.mk
 include mk/flip_gate.mk
+include mk/radial_lsb.mk
 include mk/reset_entry.mk
 include mk/bank_access.mk
 include mk/bank_gate_rules.mk

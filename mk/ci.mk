@@ -46,6 +46,8 @@ CI_STEPS := \
 	lane_stop_bad:2:lane_stop \
 	flip_gate:2 \
 	flip_gate_bad:2:flip_gate \
+	radial_lsb:2 \
+	radial_lsb_bad:2:radial_lsb \
 	reset_entry:2 \
 	reset_entry_bad:2:reset_entry \
 	power_split_bad:1 \
@@ -119,6 +121,13 @@ ci-flip_gate:
 
 ci-flip_gate_bad:
 	$(MAKE) --no-print-directory -j2 flip-gate-bad
+
+# The chroma r2n step run on the bench, with the held LSB faults of both lanes
+ci-radial_lsb:
+	$(MAKE) --no-print-directory radial-lsb RADIAL_LSB_THREADS=$(CI_THREADS)
+
+ci-radial_lsb_bad:
+	$(MAKE) --no-print-directory radial-lsb-bad RADIAL_LSB_THREADS=$(CI_THREADS)
 
 # Source ready at core reset entry on both products' RTL, with its faults
 ci-reset_entry:

@@ -221,6 +221,38 @@ TURN_ROUNDING_FALLING = lane_values(
 )
 
 
+# Sets whose r2n steps up by exactly one inside many column pairs, from
+# an even value at the even column. The centre lies 190 to 800 pixels
+# off and RSHIFT is 17 to 19, so r2n climbs by about one a pixel, and G1
+# at either end of its range makes that step one LSB of gain. The pair's
+# Cr sample keeps the even column's gain, and at some of these pairs the
+# odd column's gain would round it differently. Each lane has its own
+# pair of sets, since the pairs that round apart depend on its scene.
+RADIAL_LSB_TELE_RISING = lane_values(
+    A00=q12(1.15), A01=q12(0.024), A10=q12(-0.024), A11=q12(0.5),
+    TX=q12(519.35), TY=q12(916.45), CX=q12(210.35), CY=q12(791.45),
+    K1=-1800, K2=-200, G1=32767, G2=0, RSHIFT=18,
+)
+
+RADIAL_LSB_TELE_FALLING = lane_values(
+    A00=q12(1.05), A01=0, A10=0, A11=q12(0.5),
+    TX=q12(680.7), TY=q12(688.25), CX=q12(489.7), CY=q12(716.25),
+    K1=0, K2=0, G1=-32768, G2=-2000, RSHIFT=17,
+)
+
+RADIAL_LSB_WIDE_RISING = lane_values(
+    A00=q12(1.0), A01=0, A10=0, A11=q12(1.15),
+    TX=q12(1186.41), TY=q12(843.2), CX=q12(827.41), CY=q12(921.2),
+    K1=0, K2=300, G1=32767, G2=0, RSHIFT=18,
+)
+
+RADIAL_LSB_WIDE_FALLING = lane_values(
+    A00=q12(1.25), A01=q12(-0.024), A10=q12(0.024), A11=q12(1.0),
+    TX=q12(1313.2), TY=q12(929.2), CX=q12(527.2), CY=q12(782.2),
+    K1=-1800, K2=300, G1=-32768, G2=1500, RSHIFT=19,
+)
+
+
 def zoomed(values, scale, shift_x=0.0, shift_y=0.0):
     result = dict(values)
     for name in ("A00", "A01", "A10", "A11"):
@@ -597,6 +629,51 @@ class Case:
         for lane in range(2):
             assert rows[lane] >= least, (self.name, self.sections[-1].label, "rows with runs of quick returns",
                                          "lane %d" % lane, rows[lane])
+
+    @contextlib.contextmanager
+    def require_lsb_pairs(self, least):
+        """Cr samples of the frames inside, least in each lane, that the odd column's gain would change
+
+        Only a lane that the output shows unblended counts: the steady lane
+        outside a fade, or the incoming lane at alpha 256. A pair counts
+        when its even column's r2n is even, the odd column's is one more
+        with the same r4, and the two gains round the Cr sample apart.
+        """
+        counted_samples = [0, 0]
+        render = model.render_frame
+
+        def counted(state, scenes, taps):
+            result = render(state, scenes, taps)
+            if not state.running[1 - state.steady]:
+                lanes = [state.steady]
+            elif state.alpha == model.ALPHA_ONE:
+                lanes = [1 - state.steady]
+            else:
+                lanes = []
+            for lane in lanes:
+                p = state.parameters[lane]
+                for index, tile in enumerate(result.tiles[lane]):
+                    positions = model.tile_positions(p, index % state.tiles_x, index // state.tiles_x)
+                    for row in positions[0::2]:
+                        for c in range(0, model.TILE_WIDTH, 2):
+                            xs, ys, r2n, r4 = row[c]
+                            _xs, _ys, odd_r2n, odd_r4 = row[c + 1]
+                            if r2n % 2 or odd_r2n != r2n + 1 or odd_r4 != r4:
+                                continue
+                            value, _clamped = model.chroma_sample(tile, xs, ys, 1)
+                            even_result = model.shade_chroma(value, model.shading_gain(p, r2n, r4))
+                            odd_result = model.shade_chroma(value, model.shading_gain(p, odd_r2n, odd_r4))
+                            counted_samples[lane] += even_result != odd_result
+            return result
+
+        model.render_frame = counted
+        try:
+            yield
+        finally:
+            model.render_frame = render
+        for lane in range(2):
+            assert counted_samples[lane] >= least, (self.name, "Cr samples that the odd column's gain changes",
+                                                    "lane %d" % lane, counted_samples[lane])
 
     def require_covered(self):
         """Every source tile of the current section covers all of its windows"""
@@ -1218,6 +1295,28 @@ def case_commit_race(taps):
     return case
 
 
+# Each lane is seen alone in two frames, at alpha 256 in a fade and then
+# steady, on its two sets in turn
+def case_radial_lsb(taps):
+    case = Case("radial_lsb", taps, 13)
+    case.program(2, 1, 256, [WIDE, RADIAL_LSB_TELE_RISING])
+    with case.require_lsb_pairs(20):
+        case.handoff()
+        case.frame()
+        case.write_lane(1, RADIAL_LSB_TELE_FALLING, only_changed=True)
+        case.commit()
+        case.frame()
+        case.write_lane(0, RADIAL_LSB_WIDE_RISING, only_changed=True)
+        case.commit()
+        case.handoff()
+        case.frame()
+        case.write_lane(0, RADIAL_LSB_WIDE_FALLING, only_changed=True)
+        case.commit()
+        case.frame()
+    case.status()
+    return case
+
+
 CASES = (
     case_workload,
     case_steady_tele,
@@ -1233,6 +1332,12 @@ CASES = (
     case_commit_race,
 )
 
+# Runs outside the sign-off bench list. They hold no framing access or
+# malformed tile, so they are written once, into the top folder.
+EXTRA_CASES = (
+    case_radial_lsb,
+)
+
 
 # ======================================================================
 # Main
@@ -1241,8 +1346,9 @@ CASES = (
 def generate(root, taps, names, release="1.0"):
     Case.release = release
     root = os.path.join(root, RELEASE_FOLDERS[release])
+    makers = CASES if RELEASE_FOLDERS[release] else CASES + EXTRA_CASES
     cases = []
-    for make in CASES:
+    for make in makers:
         case = make(taps)
         if names and case.name not in names:
             continue
@@ -1320,7 +1426,7 @@ def main():
     if taps not in model.TAP_CHOICES:
         print("generate_cases: LUMA_TAPS %d is not one of %s" % (taps, model.TAP_CHOICES))
         return 1
-    known = [make.__name__[len("case_"):] for make in CASES]
+    known = [make.__name__[len("case_"):] for make in CASES + EXTRA_CASES]
     for name in arguments.names:
         if name not in known:
             print("generate_cases: no run named %s" % name)
