@@ -21,8 +21,8 @@ feed-trials``) measured what each pair of edges gives alone, in section 1.1.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. The whole sign-off of release 1.6 measured 1.66% (11.6 mV) on the worse rail
-of the main line's layout at 52.94 mW, with the feed above (run 024). The figure
+it. The whole sign-off of release 1.7 measured 1.76% (12.3 mV) on the worse rail
+of the main line's layout at 52.86 mW, with the feed above (run 026). The figure
 is an estimate, because the SRAM power rests on its typical-only view.
 
 ``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
@@ -33,16 +33,16 @@ at FF.
 -------------------
 
 Sign-off's power and drop checks were run on each product's signed-off layout of
-release 1.6 with the feed points of one pair of edges alone (``make feed-trials
-PRODUCT=...``, each run with its own output folder, run 024). The figures are the
+release 1.7 with the feed points of one pair of edges alone (``make feed-trials
+PRODUCT=...``, each run with its own output folder, run 026). The figures are the
 worse rail's, at the workload's power, and rest on the SRAM's typical-only view.
 
 ===========================  ============  ===============
 Feed                         ``zcr``       ``zcr_compact``
 ===========================  ============  ===============
-All four edges               1.66%         1.77%
-North and south strap ends   1.68%         1.86%
-West and east strap ends     23.48%        18.27%
+All four edges               1.76%         2.02%
+North and south strap ends   1.79%         2.04%
+West and east strap ends     23.62%        18.63%
 ===========================  ============  ===============
 
 The chip mesh must therefore continue the block's M7 straps across both long
@@ -57,7 +57,7 @@ The block sits between the tile fetch engine and the output compositor, with its
 long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
 abuts the north edge, which the 380 ps port budget of the source streams
 assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of
-release 1.6's layout are summarized below by port, with their span along the edge
+release 1.7's layout are summarized below by port, with their span along the edge
 measured from the west end (north and south edges) or from the south end (west
 edge). Pin positions come from the pin placement script and can move in a later
 layout, while their edges and layers stay.
@@ -67,38 +67,38 @@ Port                Bits   Edge    Layer  Span, um
 ==================  =====  ======  =====  ==================
 ``s0_axis_*``       132    north   M5     155.3 to 214.8
 ``core_rst_n``      1      north   M5     236.5
-``frame_start``,    3      north   M5     225.7 to 230.0
+``frame_start``,    3      north   M5     225.7 to 228.0
 ``handoff``,
 ``core_clk``
 ``s1_axis_*``       132    north   M5     236.6 to 296.1
-``m_axis_*``        36     south   M5     214.9 to 227.0
-``pwdata``          32     west    M4     1.3 to 115.0
-``paddr``,          19     west    M4     1.5 to 115.5
+``m_axis_*``        36     south   M5     214.9 to 236.5
+``pwdata``          32     west    M4     0.8 to 114.4
+``paddr``,          19     west    M4     1.4 to 114.3
 ``pprot``,
 ``pstrb``
-``psel``,           5      west    M4     1.7 to 9.0
+``psel``,           5      west    M4     106.9 to 114.3
 ``penable``,
 ``pwrite``,
 ``pclk``,
 ``presetn``
-``prdata``,         34     west    M4     1.6 to 6.5
+``prdata``,         34     west    M4     107.0 to 114.6
 ``pready``,
 ``pslverr``
-``scan_in``,        32     west    M4     0.8 to 114.5
+``scan_in``,        32     west    M4     1.9 to 115.5
 ``scan_out``
-``scan_en``         1      west    M4     39.1
-``test_mode``       1      west    M4     8.9
+``scan_en``         1      west    M4     57.1
+``test_mode``       1      west    M4     108.0
 ==================  =====  ======  =====  ==================
 
-Release 1.6's layout, with its sixteen scan chains, has 428 signal pins (268
+Release 1.7's layout, with its sixteen scan chains, has 428 signal pins (268
 north, 36 south, 124 west).
 
 3. Clocks
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The mean clock arrivals at the registers of release 1.6's main
-line are listed below, in ps for a rising edge at the clock pin (run 024). They
+are asynchronous. The mean clock arrivals at the registers of release 1.7's main
+line are listed below, in ps for a rising edge at the clock pin (run 026). They
 are sign-off's figures, from which every port budget counts, and they include the
 BUFx2 driver that the constraints put on each input, clock pins too. The earliest
 and latest sinks, the SRAM clock pins among them, are the clock tree arcs of the
@@ -107,17 +107,17 @@ timing views (8.5), which start from an ideal edge at the pin.
 =========  ======  ===========
 Clock      Corner  Arrival, ps
 =========  ======  ===========
-core_clk   SS      330.1
-core_clk   TT      242.6
-core_clk   FF      193.7
-pclk       SS      167.8
-pclk       TT      130.5
-pclk       FF      109.1
+core_clk   SS      316.8
+core_clk   TT      233.8
+core_clk   FF      186.9
+pclk       SS      160.8
+pclk       TT      124.6
+pclk       FF      103.4
 =========  ======  ===========
 
 Each SRAM bank is clocked through a gate of its own beside its clock pin, hung on
 its lane's tree ahead of the lane's registers (plan section 17.4). The banks'
-pins lead the lanes' registers by 57.5 to 60.5 ps on average at SS.
+pins lead the lanes' registers by 56.9 to 59.6 ps on average at SS.
 
 The chip tree must balance the block's registers against those at the other end
 of each interface, so it reaches the block's clock pin earlier than the
@@ -169,7 +169,7 @@ values are complemented along a chain, and ``scan_out`` carries the complement o
 the last flop's state. ``build/flow/scan_chains_eco.txt`` gives every chain's
 flops in order with the inversion at each position, traced on the layout that
 sign-off judges (8.1). Chain 14 runs on ``pclk`` and every other chain on
-``core_clk``. The chains of release 1.6's layout are listed below.
+``core_clk``. The chains of release 1.7's layout are listed below.
 
 ======  ============  ==========  ================================
 Chain   Clock         Flops       Ports
@@ -203,7 +203,7 @@ shift clock.
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
 17.6 us at the functional clocks of release 1.2) was measured at the typical
-corner by the whole sign-off of release 1.6's main line (run 024). Every figure
+corner by the whole sign-off of release 1.7's main line (run 026). Every figure
 includes the SRAMs through their typical-only view and is an estimate. The SRAM
 macros' figure holds the specification's allowance of 3 mW a macro, which the drop
 check also takes. With the bank clock gates of plan section 17.3 a bank's clock
@@ -213,11 +213,11 @@ workload's.
 ========================  ===========
 Figure                    Power
 ========================  ===========
-Total                     52.94 mW
+Total                     52.86 mW
 SRAM macros               33.00 mW
-Clock network             4.98 mW
-Registers                 9.88 mW
-Combinational logic       5.08 mW
+Clock network             4.87 mW
+Registers                 9.90 mW
+Combinational logic       5.09 mW
 Leakage (in the above)    1.43 mW
 ========================  ===========
 
@@ -229,11 +229,11 @@ Leakage (in the above)    1.43 mW
 
 ``make handoff`` writes the main line's views into ``build/handoff`` from the
 layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
-its GDS and netlist (release 1.6's layout, run 024). The hold ECO on the routed
+its GDS and netlist (release 1.7's layout, run 026). The hold ECO on the routed
 database (``make eco``) writes that layout from ``6_final``, and it is the final
 layout in this section. The ECO is applied because the routed layout at 0.870 ns
 missed hold at FF by 5.1 ps in sign-off (plan section 15.6). The views of releases
-1.0 to 1.5 are made at their own commits (section 9), and the derivatives' are
+1.0 to 1.6 are made at their own commits (section 9), and the derivatives' are
 described in sections 10.4 and 11.4.
 
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
@@ -549,14 +549,14 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.6, the three products, from its sources and
+``make release`` builds release 1.7, the three products, from its sources and
 hands them off in one run, and fails at the first step that fails. Its steps are
 listed below. Sign-off runs one product at a time, the main line first, since the
 derivative on 256x64 SRAMs takes its pins from the main line's placement, and each
 hand-off step runs the three products side by side, four sessions each, each
 product writing into folders of its own. Each step's time and verdict are written
-to ``build/release/times.txt``, and its log to ``build/release``. The times of the
-release run from a clean clone are in run 025.
+to ``build/release/times.txt``, and its log to ``build/release``. The times of
+release 1.7's run from a clean clone are in run 027.
 
 ========================================  ==================================================
 Step                                      Runs
@@ -578,21 +578,21 @@ Step                                      Runs
 ========================================  ==================================================
 
 Each release is rebuilt from its commit. ``make history-release RELEASE=1.0``,
-``1.1``, ``1.2``, ``1.3``, ``1.4``, ``1.5`` or ``1.6`` checks the release commit
-(e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646, 7490e77 or 4d79fe8) out as a work
-tree under ``build/history``, runs the commit's own layout targets there, one
-product after the other, and fails unless the md5 digest of each final DEF starts
-with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``, ``12da6106`` and
-``417375b2`` for the two products of release 1.3, ``b31fb2ad`` and ``7b9d832d``
-for those of release 1.4, these two and ``b3a70145`` for the three of release 1.5,
-and ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of release 1.6).
-Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and
-969 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and
-455 s, each from an empty history folder. Release 1.5's three products matched in
-408 s, 391 s and 420 s and release 1.6's in 496 s, 429 s and 365 s, each from an
-empty history folder. The views of an earlier release come from the commit's own
-``make release`` in that work tree, as in runs 009, 012, 014, 018, 020, 023 and
-025.
+``1.1``, ``1.2``, ``1.3``, ``1.4``, ``1.5``, ``1.6`` or ``1.7`` checks the release
+commit (e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646, 7490e77, 4d79fe8 or c1ce64f)
+out as a work tree under ``build/history``, runs the commit's own layout targets
+there, one product after the other, and fails unless the md5 digest of each final
+DEF starts with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``,
+``12da6106`` and ``417375b2`` for the two products of release 1.3, ``b31fb2ad`` and
+``7b9d832d`` for those of release 1.4, these two and ``b3a70145`` for the three of
+release 1.5, ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of release
+1.6, and ``1e14a10e``, ``fc7c7928`` and ``2a70072b`` for those of release 1.7).
+Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and 969
+s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and 455 s,
+each from an empty history folder. Release 1.5's three products matched in 408 s,
+391 s and 420 s and release 1.6's in 496 s, 429 s and 365 s, each from an empty
+history folder. The views of an earlier release come from the commit's own ``make
+release`` in that work tree, as in runs 009, 012, 014, 018, 020, 023 and 025.
 
 
 10. Compact derivative
@@ -603,7 +603,7 @@ The compact derivative, ``zcr_compact``, is the same block in a die of 359.964 b
 and a compositor. Its netlist, ports, registers, constraints, resets, scan
 chains, test ports and timing budgets are the main line's, and sections 3 to 6
 hold for it with the figures below. Every figure is from the sign-off run of the
-derivative's layout of release 1.6 after its ECO (run 024), and those that involve
+derivative's layout of release 1.7 after its ECO (run 026), and those that involve
 the SRAMs rest on their typical-only view and are estimates.
 
 10.1 Power feed
@@ -616,9 +616,9 @@ ends on each rail along the north and south edges and 26 M6 strap ends on each
 rail along each of the west and east edges (``signoff/zcr_compact_power_sources.toml``,
 written from the layout by ``make power-sources PRODUCT=zcr_compact`` and held to
 it by the own check ``power_sources``). With that feed, sign-off measured a
-static drop of 1.77% (12.4 mV) on the worse rail at 52.95 mW, against the block's
-budget of 3%. Fed at the north and south strap ends alone it drops 1.86%, and at
-the west and east ends alone 18.27% (section 1.1), so the neighbours that abut its
+static drop of 2.02% (14.1 mV) on the worse rail at 53.34 mW, against the block's
+budget of 3%. Fed at the north and south strap ends alone it drops 2.04%, and at
+the west and east ends alone 18.63% (section 1.1), so the neighbours that abut its
 long edges must carry the M7 straps through.
 
 10.2 Pins
@@ -633,20 +633,20 @@ north, 36 south and 124 west.
 Port                                Bits   Edge    Layer  Span, um
 ==================================  =====  ======  =====  ==============
 ``s0_axis_*``                       132    north   M5     126.0 to 171.8
-``core_rst_n``                      1      north   M5     179.5
-``frame_start``, ``handoff``,       3      north   M5     173.3 to 180.1
+``core_rst_n``                      1      north   M5     187.2
+``frame_start``, ``handoff``,       3      north   M5     179.8 to 180.2
 ``core_clk``
 ``s1_axis_*``                       132    north   M5     188.4 to 234.2
 ``m_axis_*``                        36     south   M5     171.9 to 188.3
-``pwdata``                          32     west    M4     1.7 to 115.0
-``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.5 to 115.5
-``psel``, ``penable``, ``pwrite``,  5      west    M4     1.0 to 8.8
+``pwdata``                          32     west    M4     0.8 to 114.3
+``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.4 to 114.1
+``psel``, ``penable``, ``pwrite``,  5      west    M4     106.8 to 113.9
 ``pclk``, ``presetn``
-``prdata``, ``pready``,             34     west    M4     0.8 to 8.7
+``prdata``, ``pready``,             34     west    M4     106.6 to 114.4
 ``pslverr``
-``scan_in``, ``scan_out``           32     west    M4     1.1 to 114.6
-``scan_en``                         1      west    M4     56.3
-``test_mode``                       1      west    M4     3.0
+``scan_in``, ``scan_out``           32     west    M4     2.1 to 115.5
+``scan_en``                         1      west    M4     59.2
+``test_mode``                       1      west    M4     107.4
 ==================================  =====  ======  =====  ==============
 
 10.3 Clocks
@@ -659,16 +659,16 @@ earlier than the neighbours' registers by about these figures.
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      311.0       330.1
-core_clk   TT      228.9       242.6
-core_clk   FF      182.7       193.7
-pclk       SS      145.7       167.8
-pclk       TT      109.9       130.5
-pclk       FF      89.8        109.1
+core_clk   SS      301.2       316.8
+core_clk   TT      223.4       233.8
+core_clk   FF      179.5       186.9
+pclk       SS      152.2       160.8
+pclk       TT      116.0       124.6
+pclk       FF      95.7        103.4
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 48.4 ps and the skew at the port
-registers 25.2 ps. The derivative takes no lane pad, so its lane gates hang on
+The ``core_clk`` skew at the registers is 28.4 ps and the skew at the port
+registers 16.7 ps. The derivative takes no lane pad, so its lane gates hang on
 the tree as the main line's do (plan section 16.6). The mean arrivals of its
 ``core_clk`` groups are listed below, in ps, with the spread of all registers
 (``make clock-groups PRODUCT=zcr_compact``).
@@ -676,13 +676,13 @@ the tree as the main line's do (plan section 16.6). The mean arrivals of its
 ======  =========  ======  ======  ======
 Corner  Free tree  Lane 0  Lane 1  Spread
 ======  =========  ======  ======  ======
-SS      305.1      304.3   319.7   48.4
-TT      228.7      222.3   235.5   37.5
-FF      185.4      176.4   188.1   34.5
+SS      295.5      301.5   302.9   28.4
+TT      219.9      223.9   224.1   19.5
+FF      177.1      179.8   180.0   19.0
 ======  =========  ======  ======  ======
 
-At SS lane 0 meets the free tree within 1 ps and lane 1 arrives 14.6 ps later.
-Every slack passes, with +6.7 ps of setup at SS and +9.4 ps of hold at FF.
+At SS lane 0 arrives 6.0 ps and lane 1 7.4 ps after the free tree. Every slack
+passes, with +21.9 ps of setup at SS and +7.5 ps of hold at FF.
 
 10.4 Views
 ----------
@@ -716,10 +716,10 @@ line's grid, straps and strap ends (``signoff/zcr_sram64_power_sources.toml``, t
 main line's 414 feed points, written from its layout by ``make power-sources
 PRODUCT=zcr_sram64`` and held to it by the own check ``power_sources``), and its
 supply pins are the main line's. With that feed sign-off measured a static drop
-of 2.66% (18.6 mV) on the worse rail at 85.95 mW (run 024), against the block's
+of 2.70% (18.9 mV) on the worse rail at 85.95 mW (run 026), against the block's
 budget of 3%, with twenty macros at 3 mW each. Fed at the north and south strap
-ends alone it drops 2.69%, and at the west and east ends alone 36.09% (``make
-feed-trials PRODUCT=zcr_sram64``, run 024, estimates), so the neighbours that abut
+ends alone it drops 2.74%, and at the west and east ends alone 35.83% (``make
+feed-trials PRODUCT=zcr_sram64``, run 026, estimates), so the neighbours that abut
 its long edges must carry the M7 straps through.
 
 11.2 Pins
@@ -740,18 +740,18 @@ below, in ps, as in section 3.
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      337.2       330.1
-core_clk   TT      247.4       242.6
-core_clk   FF      197.3       193.7
-pclk       SS      174.5       167.8
-pclk       TT      130.2       130.5
-pclk       FF      105.1       109.1
+core_clk   SS      318.5       316.8
+core_clk   TT      232.8       233.8
+core_clk   FF      185.3       186.9
+pclk       SS      150.7       160.8
+pclk       TT      113.8       124.6
+pclk       FF      93.0        103.4
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 48.3 ps and the skew at the port
-registers 29.3 ps (run 024). The two lanes arrive 21.5 and 16.0 ps after the free
+The ``core_clk`` skew at the registers is 43.4 ps and the skew at the port
+registers 22.0 ps (run 026). The two lanes arrive 14.5 and 11.1 ps after the free
 tree at SS (``make clock-groups PRODUCT=zcr_sram64``). The derivative's registers
-are clocked about 7 ps later than the main line's at SS, so a chip that takes it
+are clocked about 2 ps later than the main line's at SS, so a chip that takes it
 in the main line's slot must allow for that at the block's ports, whose budgets
 section 5 gives.
 

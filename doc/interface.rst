@@ -8,11 +8,11 @@
 Yerington-ZCR interface specification
 =====================================
 
-This specification describes release 1.2, the main line. Release 1.2 has the
-ports, registers, behaviour and port budgets of release 1.1 in every cycle, with
-a faster ``core_clk`` (plan section 15). Release 1.0 lacks the framing-error
-register of section 4.4 and does not read ``tlast``. Where release 1.0 differs,
-the text says so.
+This specification describes release 1.7, whose three products share its ports,
+registers, behaviour and port budgets. Release 1.0 lacks the framing-error
+register of section 4.4 and does not read ``tlast``, and where release 1.0
+differs, the text says so. The changes of the other releases are given in their
+run records.
 
 1. Ports
 ========

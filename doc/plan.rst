@@ -42,6 +42,8 @@ product, ``zcr_sram64``, builds the block of release 1.4 from twenty
 ``fakeram_256x64`` macros, two to a bank, in the main line's outline and pins
 (section 18). Release 1.6 gates the outgoing lane at rule 1 also when a handoff
 waits for the rules (section 8.3), and lays out all three products again.
+Release 1.7 lowers the source ready ports at the edge at which the core reset
+asserts (section 7.2), and lays out all three products again.
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
@@ -1347,7 +1349,9 @@ Without the pad lane 0 meets the free tree within 1 ps and lane 1 stands 14.6 ps
 later. The skew falls to 48.4 ps at SS, 37.5 ps at TT and 34.5 ps at FF, and hold
 stays met at every corner (+9.4 ps at FF). Setup at SS is +6.7 ps against +12.9
 ps with the pad, because the late lane 1 had lent time to paths from the free
-tree. The layout without the pad is the derivative's layout of record (run 024).
+tree. The layout without the pad became release 1.6's layout of record (run 024).
+Release 1.7's layout takes no pad either, and its groups are given in the
+integration notes (section 10.3).
 
 16.7 Closure
 ------------
@@ -1592,7 +1596,7 @@ against 71.50 mW in release 1.3 and the 53.1 mW expected in section 17.3. The
 power goal of each product's sign-off configuration is therefore set at 55.0 mW,
 below the 60.0 mW target. The drop falls with the current, from 2.22% to 1.74%.
 Run 019 lists every figure of both products with release 1.3's beside it. On
-release 1.6's layout the main line draws 52.94 mW at the workload (run 024).
+release 1.7's layout the main line draws 52.86 mW at the workload (run 026).
 
 17.7 Releases
 -------------
@@ -1601,11 +1605,15 @@ The RTL of release 1.4 differs from release 1.3's in the lane alone. Release 1.5
 keeps release 1.4's RTL and adds the derivative's bank wrapper (section 18).
 Release 1.6 differs from release 1.5 in the frame sequencer (section 8.3) and in
 the compact derivative's settings, which no longer pad its lanes (section 16.6).
+Release 1.7 differs from release 1.6 in the reset synchronizer and the lanes'
+ready flops (section 7.2) and in the tree stage's scan enable step, which now
+follows every buffer and inverter that placement puts on ``scan_en``.
 ``make history-release RELEASE=1.3`` rebuilds both products of release 1.3 from
 its commit and checks both layouts' digests, ``RELEASE=1.4`` those of release
 1.4, ``RELEASE=1.5`` the layouts of release 1.5's three products and
-``RELEASE=1.6`` those of release 1.6's three. ``make history-rtl`` holds rtl/ to
-release 1.6's and fails on any file that differs, is added or is removed.
+``RELEASE=1.6`` and ``RELEASE=1.7`` those of release 1.6's and 1.7's three.
+``make history-rtl`` holds rtl/ to release 1.7's and fails on any file that
+differs, is added or is removed.
 
 
 18. Derivative on 256x64 SRAMs
@@ -1686,8 +1694,8 @@ is unchanged. The project's model of the half macro
 (``tb/models/fakeram_256x64.sv``) behaves as the 256x128 model on a 64-bit word,
 and the testbench and sign-off use it for the derivative.
 
-The derivative's netlist holds 74,790 cells and 17,352 registers, against 74,536
-cells and the same registers in the main line (run 024). Synthesis maps the
+The derivative's netlist holds 74,258 cells and 17,352 registers, against 74,561
+cells and the same registers in the main line (run 026). Synthesis maps the
 arithmetic a little differently for the other netlist, and the registers are the
 same. On run 021's netlist synthesis estimated that the
 layout would miss the period by 4 ps. The placed design met it with +4.4 ps at SS
@@ -1772,12 +1780,13 @@ The far branches start at the lane tree's first buffer, where their first
 buffers stood beside it and the lane gate, and that spot was the block's worst for
 the drop (section 18.6). Moving them towards their banks put them inside a bank,
 and legalisation returned them; on the layout of record they are staggered along
-the channel instead. Its tree stage gave advances of 42.2 to 60.1 ps at SS for the
-banks with far branches (luma banks 0 and 1 and the chroma bank of each lane) and
-82.0 to 92.5 ps for luma banks 2 and 3, and its hold repair put in 2,129 buffers,
-against 2,002 in the main line. In sign-off the worst macro input has +16.6 ps of
-hold at FF, and the block's worst hold, +6.1 ps at FF, lies on an APB input
-(estimates on the typical-only view, run 024).
+the channel instead. Its tree stage gave advances of 28.9 to 60.0 ps at SS for the
+banks with far branches (luma banks 0 and 1 and the chroma bank of lane 0, and the
+four luma banks of lane 1) and 51.1 to 90.8 ps for the banks hung on a near tap
+(luma banks 2 and 3 of lane 0 and the chroma bank of lane 1), and its hold repair
+put in 2,097 buffers, against 1,933 in the main line. In sign-off the worst macro
+input has +11.8 ps of hold at FF, and the block's worst hold, +4.4 ps at FF, lies
+on an APB input (estimates on the typical-only view, run 026).
 
 18.5 Power
 ----------
@@ -1805,8 +1814,8 @@ address and control pins add less than 0.1 mW, since all of the macros' other
 pins drew 0.086 mW (section 17.1). The derivative's sign-off configuration sets
 its goal at 88.0 mW, the derivation and 2 mW for the hold buffers and wires that
 the shorter advance brings. Sign-off measured 85.95 mW at the workload on the
-derivative's layout of release 1.6, of which 65.95 mW is macro power, the 60 mW
-of allowance for twenty macros and their own 5.95 mW (run 024).
+derivative's layout of release 1.7, of which 65.94 mW is macro power, the 60 mW
+of allowance for twenty macros and their own 5.94 mW (run 026).
 
 The specification's limits of ``zcr_sram64`` set no limit on the power at the
 workload. The target of 60.0 mW of section 17.6 is the main line's, and the
@@ -1859,10 +1868,11 @@ pins. The derivative therefore keeps the main line's grid, straps and 414 feed
 points, and its supply pins are the main line's. Instead the cluster is taken
 apart: the far branches' first buffers stand 8 um a bank slot north and south of
 the lane tree's first buffer along the channel (``CLOCK_BRANCH_STAGGER`` in
-``flow/zcr_sram64.mk``). The layout of record of release 1.6 measures 2.66%
-(18.59 mV) on VDD and 2.56% on VSS at 85.95 mW in its whole sign-off (run 024),
-the worst spot beside lane 0's root buffer. The chip mesh must continue the M7
-straps across both long edges as for the main line.
+``flow/zcr_sram64.mk``). The layout of record of release 1.7 measures 2.70%
+(18.91 mV) on VDD and 2.60% on VSS at 85.95 mW in its whole sign-off (run 026),
+the worst spot at a leaf buffer of the free tree about 16 um north-east of lane
+0's root buffer. The chip mesh must continue the M7 straps across both long edges
+as for the main line.
 
 18.7 Closure and checks
 -----------------------
@@ -1879,9 +1889,9 @@ banks into halves and breaks them, and it must report a bank without macros, a
 bank with one half, two overlapping halves, a half whose pins face away and a high
 half left unflipped.
 
-The whole sign-off of release 1.6's layout of record gave SIGNOFF PASS with 28
-checks passed (run 024): setup +33.0 ps at SS, hold +6.1 ps at FF, 85.95 mW at
-the workload and a drop of 2.66% (estimates on the typical-only view), 84,926
+The whole sign-off of release 1.7's layout of record gave SIGNOFF PASS with 28
+checks passed (run 026): setup +27.8 ps at SS, hold +4.4 ps at FF, 85.95 mW at
+the workload and a drop of 2.70% (estimates on the typical-only view), 85,303
 placed cells, and every own check passing, the pins among them.
 
 CI runs the derivative's synthesis and placement, its early sign-off, the
@@ -1891,4 +1901,4 @@ and the locked bench on its RTL, with the wrapper fault that the bench must fail
 ``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
 its RTL outside CI. ``make release`` builds and signs off the three products one
 at a time, and writes and checks the hand-off views of all three. Its run from a
-clean clone of release 1.6's commit is run 025.
+clean clone of release 1.7's commit is run 027.

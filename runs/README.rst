@@ -409,3 +409,23 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,245 / 85,811 / 84,926
      - 025_release_1_6.rst
+   * - 256x64 derivative, first layout on release 1.7's RTL
+     - 875ad97
+     - global placement stopped: the scan enable tree step took a CKINVDCx16 that the repair put on scan_en for a load that sees it inverted; the step now follows every buffer and inverter (f6d31c1)
+     -
+     -
+     -
+     -
+     -
+     - not counted
+     - 026_reset_entry.rst
+   * - release 1.7 layouts, sign-off of record
+     - 875ad97 (zcr), f6d31c1
+     - source ready at core reset entry; make signoff-level with --record from a clean clone, three products: SIGNOFF PASS (28 passed) each, every own check passing with reset_entry, digests 1e14a10e, fc7c7928 and 2a70072b
+     - +25.0 / +21.9 / +27.8 (sign-off)
+     - 0
+     - +9.8 / +7.5 / +4.4 (sign-off)
+     - 0
+     - 0
+     - 84,048 / 84,596 / 85,303
+     - 026_reset_entry.rst
