@@ -590,9 +590,10 @@ release 1.5, ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of releas
 Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and 969
 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and 455 s,
 each from an empty history folder. Release 1.5's three products matched in 408 s,
-391 s and 420 s and release 1.6's in 496 s, 429 s and 365 s, each from an empty
-history folder. The views of an earlier release come from the commit's own ``make
-release`` in that work tree, as in runs 009, 012, 014, 018, 020, 023 and 025.
+391 s and 420 s, release 1.6's in 496 s, 429 s and 365 s and release 1.7's in 341 s,
+363 s and 379 s, each from an empty history folder. The views of an earlier release
+come from the commit's own ``make release`` in that work tree, as in runs 009, 012,
+014, 018, 020, 023, 025 and 027.
 
 
 10. Compact derivative
