@@ -429,3 +429,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,048 / 84,596 / 85,303
      - 026_reset_entry.rst
+   * - release 1.7
+     - c1ce64f
+     - make release from a clean clone, three products, 148 min: SIGNOFF PASS with --release for zcr (digest 1e14a10e), zcr_compact (fc7c7928) and zcr_sram64 (2a70072b), 29 passed and record 18 of 18 each, every own check passing with reset_entry, the hand-off views of the three written and checked with all 16 failing cases each
+     - +25.0 / +21.9 / +27.8 (sign-off)
+     - 0
+     - +9.8 / +7.5 / +4.4 (sign-off)
+     - 0
+     - 0
+     - 84,048 / 84,596 / 85,303
+     - 027_release_1_7.rst
