@@ -251,7 +251,7 @@ its scripts and settings changes, not their dates.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 20 minutes, its steps side by side on 15 cores): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the locked bench on `zcr_sram64`'s RTL and its wrapper fault, the unit bench of the framing register, the framing timing bench, the bank access monitor, the lane stop bench, the flip gating bench and the reset entry bench on the RTL of the main line and of `zcr_sram64`, each with its failing cases, the power split's failing inputs, the RTL held to release 1.7's, the mutant proofs, the clock group measurement's failing cases, the flow through placement of all three products, the constraint, floorplan and scan checks, the floorplan check's split-bank faults, the pin check of `zcr_sram64` with its failing cases, the equivalence proof with its failing case that must end as a difference, and the early sign-off of all three |
+| `make ci` | The test command (about 20 minutes, its steps side by side on 15 cores, about 11 GB under build/; `.ci/run` installs what it uses and stops before it when less than 15 GB is free there, `CI_MIN_FREE_GB` sets the bar, and with `CI_MIN_FREE_GB=100000` it was seen to stop): model self-tests, vector and coefficient checks, sign-off of lock, design, bench, coverage and mutants, the locked bench on `zcr_sram64`'s RTL and its wrapper fault, the unit bench of the framing register, the framing timing bench, the bank access monitor, the lane stop bench, the flip gating bench and the reset entry bench on the RTL of the main line and of `zcr_sram64`, each with its failing cases, the power split's failing inputs, the RTL held to release 1.7's, the mutant proofs, the clock group measurement's failing cases, the flow through placement of all three products, the constraint, floorplan and scan checks, the floorplan check's split-bank faults, the pin check of `zcr_sram64` with its failing cases, the equivalence proof with its failing case that must end as a difference, and the early sign-off of all three |
 | `make gds` | RTL to routed GDS in build/flow (about 5 minutes) |
 | `make eco` | The scripted hold and setup ECO on the routed database, the layout that sign-off judges |
 | `make signoff` | All three products: a clean build to the ECO layout, its whole sign-off run and the own checks, one product after the other; `make signoff-level PRODUCT=...` runs one |
