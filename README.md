@@ -34,10 +34,11 @@ and `zcr_sram64` at 2a70072b (2210 s), its 430 pins equal to the main line's. Th
 views of the three were written afresh from those layouts, and every hand-off check
 and all 16 failing cases of each passed (790 s, 950 s and 106 s, the three products
 side by side). CI (`.ci/run`) passed on a clean checkout of d958747 beside the
-release run, in 15 min 52 s. The commits after c1ce64f add the bench run
+release run, in 15 min 52 s, and on a clean checkout of 6849bc9 with an empty home
+folder, 40 steps in 20 min 0 s. The commits after c1ce64f add the bench run
 `radial_lsb` and its generator, rewrite two fault patches whose context had moved,
-and change documents and pictures and the table of history builds, none of which the
-release reads.
+add CI's free disk check, and change documents and pictures and the table of
+history builds, none of which the release reads.
 
 Release 1.7 lowers `s0_axis_tready` and `s1_axis_tready` at the edge at which the
 internal core reset asserts: the lanes' ready flops take the reset
