@@ -7,6 +7,7 @@ module apb_bridge (
   // APB side
   input  logic        pclk,
   input  logic        apb_rst,
+  input  logic        apb_rst_pending,
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -133,6 +134,11 @@ module apb_bridge (
           end
         end
       endcase
+      // Low from the edge at which the internal reset asserts, so that no
+      // access completes at an edge where the bridge is held in reset
+      if (apb_rst_pending) begin
+        pready        <= 1'b0;
+      end
     end
   end
 

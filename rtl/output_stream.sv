@@ -8,6 +8,7 @@ module output_stream
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_pending,
   input  logic        scan_en,
 
   // Blended beat
@@ -91,8 +92,11 @@ module output_stream
     end
   end
 
+  // The pending reset clears the port flags at the edge at which the
+  // internal reset asserts, so no beat is offered once the registers
+  // behind the port are held in reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_pending) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
       m_axis_tuser  <= 1'b0;

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // reset_synchronizer.sv
-// Asynchronous assert, timed synchronous release
+// Asynchronous assert into one stage, sampled once, timed release
 // ----------------------------------------------------------------------
 
 module reset_synchronizer (
@@ -15,15 +15,20 @@ module reset_synchronizer (
   logic stage_2;
   logic reset_timed;
 
-  // Asynchronous assert, release after two edges
+  // The one stage that the pin clears asynchronously
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
     end else begin
       stage_1 <= 1'b1;
-      stage_2 <= stage_1;
     end
+  end
+
+  // Plain flop, the only one that samples the asynchronous stage. Every
+  // other flop takes the fall from it, so all of them see the fall at the
+  // same edge, whatever its time in the cycle.
+  always_ff @(posedge clk) begin
+    stage_2 <= stage_1;
   end
 
   // Plain flop, so the internal reset is timed like data
@@ -31,9 +36,9 @@ module reset_synchronizer (
     reset_timed <= ~stage_2;
   end
 
-  // The timed flop's input: high from the pin's fall until the second edge
-  // after its rise. Port flops that take it as data turn low at the same
-  // edge at which the internal reset asserts.
+  // The timed flop's input: high from the edge after the pin's fall until
+  // the second edge after its rise. Port flops that take it as data turn
+  // low at the same edge at which the internal reset asserts.
   assign reset_pending = ~stage_2;
 
   // Scan modes drive the reset from the pin. The bypass is built from kit

@@ -68,6 +68,7 @@ module zcr
   logic rst;
   logic rst_pending;
   logic apb_rst;
+  logic apb_rst_pending;
 
   reset_synchronizer u_core_reset_sync (
     .clk           (core_clk),
@@ -82,7 +83,7 @@ module zcr
     .reset_n_in    (presetn),
     .test_mode     (test_mode),
     .reset         (apb_rst),
-    .reset_pending ()
+    .reset_pending (apb_rst_pending)
   );
 
   // ----------------------------------------------------------------------
@@ -137,6 +138,7 @@ module zcr
   apb_bridge u_apb_bridge (
     .pclk              (pclk),
     .apb_rst           (apb_rst),
+    .apb_rst_pending   (apb_rst_pending),
     .paddr             (paddr),
     .psel              (psel),
     .penable           (penable),
@@ -347,6 +349,7 @@ module zcr
   output_stream u_output_stream (
     .clk              (core_clk),
     .rst              (rst),
+    .rst_pending      (rst_pending),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_luma        (beat_luma),
