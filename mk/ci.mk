@@ -49,6 +49,7 @@ CI_STEPS := \
 	radial_lsb:2 \
 	radial_lsb_bad:2:radial_lsb \
 	reset_entry:2 \
+	reset_sampler:1:place \
 	reset_entry_bad:2:reset_entry \
 	power_split_bad:1 \
 	model_test:1 \
@@ -213,6 +214,11 @@ ci-place_sram64:
 # failing cases on the placed designs
 ci-pins_sram64:
 	$(MAKE) --no-print-directory -k check-pins check-pins-bad PRODUCT=zcr_sram64 CHECK_STAGE=placed
+
+# The asynchronous reset stages of the placed design, each sampled by
+# one flop, and the check's failing cases
+ci-reset_sampler:
+	$(MAKE) --no-print-directory check-reset-sampler check-reset-sampler-bad CHECK_STAGE=placed
 
 # ----------------------------------------------------------------------
 # Unconstrained endpoints and unmatched names, both modes

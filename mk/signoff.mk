@@ -6,7 +6,8 @@
 .PHONY: signoff signoff-level own-checks own-checks-bad signoff-summary \
 	check-slvt check-grid check-gds check-outline check-pins \
 	check-slvt-bad check-grid-bad check-gds-bad check-outline-bad check-pins-bad check-summary-bad \
-	check-power-sources check-power-sources-bad power-sources check-unit-sizes-bad
+	check-power-sources check-power-sources-bad power-sources check-unit-sizes-bad \
+	check-reset-sampler check-reset-sampler-bad
 
 # ======================================================================
 # Inputs
@@ -91,7 +92,7 @@ $(OWN_CHECKS_ROOT)/placed/zcr_placed.gds: FORCE
 		|| { tail -n 20 $@.log; exit 1; }
 
 ifeq ($(CHECK_STAGE),placed)
-check-scan check-scan-bad: $(CHECK_NETLIST)
+check-scan check-scan-bad check-reset-sampler: $(CHECK_NETLIST)
 check-gds: $(CHECK_GDS)
 endif
 
@@ -102,7 +103,8 @@ endif
 # Each check prints its figures and ends with a RESULT line, which the
 # summary reads from NAME.log. The derivative on 256x64 SRAMs takes the
 # main line's slot in the chip, so it must also keep the main line's pins.
-OWN_CHECK_NAMES_zcr         := slvt_share grid_share gds_layers outline four_state scan_shift power_sources flip_gate reset_entry
+OWN_CHECK_NAMES_zcr         := slvt_share grid_share gds_layers outline four_state scan_shift power_sources flip_gate reset_entry \
+	reset_sampler
 OWN_CHECK_NAMES_zcr_compact := $(OWN_CHECK_NAMES_zcr)
 OWN_CHECK_NAMES_zcr_sram64  := $(OWN_CHECK_NAMES_zcr) pins
 OWN_CHECK_NAMES             := $(OWN_CHECK_NAMES_$(PRODUCT))
@@ -118,6 +120,7 @@ check_target_power_sources := check-power-sources
 check_target_pins          := check-pins
 check_target_flip_gate     := check-flip-gate
 check_target_reset_entry   := check-reset-entry
+check_target_reset_sampler := check-reset-sampler
 OWN_CHECK_TARGETS          := $(foreach name,$(OWN_CHECK_NAMES),$(check_target_$(name)))
 
 check-slvt:
@@ -140,6 +143,14 @@ check-power-sources:
 	mkdir -p $(OWN_CHECKS)
 	python3 scripts/power_sources.py $(CHECK_DEF) $(POWER_SOURCES) --check \
 		| tee $(OWN_CHECKS)/power_sources.log; test $${PIPESTATUS[0]} -eq 0
+
+# The asynchronously cleared stage of each reset synchronizer must reach
+# the data input of one flop alone, so that every flop acting on the
+# reset takes it at the same edge, whatever its time in the cycle
+check-reset-sampler:
+	mkdir -p $(OWN_CHECKS)
+	python3 scripts/check_reset_samplers.py $(CHECK_NETLIST) --lef $(CELL_LEF_FILES) $(MACRO_LEF_FILES) \
+		| tee $(OWN_CHECKS)/reset_sampler.log; test $${PIPESTATUS[0]} -eq 0
 
 # Writes the feed points of the final layout, for a commit
 power-sources:
@@ -249,6 +260,25 @@ check-gds-bad:
 	$(call expect_failure,gds_layers_no_m7,no shape on M7,\
 		$(GDS_LAYERS_CHECK) --gds tests/cases/gds_layers/no_upper_metal.gds.txt)
 
+# The passing case must pass first, so that a failure of the others is
+# the fault's and not the reader's
+RESET_SAMPLER_CASES := tests/cases/reset_sampler
+RESET_SAMPLER_CHECK  = python3 scripts/check_reset_samplers.py --lef $(CELL_LEF_FILES) $(MACRO_LEF_FILES) --
+
+check-reset-sampler-bad:
+	@mkdir -p $(BAD_OUTPUT)
+	@echo "== reset_sampler_one_sampler"
+	$(RESET_SAMPLER_CHECK) $(RESET_SAMPLER_CASES)/one_sampler.v > $(BAD_OUTPUT)/reset_sampler_one_sampler.log \
+		|| { cat $(BAD_OUTPUT)/reset_sampler_one_sampler.log; exit 1; }
+	$(call expect_failure,reset_sampler_two_samplers,stage_2_flop: reaches 2 sampler,\
+		$(RESET_SAMPLER_CHECK) $(RESET_SAMPLER_CASES)/two_samplers.v)
+	$(call expect_failure,reset_sampler_port_reached,stage_1_flop: reaches 2 sampler,\
+		$(RESET_SAMPLER_CHECK) $(RESET_SAMPLER_CASES)/port_reached.v)
+	$(call expect_failure,reset_sampler_no_asynchronous,no flop with a driven asynchronous clear,\
+		$(RESET_SAMPLER_CHECK) $(RESET_SAMPLER_CASES)/no_asynchronous.v)
+	$(call expect_failure,reset_sampler_unknown_cell,master MYSTERYx1,\
+		$(RESET_SAMPLER_CHECK) $(RESET_SAMPLER_CASES)/unknown_cell.v)
+
 check-power-sources-bad:
 	$(call expect_failure,power_sources,differs,\
 		python3 scripts/power_sources.py $(CHECK_DEF) tests/cases/power_sources_bad.toml --check)
@@ -312,4 +342,4 @@ check-unit-sizes-bad:
 own-checks-bad:
 	$(MAKE) --no-print-directory -k check-slvt-bad check-grid-bad check-gds-bad check-outline-bad \
 		check-summary-bad check-four-state-bad check-scan-bad check-power-sources-bad check-unit-sizes-bad \
-		check-pins-bad
+		check-pins-bad check-reset-sampler-bad
