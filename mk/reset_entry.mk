@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # mk/reset_entry.mk
-# Source ready at core reset entry, and its faults
+# Port behaviour at reset entry, and its faults
 # ----------------------------------------------------------------------
 
 .PHONY: reset-entry reset-entry-bad
@@ -22,10 +22,15 @@ RESET_ENTRY_RANDOM  := +verilator+rand+reset+2
 # random flop values and with the pin falling at another phase
 RESET_ENTRY_POWER_UP := 2:10 3:30 4:50 5:70 6:90 7:10 8:50 9:90
 
-# Runs of the full bench, named by the lanes offered, the stream and the
-# phase of the fall in percent of the period
-RESET_ENTRY_PHASES := 10 30 50 70 90
-RESET_ENTRY_RUNS   := $(foreach phase,$(RESET_ENTRY_PHASES),$(foreach lanes,lane0 lane1 both,$(foreach stream,align tile,$(lanes)_$(stream)_p$(phase))))
+# Runs of the full bench: source runs named by the lanes offered, the
+# stream and the phase of the fall in percent of the period, output runs
+# by the phase, and APB runs by the pclk edge of the held access after
+# which presetn falls
+RESET_ENTRY_PHASES      := 10 30 50 70 90
+RESET_ENTRY_RUNS        := $(foreach phase,$(RESET_ENTRY_PHASES),$(foreach lanes,lane0 lane1 both,$(foreach stream,align tile,$(lanes)_$(stream)_p$(phase))))
+RESET_ENTRY_OUTPUT_RUNS := $(foreach phase,$(RESET_ENTRY_PHASES),output_p$(phase))
+RESET_ENTRY_CORE_RUNS   := $(RESET_ENTRY_RUNS) $(RESET_ENTRY_OUTPUT_RUNS)
+RESET_ENTRY_APB_RUNS    := $(foreach edge,1 2 3 4 5 6 7 8,apb_e$(edge))
 
 # ----------------------------------------------------------------------
 # Build and run
@@ -74,22 +79,48 @@ reset-entry:
 # with a FAIL line of every CHECK:RUN pair named here, and with none in
 # a run whose name begins with a prefix of RESET_ENTRY_CLEAN_<fault>.
 # Power-up runs start from random flop values, which may happen to hide
-# a fault, so no pair names them.
-RESET_ENTRY_FAULTS := ready_not_gated lane_1_not_gated pending_after_timed_flop stage_2_synchronous
+# a fault, so no pair names them. In the APB runs the access would
+# complete at pclk edge 6, so only the fall after edge 3 lets pready
+# rise at the third edge after the fall, and the fall after edge 4 at
+# the second.
+RESET_ENTRY_FAULTS := ready_not_gated lane_1_not_gated pending_after_timed_flop tvalid_not_pending \
+	timed_flop_skips_sampler pending_sampled_twice pready_not_pending
 
 RESET_ENTRY_EXPECT_ready_not_gated := \
-	$(foreach run,$(RESET_ENTRY_RUNS),ready_low:$(run) one_beat:$(run))
+	$(foreach run,$(RESET_ENTRY_RUNS),ready_low:$(run) beats_in_flight:$(run) in_reset:$(run))
+RESET_ENTRY_CLEAN_ready_not_gated := apb_
 
 RESET_ENTRY_EXPECT_lane_1_not_gated := \
-	$(foreach run,$(filter lane1_% both_%,$(RESET_ENTRY_RUNS)),ready_low:$(run) one_beat:$(run))
-RESET_ENTRY_CLEAN_lane_1_not_gated := lane0_
+	$(foreach run,$(filter lane1_% both_%,$(RESET_ENTRY_RUNS)),ready_low:$(run) beats_in_flight:$(run) in_reset:$(run))
+RESET_ENTRY_CLEAN_lane_1_not_gated := lane0_ output_ apb_
 
+# Ports fall one edge late
 RESET_ENTRY_EXPECT_pending_after_timed_flop := \
-	$(foreach run,$(RESET_ENTRY_RUNS),ready_low:$(run) one_beat:$(run))
+	$(foreach run,$(RESET_ENTRY_RUNS),ready_low:$(run) beats_in_flight:$(run) in_reset:$(run)) \
+	$(foreach run,$(RESET_ENTRY_OUTPUT_RUNS),valid_low:$(run) in_reset:$(run)) \
+	pready_low:apb_e3 apb_in_reset:apb_e3
 
-# The RTL form of the netlist fault of check-reset-entry's bad case
-RESET_ENTRY_EXPECT_stage_2_synchronous := \
-	$(foreach run,$(RESET_ENTRY_RUNS),ready_low:$(run) one_beat:$(run))
+RESET_ENTRY_EXPECT_tvalid_not_pending := \
+	$(foreach run,$(RESET_ENTRY_OUTPUT_RUNS),valid_low:$(run) in_reset:$(run))
+RESET_ENTRY_CLEAN_tvalid_not_pending := lane0_ lane1_ both_ apb_
+
+# The internal reset asserts one edge early, while the ports are still
+# high, and releases one edge early. The netlist fault of
+# reset-entry-netlist-bad is the same on the core side alone.
+RESET_ENTRY_EXPECT_timed_flop_skips_sampler := \
+	$(foreach run,$(RESET_ENTRY_CORE_RUNS),reset_edge:$(run) in_reset:$(run)) \
+	$(foreach run,$(RESET_ENTRY_APB_RUNS),apb_reset_edge:$(run)) apb_in_reset:apb_e4
+
+# Release 1.7's synchronizer. Its hazard is the window in which the
+# timed flop and a ready flop resolve the fall at different edges, which
+# no simulation without delays can open. The bench sees only that the
+# internal reset asserts at the first edge after the fall.
+RESET_ENTRY_EXPECT_pending_sampled_twice := \
+	$(foreach run,$(RESET_ENTRY_CORE_RUNS),reset_edge:$(run)) \
+	$(foreach run,$(RESET_ENTRY_APB_RUNS),apb_reset_edge:$(run))
+
+RESET_ENTRY_EXPECT_pready_not_pending := pready_low:apb_e3 apb_in_reset:apb_e3
+RESET_ENTRY_CLEAN_pready_not_pending := lane0_ lane1_ both_ output_
 
 reset-entry-bad: $(addprefix reset-entry-bad-,$(RESET_ENTRY_FAULTS))
 

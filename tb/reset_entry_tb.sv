@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // reset_entry_tb.sv
-// Source ready at the entry of a core reset
+// Ports at the entry of a core or APB reset
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -15,7 +15,8 @@ module reset_entry_tb;
   localparam longint      LATENCY           = 26;
   localparam int          CORE_RESET_CYCLES = 24;
   localparam int          RESET_PCLK_CYCLES = 4;
-  localparam longint      FIRST_LOW_EDGE    = 2;
+  localparam longint      FIRST_LOW_EDGE    = 3;
+  localparam longint      FIRST_RESET_EDGE  = 3;
   localparam longint      RELEASE_QUIET     = 3;
   localparam int          OUTPUT_WIDTH      = 48;
   localparam int          OUTPUT_TILE_BEATS = 48 * 24;
@@ -45,6 +46,9 @@ module reset_entry_tb;
   localparam longint POWER_UP_EDGES = 6;
   localparam int     PHASE_COUNT    = 5;
   localparam int     PHASES [PHASE_COUNT] = '{10, 30, 50, 70, 90};
+  localparam int     OUTPUT_BEATS   = 200;
+  localparam int     APB_EDGES      = 8;
+  localparam real    APB_PHASE      = 0.3;
 
   // ----------------------------------------------------------------------
   // Ports of the block
@@ -82,6 +86,20 @@ module reset_entry_tb;
   logic         pready;
   logic         pslverr;
   logic [15:0]  scan_out;
+
+  // Master outputs, overridden while the bench holds an access through
+  // an APB reset
+  logic [11:0]  master_paddr;
+  logic         master_psel;
+  logic         master_penable;
+  logic         master_pwrite;
+  logic         hold_select = 1'b0;
+  logic         hold_enable = 1'b0;
+
+  assign paddr   = hold_select ? STATUS_ADDRESS : master_paddr;
+  assign psel    = hold_select | master_psel;
+  assign penable = hold_enable | master_penable;
+  assign pwrite  = hold_select ? 1'b0 : master_pwrite;
 
   zcr dut (
     .core_clk       (core_clk),
@@ -124,10 +142,10 @@ module reset_entry_tb;
   apb_master u_apb (
     .pclk    (pclk),
     .presetn (presetn),
-    .paddr   (paddr),
-    .psel    (psel),
-    .penable (penable),
-    .pwrite  (pwrite),
+    .paddr   (master_paddr),
+    .psel    (master_psel),
+    .penable (master_penable),
+    .pwrite  (master_pwrite),
     .pwdata  (pwdata),
     .pstrb   (pstrb),
     .pprot   (pprot),
@@ -160,12 +178,17 @@ module reset_entry_tb;
     end
   end
 
+  longint pclk_edge_count = 0;
+
   initial begin : apb_clock
     pclk = 1'b0;
     #0.317;
     forever begin
       #(PCLK_PERIOD_NS / 2.0);
-      pclk = ~pclk;
+      pclk_edge_count++;
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
     end
   end
 
@@ -361,11 +384,32 @@ module reset_entry_tb;
   end
 
   // ----------------------------------------------------------------------
+  // Internal resets
+  // ----------------------------------------------------------------------
+
+  // Each synchronizer's reset output, taken in a netlist at the bypass
+  // cell, whose name survives the layout. A netlist run sets
+  // RESET_ENTRY_NETLIST. A name that the design does not hold stops the
+  // build, so no check runs without the internal reset.
+  logic internal_core_reset;
+  logic internal_apb_reset;
+
+`ifdef RESET_ENTRY_NETLIST
+  assign internal_core_reset = dut.\u_core_reset_sync.u_bypass .Y;
+  assign internal_apb_reset  = dut.\u_apb_reset_sync.u_bypass .Y;
+`else
+  assign internal_core_reset = dut.u_core_reset_sync.reset;
+  assign internal_apb_reset  = dut.u_apb_reset_sync.reset;
+`endif
+
+  // ----------------------------------------------------------------------
   // Port samples at each edge
   // ----------------------------------------------------------------------
 
   logic ready_seen [2][longint];
   logic valid_seen [2][longint];
+  logic output_seen [longint];
+  logic reset_seen [longint];
 
   function automatic logic ready_at(input int lane, input longint when);
     if (!ready_seen[lane].exists(when)) begin
@@ -381,8 +425,24 @@ module reset_entry_tb;
     return valid_seen[lane][when];
   endfunction
 
+  function automatic logic output_at(input longint when);
+    if (!output_seen.exists(when)) begin
+      return 1'bx;
+    end
+    return output_seen[when];
+  endfunction
+
+  function automatic logic reset_at(input longint when);
+    if (!reset_seen.exists(when)) begin
+      return 1'bx;
+    end
+    return reset_seen[when];
+  endfunction
+
   function automatic void sample_edge(input longint when);
     logic ready [2];
+    output_seen[when] = m_axis_tvalid;
+    reset_seen[when]  = internal_core_reset;
     ready[0] = s0_axis_tready;
     ready[1] = s1_axis_tready;
     for (int lane = 0; lane < 2; lane++) begin
@@ -399,6 +459,18 @@ module reset_entry_tb;
   always @(posedge core_clk) begin
     #(CORE_PERIOD_NS - SAMPLE_LEAD_NS);
     sample_edge(edge_count + 1);
+  end
+
+  // APB side, at each pclk edge
+  logic pready_seen [longint];
+  logic access_seen [longint];
+  logic apb_reset_seen [longint];
+
+  always @(posedge pclk) begin
+    #(PCLK_PERIOD_NS - SAMPLE_LEAD_NS);
+    pready_seen[pclk_edge_count + 1]    = pready;
+    access_seen[pclk_edge_count + 1]    = psel & penable;
+    apb_reset_seen[pclk_edge_count + 1] = internal_apb_reset;
   end
 
   // ----------------------------------------------------------------------
@@ -511,46 +583,118 @@ module reset_entry_tb;
   // Checks around one reset
   // ----------------------------------------------------------------------
 
-  // Both ports at every edge from the second after the fall to the
-  // third after the release, and the beats that completed there
+  // Names an edge by its distance from the fall or, after the release,
+  // from the release
+  function automatic string edge_name(input longint when, input longint fall, input longint release_edge);
+    if (when <= release_edge) begin
+      return $sformatf("edge %0d after the fall", when - fall);
+    end
+    return $sformatf("edge %0d after the release", when - release_edge);
+  endfunction
+
+  // Ports 0 and 1 are the ready ports, port 2 is m_axis_tvalid
+  function automatic logic port_at(input int port, input longint when);
+    return port < 2 ? ready_at(port, when) : output_at(when);
+  endfunction
+
+  function automatic string port_name(input int port);
+    return port == 0 ? "s0_axis_tready" : (port == 1 ? "s1_axis_tready" : "m_axis_tvalid");
+  endfunction
+
+  // A beat completes at an edge that samples tvalid and tready high;
+  // m_axis_tready is always high
+  function automatic bit beat_at(input int port, input longint when);
+    if (port < 2) begin
+      return valid_at(port, when) === 1'b1 && ready_at(port, when) === 1'b1;
+    end
+    return output_at(when) === 1'b1;
+  endfunction
+
+  // Edges from first to last at which the port is not a known 0
+  function automatic int count_not_low(input int port, input longint first, input longint last,
+                                       output longint first_bad);
+    int bad;
+    bad       = 0;
+    first_bad = -1;
+    for (longint when = first; when <= last; when++) begin
+      if (port_at(port, when) !== 1'b0) begin
+        bad++;
+        if (first_bad < 0) begin
+          first_bad = when;
+        end
+      end
+    end
+    return bad;
+  endfunction
+
+  // Every port from the fall to the edge after the release's three, the
+  // beats that completed there and the internal reset
   task automatic check_entry(input string run, input longint fall, input longint release_edge);
     string  port;
+    string  check;
     longint first_bad;
     longint last_edge;
     int     bad;
     int     beats;
     int     late_beats;
-    logic   ready;
+    logic   expected;
 
     last_edge = release_edge + RELEASE_QUIET;
-    wait_cycle(last_edge);
-    for (int lane = 0; lane < 2; lane++) begin
-      port = lane == 0 ? "s0_axis_tready" : "s1_axis_tready";
+    wait_cycle(last_edge + 1);
+    for (int index = 0; index < 3; index++) begin
+      port  = port_name(index);
+      check = index < 2 ? "ready_low" : "valid_low";
 
-      // Low from the second edge until the release
-      bad       = 0;
-      first_bad = -1;
-      for (longint when = fall + FIRST_LOW_EDGE; when <= release_edge; when++) begin
-        if (ready_at(lane, when) !== 1'b0) begin
-          bad++;
-          if (first_bad < 0) begin
-            first_bad = when;
-          end
-        end
-      end
+      // Low from the third edge until the release
+      bad = count_not_low(index, fall + FIRST_LOW_EDGE, release_edge, first_bad);
       if (bad != 0) begin
-        ready = ready_at(lane, first_bad);
-        fail("ready_low", run, $sformatf("%s %b at edge %0d after the fall, low expected from edge %0d to the release after edge %0d, not low at %0d edges",
-                                         port, ready, first_bad - fall, FIRST_LOW_EDGE, release_edge - fall, bad));
+        fail(check, run, $sformatf("%s %b at edge %0d after the fall, low expected from edge %0d to the release after edge %0d, not low at %0d edges",
+                                   port, port_at(index, first_bad), first_bad - fall, FIRST_LOW_EDGE,
+                                   release_edge - fall, bad));
       end else begin
         pass();
       end
 
       // Low at the three edges after the release
+      bad = count_not_low(index, release_edge + 1, last_edge, first_bad);
+      if (bad != 0) begin
+        fail("release_quiet", run, $sformatf("%s %b at edge %0d after the release, low expected at edges 1 to %0d",
+                                             port, port_at(index, first_bad), first_bad - release_edge,
+                                             RELEASE_QUIET));
+      end else begin
+        pass();
+      end
+
+      // Source beats at the first two edges only
+      if (index < 2) begin
+        beats      = 0;
+        late_beats = 0;
+        first_bad  = -1;
+        for (longint when = fall + 1; when <= last_edge; when++) begin
+          if (beat_at(index, when)) begin
+            beats++;
+            if (when >= fall + FIRST_LOW_EDGE) begin
+              late_beats++;
+              if (first_bad < 0) begin
+                first_bad = when;
+              end
+            end
+          end
+        end
+        if (late_beats != 0) begin
+          fail("beats_in_flight", run, $sformatf("lane %0d completed %0d beats after the fall, %0d of them from edge %0d on, the first at %s; beats are allowed at edges 1 to %0d only",
+                                                 index, beats, late_beats, FIRST_LOW_EDGE,
+                                                 edge_name(first_bad, fall, release_edge), FIRST_LOW_EDGE - 1));
+        end else begin
+          pass();
+        end
+      end
+
+      // No beat while the internal reset is asserted
       bad       = 0;
       first_bad = -1;
-      for (longint when = release_edge + 1; when <= last_edge; when++) begin
-        if (ready_at(lane, when) !== 1'b0) begin
+      for (longint when = fall + 1; when <= last_edge; when++) begin
+        if (beat_at(index, when) && reset_at(when) !== 1'b0) begin
           bad++;
           if (first_bad < 0) begin
             first_bad = when;
@@ -558,34 +702,28 @@ module reset_entry_tb;
         end
       end
       if (bad != 0) begin
-        ready = ready_at(lane, first_bad);
-        fail("release_quiet", run, $sformatf("%s %b at edge %0d after the release, low expected at edges 1 to %0d",
-                                             port, ready, first_bad - release_edge, RELEASE_QUIET));
+        fail("in_reset", run, $sformatf("%s: a beat completed at %s, at which the internal core reset was %b, %0d such beats",
+                                        port, edge_name(first_bad, fall, release_edge), reset_at(first_bad), bad));
       end else begin
         pass();
       end
+    end
 
-      // At most one beat, at the first edge
-      beats      = 0;
-      late_beats = 0;
-      first_bad  = -1;
-      for (longint when = fall + 1; when <= last_edge; when++) begin
-        if (valid_at(lane, when) === 1'b1 && ready_at(lane, when) === 1'b1) begin
-          beats++;
-          if (when > fall + 1) begin
-            late_beats++;
-            if (first_bad < 0) begin
-              first_bad = when;
-            end
-          end
-        end
+    // The internal reset asserts at the edge after the sampling edge and
+    // releases three edges after the pin
+    first_bad = -1;
+    for (longint when = fall + 1; when <= last_edge + 1 && first_bad < 0; when++) begin
+      expected = when >= fall + FIRST_RESET_EDGE && when <= last_edge;
+      if (reset_at(when) !== expected) begin
+        first_bad = when;
       end
-      if (late_beats != 0) begin
-        fail("one_beat", run, $sformatf("lane %0d completed %0d beats after the fall, %0d of them from edge %0d on, the first at edge %0d",
-                                        lane, beats, late_beats, FIRST_LOW_EDGE, first_bad - fall));
-      end else begin
-        pass();
-      end
+    end
+    if (first_bad >= 0) begin
+      fail("reset_edge", run, $sformatf("internal core reset %b at %s, high expected from edge %0d after the fall to edge %0d after the release and low at the edges before and after",
+                                        reset_at(first_bad), edge_name(first_bad, fall, release_edge),
+                                        FIRST_RESET_EDGE, RELEASE_QUIET));
+    end else begin
+      pass();
     end
   endtask
 
@@ -699,8 +837,8 @@ module reset_entry_tb;
 
   // Drops core_rst_n phase percent of the period after the next edge,
   // holds it for the minimum length and releases it
-  task automatic enter_reset(input string run, input int phase, input bit [1:0] offered, output longint fall,
-                             output longint release_edge);
+  task automatic enter_reset(input string run, input int phase, input bit [1:0] offered, input bit frame,
+                             output longint fall, output longint release_edge);
     logic ready [2];
     @(posedge core_clk);
     fall = edge_count;
@@ -713,6 +851,10 @@ module reset_entry_tb;
                                       source_valid[lane], ready[lane]));
       end
     end
+    if (frame && m_axis_tvalid !== 1'b1) begin
+      fail("lineup", run, $sformatf("m_axis_tvalid %b as core_rst_n falls inside the frame, high expected",
+                                    m_axis_tvalid));
+    end
     core_rst_n = 1'b0;
     hold_reset();
     release_edge = edge_count;
@@ -722,10 +864,9 @@ module reset_entry_tb;
                       input longint rise_1);
     string lane_1;
     lane_1 = rise_1 < 0 ? "" : $sformatf(", lane 1 at handoff +%0d", rise_1);
-    $display("- %s: fall after edge %0d, release after edge %0d (+%0d), beats at edge 1 of lane 0 and 1: %0d %0d, tready back at release +%0d%s",
-             run, fall, release_edge, release_edge - fall,
-             valid_at(0, fall + 1) === 1'b1 && ready_at(0, fall + 1) === 1'b1,
-             valid_at(1, fall + 1) === 1'b1 && ready_at(1, fall + 1) === 1'b1,
+    $display("- %s: fall after edge %0d, release after edge %0d (+%0d), beats at edges 1 and 2 of lane 0, lane 1 and the output: %0d%0d %0d%0d %0d%0d, tready back at release +%0d%s",
+             run, fall, release_edge, release_edge - fall, beat_at(0, fall + 1), beat_at(0, fall + 2),
+             beat_at(1, fall + 1), beat_at(1, fall + 2), beat_at(2, fall + 1), beat_at(2, fall + 2),
              rise_0 < 0 ? -1 : rise_0 - release_edge, lane_1);
   endtask
 
@@ -737,9 +878,15 @@ module reset_entry_tb;
   // run with lane 1 offered arms a handoff first, so that both lanes run.
   // In the align case the sources send tiles without FIRST, which the
   // lanes take and discard while they align; in the tile case each
-  // offered lane is inside its first FIRST tile when the pin falls.
-  task automatic entry_run(input string run, input bit [1:0] offered, input bit tiles, input int phase);
+  // offered lane is inside its first FIRST tile when the pin falls. In
+  // the frame case lane 0 has taken one FIRST tile and the pin falls
+  // while the frame leaves the output port.
+  task automatic entry_run(input string run, input bit [1:0] offered, input bit tiles, input bit frame,
+                           input int phase);
     logic [31:0] data;
+    tile_t       tile;
+    int          tag;
+    int          waited;
     longint      fall;
     longint      release_edge;
     longint      rise_0;
@@ -777,7 +924,31 @@ module reset_entry_tb;
       end
     end
 
-    enter_reset(run, phase, offered, fall, release_edge);
+    if (frame) begin
+      tile = new_tile();
+      tag  = queue_tile(0, tile, 1);
+      wait_tag(tag, good);
+      if (!good) begin
+        fail("lineup", run, $sformatf("lane 0 did not take a FIRST tile in %0d cycles", WAIT_LIMIT));
+        return;
+      end
+      wait_cycle(edge_count + SETTLE);
+      output_cycle.delete();
+      output_beat.delete();
+      pulse(1, 0, edge_count + 2);
+      waited = 0;
+      while (output_beat.size() < OUTPUT_BEATS && waited < WAIT_LIMIT) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (output_beat.size() < OUTPUT_BEATS) begin
+        fail("lineup", run, $sformatf("%0d output beats in %0d cycles, %0d expected before the reset",
+                                      output_beat.size(), WAIT_LIMIT, OUTPUT_BEATS));
+        return;
+      end
+    end
+
+    enter_reset(run, phase, offered, frame, fall, release_edge);
     check_entry(run, fall, release_edge);
     check_recovery(run, release_edge, rise_0);
     rise_1 = -1;
@@ -802,11 +973,128 @@ module reset_entry_tb;
     drive_lane(0);
     drive_lane(1);
     wait_cycle(POWER_UP_EDGES);
-    enter_reset(run, phase, 2'b00, fall, release_edge);
+    enter_reset(run, phase, 2'b00, 0, fall, release_edge);
     check_entry(run, fall, release_edge);
     check_recovery(run, release_edge, rise_0);
     check_lane_1_back(run, rise_1);
     note(run, fall, release_edge, rise_0, rise_1);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // APB reset entry
+  // ----------------------------------------------------------------------
+
+  // The bench holds a read of STATUS from its setup phase on and drops
+  // presetn after the given pclk edge of the access, at APB_PHASE of the
+  // period, for the minimum length. The access stays on the bus until
+  // the release, and a new read starts in the cycle of the release.
+  task automatic apb_entry_run(input int access_edge);
+    string       run;
+    logic [31:0] data;
+    longint      setup;
+    longint      fall;
+    longint      release_edge;
+    longint      last_edge;
+    longint      first_bad;
+    int          bad;
+    logic        expected;
+    bit          error;
+    bit          done;
+
+    run = $sformatf("apb_e%0d", access_edge);
+    @(negedge pclk);
+    setup       = pclk_edge_count;
+    hold_select = 1'b1;
+    fork
+      begin
+        @(negedge pclk);
+        hold_enable = 1'b1;
+      end
+    join_none
+
+    while (pclk_edge_count < setup + access_edge) begin
+      @(posedge pclk);
+    end
+    fall = pclk_edge_count;
+    #(PCLK_PERIOD_NS * APB_PHASE);
+    presetn = 1'b0;
+    while (pclk_edge_count < fall + RESET_PCLK_CYCLES) begin
+      @(posedge pclk);
+    end
+    release_edge = pclk_edge_count;
+    #(PCLK_PERIOD_NS * APB_PHASE);
+    presetn = 1'b1;
+    @(negedge pclk);
+    hold_select = 1'b0;
+    hold_enable = 1'b0;
+    u_apb.access(0, STATUS_ADDRESS, 32'd0, 4'h0, 1, data, error, done);
+    if (!done || error) begin
+      fail("apb_first_access", run, $sformatf("read of STATUS set up in the cycle of the release ended with done %0b pslverr %0b",
+                                              done, error));
+    end else begin
+      pass();
+    end
+    last_edge = release_edge + RELEASE_QUIET;
+    while (pclk_edge_count < last_edge + 2) begin
+      @(posedge pclk);
+    end
+
+    // Low from the third edge until the release
+    bad       = 0;
+    first_bad = -1;
+    for (longint when = fall + FIRST_LOW_EDGE; when <= release_edge; when++) begin
+      if (pready_seen[when] !== 1'b0) begin
+        bad++;
+        if (first_bad < 0) begin
+          first_bad = when;
+        end
+      end
+    end
+    if (bad != 0) begin
+      fail("pready_low", run, $sformatf("pready %b at pclk edge %0d after the fall, low expected from edge %0d to the release after edge %0d",
+                                        pready_seen[first_bad], first_bad - fall, FIRST_LOW_EDGE,
+                                        release_edge - fall));
+    end else begin
+      pass();
+    end
+
+    // No access completes while the APB reset is asserted
+    bad       = 0;
+    first_bad = -1;
+    for (longint when = fall + 1; when <= release_edge; when++) begin
+      if (access_seen[when] === 1'b1 && pready_seen[when] === 1'b1 && apb_reset_seen[when] !== 1'b0) begin
+        bad++;
+        if (first_bad < 0) begin
+          first_bad = when;
+        end
+      end
+    end
+    if (bad != 0) begin
+      fail("apb_in_reset", run, $sformatf("the held access completed at pclk edge %0d after the fall, at which the internal APB reset was %b",
+                                          first_bad - fall, apb_reset_seen[first_bad]));
+    end else begin
+      pass();
+    end
+
+    // The internal reset asserts at the edge after the sampling edge and
+    // releases three edges after the pin
+    first_bad = -1;
+    for (longint when = fall + 1; when <= last_edge + 1 && first_bad < 0; when++) begin
+      expected = when >= fall + FIRST_RESET_EDGE && when <= last_edge;
+      if (apb_reset_seen[when] !== expected) begin
+        first_bad = when;
+      end
+    end
+    if (first_bad >= 0) begin
+      fail("apb_reset_edge", run, $sformatf("internal APB reset %b at pclk %s, high expected from edge %0d after the fall to edge %0d after the release and low at the edges before and after",
+                                            apb_reset_seen[first_bad], edge_name(first_bad, fall, release_edge),
+                                            FIRST_RESET_EDGE, RELEASE_QUIET));
+    end else begin
+      pass();
+    end
+
+    $display("- %s: fall after pclk edge %0d of the access, pready at edges 1 to 4 after the fall: %b%b%b%b", run,
+             access_edge, pready_seen[fall + 1], pready_seen[fall + 2], pready_seen[fall + 3], pready_seen[fall + 4]);
   endtask
 
   function automatic void finish();
@@ -848,9 +1136,14 @@ module reset_entry_tb;
     for (int index = 0; index < PHASE_COUNT; index++) begin
       for (int offered = 1; offered <= 3; offered++) begin
         lanes = offered == 1 ? "lane0" : (offered == 2 ? "lane1" : "both");
-        entry_run($sformatf("%s_align_p%0d", lanes, PHASES[index]), 2'(offered), 0, PHASES[index]);
-        entry_run($sformatf("%s_tile_p%0d", lanes, PHASES[index]), 2'(offered), 1, PHASES[index]);
+        entry_run($sformatf("%s_align_p%0d", lanes, PHASES[index]), 2'(offered), 0, 0, PHASES[index]);
+        entry_run($sformatf("%s_tile_p%0d", lanes, PHASES[index]), 2'(offered), 1, 0, PHASES[index]);
       end
+      entry_run($sformatf("output_p%0d", PHASES[index]), 2'b00, 0, 1, PHASES[index]);
+    end
+
+    for (int access_edge = 1; access_edge <= APB_EDGES; access_edge++) begin
+      apb_entry_run(access_edge);
     end
 
     finish();
