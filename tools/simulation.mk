@@ -203,7 +203,9 @@ check-flip-gate:
 # after the timing ECO, with the kit's cell models and without timing.
 # Every flop starts unknown, so the power-up run begins from X. The
 # netlist is not a prerequisite, so that no layout step ever runs from
-# here.
+# here. RESET_ENTRY_NETLIST makes the bench take the internal resets
+# from the synchronizers' bypass cells, which the netlist keeps by name;
+# a netlist without them fails to elaborate.
 RESET_ENTRY_NETLIST_OUTPUT  := build/reset_entry/netlist_$(PRODUCT)
 RESET_ENTRY_NETLIST_SECONDS := 300
 RESET_ENTRY_NETLIST_BENCH   := tb/apb_master.sv tb/reset_entry_tb.sv
@@ -223,7 +225,8 @@ define reset_entry_netlist_run
 	mkdir -p $(1)
 	python3 scripts/scan_shift.py models $(PLATFORM_OUTPUT) $(1)/cells
 	timeout $(RESET_ENTRY_NETLIST_SECONDS) $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-		--seed 1 --timescale 1ns/1ps --top reset_entry_tb -f $(1)/cells/cells.f tb/models/$(SRAM_MACRO).sv $(2) \
+		--seed 1 --timescale 1ns/1ps --top reset_entry_tb +define+RESET_ENTRY_NETLIST \
+		-f $(1)/cells/cells.f tb/models/$(SRAM_MACRO).sv $(2) \
 		$(RESET_ENTRY_NETLIST_BENCH) > $(1)/run.log 2> $(1)/messages.log; echo $$? > $(1)/exit_code.txt
 	grep -v '^- ' $(1)/run.log | grep -E '^(FAIL|SUMMARY|BENCH|ERROR)' | tail -n 12
 endef
@@ -238,29 +241,30 @@ reset-entry-netlist:
 		|| { echo "reset entry netlist: no BENCH PASS on $(ECO_NETLIST)"; exit 1; }
 	@echo "reset entry netlist: $(PRODUCT) passes on $(ECO_NETLIST)"
 
-# A copy of the netlist whose second core reset stage clears on a clock
-# edge only (tests/cases/reset_entry/stage_2_synchronous.sed) must fail,
-# because the pending reset then reaches the ready flops one edge late
-RESET_ENTRY_NETLIST_BAD    := $(RESET_ENTRY_NETLIST_OUTPUT)_stage_2_synchronous
-RESET_ENTRY_NETLIST_EXPECT := ready_low:lane0_align_p10 ready_low:lane0_tile_p90 ready_low:lane1_align_p50 \
-	ready_low:both_tile_p30 one_beat:both_align_p70
+# A copy of the netlist whose core timed flop takes stage_1's QN instead
+# of the second stage's (tests/cases/reset_entry/timed_flop_skips_sampler.sed)
+# must fail, because the internal reset then asserts at the edge at
+# which the second source beat completes. The pairs are those of the RTL
+# fault on the core side.
+RESET_ENTRY_NETLIST_BAD    := $(RESET_ENTRY_NETLIST_OUTPUT)_timed_flop_skips_sampler
+RESET_ENTRY_NETLIST_EXPECT  = $(foreach run,$(RESET_ENTRY_CORE_RUNS),reset_edge:$(run) in_reset:$(run))
 
 reset-entry-netlist-bad:
 	$(call reset_entry_netlist_inputs,$(ECO_NETLIST))
 	rm -rf $(RESET_ENTRY_NETLIST_BAD)
 	mkdir -p $(RESET_ENTRY_NETLIST_BAD)
-	sed -f tests/cases/reset_entry/stage_2_synchronous.sed $(ECO_NETLIST) > $(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v
-	@test "$$(diff $(ECO_NETLIST) $(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v | grep -c '^>')" = 1 \
+	sed -f tests/cases/reset_entry/timed_flop_skips_sampler.sed $(ECO_NETLIST) > $(RESET_ENTRY_NETLIST_BAD)/zcr_bad.v
+	@test "$$(diff $(ECO_NETLIST) $(RESET_ENTRY_NETLIST_BAD)/zcr_bad.v | grep -c '^>')" = 1 \
 		|| { echo "reset entry netlist: the fault did not change exactly one line of $(ECO_NETLIST)"; exit 1; }
-	$(call reset_entry_netlist_run,$(RESET_ENTRY_NETLIST_BAD),$(RESET_ENTRY_NETLIST_BAD)/zcr_stage_2.v)
+	$(call reset_entry_netlist_run,$(RESET_ENTRY_NETLIST_BAD),$(RESET_ENTRY_NETLIST_BAD)/zcr_bad.v)
 	@if [ "$$(grep -v '^- ' $(RESET_ENTRY_NETLIST_BAD)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
-		echo "MISSED: the bench passed the synchronous second stage"; exit 1; \
+		echo "MISSED: the bench passed the timed flop on stage_1"; exit 1; \
 	fi
 	@for pair in $(RESET_ENTRY_NETLIST_EXPECT); do \
 		grep -q "^FAIL $${pair%%:*}: $${pair#*:}:" $(RESET_ENTRY_NETLIST_BAD)/run.log \
 			|| { echo "MISSED: no FAIL line of $${pair%%:*} in run $${pair#*:}"; exit 1; }; \
 	done
-	@echo "reset entry netlist: fails on the synchronous second stage of $(PRODUCT) as intended"
+	@echo "reset entry netlist: fails on the timed flop on stage_1 of $(PRODUCT) in $(words $(RESET_ENTRY_NETLIST_EXPECT)) pairs as intended"
 
 # The same bench as an own check of the layout that sign-off judges
 check-reset-entry:
