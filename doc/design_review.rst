@@ -737,3 +737,18 @@ with the change to the plan and the run or test that covers each.
        data and fall at the edge at which the internal reset asserts.
      - ``make reset-entry`` with its failing cases, on the RTL of every
        product; own check ``reset_entry`` on each final netlist
+   * - 71
+     - The pin cleared both synchronizer stages, and the timed flop and both
+       lanes' ready flops sampled the second stage on their own. Their data
+       paths differ by up to 190 ps at SS, so for a fall in a window of 70 to
+       210 ps of each cycle the internal reset asserted one edge before a ready
+       flop fell, and a source beat completed at an edge where the port
+       registers were held in reset.
+     - serious
+     - Section 7.2: the pin clears the first stage alone, a plain second flop
+       is its only reader, and the timed flop and the port flops of both
+       domains (``tready``, ``m_axis_tvalid``, ``pready``) act on that one
+       sample, so all of them see the fall at the same edge.
+     - Own check ``reset_sampler`` on each final netlist (fails on release
+       1.7's three), with its failing cases; ``make reset-entry`` on the RTL
+       and own check ``reset_entry`` on each final netlist

@@ -8,7 +8,7 @@
 Yerington-ZCR interface specification
 =====================================
 
-This specification describes release 1.7, whose three products share its ports,
+This specification describes release 1.8, whose three products share its ports,
 registers, behaviour and port budgets. Release 1.0 lacks the framing-error
 register of section 4.4 and does not read ``tlast``, and where release 1.0
 differs, the text says so. The changes of the other releases are given in their
@@ -98,10 +98,15 @@ read ``tlast``.
 ----------------
 
 ``s0_axis_tready`` and ``s1_axis_tready`` are low while the lane is gated, from
-the second ``core_clk`` edge after ``core_rst_n`` falls until three cycles after the
-core reset ends, and while the writer's input FIFO is full. They can still be high
-at the first edge after ``core_rst_n`` falls, so one beat can be accepted there.
-Such a beat is the beat in flight of the core reset row of section 5.
+the second ``core_clk`` edge after the core reset's sampling edge until three
+cycles after the core reset ends, and while the writer's input FIFO is full. The
+sampling edge is the first edge after ``core_rst_n`` falls, or the second where
+the fall comes within the setup time of the reset synchronizer's sampling flop
+before the first (plan section 7.2). The ready ports can still be high at the
+sampling edge and at the edge after it, so up to two beats can be accepted there,
+while the registers behind the port are not yet held in reset; no beat is
+accepted at a later edge. Such beats are the beats in flight of the core reset row
+of section 5.
 Section 4.4 gives the outcome for the beats that a lane accepts in the two cycles
 before its ``tready`` falls at a gating. While the lane aligns its stream after a
 reset or an ungating (plan section 8.4) it accepts and discards beats until a
@@ -217,9 +222,13 @@ changes nothing in the cases below. A read with an error returns 0.
 - A write to ID or STATUS.
 - A write to a shadow register while COMMIT_PENDING is set.
 
-``pready`` is low from the third ``pclk`` edge after ``presetn`` falls until
-``presetn`` rises. It can still be high at the first two edges, so an access can
-complete there with the answer that the bridge formed before the reset reached it. An access whose setup phase starts in the first ``pclk`` cycle
+``pready`` is low from the second ``pclk`` edge after the APB reset's sampling
+edge until ``presetn`` rises. The sampling edge is the first ``pclk`` edge after
+``presetn`` falls, or the second where the fall comes within the setup time of the
+reset synchronizer's sampling flop before the first (plan section 7.2). ``pready``
+can still be high at the sampling edge and at the edge after it, where the bridge
+is not yet held in reset, so an access can complete there with the answer that
+the bridge formed; no access completes at a later edge. An access whose setup phase starts in the first ``pclk`` cycle
 after ``presetn`` rises is served normally.
 
 FRAMING_ERROR is not a shadow register. Reads and writes of it are served while
@@ -325,10 +334,11 @@ Core reset during an APB access                 Answered with ``pslverr``; the
                                                 reset
 APB reset during an APB access                  The access may take effect once in
                                                 the core; the master sees no answer
-                                                after the second ``pclk`` edge after
-                                                ``presetn`` falls
-Core reset during a source or output transfer   The beat in flight is lost; the lane
-                                                realigns on the next FIRST header
+                                                after the edge after the sampling
+                                                edge (section 4.3)
+Core reset during a source or output transfer   The beats in flight (section 2.2)
+                                                are lost; the lane realigns on the
+                                                next FIRST header
 Lane gating and a source beat accepted in       The beat is discarded and not
 G - 2 or G - 1 (section 4.4)                    judged
 ==============================================  ====================================

@@ -43,7 +43,10 @@ product, ``zcr_sram64``, builds the block of release 1.4 from twenty
 (section 18). Release 1.6 gates the outgoing lane at rule 1 also when a handoff
 waits for the rules (section 8.3), and lays out all three products again.
 Release 1.7 lowers the source ready ports at the edge at which the core reset
-asserts (section 7.2), and lays out all three products again.
+asserts (section 7.2), and lays out all three products again. Release 1.8 lets
+one flop of each reset synchronizer sample the asynchronous stage, so that every
+flop acting on a reset takes it at the same edge (section 7.2), and lays out all
+three products again.
 
 The parameter ``LUMA_TAPS`` sets the luma taps per axis. It takes 2, 3 or 4,
 and elaboration fails for any other value. Section 12 records the chosen value.
@@ -391,30 +394,34 @@ the level that qualifies them is stable.
 7.2 Resets
 ----------
 
-Each domain has an active-low reset. Each reset asserts asynchronously into its
-reset synchronizer, which releases it after two clock edges. A third flop without
-an asynchronous pin follows the synchronizer, so that the internal reset asserts
-and releases on a clock edge and is timed like data. The registers behind it are
-reset synchronously, because ASAP7's scan flops have no reset pin. The clocks
-must run while a reset is asserted. Outside a reset either clock can stop at any
-time, also inside a transfer, and the other side waits.
+Each domain has an active-low reset. Each reset asserts asynchronously into the
+first flop of its reset synchronizer. A second flop without an asynchronous pin
+samples the first, and no other flop reads the first, so every flop that acts on
+the fall takes it from one sample. The edge at which the second flop takes the
+fall is the sampling edge: the first edge after the fall, or the second where
+the fall comes within the flop's setup time before the first. The synchronizer
+releases the reset after two clock edges. A third flop without an asynchronous
+pin follows it, so that the internal reset asserts and releases on a clock edge
+and is timed like data: it asserts at the edge after the sampling edge and clears
+the registers at the edge after that. The registers behind it are reset
+synchronously, because ASAP7's scan flops have no reset pin. The clocks must run
+while a reset is asserted. Outside a reset either clock can stop at any time,
+also inside a transfer, and the other side waits.
 
 A core reset clears every lane, the shadow bank, the frame sequencer and the output
 FIFO. While it lasts, and for the synchronizer's three cycles after it,
 ``frame_start`` and ``handoff`` are ignored and the APB bridge answers every access
-with ``pslverr``. ``s0_axis_tready`` and ``s1_axis_tready`` are low over the same
-time from the second ``core_clk`` edge after ``core_rst_n`` falls, and
-``m_axis_tvalid`` from the third. The internal reset asserts at the first edge after
-the fall and clears the registers at the second. The ready flops take the
-synchronizer's pending reset, the timed flop's input, as data, so they fall at the
-first edge and a source beat can complete there only. ``m_axis_tvalid`` can still be
-high at the second edge with a beat formed before the reset, which is delivered
-whole. If ``core_rst_n`` falls inside the setup window of the first edge, the timed
-flop and a ready flop can resolve differently, and where the timed flop alone takes
-the fall, one beat can still complete at the second edge and be lost. The
-synchronized core reset forces every register group's clock gate open, so gated
-registers see edges. The SRAM bank gates stay closed, since reset clears their chip
-enables.
+with ``pslverr``. The flops of ``s0_axis_tready``, ``s1_axis_tready`` and
+``m_axis_tvalid`` take the synchronizer's pending reset, the timed flop's input, as
+data, so they fall at the edge at which the internal reset asserts, and the ports
+are low from the second edge after the sampling edge until three cycles after the
+reset ends. A source beat can complete at the sampling edge and at the edge after
+it, where the registers behind the port are not yet held in reset, and at no
+later edge. ``m_axis_tvalid`` can still be high at those two edges with a beat
+formed before the reset, which is delivered whole. The APB reset acts in the same
+way on ``pready`` (interface section 4.3). The synchronized core reset forces
+every register group's clock gate open, so gated registers see edges. The SRAM
+bank gates stay closed, since reset clears their chip enables.
 
 An APB reset clears the ``pclk`` side of the bridge alone. A core access that was
 requested before an APB reset may still take effect once. The core side accepts a
@@ -1608,12 +1615,14 @@ the compact derivative's settings, which no longer pad its lanes (section 16.6).
 Release 1.7 differs from release 1.6 in the reset synchronizer and the lanes'
 ready flops (section 7.2) and in the tree stage's scan enable step, which now
 follows every buffer and inverter that placement puts on ``scan_en``.
+Release 1.8 differs from release 1.7 in the two reset synchronizers, the output
+port's flags and the APB bridge's ``pready`` (section 7.2).
 ``make history-release RELEASE=1.3`` rebuilds both products of release 1.3 from
 its commit and checks both layouts' digests, ``RELEASE=1.4`` those of release
 1.4, ``RELEASE=1.5`` the layouts of release 1.5's three products and
 ``RELEASE=1.6`` and ``RELEASE=1.7`` those of release 1.6's and 1.7's three.
 ``make history-rtl`` holds rtl/ to release 1.7's and fails on any file that
-differs, is added or is removed.
+differs, is added or is removed, outside the four files of release 1.8's change.
 
 
 18. Derivative on 256x64 SRAMs

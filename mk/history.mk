@@ -192,7 +192,7 @@ endif
 # ======================================================================
 
 HISTORY_RTL_RELEASE := 1.7
-HISTORY_RTL_CHANGED :=
+HISTORY_RTL_CHANGED := apb_bridge.sv output_stream.sv reset_synchronizer.sv zcr.sv
 
 # $(1) release, $(2) folder for its rtl/, $(3) tree held to it, $(4)
 # files that may differ. Every file that differs, is added or is removed
