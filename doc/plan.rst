@@ -1357,8 +1357,8 @@ later. The skew falls to 48.4 ps at SS, 37.5 ps at TT and 34.5 ps at FF, and hol
 stays met at every corner (+9.4 ps at FF). Setup at SS is +6.7 ps against +12.9
 ps with the pad, because the late lane 1 had lent time to paths from the free
 tree. The layout without the pad became release 1.6's layout of record (run 024).
-Release 1.7's layout takes no pad either, and its groups are given in the
-integration notes (section 10.3).
+The layouts of releases 1.7 and 1.8 take no pad either, and the groups of release
+1.8's are given in the integration notes (section 10.3).
 
 16.7 Closure
 ------------
@@ -1603,7 +1603,8 @@ against 71.50 mW in release 1.3 and the 53.1 mW expected in section 17.3. The
 power goal of each product's sign-off configuration is therefore set at 55.0 mW,
 below the 60.0 mW target. The drop falls with the current, from 2.22% to 1.74%.
 Run 019 lists every figure of both products with release 1.3's beside it. On
-release 1.7's layout the main line draws 52.86 mW at the workload (run 026).
+release 1.7's layout the main line drew 52.86 mW at the workload (run 026), and on
+release 1.8's it draws 53.36 mW (run 028).
 
 17.7 Releases
 -------------
@@ -1703,8 +1704,8 @@ is unchanged. The project's model of the half macro
 (``tb/models/fakeram_256x64.sv``) behaves as the 256x128 model on a 64-bit word,
 and the testbench and sign-off use it for the derivative.
 
-The derivative's netlist holds 74,258 cells and 17,352 registers, against 74,561
-cells and the same registers in the main line (run 026). Synthesis maps the
+The derivative's netlist holds 73,957 cells and 17,352 registers, against 74,363
+cells and the same registers in the main line (run 028). Synthesis maps the
 arithmetic a little differently for the other netlist, and the registers are the
 same. On run 021's netlist synthesis estimated that the
 layout would miss the period by 4 ps. The placed design met it with +4.4 ps at SS
@@ -1788,14 +1789,16 @@ budget shrinks with it.
 The far branches start at the lane tree's first buffer, where their first
 buffers stood beside it and the lane gate, and that spot was the block's worst for
 the drop (section 18.6). Moving them towards their banks put them inside a bank,
-and legalisation returned them; on the layout of record they are staggered along
-the channel instead. Its tree stage gave advances of 28.9 to 60.0 ps at SS for the
+and legalisation returned them; on the layouts of record they are staggered along
+the channel instead. On release 1.7's layout the tree stage gave advances of 28.9 to 60.0 ps at SS for the
 banks with far branches (luma banks 0 and 1 and the chroma bank of lane 0, and the
 four luma banks of lane 1) and 51.1 to 90.8 ps for the banks hung on a near tap
 (luma banks 2 and 3 of lane 0 and the chroma bank of lane 1), and its hold repair
 put in 2,097 buffers, against 1,933 in the main line. In sign-off the worst macro
 input has +11.8 ps of hold at FF, and the block's worst hold, +4.4 ps at FF, lies
-on an APB input (estimates on the typical-only view, run 026).
+on an APB input (estimates on the typical-only view, run 026). On release 1.8's
+layout the block's worst hold is +9.5 ps at FF, on a scan input inside lane 0's
+chroma filter (run 028).
 
 18.5 Power
 ----------
@@ -1822,9 +1825,9 @@ data pins split between the halves and draw what one macro's did, and the double
 address and control pins add less than 0.1 mW, since all of the macros' other
 pins drew 0.086 mW (section 17.1). The derivative's sign-off configuration sets
 its goal at 88.0 mW, the derivation and 2 mW for the hold buffers and wires that
-the shorter advance brings. Sign-off measured 85.95 mW at the workload on the
-derivative's layout of release 1.7, of which 65.94 mW is macro power, the 60 mW
-of allowance for twenty macros and their own 5.94 mW (run 026).
+the shorter advance brings. Sign-off measured 85.89 mW at the workload on the
+derivative's layout of release 1.8, of which 65.94 mW is macro power, the 60 mW
+of allowance for twenty macros and their own 5.94 mW (run 028).
 
 The specification's limits of ``zcr_sram64`` set no limit on the power at the
 workload. The target of 60.0 mW of section 17.6 is the main line's, and the
@@ -1877,10 +1880,10 @@ pins. The derivative therefore keeps the main line's grid, straps and 414 feed
 points, and its supply pins are the main line's. Instead the cluster is taken
 apart: the far branches' first buffers stand 8 um a bank slot north and south of
 the lane tree's first buffer along the channel (``CLOCK_BRANCH_STAGGER`` in
-``flow/zcr_sram64.mk``). The layout of record of release 1.7 measures 2.70%
-(18.91 mV) on VDD and 2.60% on VSS at 85.95 mW in its whole sign-off (run 026),
-the worst spot at a leaf buffer of the free tree about 16 um north-east of lane
-0's root buffer. The chip mesh must continue the M7 straps across both long edges
+``flow/zcr_sram64.mk``). The layout of record of release 1.8 measures 2.44%
+(17.11 mV) on VDD and 2.34% on VSS at 85.89 mW in its whole sign-off (run 028),
+the worst spot at a clock tree buffer at (332.6, 54.3) um; release 1.7's measured
+2.70% (run 026). The chip mesh must continue the M7 straps across both long edges
 as for the main line.
 
 18.7 Closure and checks
@@ -1898,9 +1901,9 @@ banks into halves and breaks them, and it must report a bank without macros, a
 bank with one half, two overlapping halves, a half whose pins face away and a high
 half left unflipped.
 
-The whole sign-off of release 1.7's layout of record gave SIGNOFF PASS with 28
-checks passed (run 026): setup +27.8 ps at SS, hold +4.4 ps at FF, 85.95 mW at
-the workload and a drop of 2.70% (estimates on the typical-only view), 85,303
+The whole sign-off of release 1.8's layout of record gave SIGNOFF PASS with 28
+checks passed (run 028): setup +31.1 ps at SS, hold +9.5 ps at FF, 85.89 mW at
+the workload and a drop of 2.44% (estimates on the typical-only view), 84,074
 placed cells, and every own check passing, the pins among them.
 
 CI runs the derivative's synthesis and placement, its early sign-off, the
@@ -1910,4 +1913,4 @@ and the locked bench on its RTL, with the wrapper fault that the bench must fail
 ``make equivalence-final PRODUCT=zcr_sram64`` proves its final netlist equal to
 its RTL outside CI. ``make release`` builds and signs off the three products one
 at a time, and writes and checks the hand-off views of all three. Its run from a
-clean clone of release 1.7's commit is run 027.
+clean clone of release 1.8's commit is run 029.
