@@ -21,8 +21,8 @@ feed-trials``) measured what each pair of edges gives alone, in section 1.1.
 
 The block's own share of the drop budget is 3% per rail at the typical corner,
 with 3 mW per SRAM macro. The drop of the chip mesh up to the block's edge adds to
-it. The whole sign-off of release 1.7 measured 1.76% (12.3 mV) on the worse rail
-of the main line's layout at 52.86 mW, with the feed above (run 026). The figure
+it. The whole sign-off of release 1.8 measured 1.88% (13.1 mV) on the worse rail
+of the main line's layout at 53.36 mW, with the feed above (run 028). The figure
 is an estimate, because the SRAM power rests on its typical-only view.
 
 ``VDD`` and ``VSS`` are the abstract's pins on the M6 and M7 straps, and the
@@ -33,16 +33,16 @@ at FF.
 -------------------
 
 Sign-off's power and drop checks were run on each product's signed-off layout of
-release 1.7 with the feed points of one pair of edges alone (``make feed-trials
-PRODUCT=...``, each run with its own output folder, run 026). The figures are the
+release 1.8 with the feed points of one pair of edges alone (``make feed-trials
+PRODUCT=...``, each run with its own output folder, run 028). The figures are the
 worse rail's, at the workload's power, and rest on the SRAM's typical-only view.
 
 ===========================  ============  ===============
 Feed                         ``zcr``       ``zcr_compact``
 ===========================  ============  ===============
-All four edges               1.76%         2.02%
-North and south strap ends   1.79%         2.04%
-West and east strap ends     23.62%        18.63%
+All four edges               1.88%         1.72%
+North and south strap ends   1.90%         1.76%
+West and east strap ends     23.92%        18.47%
 ===========================  ============  ===============
 
 The chip mesh must therefore continue the block's M7 straps across both long
@@ -57,7 +57,7 @@ The block sits between the tile fetch engine and the output compositor, with its
 long edges north and south. The die is 451.224 by 116.370 um. The fetch engine
 abuts the north edge, which the 380 ps port budget of the source streams
 assumes. The abstract (``zcr.lef``) gives every pin's shape. The pins of
-release 1.7's layout are summarized below by port, with their span along the edge
+release 1.8's layout are summarized below by port, with their span along the edge
 measured from the west end (north and south edges) or from the south end (west
 edge). Pin positions come from the pin placement script and can move in a later
 layout, while their edges and layers stay.
@@ -66,39 +66,44 @@ layout, while their edges and layers stay.
 Port                Bits   Edge    Layer  Span, um
 ==================  =====  ======  =====  ==================
 ``s0_axis_*``       132    north   M5     155.3 to 214.8
-``core_rst_n``      1      north   M5     236.5
-``frame_start``,    3      north   M5     225.7 to 228.0
+``core_rst_n``      1      north   M5     219.9
+``frame_start``,    3      north   M5     225.7 to 229.3
 ``handoff``,
 ``core_clk``
 ``s1_axis_*``       132    north   M5     236.6 to 296.1
-``m_axis_*``        36     south   M5     214.9 to 236.5
-``pwdata``          32     west    M4     0.8 to 114.4
-``paddr``,          19     west    M4     1.4 to 114.3
+``m_axis_*``        36     south   M5     214.9 to 227.1
+``pwdata``          32     west    M4     0.9 to 115.0
+``paddr``,          19     west    M4     1.1 to 115.5
 ``pprot``,
 ``pstrb``
-``psel``,           5      west    M4     106.9 to 114.3
+``psel``,           5      west    M4     0.8 to 7.5
 ``penable``,
 ``pwrite``,
 ``pclk``,
 ``presetn``
-``prdata``,         34     west    M4     107.0 to 114.6
+``prdata``,         34     west    M4     2.2 to 9.0
 ``pready``,
 ``pslverr``
-``scan_in``,        32     west    M4     1.9 to 115.5
+``scan_in``,        32     west    M4     1.5 to 114.4
 ``scan_out``
-``scan_en``         1      west    M4     57.1
-``test_mode``       1      west    M4     108.0
+``scan_en``         1      west    M4     56.8
+``test_mode``       1      west    M4     39.9
 ==================  =====  ======  =====  ==================
 
-Release 1.7's layout, with its sixteen scan chains, has 428 signal pins (268
-north, 36 south, 124 west).
+Release 1.8's layout, with its sixteen scan chains, has 428 signal pins (268
+north, 36 south, 124 west). Against release 1.7's layout, the APB control pins
+(``psel`` to ``presetn``) and the read pins (``prdata`` to ``pslverr``) moved
+from the north end of the west edge, 106.9 to 114.6 um, to its south end, and
+``test_mode`` from 108.0 to 39.9 um. On the north edge ``core_rst_n`` moved from
+236.5 to 219.9 um, and the south span of ``m_axis_*`` now ends at 227.1 um
+instead of 236.5 um.
 
 3. Clocks
 =========
 
 ``core_clk`` enters at the north edge centre and ``pclk`` at the west edge. They
-are asynchronous. The mean clock arrivals at the registers of release 1.7's main
-line are listed below, in ps for a rising edge at the clock pin (run 026). They
+are asynchronous. The mean clock arrivals at the registers of release 1.8's main
+line are listed below, in ps for a rising edge at the clock pin (run 028). They
 are sign-off's figures, from which every port budget counts, and they include the
 BUFx2 driver that the constraints put on each input, clock pins too. The earliest
 and latest sinks, the SRAM clock pins among them, are the clock tree arcs of the
@@ -107,17 +112,18 @@ timing views (8.5), which start from an ideal edge at the pin.
 =========  ======  ===========
 Clock      Corner  Arrival, ps
 =========  ======  ===========
-core_clk   SS      316.8
-core_clk   TT      233.8
-core_clk   FF      186.9
-pclk       SS      160.8
-pclk       TT      124.6
-pclk       FF      103.4
+core_clk   SS      331.9
+core_clk   TT      244.1
+core_clk   FF      194.7
+pclk       SS      168.8
+pclk       TT      128.5
+pclk       FF      105.7
 =========  ======  ===========
 
 Each SRAM bank is clocked through a gate of its own beside its clock pin, hung on
 its lane's tree ahead of the lane's registers (plan section 17.4). The banks'
-pins lead the lanes' registers by 56.9 to 59.6 ps on average at SS.
+pins lead the lanes' registers by 52.6 ps (lane 1) and 58.1 ps (lane 0) on
+average at SS (``make clock-groups``, run 028).
 
 The chip tree must balance the block's registers against those at the other end
 of each interface, so it reaches the block's clock pin earlier than the
@@ -129,9 +135,18 @@ neighbours' registers by about the mean above.
 Both resets are active low and asserted asynchronously. Both clocks must run
 while either reset is asserted, and each reset must last at least as long as the
 block specification (section 7.2) states: ``core_rst_n`` 24 ``core_clk`` cycles
-and 4 ``pclk`` cycles, ``presetn`` 4 ``pclk`` cycles. In scan shift
-``test_mode`` bypasses the reset synchronizers, and the tester then drives both
-reset pins in step with its clocks.
+and 4 ``pclk`` cycles, ``presetn`` 4 ``pclk`` cycles.
+
+After a fall of ``core_rst_n``, ``s0_axis_tready``, ``s1_axis_tready`` and
+``m_axis_tvalid`` are low from the second ``core_clk`` edge after the sampling
+edge, at which the reset synchronizer takes the fall, until three cycles after
+the reset ends, so a source or output beat can still complete at the sampling
+edge and at the edge after it, and at no later edge. ``pready`` follows the same
+rule on ``pclk`` after a fall of ``presetn`` and stays low until ``presetn``
+rises (interface specification, sections 2.2 and 4.3).
+
+In scan shift ``test_mode`` bypasses the reset synchronizers, and the tester
+then drives both reset pins in step with its clocks.
 
 5. Streams
 ==========
@@ -169,18 +184,19 @@ values are complemented along a chain, and ``scan_out`` carries the complement o
 the last flop's state. ``build/flow/scan_chains_eco.txt`` gives every chain's
 flops in order with the inversion at each position, traced on the layout that
 sign-off judges (8.1). Chain 14 runs on ``pclk`` and every other chain on
-``core_clk``. The chains of release 1.7's layout are listed below.
+``core_clk``. The chains of release 1.8's layout are listed below.
 
-======  ============  ==========  ================================
-Chain   Clock         Flops       Ports
-======  ============  ==========  ================================
-0 to    ``core_clk``  1,148       ``scan_in[n]``, ``scan_out[n]``
-13
-14      ``pclk``      124         ``scan_in[14]``, ``scan_out[14]``
-15      ``core_clk``  1,149       ``scan_in[15]``, ``scan_out[15]``
-======  ============  ==========  ================================
+==========  ============  ==========  ================================
+Chain       Clock         Flops       Ports
+==========  ============  ==========  ================================
+0 to 6,     ``core_clk``  1,148       ``scan_in[n]``, ``scan_out[n]``
+8 to 13
+7, 15       ``core_clk``  1,149       ``scan_in[n]``, ``scan_out[n]``
+14          ``pclk``      125         ``scan_in[14]``, ``scan_out[14]``
+==========  ============  ==========  ================================
 
-The sixteen chains hold 17,345 flops.
+The sixteen chains hold 17,347 flops, two more than release 1.7's, because the
+second stage of each reset synchronizer is now a scan flop.
 
 6.2 Test ports
 --------------
@@ -203,7 +219,7 @@ shift clock.
 
 Power at the workload (the testbench's sustained workload run, both lanes active,
 17.6 us at the functional clocks of release 1.2) was measured at the typical
-corner by the whole sign-off of release 1.7's main line (run 026). Every figure
+corner by the whole sign-off of release 1.8's main line (run 028). Every figure
 includes the SRAMs through their typical-only view and is an estimate. The SRAM
 macros' figure holds the specification's allowance of 3 mW a macro, which the drop
 check also takes. With the bank clock gates of plan section 17.3 a bank's clock
@@ -213,12 +229,12 @@ workload's.
 ========================  ===========
 Figure                    Power
 ========================  ===========
-Total                     52.86 mW
+Total                     53.36 mW
 SRAM macros               33.00 mW
-Clock network             4.87 mW
-Registers                 9.90 mW
-Combinational logic       5.09 mW
-Leakage (in the above)    1.43 mW
+Clock network             5.27 mW
+Registers                 9.95 mW
+Combinational logic       5.13 mW
+Leakage (in the above)    1.46 mW
 ========================  ===========
 
 8. Hand-off views
@@ -229,11 +245,11 @@ Leakage (in the above)    1.43 mW
 
 ``make handoff`` writes the main line's views into ``build/handoff`` from the
 layout that sign-off judges, ``build/flow/results/asap7/zcr/base/7_eco.def`` with
-its GDS and netlist (release 1.7's layout, run 026). The hold ECO on the routed
+its GDS and netlist (release 1.8's layout, run 028). The hold ECO on the routed
 database (``make eco``) writes that layout from ``6_final``, and it is the final
 layout in this section. The ECO is applied because the routed layout at 0.870 ns
 missed hold at FF by 5.1 ps in sign-off (plan section 15.6). The views of releases
-1.0 to 1.6 are made at their own commits (section 9), and the derivatives' are
+1.0 to 1.7 are made at their own commits (section 9), and the derivatives' are
 described in sections 10.4 and 11.4.
 
 The source layout is given by the make variables ``HANDOFF_DEF_SOURCE``,
@@ -549,14 +565,15 @@ abstract's ports and, through the timing sessions, to the SPEF's nets.
 9. Release
 ==========
 
-``make release`` builds release 1.7, the three products, from its sources and
+``make release`` builds release 1.8, the three products, from its sources and
 hands them off in one run, and fails at the first step that fails. Its steps are
 listed below. Sign-off runs one product at a time, the main line first, since the
 derivative on 256x64 SRAMs takes its pins from the main line's placement, and each
 hand-off step runs the three products side by side, four sessions each, each
 product writing into folders of its own. Each step's time and verdict are written
 to ``build/release/times.txt``, and its log to ``build/release``. The times of
-release 1.7's run from a clean clone are in run 027.
+release 1.7's run from a clean clone are in run 027. Release 1.8's run has not
+been made yet.
 
 ========================================  ==================================================
 Step                                      Runs
@@ -587,6 +604,9 @@ DEF starts with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``,
 ``7b9d832d`` for those of release 1.4, these two and ``b3a70145`` for the three of
 release 1.5, ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of release
 1.6, and ``1e14a10e``, ``fc7c7928`` and ``2a70072b`` for those of release 1.7).
+Release 1.8's layouts have the digests ``79eb700d``, ``e5de1138`` and
+``72a91f16`` (run 028). Its commit and digests join the history build when the
+release is made.
 Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and 969
 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and 455 s,
 each from an empty history folder. Release 1.5's three products matched in 408 s,
@@ -604,7 +624,7 @@ The compact derivative, ``zcr_compact``, is the same block in a die of 359.964 b
 and a compositor. Its netlist, ports, registers, constraints, resets, scan
 chains, test ports and timing budgets are the main line's, and sections 3 to 6
 hold for it with the figures below. Every figure is from the sign-off run of the
-derivative's layout of release 1.7 after its ECO (run 026), and those that involve
+derivative's layout of release 1.8 after its ECO (run 028), and those that involve
 the SRAMs rest on their typical-only view and are estimates.
 
 10.1 Power feed
@@ -617,37 +637,37 @@ ends on each rail along the north and south edges and 26 M6 strap ends on each
 rail along each of the west and east edges (``signoff/zcr_compact_power_sources.toml``,
 written from the layout by ``make power-sources PRODUCT=zcr_compact`` and held to
 it by the own check ``power_sources``). With that feed, sign-off measured a
-static drop of 2.02% (14.1 mV) on the worse rail at 53.34 mW, against the block's
-budget of 3%. Fed at the north and south strap ends alone it drops 2.04%, and at
-the west and east ends alone 18.63% (section 1.1), so the neighbours that abut its
+static drop of 1.72% (12.0 mV) on the worse rail at 53.19 mW, against the block's
+budget of 3%. Fed at the north and south strap ends alone it drops 1.76%, and at
+the west and east ends alone 18.47% (section 1.1), so the neighbours that abut its
 long edges must carry the M7 straps through.
 
 10.2 Pins
 ---------
 
-The ports keep their edges and layers. Their spans in the derivative's layout are
-listed below, measured from the west end (north and south edges) or from the
-south end (west edge). The layout has 428 signal pins, as the main line has: 268
-north, 36 south and 124 west.
+The ports keep their edges and layers. Their spans in the derivative's layout of
+release 1.8 are listed below, measured from the west end (north and south edges)
+or from the south end (west edge). The layout has 428 signal pins, as the main
+line has: 268 north, 36 south and 124 west.
 
 ==================================  =====  ======  =====  ==============
 Port                                Bits   Edge    Layer  Span, um
 ==================================  =====  ======  =====  ==============
 ``s0_axis_*``                       132    north   M5     126.0 to 171.8
-``core_rst_n``                      1      north   M5     187.2
-``frame_start``, ``handoff``,       3      north   M5     179.8 to 180.2
+``core_rst_n``                      1      north   M5     178.3
+``frame_start``, ``handoff``,       3      north   M5     177.4 to 180.1
 ``core_clk``
 ``s1_axis_*``                       132    north   M5     188.4 to 234.2
-``m_axis_*``                        36     south   M5     171.9 to 188.3
+``m_axis_*``                        36     south   M5     171.9 to 180.8
 ``pwdata``                          32     west    M4     0.8 to 114.3
 ``paddr``, ``pprot``, ``pstrb``     19     west    M4     1.4 to 114.1
-``psel``, ``penable``, ``pwrite``,  5      west    M4     106.8 to 113.9
+``psel``, ``penable``, ``pwrite``,  5      west    M4     108.2 to 113.2
 ``pclk``, ``presetn``
-``prdata``, ``pready``,             34     west    M4     106.6 to 114.4
+``prdata``, ``pready``,             34     west    M4     107.2 to 114.5
 ``pslverr``
-``scan_in``, ``scan_out``           32     west    M4     2.1 to 115.5
-``scan_en``                         1      west    M4     59.2
-``test_mode``                       1      west    M4     107.4
+``scan_in``, ``scan_out``           32     west    M4     2.0 to 115.5
+``scan_en``                         1      west    M4     59.0
+``test_mode``                       1      west    M4     79.6
 ==================================  =====  ======  =====  ==============
 
 10.3 Clocks
@@ -660,16 +680,16 @@ earlier than the neighbours' registers by about these figures.
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      301.2       316.8
-core_clk   TT      223.4       233.8
-core_clk   FF      179.5       186.9
-pclk       SS      152.2       160.8
-pclk       TT      116.0       124.6
-pclk       FF      95.7        103.4
+core_clk   SS      349.2       331.9
+core_clk   TT      256.7       244.1
+core_clk   FF      205.1       194.7
+pclk       SS      150.1       168.8
+pclk       TT      116.2       128.5
+pclk       FF      96.9        105.7
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 28.4 ps and the skew at the port
-registers 16.7 ps. The derivative takes no lane pad, so its lane gates hang on
+The ``core_clk`` skew at the registers is 63.4 ps and the skew at the port
+registers 37.1 ps. The derivative takes no lane pad, so its lane gates hang on
 the tree as the main line's do (plan section 16.6). The mean arrivals of its
 ``core_clk`` groups are listed below, in ps, with the spread of all registers
 (``make clock-groups PRODUCT=zcr_compact``).
@@ -677,13 +697,15 @@ the tree as the main line's do (plan section 16.6). The mean arrivals of its
 ======  =========  ======  ======  ======
 Corner  Free tree  Lane 0  Lane 1  Spread
 ======  =========  ======  ======  ======
-SS      295.5      301.5   302.9   28.4
-TT      219.9      223.9   224.1   19.5
-FF      177.1      179.8   180.0   19.0
+SS      329.1      359.0   346.3   63.4
+TT      241.1      265.8   253.0   47.5
+FF      192.2      213.7   201.1   41.8
 ======  =========  ======  ======  ======
 
-At SS lane 0 arrives 6.0 ps and lane 1 7.4 ps after the free tree. Every slack
-passes, with +21.9 ps of setup at SS and +7.5 ps of hold at FF.
+At SS lane 0 arrives 30.0 ps and lane 1 17.2 ps after the free tree. The banks'
+pins lead the lanes' registers by 64.7 ps (lane 0) and 62.6 ps (lane 1) on
+average at SS. Every slack passes, with +19.2 ps of setup at SS and +8.2 ps of
+hold at FF.
 
 10.4 Views
 ----------
@@ -717,11 +739,12 @@ line's grid, straps and strap ends (``signoff/zcr_sram64_power_sources.toml``, t
 main line's 414 feed points, written from its layout by ``make power-sources
 PRODUCT=zcr_sram64`` and held to it by the own check ``power_sources``), and its
 supply pins are the main line's. With that feed sign-off measured a static drop
-of 2.70% (18.9 mV) on the worse rail at 85.95 mW (run 026), against the block's
-budget of 3%, with twenty macros at 3 mW each. Fed at the north and south strap
-ends alone it drops 2.74%, and at the west and east ends alone 35.83% (``make
-feed-trials PRODUCT=zcr_sram64``, run 026, estimates), so the neighbours that abut
-its long edges must carry the M7 straps through.
+of 2.44% (17.1 mV) on the worse rail of release 1.8's layout at 85.89 mW (run
+028), against the block's budget of 3%, with twenty macros at 3 mW each. It
+drops 2.48% fed at the north and south strap ends alone, and 35.82% at the west
+and east ends alone (``make feed-trials PRODUCT=zcr_sram64``, run 028,
+estimates), so the neighbours that abut its long edges must carry the M7 straps
+through.
 
 11.2 Pins
 ---------
@@ -735,26 +758,29 @@ and the own check ``pins`` (``make check-pins PRODUCT=zcr_sram64``) compares all
 11.3 Clocks
 -----------
 
-The mean clock arrivals at the registers of the derivative's layout are listed
-below, in ps, as in section 3.
+The mean clock arrivals at the registers of the derivative's layout of release
+1.8 are listed below, in ps, as in section 3 (run 028).
 
 =========  ======  ==========  =========
 Clock      Corner  Derivative  Main line
 =========  ======  ==========  =========
-core_clk   SS      318.5       316.8
-core_clk   TT      232.8       233.8
-core_clk   FF      185.3       186.9
-pclk       SS      150.7       160.8
-pclk       TT      113.8       124.6
-pclk       FF      93.0        103.4
+core_clk   SS      323.3       331.9
+core_clk   TT      236.0       244.1
+core_clk   FF      187.0       194.7
+pclk       SS      176.0       168.8
+pclk       TT      131.7       128.5
+pclk       FF      106.8       105.7
 =========  ======  ==========  =========
 
-The ``core_clk`` skew at the registers is 43.4 ps and the skew at the port
-registers 22.0 ps (run 026). The two lanes arrive 14.5 and 11.1 ps after the free
-tree at SS (``make clock-groups PRODUCT=zcr_sram64``). The derivative's registers
-are clocked about 2 ps later than the main line's at SS, so a chip that takes it
-in the main line's slot must allow for that at the block's ports, whose budgets
-section 5 gives.
+The ``core_clk`` skew at the registers is 33.0 ps and the skew at the port
+registers 17.5 ps (run 028). Its two lanes arrive 2.0 and 1.7 ps after the free
+tree at SS, and its macro clock pins 23.9 to 58.0 ps ahead of lane 0's mean and
+27.9 to 63.1 ps ahead of lane 1's (``make clock-groups PRODUCT=zcr_sram64``, run
+028).
+The derivative's ``core_clk`` registers are clocked about 9 ps earlier than the
+main line's at SS, and its ``pclk`` registers about 7 ps later, so a chip that
+takes it in the main line's slot must allow for that at the block's ports, whose
+budgets section 5 gives.
 
 11.4 Views
 ----------

@@ -439,3 +439,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 84,048 / 84,596 / 85,303
      - 027_release_1_7.rst
+   * - release 1.8 layouts, sign-off of record
+     - b635f54 (zcr), e27091c
+     - one sample of each reset fall; make signoff-level with --record from a clean clone, three products: SIGNOFF PASS (28 passed) each, every own check passing with reset_entry and reset_sampler, digests 79eb700d, e5de1138 and 72a91f16; reset_sampler fails on release 1.7's three final netlists
+     - +31.3 / +19.2 / +31.1 (sign-off)
+     - 0
+     - +8.8 / +8.2 / +9.5 (sign-off)
+     - 0
+     - 0
+     - 85,009 / 84,936 / 84,074
+     - 028_reset_sampling.rst
