@@ -572,8 +572,7 @@ derivative on 256x64 SRAMs takes its pins from the main line's placement, and ea
 hand-off step runs the three products side by side, four sessions each, each
 product writing into folders of its own. Each step's time and verdict are written
 to ``build/release/times.txt``, and its log to ``build/release``. The times of
-release 1.7's run from a clean clone are in run 027. Release 1.8's run has not
-been made yet.
+release 1.8's run from a clean clone are in run 029.
 
 ========================================  ==================================================
 Step                                      Runs
@@ -595,23 +594,23 @@ Step                                      Runs
 ========================================  ==================================================
 
 Each release is rebuilt from its commit. ``make history-release RELEASE=1.0``,
-``1.1``, ``1.2``, ``1.3``, ``1.4``, ``1.5``, ``1.6`` or ``1.7`` checks the release
-commit (e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646, 7490e77, 4d79fe8 or c1ce64f)
+``1.1``, ``1.2``, ``1.3``, ``1.4``, ``1.5``, ``1.6``, ``1.7`` or ``1.8`` checks the
+release commit (e2f4b9d, 980fcde, 2a171f6, 8858038, 7a71646, 7490e77, 4d79fe8,
+c1ce64f or 1db4f6f)
 out as a work tree under ``build/history``, runs the commit's own layout targets
 there, one product after the other, and fails unless the md5 digest of each final
 DEF starts with the recorded one (``53898e2a``, ``bff4ddda``, ``12da6106``,
 ``12da6106`` and ``417375b2`` for the two products of release 1.3, ``b31fb2ad`` and
 ``7b9d832d`` for those of release 1.4, these two and ``b3a70145`` for the three of
 release 1.5, ``680a1f72``, ``64163d2a`` and ``dc676718`` for the three of release
-1.6, and ``1e14a10e``, ``fc7c7928`` and ``2a70072b`` for those of release 1.7).
-Release 1.8's layouts have the digests ``79eb700d``, ``e5de1138`` and
-``72a91f16`` (run 028). Its commit and digests join the history build when the
-release is made.
+1.6, ``1e14a10e``, ``fc7c7928`` and ``2a70072b`` for those of release 1.7, and
+``79eb700d``, ``e5de1138`` and ``72a91f16`` for those of release 1.8).
 Releases 1.0 to 1.2 ran once from the main line and matched, in 324 s, 553 s and 969
 s, release 1.3's products in 434 s and 441 s and release 1.4's in 412 s and 455 s,
 each from an empty history folder. Release 1.5's three products matched in 408 s,
 391 s and 420 s, release 1.6's in 496 s, 429 s and 365 s and release 1.7's in 341 s,
-363 s and 379 s, each from an empty history folder. The views of an earlier release
+363 s and 379 s and release 1.8's in 700 s, 567 s and 432 s, each from an empty
+history folder. The views of an earlier release
 come from the commit's own ``make release`` in that work tree, as in runs 009, 012,
 014, 018, 020, 023, 025 and 027.
 

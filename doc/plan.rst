@@ -1621,9 +1621,9 @@ port's flags and the APB bridge's ``pready`` (section 7.2).
 ``make history-release RELEASE=1.3`` rebuilds both products of release 1.3 from
 its commit and checks both layouts' digests, ``RELEASE=1.4`` those of release
 1.4, ``RELEASE=1.5`` the layouts of release 1.5's three products and
-``RELEASE=1.6`` and ``RELEASE=1.7`` those of release 1.6's and 1.7's three.
-``make history-rtl`` holds rtl/ to release 1.7's and fails on any file that
-differs, is added or is removed, outside the four files of release 1.8's change.
+``RELEASE=1.6``, ``RELEASE=1.7`` and ``RELEASE=1.8`` those of release 1.6's,
+1.7's and 1.8's three. ``make history-rtl`` holds rtl/ to release 1.8's and fails
+on any file that differs, is added or is removed.
 
 
 18. Derivative on 256x64 SRAMs

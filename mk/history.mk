@@ -31,7 +31,11 @@ HISTORY_1.7 := c1ce64fca2fc852d156117c3e7d7bafcde41497a  eco                    
                                                          eco,PRODUCT=zcr_compact  fc7c7928  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def \
                                                          eco,PRODUCT=zcr_sram64   2a70072b  build/flow_zcr_sram64/results/asap7/zcr/base/7_eco.def
 
-HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+HISTORY_1.8 := 1db4f6fb20223e3d46a6db38d5520cebf31ec30d  eco                      79eb700d  build/flow/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_compact  e5de1138  build/flow_zcr_compact/results/asap7/zcr/base/7_eco.def \
+                                                         eco,PRODUCT=zcr_sram64   72a91f16  build/flow_zcr_sram64/results/asap7/zcr/base/7_eco.def
+
+HISTORY_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
 
 # Table fields
 history_every_third = $(if $(1),$(firstword $(1)) $(call history_every_third,$(wordlist 4,999,$(1))))
@@ -191,8 +195,8 @@ endif
 # Sources against the last release
 # ======================================================================
 
-HISTORY_RTL_RELEASE := 1.7
-HISTORY_RTL_CHANGED := apb_bridge.sv output_stream.sv reset_synchronizer.sv zcr.sv
+HISTORY_RTL_RELEASE := 1.8
+HISTORY_RTL_CHANGED :=
 
 # $(1) release, $(2) folder for its rtl/, $(3) tree held to it, $(4)
 # files that may differ. Every file that differs, is added or is removed
@@ -255,7 +259,7 @@ define history_rtl_expect_failure
 endef
 
 # Release 1.0's RTL lacks the framing-error register. The copies of rtl/
-# change, add and remove a file that release 1.7 keeps.
+# change, add and remove a file that the release keeps.
 history-rtl-bad:
 	@rm -rf $(HISTORY_RTL_BAD) && mkdir -p $(HISTORY_RTL_BAD)
 	@test -n "$(HISTORY_RTL_KEPT)" || { echo "FAIL no file in rtl/ outside $(HISTORY_RTL_CHANGED)"; exit 1; }
