@@ -449,3 +449,13 @@ sign-off. Cells count placed standard cells without taps and fill.
      - 0
      - 85,009 / 84,936 / 84,074
      - 028_reset_sampling.rst
+   * - release 1.8
+     - 1db4f6f
+     - make release from a clean clone, three products, 151 min: SIGNOFF PASS with --release for zcr (digest 79eb700d), zcr_compact (e5de1138) and zcr_sram64 (72a91f16), 29 passed and record 18 of 18 each, every own check passing with reset_entry and reset_sampler, the hand-off views of the three written and checked with all 16 failing cases each
+     - +31.3 / +19.2 / +31.1 (sign-off)
+     - 0
+     - +8.8 / +8.2 / +9.5 (sign-off)
+     - 0
+     - 0
+     - 85,009 / 84,936 / 84,074
+     - 029_release_1_8.rst
