@@ -81,7 +81,9 @@ no MISSED line.
 working tree, beside the release run's first steps: commit 1db4f6f gave
 ``79eb700d`` in 700 s, ``e5de1138`` in 567 s and ``72a91f16`` in 432 s.
 ``.ci/run`` passed on a clean checkout of commit 24a42cd with an empty ``HOME``,
-41 steps in 16 min 10 s, beside the release run's first sign-off step.
+41 steps in 16 min 10 s, beside the release run's first sign-off step, and on a
+clean checkout of commit 1171ec0, which holds this record's figures in the README,
+41 steps in 15 min 43 s.
 
 5. Not run in the release
 =========================

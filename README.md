@@ -34,7 +34,8 @@ and `zcr_sram64` at 72a91f16 (2466 s), its 430 pins equal to the main line's. Th
 views of the three were written afresh from those layouts, and every hand-off check
 and all 16 failing cases of each passed (814 s, 1023 s and 119 s, the three products
 side by side). CI (`.ci/run`) passed on a clean checkout of 24a42cd with an empty home
-folder beside the release run, 41 steps in 16 min 10 s. The commits after 1db4f6f
+folder beside the release run, 41 steps in 16 min 10 s, and on a clean checkout
+of 1171ec0, 41 steps in 15 min 43 s. The commits after 1db4f6f
 change documents, pictures, run records and the table of history builds, none of
 which the release reads.
 
